@@ -430,8 +430,12 @@ Throughput
 ----------
 
 The engine's peak is two indices in and two elements out per mclk cycle. Two indices per cycle are
-taken while the two lanes of each beat fall in different waiter pairs (fold[0] differs), both find
-their set free and allocate, the miss queue is not held and neither walker is walking. Two elements per
+taken by dispatch while the two lanes of each beat fall in different waiter pairs (fold[0] differs),
+each finds its set free (it allocates) or its line pending (it appends), the miss queue is not held
+and neither walker is walking. Every allocation queues a request and the controller takes at most one
+per cycle, so a run in which both lanes allocate grows the miss queue by one entry per cycle. The
+queue holds allocations once fewer than four entries are free, which such a run reaches after
+MISS_DEPTH - 3 cycles (29 at the planned depth). Two elements per
 cycle are written to the reorder buffer while both walkers walk chains of eight or more waiters, no
 append is made and no reorder write queue is full. The fabric ports are not the limit (2.4 G indices
 per second in, one 16-byte beat per fclk cycle out), but the drain passes at most one beat per mclk
