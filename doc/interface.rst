@@ -434,7 +434,7 @@ taken by dispatch while the two lanes of each beat fall in different waiter pair
 each finds its set free (it allocates) or its line pending (it appends), the miss queue is not held
 and neither walker is walking. Every allocation queues a request and the controller takes at most one
 per cycle, so a run in which both lanes allocate grows the miss queue by one entry per cycle. The
-queue holds allocations once fewer than four entries are free, which such a run reaches after
+queue holds allocations once fewer than four entries are free, which such a run reaches after about
 MISS_DEPTH - 3 cycles (29 at the planned depth). Two elements per
 cycle are written to the reorder buffer while both walkers walk chains of eight or more waiters, no
 append is made and no reorder write queue is full. The fabric ports are not the limit (2.4 G indices
