@@ -1,0 +1,110 @@
+# TOOLS
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+
+DESIGN_DIR    := $(BUILD)/$(TOP)
+RTL_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ASAP7_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                 $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
+
+.PHONY: synth equiv floorplan place placed-def layout-picture check-floorplan check-floorplan-bad
+
+# SYNTHESIS
+SYNTH_DIR     := $(DESIGN_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(TOP) $(MISS_DEPTH) $(SYNTH_DIR) $(NUM_CORES) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|FLOW-042" $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs
+# in the resolved build folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD))/$(TOP)/equiv
+
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G MISS_DEPTH=$(MISS_DEPTH) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 tools/drop_port.py scan_out < $(SYNTH_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
+
+# LAYOUT
+# The layout flow takes the netlist above in place of its own synthesis.
+ORFS_WORK    = $(abspath $(DESIGN_DIR))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*' \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/$(TOP).func.sdc
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/$(TOP).func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# A changed hook restarts the flow at its own stage.
+$(ORFS_RESULTS)/floorplan.stamp: flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(ORFS_RESULTS)/1_2_yosys.v
+	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	touch $@
+
+$(ORFS_RESULTS)/macros.stamp: flow/macros.tcl $(ORFS_RESULTS)/floorplan.stamp
+	rm -f $(ORFS_RESULTS)/2_2_* $(ORFS_RESULTS)/2_3_* $(ORFS_RESULTS)/2_4_* $(ORFS_RESULTS)/2_floorplan.* $(ORFS_RESULTS)/3_*
+	touch $@
+
+$(ORFS_RESULTS)/grid.stamp: flow/pdn.tcl $(ORFS_RESULTS)/macros.stamp
+	rm -f $(ORFS_RESULTS)/2_4_* $(ORFS_RESULTS)/2_floorplan.* $(ORFS_RESULTS)/3_*
+	touch $@
+
+$(ORFS_RESULTS)/place.stamp: flow/scan_stitch.tcl $(ORFS_RESULTS)/grid.stamp
+	rm -f $(ORFS_RESULTS)/3_3_* $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
+	touch $@
+
+floorplan: $(ORFS_RESULTS)/grid.stamp
+	$(ORFS) floorplan
+	$(MAKE) --no-print-directory $(DESIGN_DIR)/floorplan/$(TOP).def
+
+place: $(ORFS_RESULTS)/place.stamp
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(DESIGN_DIR)/placed/$(TOP).def
+
+# The checker and the picture read DEF, because only the router reads its own database.
+$(DESIGN_DIR)/floorplan/$(TOP).def: $(ORFS_RESULTS)/2_floorplan.odb
+	mkdir -p $(dir $@)
+	ODB=$< DEF=$@ $(LAYPNR) -exit -no_init tools/write_def.tcl > $(dir $@)write_def.log 2>&1
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(dir $@)$(TOP).sdc
+
+$(DESIGN_DIR)/placed/$(TOP).def: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	ODB=$< DEF=$@ $(LAYPNR) -exit -no_init tools/write_def.tcl > $(dir $@)write_def.log 2>&1
+	cp $(ORFS_RESULTS)/3_place.sdc $(dir $@)$(TOP).sdc
+	cp $(ORFS_RESULTS)/scan_chains.tsv $(dir $@)
+
+placed-def: $(DESIGN_DIR)/placed/$(TOP).def
+
+layout-picture: $(DESIGN_DIR)/placed/$(TOP).def
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=runs/placed_layout.png $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_FLOORPLAN = PROJECT_DIR=$(CURDIR) $(OPENROAD) -exit -no_init -no_splash checks/floorplan_targets.tcl
+
+check-floorplan: $(DESIGN_DIR)/placed/$(TOP).def
+	DEF=$< $(CHECK_FLOORPLAN)
+
+# Expected to fail: a copy of the placed design with one memory turned upside down
+# and a request pin moved to the north edge must be refused for both.
+check-floorplan-bad: $(DESIGN_DIR)/placed/$(TOP).def
+	python3 checks/break_floorplan.py $< $(DESIGN_DIR)/placed/broken.def
+	DEF=$(DESIGN_DIR)/placed/broken.def $(CHECK_FLOORPLAN) > $(DESIGN_DIR)/placed/broken.log 2>&1; test $$? -ne 0
+	grep "^FAIL" $(DESIGN_DIR)/placed/broken.log
+	grep -q "^FAIL .* is placed R0 or MY" $(DESIGN_DIR)/placed/broken.log
+	grep -q "^FAIL  mem_req_valid is on the notch_west edge" $(DESIGN_DIR)/placed/broken.log
