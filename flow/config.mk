@@ -1,0 +1,50 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME     = gather_engine
+export DESIGN_NICKNAME = gather_engine
+export PLATFORM        = asap7
+export SDC_FILE        = $(PROJECT_DIR)/constraints/gather_engine.func.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export ADDITIONAL_LEFS  = $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+export GDS_ALLOW_EMPTY  = fake.*
+
+# FLOORPLAN
+# A square die whose north-east quarter is the notch. The L is sized in the
+# specification, section Floorplan, and its rows fill the die.
+export DIE_AREA   = 0 0 167.4 167.4
+export CORE_AREA  = 0 0 167.4 167.4
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# MACROS AND TAPS
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+
+# POWER GRID
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.64
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

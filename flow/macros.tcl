@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set notch_x [ord::dbu_to_microns [[$blockage getBBox] xMin]]
+  set notch_y [ord::dbu_to_microns [[$blockage getBBox] yMin]]
+}
+
+source $::env(PROJECT_DIR)/flow/clock_port.tcl
+
+proc by_name {insts} {
+  set names [lsort -dictionary [lmap inst $insts { $inst getName }]]
+  lmap name $names { [ord::get_db_block] findInst $name }
+}
+
+# MEMORIES BY ROLE
+# The reorder buffer memories are the two-port ones read on fclk; the other two-port
+# ones are the pending-line tables, banks 0 to 3 in name order.
+set tables {}
+set reorder {}
+set waiters {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 {
+      if {[clock_port [$inst findITerm rclk]] eq "fclk"} {
+        lappend reorder $inst
+      } else {
+        lappend tables $inst
+      }
+    }
+    fakeram7_256x32 { lappend waiters $inst }
+  }
+}
+set tables [by_name $tables]
+set reorder [by_name $reorder]
+set waiters [by_name $waiters]
+if {[llength $tables] != 4 || [llength $reorder] != 4 || [llength $waiters] != 2} {
+  utl::error FLW 710 "expected 4 tables, 4 reorder memories and 2 waiter memories, found [llength $tables], [llength $reorder] and [llength $waiters]"
+}
+
+# PLACES
+# Lower-left corners and orientations from the specification, section Floorplan, for
+# an L of 167.4 um. They scale with the notch, so a resized L keeps the arrangement.
+set scale [expr {($notch_x - $core_x0) / 83.7}]
+set places [list \
+  [lindex $waiters 0] MY 10.8 104.4 \
+  [lindex $tables 0] R0 60.0 127.0 \
+  [lindex $tables 1] R0 60.0 90.0 \
+  [lindex $waiters 1] MY 97.2 17.0 \
+  [lindex $tables 2] R0 148.0 40.0 \
+  [lindex $tables 3] R0 148.0 3.0 \
+  [lindex $reorder 0] MY 22.0 10.0 \
+  [lindex $reorder 2] MY 22.0 48.0 \
+  [lindex $reorder 1] R0 54.0 10.0 \
+  [lindex $reorder 3] R0 54.0 48.0]
+
+foreach {inst orient x y} $places {
+  place_macro -macro_name [$inst getName] -orientation $orient \
+    -location [list [expr {$core_x0 + $x * $scale}] [expr {$core_y0 + $y * $scale}]]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  utl::info FLW 711 "[[$inst getMaster] getName] [$inst getName] at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]) $orient"
+}
