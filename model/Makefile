@@ -5,7 +5,7 @@ CC        ?= cc
 THREADS   ?= 4
 LIMIT     ?= 300
 
-MODELS := bank_pipeline
+MODELS := bank_pipeline messages
 
 .PHONY: all broken late-wake clean
 
@@ -28,7 +28,8 @@ $(BUILD)/%.bin: $(BUILD)/%.c
 # A verifier that is stopped by the time limit fails like one that reports an error.
 run-%: $(BUILD)/%.bin
 	@status=0; timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 || status=$$?; \
-	grep -E 'failed|not hit|deadlock|violated' $(BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /' | head -5; \
+	{ sed -n '/error trace for the error/{n;n;p;}' $(BUILD)/$*.log; grep -E 'not hit|violated' $(BUILD)/$*.log; } | \
+	  sed 's/^[[:space:]]*/$*: /' | head -5; \
 	grep -A2 'State Space Explored' $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*/$*: /'; \
 	if [ $$status -eq 124 ]; then echo "$*: stopped after $(LIMIT) s"; fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then echo "$*: FAIL"; exit 1; fi; \
@@ -49,7 +50,11 @@ $(eval $(call variant,bank_pipeline,wrong_line,s/^      walk_line := staged_line
 $(eval $(call variant,bank_pipeline,hold_stuck,s/^    miss_hold := free_count < MISS_HOLD_BELOW;/    miss_hold := free_count <= MISS_DEPTH;/,^    miss_hold := free_count <= MISS_DEPTH;))
 $(eval $(call variant,bank_pipeline,late_wake,s/^  REPLAY_WAKE_SAME_CYCLE: true;/  REPLAY_WAKE_SAME_CYCLE: false;/,^  REPLAY_WAKE_SAME_CYCLE: false;))
 
-BROKEN := bank_pipeline_no_bypass bank_pipeline_no_miss_push bank_pipeline_wrong_line bank_pipeline_hold_stuck
+$(eval $(call variant,messages,window_overrun,s/^    \& dispatched < drained + WINDOW/    \& dispatched <= drained + WINDOW/,^    & dispatched <= drained + WINDOW))
+$(eval $(call variant,messages,no_wake,s/^        replay\[b\]\[i\].ready := true;/        replay[b][i].ready := false;/,^        replay\[b\]\[i\].ready := false;))
+
+BROKEN := bank_pipeline_no_bypass bank_pipeline_no_miss_push bank_pipeline_wrong_line bank_pipeline_hold_stuck \
+          messages_window_overrun messages_no_wake
 
 # Expected to fail, every variant with the property named in the models document.
 broken:
