@@ -278,12 +278,12 @@ module bank_dispatch (
   assign head_bank = steer_entry[0][97:94];
   assign probe_entry = steer_entry[0][93:0];
 
-  // A beat moves only when every bank that it targets can take two probes.
+  // A beat moves only when every bank that it targets can take two probes, and never in a flush.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     assign lane_ok[lane] = ~head_keep[lane] | probe_space[head_bank[lane]];
   end
 
-  assign steer_pop = steer_valid[0] & (&lane_ok);
+  assign steer_pop = steer_valid[0] & (&lane_ok) & ~flush_active;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar lane = 0; lane < 2; lane++) begin : g_push

@@ -56,6 +56,7 @@ module index_fifo (
   logic [3:0]           write_ptr;
   logic [3:0]           write_ptr_next;
   logic [3:0]           write_gray;
+  logic [3:0]           read_gray;       // driven on the core side
   logic [3:0]           read_gray_sync;
   logic [3:0]           read_gray_f;
   logic [3:0]           used_next;
@@ -201,7 +202,6 @@ module index_fifo (
 
   logic [3:0]           read_ptr;
   logic [3:0]           read_ptr_next;
-  logic [3:0]           read_gray;
   logic [3:0]           write_gray_sync;
   logic [3:0]           write_gray_m;
   logic                 reading;
