@@ -54,30 +54,31 @@ module bank_dispatch (
 
   logic clearing;
   logic flush_active;
+  logic flush_next;
   logic core_idle;
 
   assign clearing = ~(&table_ready);
   assign core_idle = (&table_empty) & miss_empty & return_empty & (&walker_idle) & (&waiters_free_all)
                      & write_queues_empty;
+  assign flush_next = ~fabric_reset_n_m | (flush_active & ~core_idle);
 
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
       flush_active <= 1'b0;
-    end else if (!fabric_reset_n_m) begin
-      flush_active <= 1'b1;
-    end else if (core_idle) begin
-      flush_active <= 1'b0;
+    end else begin
+      flush_active <= flush_next;
     end
   end
 
   assign core_flush = flush_active;
   assign flushing = flush_active | clearing;
 
+  // The port opens in the cycle that a flush ends, one cycle after the end of a table clear.
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
       ingress_open <= 1'b0;
     end else begin
-      ingress_open <= fabric_reset_n_m & ~clearing & ~flush_active;
+      ingress_open <= ~clearing & ~flush_next;
     end
   end
 
