@@ -18,8 +18,9 @@ export ADDITIONAL_LEFS  = $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/l
 export GDS_ALLOW_EMPTY  = fake.*
 
 # FLOORPLAN
-# A square die whose north-east quarter is the notch. The L is sized in the
-# specification, section Floorplan, and its rows fill the die.
+# A square die whose north-east quarter is the notch, with rows up to its edges. This
+# is the first estimate from the specification, section Floorplan; the floorplan
+# hook sizes the L again from the netlist.
 export DIE_AREA   = 0 0 167.4 167.4
 export CORE_AREA  = 0 0 167.4 167.4
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

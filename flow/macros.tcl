@@ -42,7 +42,8 @@ if {[llength $tables] != 4 || [llength $reorder] != 4 || [llength $waiters] != 2
 
 # PLACES
 # Lower-left corners and orientations from the specification, section Floorplan, for
-# an L of 167.4 um. They scale with the notch, so a resized L keeps the arrangement.
+# an L of 167.4 um. Their centres scale with the notch, so a resized L keeps the
+# arrangement.
 set scale [expr {($notch_x - $core_x0) / 83.7}]
 set places [list \
   [lindex $waiters 0] MY 10.8 104.4 \
@@ -57,8 +58,11 @@ set places [list \
   [lindex $reorder 3] R0 54.0 48.0]
 
 foreach {inst orient x y} $places {
-  place_macro -macro_name [$inst getName] -orientation $orient \
-    -location [list [expr {$core_x0 + $x * $scale}] [expr {$core_y0 + $y * $scale}]]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set x [expr {$core_x0 + ($x + $width / 2) * $scale - $width / 2}]
+  set y [expr {$core_y0 + ($y + $height / 2) * $scale - $height / 2}]
+  place_macro -macro_name [$inst getName] -orientation $orient -location [list $x $y]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   utl::info FLW 711 "[[$inst getMaster] getName] [$inst getName] at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]) $orient"
