@@ -10,7 +10,7 @@ ASAP7_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                  $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 
-.PHONY: synth equiv floorplan place placed-def layout-picture check-floorplan check-floorplan-bad
+.PHONY: synth equiv floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad
 
 # SYNTHESIS
 SYNTH_DIR     := $(DESIGN_DIR)/synth
@@ -47,8 +47,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
+# The flow treats its own netlist as old, so a new one must clear what was built on it.
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/$(TOP).func.sdc
 	mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/1_synth.*
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/$(TOP).func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 
@@ -90,6 +92,12 @@ $(DESIGN_DIR)/placed/$(TOP).def: $(ORFS_RESULTS)/3_place.odb
 	cp $(ORFS_RESULTS)/scan_chains.tsv $(dir $@)
 
 placed-def: $(DESIGN_DIR)/placed/$(TOP).def
+
+placed-timing: $(DESIGN_DIR)/placed/$(TOP).def
+	mkdir -p $(DESIGN_DIR)/placed/timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc \
+	  REPORT_DIR=$(abspath $(DESIGN_DIR)/placed/timing) > $(DESIGN_DIR)/placed/timing/report.log 2>&1
+	column -t -s '	' $(DESIGN_DIR)/placed/timing/slack.tsv
 
 layout-picture: $(DESIGN_DIR)/placed/$(TOP).def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=runs/placed_layout.png $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
