@@ -9,9 +9,9 @@ read_def $::env(DEF)
 
 # VIEW
 # Cells, memories and pins over the keep-outs; the supply mesh would hide the cells.
-# The picture is about 800 pixels across.
+# The picture is about 600 pixels across.
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-set resolution [expr {$width / 800.0}]
+set resolution [expr {$width / 600.0}]
 gui::show [string map [list @RESOLUTION@ $resolution @PICTURE@ $::env(PICTURE)] {
   gui::fit
   gui::set_display_controls "*" visible false
