@@ -1,0 +1,94 @@
+TOP   ?= gather_engine
+BUILD ?= build
+
+OPENROAD  ?= openroad
+PYTHON    ?= python3
+
+# FINAL DATABASE
+FINAL_DIR ?= $(BUILD)/$(TOP)/final
+DEF       ?= $(FINAL_DIR)/$(TOP).def
+SPEF_SLOW ?= $(FINAL_DIR)/$(TOP).slow.spef
+SDC_FUNC  ?= constraints/$(TOP).func.sdc
+OFFSETS   ?= flow/clock_offsets.csv
+
+CHECKS_OUT    ?= $(BUILD)/$(TOP)/checks
+CHECK_TIMEOUT ?= 3600
+
+# KIT VIEWS
+KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
+kit_liberty = $(foreach vt,LVT RVT SLVT, \
+                $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
+LIBERTY_SLOW = $(call kit_liberty,SS)
+
+# LIMITS
+# The figures are the specification's, from sections Clock tree and offsets, and Budgets.
+INSERTION_LIMIT_PS   ?= 350
+SKEW_LIMIT_PS        ?= 80
+OFFSET_LIMIT_PS      ?= 120
+ARRIVAL_TOLERANCE_PS ?= 25
+
+RUN_OPENROAD = timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash
+RUN_PYTHON   = timeout $(CHECK_TIMEOUT) $(PYTHON)
+
+# Runs one check: the tool's messages go to NAME.log, the items to NAME.rpt, which is
+# printed. A crash before the first item prints the end of the log instead.
+define run_check
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/$(1).rpt
+	@echo "== $(1)"
+	@REPORT=$(CHECKS_OUT)/$(1).rpt $(2) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
+	  if [ -s $(CHECKS_OUT)/$(1).rpt ]; then cat $(CHECKS_OUT)/$(1).rpt; else tail -20 $(CHECKS_OUT)/$(1).log; fi; \
+	  if [ $$status -ne 0 ]; then grep -iE '^error' $(CHECKS_OUT)/$(1).log | tail -3; \
+	    echo "$(1): FAIL (exit $$status, log in $(CHECKS_OUT)/$(1).log)"; fi; \
+	  exit $$status
+endef
+
+# Runs one check on a bad input. It must fail, and its report must hold the
+# expected FAIL line, so that a check that merely cannot run does not count.
+define expect_failure
+	@mkdir -p $(CHECKS_OUT)/bad
+	@rm -f $(CHECKS_OUT)/$(1).rpt
+	@echo "== $(1) (bad input, must fail)"
+	@REPORT=$(CHECKS_OUT)/$(1).rpt $(2) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
+	  grep -E '$(3)' $(CHECKS_OUT)/$(1).rpt; \
+	  if [ $$status -ne 0 ] && grep -qE '$(3)' $(CHECKS_OUT)/$(1).rpt; then echo "$(1): failed as it must"; \
+	  else echo "$(1): did not fail as it must (exit $$status)"; exit 1; fi
+endef
+
+CHECKS     = check-clocks
+BAD_CHECKS = check-clocks-bad
+
+.PHONY: checks checks-bad $(CHECKS) $(BAD_CHECKS)
+
+# Every check runs, so that one failure does not hide the figures of the others.
+checks:
+	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
+
+checks-bad:
+	@status=0; for check in $(BAD_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
+
+# CLOCK INSERTION, SKEW AND OFFSETS
+CLOCK_TARGETS = $(RUN_PYTHON) checks/clock_targets.py --sinks $(CHECKS_OUT)/clock_sinks.tsv \
+  --clocks mclk fclk rclk --insertion-clock mclk --insertion-limit $(INSERTION_LIMIT_PS) \
+  --skew-limit $(SKEW_LIMIT_PS) --offset-limit $(OFFSET_LIMIT_PS) --arrival-tolerance $(ARRIVAL_TOLERANCE_PS)
+
+$(CHECKS_OUT)/clock_sinks.tsv: $(DEF) $(SPEF_SLOW) $(SDC_FUNC) checks/clock_arrivals.tcl
+	$(call run_check,clock_arrivals,DEF=$(DEF) SPEF=$(SPEF_SLOW) SDC=$(SDC_FUNC) SINKS=$@ \
+	  LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_SLOW)" $(RUN_OPENROAD) checks/clock_arrivals.tcl)
+
+check-clocks: $(CHECKS_OUT)/clock_sinks.tsv
+	$(call run_check,clock_targets,$(CLOCK_TARGETS) --offsets $(OFFSETS) \
+	  --table-rst $(CHECKS_OUT)/offsets_measured.rst --table-csv $(CHECKS_OUT)/offsets_measured.csv)
+
+# The bad table schedules the west arm 150 ps early, beyond the limit.
+check-clocks-bad: $(CHECKS_OUT)/clock_sinks.tsv
+	$(call expect_failure,clock_targets_bad,$(CLOCK_TARGETS) --offsets tests/cases/clock_offsets_bad.csv \
+	  --table-rst $(CHECKS_OUT)/bad/offsets_measured.rst --table-csv $(CHECKS_OUT)/bad/offsets_measured.csv,scheduled -150 ps.*FAIL)
