@@ -34,6 +34,11 @@ INSERTION_LIMIT_PS   ?= 350
 SKEW_LIMIT_PS        ?= 80
 OFFSET_LIMIT_PS      ?= 120
 ARRIVAL_TOLERANCE_PS ?= 25
+HOLD_SHARE_LIMIT_PCT ?= 8
+SLVT_SHARE_LIMIT_PCT ?= 28
+
+# Repair names each hold buffer it inserts hold followed by a number.
+HOLD_NAME_REGEX ?= ^hold[0-9]+$$
 
 RUN_OPENROAD = timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash
 RUN_PYTHON   = timeout $(CHECK_TIMEOUT) $(PYTHON)
@@ -63,8 +68,8 @@ define expect_failure
 	  else echo "$(1): did not fail as it must (exit $$status)"; exit 1; fi
 endef
 
-CHECKS     = check-clocks
-BAD_CHECKS = check-clocks-bad
+CHECKS     = check-clocks check-hold-share check-slvt-share check-utilization
+BAD_CHECKS = check-clocks-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad
 
 .PHONY: checks checks-bad $(CHECKS) $(BAD_CHECKS)
 
@@ -92,3 +97,39 @@ check-clocks: $(CHECKS_OUT)/clock_sinks.tsv
 check-clocks-bad: $(CHECKS_OUT)/clock_sinks.tsv
 	$(call expect_failure,clock_targets_bad,$(CLOCK_TARGETS) --offsets tests/cases/clock_offsets_bad.csv \
 	  --table-rst $(CHECKS_OUT)/bad/offsets_measured.rst --table-csv $(CHECKS_OUT)/bad/offsets_measured.csv,scheduled -150 ps.*FAIL)
+
+# HOLD BUFFER SHARE
+LAYOUT_ENV = LEFS="$(KIT_LEFS)" HOLD_NAME_REGEX='$(HOLD_NAME_REGEX)' HOLD_SHARE_LIMIT_PCT=$(HOLD_SHARE_LIMIT_PCT) \
+  SLVT_SHARE_LIMIT_PCT=$(SLVT_SHARE_LIMIT_PCT)
+
+check-hold-share: $(DEF)
+	$(call run_check,hold_share,DEF=$(DEF) $(LAYOUT_ENV) $(RUN_OPENROAD) checks/hold_share.tcl)
+
+# Every buffer, delay cell and inverter of the final database is renamed as a hold buffer.
+check-hold-share-bad: $(DEF)
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(PYTHON) checks/bad_inputs.py rename-buffers $(DEF) $(CHECKS_OUT)/bad/hold_buffers.def
+	$(call expect_failure,hold_share_bad,DEF=$(CHECKS_OUT)/bad/hold_buffers.def $(LAYOUT_ENV) \
+	  $(RUN_OPENROAD) checks/hold_share.tcl,^hold buffers:.*FAIL)
+
+# SLVT SHARE
+check-slvt-share: $(DEF)
+	$(call run_check,slvt_share,DEF=$(DEF) $(LAYOUT_ENV) $(RUN_OPENROAD) checks/slvt_share.tcl)
+
+# Every standard cell of the final database is moved to its SLVT twin.
+check-slvt-share-bad: $(DEF)
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(PYTHON) checks/bad_inputs.py all-slvt $(DEF) $(CHECKS_OUT)/bad/all_slvt.def
+	$(call expect_failure,slvt_share_bad,DEF=$(CHECKS_OUT)/bad/all_slvt.def $(LAYOUT_ENV) \
+	  $(RUN_OPENROAD) checks/slvt_share.tcl,^SLVT cells:.*FAIL)
+
+# UTILIZATION OF THE L
+check-utilization: $(DEF)
+	$(call run_check,utilization,DEF=$(DEF) $(LAYOUT_ENV) $(RUN_OPENROAD) checks/utilization.tcl)
+
+# The notch's blockage is made soft, so the L cannot be found.
+check-utilization-bad: $(DEF)
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(PYTHON) checks/bad_inputs.py soft-notch $(DEF) $(CHECKS_OUT)/bad/soft_notch.def
+	$(call expect_failure,utilization_bad,DEF=$(CHECKS_OUT)/bad/soft_notch.def $(LAYOUT_ENV) \
+	  $(RUN_OPENROAD) checks/utilization.tcl,cannot be measured.*FAIL)
