@@ -8,7 +8,9 @@ PYTHON    ?= python3
 FINAL_DIR ?= $(BUILD)/$(TOP)/final
 DEF       ?= $(FINAL_DIR)/$(TOP).def
 SPEF_SLOW ?= $(FINAL_DIR)/$(TOP).slow.spef
+SPEF_FAST ?= $(FINAL_DIR)/$(TOP).fast.spef
 SDC_FUNC  ?= constraints/$(TOP).func.sdc
+SDC_SHIFT ?= constraints/$(TOP).shift.sdc
 OFFSETS   ?= flow/clock_offsets.csv
 
 CHECKS_OUT    ?= $(BUILD)/$(TOP)/checks
@@ -27,6 +29,7 @@ kit_liberty = $(foreach vt,LVT RVT SLVT, \
                 $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
               $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
 LIBERTY_SLOW = $(call kit_liberty,SS)
+LIBERTY_FAST = $(call kit_liberty,FF)
 
 # LIMITS
 # The figures are the specification's, from sections Clock tree and offsets, and Budgets.
@@ -68,8 +71,8 @@ define expect_failure
 	  else echo "$(1): did not fail as it must (exit $$status)"; exit 1; fi
 endef
 
-CHECKS     = check-clocks check-hold-share check-slvt-share check-utilization
-BAD_CHECKS = check-clocks-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad
+CHECKS     = check-clocks check-clock-slew check-hold-share check-slvt-share check-utilization
+BAD_CHECKS = check-clocks-bad check-clock-slew-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad
 
 .PHONY: checks checks-bad $(CHECKS) $(BAD_CHECKS)
 
@@ -97,6 +100,35 @@ check-clocks: $(CHECKS_OUT)/clock_sinks.tsv
 check-clocks-bad: $(CHECKS_OUT)/clock_sinks.tsv
 	$(call expect_failure,clock_targets_bad,$(CLOCK_TARGETS) --offsets tests/cases/clock_offsets_bad.csv \
 	  --table-rst $(CHECKS_OUT)/bad/offsets_measured.rst --table-csv $(CHECKS_OUT)/bad/offsets_measured.csv,scheduled -150 ps.*FAIL)
+
+# CLOCK SLEW
+# Each mode is read at each corner. Where the constraints set no -clock_path limit
+# the case reports N/A and reads no parasitics.
+SLEW_CASES    = func.slow func.fast shift.slow shift.fast
+SDC_func      = $(SDC_FUNC)
+SDC_shift     = $(SDC_SHIFT)
+SPEF_slow     = $(SPEF_SLOW)
+SPEF_fast     = $(SPEF_FAST)
+LIBERTY_slow  = $(LIBERTY_SLOW)
+LIBERTY_fast  = $(LIBERTY_FAST)
+slew_mode     = $(basename $(1))
+slew_corner   = $(subst .,,$(suffix $(1)))
+slew_run      = MODE=$(call slew_mode,$(1)) CORNER=$(call slew_corner,$(1)) DEF=$(DEF) \
+  SPEF=$(SPEF_$(call slew_corner,$(1))) LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_$(call slew_corner,$(1)))" \
+  $(RUN_OPENROAD) checks/clock_slew.tcl
+
+check-clock-slew:
+	@status=0; for case in $(SLEW_CASES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-slew-$$case || status=1; done; exit $$status
+
+clock-slew-%: $(DEF)
+	$(call run_check,clock_slew_$*,SDC=$(SDC_$(call slew_mode,$*)) $(call slew_run,$*))
+
+# The bad constraints add a 10 ps clock path limit to the functional ones.
+check-clock-slew-bad: $(DEF) $(SDC_FUNC)
+	@mkdir -p $(CHECKS_OUT)/bad
+	{ cat $(SDC_FUNC); echo 'set_max_transition 10 -clock_path [all_clocks]'; } > $(CHECKS_OUT)/bad/tight_clock_slew.sdc
+	$(call expect_failure,clock_slew_bad,SDC=$(CHECKS_OUT)/bad/tight_clock_slew.sdc $(call slew_run,func.slow),over 10 ps  FAIL)
 
 # HOLD BUFFER SHARE
 LAYOUT_ENV = LEFS="$(KIT_LEFS)" HOLD_NAME_REGEX='$(HOLD_NAME_REGEX)' HOLD_SHARE_LIMIT_PCT=$(HOLD_SHARE_LIMIT_PCT) \
