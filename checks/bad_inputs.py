@@ -48,7 +48,31 @@ def soft_notch(lines):
     return output
 
 
-EDITS = {"rename-buffers": rename_buffers, "all-slvt": all_slvt, "soft-notch": soft_notch}
+def open_scan_enable(lines):
+    for number, line in enumerate(lines):
+        if re.match(r"\s*SDFH\S+ ", line):
+            for follow in range(number, number + 8):
+                if ".SE(" in lines[follow]:
+                    lines[follow] = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", lines[follow])
+                    return lines
+    sys.exit("no scan flop found")
+
+
+# The scan input of one flop in the middle of the netlist is tied low, which cuts its chain.
+def cut_chain(lines):
+    flops = [number for number, line in enumerate(lines) if re.match(r"\s*SDFH\S+ ", line)]
+    if not flops:
+        sys.exit("no scan flop found")
+    start = flops[len(flops) // 2]
+    for follow in range(start, start + 8):
+        if ".SI(" in lines[follow]:
+            lines[follow] = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", lines[follow])
+            return lines
+    sys.exit("no scan input found")
+
+
+EDITS = {"rename-buffers": rename_buffers, "all-slvt": all_slvt, "soft-notch": soft_notch,
+         "open-scan-enable": open_scan_enable, "cut-chain": cut_chain}
 
 if __name__ == "__main__":
     edit, source, target = sys.argv[1:4]

@@ -3,14 +3,17 @@ BUILD ?= build
 
 OPENROAD  ?= openroad
 PYTHON    ?= python3
+VERILATOR ?= verilator
 
 # FINAL DATABASE
 FINAL_DIR ?= $(BUILD)/$(TOP)/final
 DEF       ?= $(FINAL_DIR)/$(TOP).def
+NETLIST   ?= $(FINAL_DIR)/$(TOP).v
 SPEF_SLOW ?= $(FINAL_DIR)/$(TOP).slow.spef
 SPEF_FAST ?= $(FINAL_DIR)/$(TOP).fast.spef
 SDC_FUNC  ?= constraints/$(TOP).func.sdc
 SDC_SHIFT ?= constraints/$(TOP).shift.sdc
+CHAINS    ?= $(FINAL_DIR)/scan_chains.tsv
 OFFSETS   ?= flow/clock_offsets.csv
 
 CHECKS_OUT    ?= $(BUILD)/$(TOP)/checks
@@ -30,6 +33,7 @@ kit_liberty = $(foreach vt,LVT RVT SLVT, \
               $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
 LIBERTY_SLOW = $(call kit_liberty,SS)
 LIBERTY_FAST = $(call kit_liberty,FF)
+KIT_VERILOG  = $(KIT_DIR)/verilog/stdcell
 
 # LIMITS
 # The figures are the specification's, from sections Clock tree and offsets, and Budgets.
@@ -71,8 +75,9 @@ define expect_failure
 	  else echo "$(1): did not fail as it must (exit $$status)"; exit 1; fi
 endef
 
-CHECKS     = check-clocks check-clock-slew check-hold-share check-slvt-share check-utilization
-BAD_CHECKS = check-clocks-bad check-clock-slew-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad
+CHECKS     = check-clocks check-clock-slew check-hold-share check-slvt-share check-utilization check-scan-shift
+BAD_CHECKS = check-clocks-bad check-clock-slew-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad \
+             check-scan-shift-bad check-scan-chain-bad
 
 .PHONY: checks checks-bad $(CHECKS) $(BAD_CHECKS)
 
@@ -165,3 +170,44 @@ check-utilization-bad: $(DEF)
 	$(PYTHON) checks/bad_inputs.py soft-notch $(DEF) $(CHECKS_OUT)/bad/soft_notch.def
 	$(call expect_failure,utilization_bad,DEF=$(CHECKS_OUT)/bad/soft_notch.def $(LAYOUT_ENV) \
 	  $(RUN_OPENROAD) checks/utilization.tcl,cannot be measured.*FAIL)
+
+# SCAN SHIFT SIMULATION
+# The kit's cell models exist in RVT only, so a copy of the netlist names every cell
+# by its RVT twin, which has the same function. The sequential cells are the project's.
+SCAN_CHAIN_COUNT = 8
+SCAN_MODELS = checks/scan_cells.v $(foreach group,AO INVBUF OA SIMPLE,$(KIT_VERILOG)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+  $(KIT_VERILOG)/empty.v macros/fakeregfile_128x64.sv macros/fakeram7_256x32.sv
+
+# scan_shift: name, netlist, folder
+define scan_shift
+	@mkdir -p $(3)
+	$(call run_check,$(1)_chains,$(RUN_PYTHON) checks/scan_chains.py --netlist $(2) --top $(TOP) \
+	  --chains $(SCAN_CHAIN_COUNT) --chain-file $(CHAINS) --plusargs $(3)/plusargs)
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(2) > $(3)/netlist.v
+	@echo "== $(1)_build"
+	@timeout $(CHECK_TIMEOUT) $(VERILATOR) --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+	  --top-module scan_shift_tb --Mdir $(3)/obj -o scan_shift checks/scan_shift_tb.sv $(SCAN_MODELS) $(3)/netlist.v \
+	  > $(CHECKS_OUT)/$(1)_build.log 2>&1 || { tail -20 $(CHECKS_OUT)/$(1)_build.log; echo "$(1)_build: FAIL"; exit 1; }
+	@echo "built the simulation of $(2) in $(3)/obj, log in $(CHECKS_OUT)/$(1)_build.log"
+endef
+
+check-scan-shift: $(NETLIST)
+	$(call scan_shift,scan,$(NETLIST),$(CHECKS_OUT)/scan)
+	$(call run_check,scan_shift,timeout $(CHECK_TIMEOUT) $(CHECKS_OUT)/scan/obj/scan_shift \
+	  +report=$(CHECKS_OUT)/scan_shift.rpt $$(cat $(CHECKS_OUT)/scan/plusargs))
+
+# One scan flop has its scan enable tied low. The trace cannot see it, and the
+# simulation must.
+check-scan-shift-bad: $(NETLIST)
+	@mkdir -p $(CHECKS_OUT)/bad/scan
+	$(PYTHON) checks/bad_inputs.py open-scan-enable $(NETLIST) $(CHECKS_OUT)/bad/open_scan_enable.v
+	$(call scan_shift,scan_bad,$(CHECKS_OUT)/bad/open_scan_enable.v,$(CHECKS_OUT)/bad/scan)
+	$(call expect_failure,scan_shift_bad,timeout $(CHECK_TIMEOUT) $(CHECKS_OUT)/bad/scan/obj/scan_shift \
+	  +report=$(CHECKS_OUT)/scan_shift_bad.rpt $$(cat $(CHECKS_OUT)/bad/scan/plusargs),[1-9][0-9]* mismatches from cycle.*FAIL)
+
+# One scan flop in the middle of the netlist has its scan input tied low, which cuts its chain.
+check-scan-chain-bad: $(NETLIST)
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(PYTHON) checks/bad_inputs.py cut-chain $(NETLIST) $(CHECKS_OUT)/bad/cut_chain.v
+	$(call expect_failure,scan_chain_bad,$(RUN_PYTHON) checks/scan_chains.py --netlist $(CHECKS_OUT)/bad/cut_chain.v \
+	  --top $(TOP) --chains $(SCAN_CHAIN_COUNT) --plusargs $(CHECKS_OUT)/bad/cut_chain.plusargs,not exactly one stop  FAIL)
