@@ -1,0 +1,1579 @@
+`timescale 1ns / 1ps
+
+`include "gather_bench_pkg.sv"
+`include "gather_model.sv"
+`include "controller_model.sv"
+`include "index_driver.sv"
+`include "output_monitor.sv"
+`include "register_driver.sv"
+
+module gather_engine_tb;
+
+  import gather_bench_pkg::*;
+  import gather_model_pkg::*;
+
+  // CLOCKS
+
+  real  period_ns = 1.0;
+  real  mclk_half;
+  real  fclk_half;
+  real  rclk_half;
+  logic mclk = 1'b0;
+  logic fclk = 1'b0;
+  logic rclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    mclk_half = period_ns / 2.0;
+    fclk_half = period_ns * 0.8333 / 2.0;
+    rclk_half = period_ns * 10.0 / 2.0;
+    fork
+      forever #(mclk_half) mclk = ~mclk;
+      begin
+        #(0.137);
+        forever #(fclk_half) fclk = ~fclk;
+      end
+      begin
+        #(0.311);
+        forever #(rclk_half) rclk = ~rclk;
+      end
+    join_none
+  end
+
+  longint mclk_cycle;
+
+  always @(posedge mclk) begin
+    mclk_cycle++;
+  end
+
+  // DESIGN
+
+  logic         mrst_n = 1'b0;
+  logic         frst_n = 1'b0;
+  logic         rrst_n = 1'b0;
+  logic         mem_req_valid;
+  logic         mem_req_ready;
+  logic [33:0]  mem_req_addr;
+  logic [8:0]   mem_req_tag;
+  logic         mem_rsp_valid;
+  logic         mem_rsp_ready;
+  logic [8:0]   mem_rsp_tag;
+  logic [511:0] mem_rsp_data;
+  logic         fab_idx_valid;
+  logic         fab_idx_ready;
+  logic [63:0]  fab_idx_data;
+  logic [1:0]   fab_idx_keep;
+  logic         fab_idx_last;
+  logic         fab_out_valid;
+  logic         fab_out_ready;
+  logic [127:0] fab_out_data;
+  logic [3:0]   fab_out_keep;
+  logic         fab_out_last;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic [7:0]   scan_out;
+
+  gather_engine dut (
+    .mclk          (mclk),
+    .fclk          (fclk),
+    .rclk          (rclk),
+    .mrst_n        (mrst_n),
+    .frst_n        (frst_n),
+    .rrst_n        (rrst_n),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_tag   (mem_req_tag),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_ready (mem_rsp_ready),
+    .mem_rsp_tag   (mem_rsp_tag),
+    .mem_rsp_data  (mem_rsp_data),
+    .fab_idx_valid (fab_idx_valid),
+    .fab_idx_ready (fab_idx_ready),
+    .fab_idx_data  (fab_idx_data),
+    .fab_idx_keep  (fab_idx_keep),
+    .fab_idx_last  (fab_idx_last),
+    .fab_out_valid (fab_out_valid),
+    .fab_out_ready (fab_out_ready),
+    .fab_out_data  (fab_out_data),
+    .fab_out_keep  (fab_out_keep),
+    .fab_out_last  (fab_out_last),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // MODELS
+
+  controller_model controller (
+    .mclk          (mclk),
+    .mrst_n        (mrst_n),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_tag   (mem_req_tag),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_ready (mem_rsp_ready),
+    .mem_rsp_tag   (mem_rsp_tag),
+    .mem_rsp_data  (mem_rsp_data)
+  );
+
+  index_driver indices (
+    .fclk          (fclk),
+    .frst_n        (frst_n),
+    .fab_idx_valid (fab_idx_valid),
+    .fab_idx_ready (fab_idx_ready),
+    .fab_idx_data  (fab_idx_data),
+    .fab_idx_keep  (fab_idx_keep),
+    .fab_idx_last  (fab_idx_last)
+  );
+
+  output_monitor outputs (
+    .fclk          (fclk),
+    .frst_n        (frst_n),
+    .fab_out_valid (fab_out_valid),
+    .fab_out_ready (fab_out_ready),
+    .fab_out_data  (fab_out_data),
+    .fab_out_keep  (fab_out_keep),
+    .fab_out_last  (fab_out_last)
+  );
+
+  register_driver registers (
+    .rclk      (rclk),
+    .rrst_n    (rrst_n),
+    .mrst_n    (mrst_n),
+    .frst_n    (frst_n),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  // FINISH
+
+  string test_name = "smoke";
+  int    seed = 1;
+
+  task automatic finish_bench();
+    if (error_count == 0 && !scoreboard.idle()) begin
+      bench_error($sformatf("%0d lists still open at the end", scoreboard.open_lists.size()));
+    end
+    $display("lists %0d closed %0d aborted %0d, beats %0d, elements %0d, requests %0d, returns %0d",
+             scoreboard.lists_added, scoreboard.lists_closed, scoreboard.lists_aborted,
+             scoreboard.beats_checked, scoreboard.elements_checked, controller.requests_seen,
+             controller.returns_sent);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOGS
+
+  real watchdog_us = 200.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    bench_error($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+    finish_bench();
+  end
+
+  // Output must keep moving while lists are open and the bench is not holding it back.
+  longint stuck_cycles;
+  bit     progress_watch = 1'b1;
+
+  always @(posedge fclk) begin
+    if (!progress_watch || scoreboard.idle() || (fab_out_valid && fab_out_ready) || outputs.holding()) begin
+      stuck_cycles = 0;
+    end else begin
+      stuck_cycles++;
+      if (stuck_cycles == 12000) begin
+        bench_error($sformatf("no output for 10 us with %0d lists open (first is list %0d, %0d of %0d beats taken)",
+                              scoreboard.open_lists.size(), scoreboard.open_lists[0].number,
+                              scoreboard.open_lists[0].taken, scoreboard.open_lists[0].beats.size()));
+        finish_bench();
+      end
+    end
+  end
+
+  // PORTS CLOSE AT ASSERTION
+
+  always @(negedge mrst_n) begin
+    #0.01;
+    if (!mrst_n && (mem_req_valid || mem_rsp_ready)) begin
+      bench_error("mem_req_valid or mem_rsp_ready still high 10 ps after mrst_n fell");
+    end
+  end
+
+  always @(negedge frst_n) begin
+    #0.01;
+    if (!frst_n && (fab_idx_ready || fab_out_valid)) begin
+      bench_error("fab_idx_ready or fab_out_valid still high 10 ps after frst_n fell");
+    end
+  end
+
+  always @(negedge rrst_n) begin
+    #0.01;
+    if (!rrst_n && reg_ack) begin
+      bench_error("reg_ack still high 10 ps after rrst_n fell");
+    end
+  end
+
+  // REGISTER ACCESS
+
+  task automatic register_write(logic [7:0] address, logic [31:0] data);
+    registers.write(address, data);
+  endtask
+
+  task automatic register_read(logic [7:0] address, output logic [31:0] data);
+    registers.read(address, data);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+
+    registers.read(address, data);
+    if (data !== expected) begin
+      bench_error($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  realtime last_flushing_request;   // request edge of the latest STATUS read that showed flushing
+
+  task automatic read_status(output logic [31:0] status);
+    registers.read(REG_STATUS, status);
+    if (status[STATUS_FLUSHING]) begin
+      last_flushing_request = registers.request_time;
+    end
+  endtask
+
+  task automatic wait_not_flushing(string what);
+    logic [31:0] status;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_status(status);
+      if (!status[STATUS_FLUSHING]) begin
+        return;
+      end
+    end
+    bench_error($sformatf("%s: STATUS.flushing still set after 200 reads", what));
+    finish_bench();
+  endtask
+
+  // CONTEXT FEEDER
+
+  // Contexts are pushed in list order, never into a full queue: a context counts as popped once
+  // its list has closed at the output, and STATUS is read when that bound says full.
+  list_context_t planned_contexts [int];
+  int            next_context_list;
+  int            first_context_list;
+  int            contexts_pushed;
+  bit            feeder_enabled;
+  bit            staging_known;
+  logic [39:0]   staging_base;
+  int            reset_epoch;
+
+  bit pushing;
+
+  task automatic push_context(list_context_t list_context);
+    logic [39:0] base;
+
+    pushing = 1'b1;
+    base = list_context.base;
+    if (!staging_known || staging_base[31:0] != base[31:0]) begin
+      register_write(REG_CTX_BASE_LO, base[31:0]);
+    end
+    if (!staging_known || staging_base[39:32] != base[39:32]) begin
+      register_write(REG_CTX_BASE_HI, {24'd0, base[39:32]});
+    end
+    staging_base = base;
+    staging_known = 1'b1;
+    register_write(REG_CTX_PUSH, {30'd0, list_context.ordered, list_context.wide});
+    pushing = 1'b0;
+  endtask
+
+  function automatic int contexts_popped_bound();
+    int closed;
+
+    closed = scoreboard.closed_through - first_context_list + 1;
+    return closed < 0 ? 0 : closed;
+  endfunction
+
+  task automatic context_feeder();
+    logic [31:0] status;
+    int          epoch;
+
+    forever begin
+      if (!feeder_enabled || !planned_contexts.exists(next_context_list)) begin
+        @(posedge rclk);
+        continue;
+      end
+      epoch = reset_epoch;
+      if (contexts_pushed - contexts_popped_bound() >= 4) begin
+        read_status(status);
+        if (status[2:0] >= 4 || !feeder_enabled || epoch != reset_epoch) begin
+          repeat (4) @(posedge rclk);
+          continue;
+        end
+      end
+      push_context(planned_contexts[next_context_list]);
+      if (epoch == reset_epoch) begin
+        contexts_pushed++;
+        next_context_list++;
+      end
+    end
+  endtask
+
+  // After a reset the queue is empty: push again from the first list that has not started.
+  function automatic void restart_contexts();
+    next_context_list = scoreboard.lists_added;
+    foreach (scoreboard.open_lists[i]) begin
+      if (!scoreboard.open_lists[i].started) begin
+        next_context_list = scoreboard.open_lists[i].number;
+        break;
+      end
+    end
+    first_context_list = next_context_list;
+    contexts_pushed = 0;
+  endfunction
+
+  // LISTS
+
+  int list_style = 0;      // 0 two indices a beat, 1 random lane patterns
+  int list_elements [int];
+
+  function automatic int queue_list(list_context_t list_context, logic [31:0] list_indices[$]);
+    expected_list list;
+    index_beat_t  beat;
+    int           position;
+    int           beat_total;
+    logic [39:0]  address;
+
+    list = scoreboard.add_list(list_context, list_indices);
+    planned_contexts[list.number] = list_context;
+    list_elements[list.number] = list_indices.size();
+    foreach (list_indices[i]) begin
+      address = element_address(list_context, list_indices[i]);
+      controller.add_demand(address[39:6]);
+    end
+
+    position = 0;
+    beat_total = 0;
+    while (position < list_indices.size() || beat_total == 0) begin
+      beat.data = {$urandom(), $urandom()};
+      beat.keep = 2'b00;
+      if (list_style == 0) begin
+        if (position < list_indices.size()) begin
+          beat.data[31:0] = list_indices[position];
+          beat.keep[0] = 1'b1;
+          position++;
+        end
+        if (position < list_indices.size()) begin
+          beat.data[63:32] = list_indices[position];
+          beat.keep[1] = 1'b1;
+          position++;
+        end
+      end else begin
+        int pattern;
+
+        pattern = $urandom_range(19);
+        if (pattern == 0 || position >= list_indices.size()) begin
+          beat.keep = 2'b00;
+        end else if (pattern <= 3 || position + 1 == list_indices.size()) begin
+          beat.keep = ($urandom_range(1) == 0) ? 2'b01 : 2'b10;
+        end else begin
+          beat.keep = 2'b11;
+        end
+        if (beat.keep[0]) begin
+          beat.data[31:0] = list_indices[position];
+          position++;
+        end
+        if (beat.keep[1]) begin
+          beat.data[63:32] = list_indices[position];
+          position++;
+        end
+      end
+      beat_total++;
+      beat.last = (position >= list_indices.size()) && (list_style == 0 || $urandom_range(3) != 0);
+      indices.add_beat(beat, list.number, beat_total == 1);
+    end
+    if (!beat.last) begin
+      beat.data = {$urandom(), $urandom()};
+      beat.keep = 2'b00;
+      beat.last = 1'b1;
+      indices.add_beat(beat, list.number, 1'b0);
+    end
+    return list.number;
+  endfunction
+
+  task automatic send(list_context_t list_context, logic [31:0] list_indices[$]);
+    void'(queue_list(list_context, list_indices));
+  endtask
+
+  task automatic wait_idle(string what);
+    longint start;
+
+    start = mclk_cycle;
+    while (!scoreboard.idle() || !indices.idle()) begin
+      @(posedge mclk);
+      if (error_count > 0) begin
+        finish_bench();
+      end
+    end
+    repeat (20) @(posedge mclk);
+    $display("[%0t] %s done after %0d mclk cycles", $time, what, mclk_cycle - start);
+  endtask
+
+  // INDEX PATTERNS
+
+  function automatic list_context_t make_context(logic [39:0] base, bit wide, bit ordered = 1'b0);
+    list_context_t list_context;
+
+    list_context.base = base;
+    list_context.wide = wide;
+    list_context.ordered = ordered;
+    return list_context;
+  endfunction
+
+  function automatic list_context_t random_context();
+    return make_context({$urandom(), $urandom()}, $urandom_range(1), 1'b0);
+  endfunction
+
+  // Pattern 0 dense run, 1 stride, 2 random in a small table, 3 random in a large one.
+  function automatic void random_indices(int count, int pattern, ref logic [31:0] list_indices[$]);
+    logic [31:0] start;
+    int          stride;
+
+    start = $urandom();
+    stride = $urandom_range(1, 40);
+    list_indices.delete();
+    for (int i = 0; i < count; i++) begin
+      case (pattern)
+        0: list_indices.push_back(start + i);
+        1: list_indices.push_back(start + i * stride);
+        2: list_indices.push_back(start + $urandom_range(255));
+        default: list_indices.push_back($urandom());
+      endcase
+    end
+  endfunction
+
+  task automatic random_lists(int count, int longest);
+    logic [31:0] list_indices[$];
+
+    for (int n = 0; n < count; n++) begin
+      random_indices($urandom_range(longest), $urandom_range(3), list_indices);
+      send(random_context(), list_indices);
+    end
+  endtask
+
+  // Line number step above the base whose hash gives tag {pair, sub, set}.
+  function automatic logic [33:0] make_line(list_context_t list_context, int step, logic [8:0] tag);
+    logic [33:0] line;
+    logic [8:0]  fold;
+
+    fold = {tag[6:0], tag[7], tag[8]};
+    line[33:9] = list_context.base[39:15] + 25'(step) + 25'd1;
+    line[8:0] = fold ^ line[17:9] ^ line[26:18] ^ {2'b00, line[33:27]};
+    if (line_tag(line) != tag) begin
+      bench_error($sformatf("bench: line %h does not hash to tag %h", line, tag));
+    end
+    return line;
+  endfunction
+
+  // Index of element number slot of a line, for a context whose base lies below the line.
+  function automatic logic [31:0] index_in_line(list_context_t list_context, logic [33:0] line, int slot);
+    logic [39:0] base;
+    logic [39:0] address;
+    logic [39:0] offset;
+    logic [31:0] index;
+
+    base = list_context.wide ? {list_context.base[39:3], 3'b000} : {list_context.base[39:2], 2'b00};
+    address = {line, 6'd0} + 40'(list_context.wide ? slot * 8 : slot * 4);
+    offset = address - base;
+    index = list_context.wide ? offset[34:3] : offset[33:2];
+    if (element_address(list_context, index) != address) begin
+      bench_error($sformatf("bench: line %h is out of reach of base %h", line, base));
+    end
+    return index;
+  endfunction
+
+  // COUNTERS
+
+  int first_counted_list;
+  int requests_at_reset;
+  bit counters_valid = 1'b1;
+
+  // Counters follow the lists started since the last core reset, and an frst_n flush leaves
+  // them short of what the output shows.
+  task automatic check_counters(string what);
+    longint      index_total;
+    int          list_total;
+    logic [31:0] misses;
+
+    if (!counters_valid) begin
+      return;
+    end
+    for (int n = first_counted_list; n < scoreboard.lists_added; n++) begin
+      index_total += list_elements[n];
+      list_total++;
+    end
+    misses = controller.requests_seen - requests_at_reset;
+    expect_register(REG_INDEX_COUNT, index_total[31:0], {what, " INDEX_COUNT"});
+    expect_register(REG_ELEMENT_COUNT, index_total[31:0], {what, " ELEMENT_COUNT"});
+    expect_register(REG_LIST_COUNT, list_total, {what, " LIST_COUNT"});
+    expect_register(REG_MISS_COUNT, misses, {what, " MISS_COUNT"});
+    expect_register(REG_HIT_COUNT, index_total[31:0] - misses, {what, " HIT_COUNT"});
+  endtask
+
+  task automatic wait_requests(int count, string what);
+    for (int cycle = 0; cycle < 5000; cycle++) begin
+      if (controller.requests_seen - requests_at_reset >= count) begin
+        return;
+      end
+      @(posedge mclk);
+    end
+    bench_error($sformatf("%s: %0d line requests seen, expected %0d", what,
+                          controller.requests_seen - requests_at_reset, count));
+  endtask
+
+  task automatic wait_line_requested(logic [33:0] line, string what);
+    for (int cycle = 0; cycle < 5000; cycle++) begin
+      if (controller.line_requests.exists(line)) begin
+        return;
+      end
+      @(posedge mclk);
+    end
+    bench_error($sformatf("%s: line %h never requested", what, line));
+  endtask
+
+  task automatic wait_index_count(int count, string what);
+    logic [31:0] taken;
+
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      register_read(REG_INDEX_COUNT, taken);
+      if (taken == count) begin
+        return;
+      end
+    end
+    bench_error($sformatf("%s: INDEX_COUNT stays at %0d, expected %0d", what, taken, count));
+  endtask
+
+  // RESETS
+
+  int      aborts_at_reset;
+  bit      reset_register_overlap;   // a register access was in flight at the latest reset
+  int      first_new_list;
+  longint  data_beats_allowed;
+  bit      abort_watch;
+
+  // Once the fabric side has seen the core reset, only the beat already on fab_out may still
+  // carry data for a list that was cut short.
+  task automatic watch_abort_beats();
+    longint seen;
+
+    repeat (5) @(posedge fclk);
+    #0.01;
+    seen = scoreboard.abortable_data_beats;
+    data_beats_allowed = seen + (fab_out_valid ? 1 : 0);
+    abort_watch = 1'b1;
+  endtask
+
+  always @(posedge fclk) begin
+    #0.02;
+    if (abort_watch && scoreboard.abortable_data_beats > data_beats_allowed) begin
+      bench_error("fab_out: a data beat that was not on the port when the core reset reached it was sent");
+      abort_watch = 1'b0;
+    end
+  end
+
+  function automatic void core_reset_begin();
+    reset_epoch++;
+    feeder_enabled = 1'b0;
+    indices.pause = 1'b1;
+    abort_watch = 1'b0;
+    aborts_at_reset = scoreboard.lists_aborted;
+    scoreboard.core_reset();
+    controller.clear_demand();
+    fork
+      watch_abort_beats();
+    join_none
+  endfunction
+
+  // Lists that started while the reset crossed to the fabric side are owed too.
+  function automatic void core_reset_end(bit register_overlap);
+    scoreboard.core_reset();
+    restart_contexts();
+    first_new_list = next_context_list;
+    first_counted_list = next_context_list;
+    requests_at_reset = controller.requests_seen;
+    counters_valid = 1'b1;
+    staging_known = !register_overlap;
+    staging_base = '0;
+  endfunction
+
+  function automatic void fabric_reset_begin();
+    reset_epoch++;
+    feeder_enabled = 1'b0;
+    abort_watch = 1'b0;
+    scoreboard.fabric_reset();
+    indices.clear();
+    counters_valid = 1'b0;
+  endfunction
+
+  // Assert the chosen resets together, now, and release each after its own length.
+  task automatic pulse_resets(bit core, bit fabric, bit port, real core_ns, real fabric_ns, real port_ns);
+    bit register_overlap;
+
+    register_overlap = registers.busy;
+    reset_register_overlap = register_overlap;
+    if (fabric) begin
+      frst_n = 1'b0;
+      fabric_reset_begin();
+    end
+    if (core) begin
+      mrst_n = 1'b0;
+      core_reset_begin();
+    end
+    if (port) begin
+      rrst_n = 1'b0;
+    end
+    fork
+      if (core) begin
+        #(core_ns);
+        mrst_n = 1'b1;
+        core_reset_end(register_overlap || registers.busy);
+      end
+      if (fabric) begin
+        #(fabric_ns);
+        frst_n = 1'b1;
+      end
+      if (port) begin
+        #(port_ns);
+        rrst_n = 1'b1;
+      end
+    join
+    if (fabric) begin
+      first_new_list = scoreboard.lists_added;
+    end
+  endtask
+
+  // Wait out the flush, check what the reset left, and let traffic go on.
+  task automatic recover(bit core, bit fabric, string what);
+    logic [31:0] status;
+    int          stale;
+
+    indices.pause = 1'b0;
+    wait_not_flushing(what);
+    read_status(status);
+    stale = status[2:0];
+    if (core && stale != 0) begin
+      bench_error($sformatf("%s: %0d contexts queued after the core reset", what, stale));
+    end
+
+    if (fabric && !core && stale != 0 && !reset_register_overlap) begin
+      bench_error($sformatf("%s: %0d contexts survived the flush", what, stale));
+    end
+
+    // A push still in flight at a fabric reset may land after the reopen. An empty list uses it
+    // up, because its output does not depend on the context.
+    if (fabric && !core && stale != 0) begin
+      logic [31:0] none[$];
+
+      restart_contexts();
+      for (int n = 0; n < stale; n++) begin
+        void'(queue_list(make_context('0, 1'b0), none));
+      end
+      contexts_pushed = stale;
+      next_context_list = scoreboard.lists_added;
+    end else begin
+      restart_contexts();
+    end
+    feeder_enabled = 1'b1;
+  endtask
+
+  // New lists wait for the abort end beats and for the flush.
+  task automatic check_reopen(string what);
+    realtime start;
+
+    if (!indices.list_start_time.exists(first_new_list)) begin
+      return;
+    end
+    start = indices.list_start_time[first_new_list];
+    if (scoreboard.lists_aborted > aborts_at_reset && start < scoreboard.last_abort_time) begin
+      bench_error($sformatf("%s: list %0d taken at %0t before the last abort end beat at %0t", what,
+                            first_new_list, start, scoreboard.last_abort_time));
+    end
+    if (start < last_flushing_request) begin
+      bench_error($sformatf("%s: list %0d taken at %0t while STATUS read at %0t showed flushing", what,
+                            first_new_list, start, last_flushing_request));
+    end
+  endtask
+
+  task automatic check_aborted_flag(string what);
+    logic [31:0] status;
+    bit          expected;
+
+    expected = scoreboard.lists_aborted > aborts_at_reset;
+    read_status(status);
+    if (status[STATUS_ABORTED] !== expected) begin
+      bench_error($sformatf("%s: STATUS.aborted is %b after %0d abort end beats", what,
+                            status[STATUS_ABORTED], scoreboard.lists_aborted - aborts_at_reset));
+    end
+    if (status[STATUS_ABORTED]) begin
+      register_write(REG_STATUS, 32'h0000_0010);
+      read_status(status);
+      if (status[STATUS_ABORTED]) begin
+        bench_error($sformatf("%s: STATUS.aborted not cleared by writing one", what));
+      end
+    end
+  endtask
+
+  task automatic wait_started_lists_closed();
+    for (int cycle = 0; cycle < 20000; cycle++) begin
+      if (scoreboard.idle() || !scoreboard.open_lists[0].started) begin
+        return;
+      end
+      @(posedge mclk);
+    end
+    bench_error("lists cut short by the reset never closed");
+  endtask
+
+  // START
+
+  task automatic start_engine();
+    mrst_n = 1'b0;
+    frst_n = 1'b0;
+    rrst_n = 1'b0;
+    #50;
+    mrst_n = 1'b1;
+    #0.4;
+    frst_n = 1'b1;
+    #1.3;
+    rrst_n = 1'b1;
+    wait_not_flushing("start");
+    restart_contexts();
+    staging_known = 1'b1;
+    staging_base = '0;
+    feeder_enabled = 1'b1;
+  endtask
+
+  // TEST: SMOKE
+
+  task automatic test_smoke();
+    logic [31:0] list_indices[$];
+    logic [31:0] status;
+
+    expect_register(REG_ID, ENGINE_ID, "smoke ID");
+    read_status(status);
+    if (status[5:0] !== 6'd0) begin
+      bench_error($sformatf("smoke: STATUS after reset is %h", status));
+    end
+    expect_register(8'h04, 32'h0, "smoke unmapped");
+    expect_register(REG_CTX_PUSH, 32'h0, "smoke CTX_PUSH reads 0");
+    register_write(REG_ID, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ENGINE_ID, "smoke ID after a write");
+
+    for (int wide = 0; wide < 2; wide++) begin
+      for (int length = 1; length <= 9; length++) begin
+        random_indices(length, length % 4, list_indices);
+        send(make_context({$urandom(), $urandom()}, wide), list_indices);
+      end
+      list_indices.delete();
+      send(make_context({$urandom(), $urandom()}, wide), list_indices);
+    end
+    wait_idle("smoke lengths");
+
+    list_style = 1;
+    random_lists(24, 12);
+    wait_idle("smoke lane patterns");
+    check_counters("smoke");
+  endtask
+
+  // TEST: COALESCE
+
+  task automatic test_coalesce();
+    logic [31:0]   list_indices[$];
+    list_context_t list_context;
+    logic [33:0]   lines[$];
+    int            index_total;
+
+    controller.hold_returns = 1'b1;
+    list_context = make_context(40'h12_3456_7000, 1'b0);
+    for (int n = 0; n < 3; n++) begin
+      lines.push_back(make_line(list_context, n, 9'h040 + 9'(n * 37)));
+    end
+
+    // Every slot of three lines, with two of one line in most beats and one index twice
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int n = 0; n < 3; n++) begin
+        list_indices.push_back(index_in_line(list_context, lines[n], slot));
+        list_indices.push_back(index_in_line(list_context, lines[n], 15 - slot));
+      end
+    end
+    list_indices.push_back(list_indices[0]);
+    list_indices.push_back(list_indices[0]);
+    send(list_context, list_indices);
+    index_total = list_indices.size();
+
+    list_context = make_context(40'h12_3456_7000, 1'b1);
+    list_indices.delete();
+    for (int slot = 7; slot >= 0; slot--) begin
+      list_indices.push_back(index_in_line(list_context, lines[0], slot));
+      list_indices.push_back(index_in_line(list_context, lines[0], slot));
+    end
+    send(list_context, list_indices);
+    index_total += list_indices.size();
+
+    wait_requests(3, "coalesce");
+    wait_index_count(index_total, "coalesce");
+    repeat (100) @(posedge mclk);
+    expect_register(REG_MISS_COUNT, 3, "coalesce MISS_COUNT before returns");
+    expect_register(REG_HIT_COUNT, index_total - 3, "coalesce HIT_COUNT before returns");
+    controller.hold_returns = 1'b0;
+    wait_idle("coalesce held");
+
+    list_style = 1;
+    for (int n = 0; n < 16; n++) begin
+      random_indices($urandom_range(1, 40), n % 3, list_indices);
+      send(random_context(), list_indices);
+    end
+    wait_idle("coalesce dense");
+    check_counters("coalesce");
+  endtask
+
+  // TEST: COLLIDE
+
+  task automatic test_collide();
+    logic [31:0]   list_indices[$];
+    list_context_t list_context;
+    logic [33:0]   lines[$];
+    logic [31:0]   collisions;
+
+    // Five lines on one set of bank 1, and two on a set of bank 2
+    list_context = make_context(40'h00_8000_0000, 1'b0);
+    for (int n = 0; n < 5; n++) begin
+      lines.push_back(make_line(list_context, n * 3, 9'h0A5));
+    end
+    lines.push_back(make_line(list_context, 32, 9'h133));
+    lines.push_back(make_line(list_context, 51, 9'h133));
+
+    controller.hold_returns = 1'b1;
+    for (int slot = 0; slot < 4; slot++) begin
+      foreach (lines[n]) begin
+        list_indices.push_back(index_in_line(list_context, lines[n], slot * 3));
+      end
+    end
+    send(list_context, list_indices);
+    wait_requests(2, "collide");
+    repeat (300) @(posedge mclk);
+    if (controller.requests_seen - requests_at_reset != 2) begin
+      bench_error($sformatf("collide: %0d line requests while the first two lines are held, expected 2",
+                            controller.requests_seen - requests_at_reset));
+    end
+    controller.hold_returns = 1'b0;
+    wait_idle("collide held");
+
+    register_read(REG_COLLISION_COUNT, collisions);
+    if (collisions == 0) begin
+      bench_error("collide: COLLISION_COUNT is 0 after colliding lines");
+    end
+
+    // Colliding lines at random with returns in random order
+    controller.latency_min = 5;
+    controller.latency_max = 120;
+    for (int n = 0; n < 12; n++) begin
+      list_context = make_context(40'h00_8000_0000, $urandom_range(1));
+      list_indices.delete();
+      for (int i = 0; i < $urandom_range(4, 40); i++) begin
+        list_indices.push_back(index_in_line(list_context, lines[$urandom_range(lines.size() - 1)],
+                                             $urandom_range(list_context.wide ? 7 : 15)));
+      end
+      send(list_context, list_indices);
+    end
+    wait_idle("collide random");
+    check_counters("collide");
+  endtask
+
+  // TEST: MISSFULL
+
+  task automatic test_missfull();
+    logic [31:0]   list_indices[$];
+    list_context_t list_context;
+
+    // Every index a new line, so every probe allocates and pushes a miss.
+    controller.stall_every = 700;
+    controller.stall_length = 500;
+    controller.latency_min = 10;
+    controller.latency_max = 40;
+    for (int n = 0; n < 6; n++) begin
+      list_context = make_context({$urandom(), $urandom()}, n % 2);
+      list_indices.delete();
+      for (int i = 0; i < 64; i++) begin
+        list_indices.push_back(i * 16 + $urandom_range(3) * 16 * 1024);
+      end
+      send(list_context, list_indices);
+    end
+    wait_idle("missfull stalls");
+
+    controller.stall_every = 0;
+    controller.ready_percent = 10;
+    random_lists(4, 48);
+    wait_idle("missfull slow ready");
+    controller.ready_percent = 100;
+    check_counters("missfull");
+  endtask
+
+  // TEST: WINDOW
+
+  task automatic test_window();
+    logic [31:0] list_indices[$];
+    logic [31:0] taken;
+
+    // Fill the window while nothing drains. 256 beats of 4-byte elements hold 1024 indices,
+    // and the two skid places may hold eight more.
+    outputs.hold(6000);
+    for (int n = 0; n < 3; n++) begin
+      random_indices(500, 0, list_indices);
+      send(make_context({$urandom(), $urandom()}, 1'b0), list_indices);
+    end
+    repeat (3000) @(posedge mclk);
+    register_read(REG_INDEX_COUNT, taken);
+    if (taken < 1024 || taken > 1032) begin
+      bench_error($sformatf("window: %0d indices taken with the output held, expected 1024 to 1032", taken));
+    end
+    wait_idle("window full");
+
+    outputs.ready_percent = 35;
+    indices.gap_percent = 30;
+    list_style = 1;
+    random_lists(10, 200);
+    wait_idle("window back-pressure");
+    outputs.ready_percent = 100;
+    indices.gap_percent = 0;
+    check_counters("window");
+  endtask
+
+  // TEST: RETURNS
+
+  task automatic test_returns();
+    logic [31:0] list_indices[$];
+
+    controller.return_order = 1;
+    controller.latency_min = 30;
+    controller.latency_max = 60;
+    for (int n = 0; n < 6; n++) begin
+      random_indices(120, n % 3, list_indices);
+      send(make_context({$urandom(), $urandom()}, n % 2), list_indices);
+    end
+    wait_idle("returns oldest last");
+
+    controller.return_order = 2;
+    random_lists(6, 150);
+    wait_idle("returns newest first");
+    check_counters("returns");
+  endtask
+
+  // TEST: CONTEXTS
+
+  task automatic test_contexts();
+    logic [31:0]   list_indices[$];
+    logic [31:0]   first_indices[$];
+    list_context_t list_context;
+    logic [31:0]   status;
+    logic [33:0]   line;
+    list_context_t full_contexts[4];
+
+    // Overlapping lists of both sizes over one region with unaligned bases, lines outstanding
+    controller.latency_min = 150;
+    controller.latency_max = 300;
+    for (int n = 0; n < 8; n++) begin
+      list_context = make_context(40'h3F_0000_0000 + 40'($urandom_range(255) * 4 + n % 8), n % 2);
+      list_indices.delete();
+      for (int i = 0; i < $urandom_range(3, 30); i++) begin
+        list_indices.push_back($urandom_range(300));
+      end
+      send(list_context, list_indices);
+    end
+
+    // Staging writes while those lists are in flight, between two pushes
+    repeat (100) @(posedge mclk);
+    feeder_enabled = 1'b0;
+    while (pushing) begin
+      @(posedge rclk);
+    end
+    register_write(REG_CTX_BASE_LO, 32'hDEAD_BEE7);
+    register_write(REG_CTX_BASE_HI, 32'hFFFF_FFAB);
+    staging_known = 1'b0;
+    expect_register(REG_CTX_BASE_LO, 32'hDEAD_BEE7, "contexts staging low readback");
+    expect_register(REG_CTX_BASE_HI, 32'h0000_00AB, "contexts staging high readback");
+    feeder_enabled = 1'b1;
+    wait_idle("contexts overlap");
+
+    // Push to a full queue
+    feeder_enabled = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      full_contexts[n] = make_context({$urandom(), $urandom()}, $urandom_range(1));
+      push_context(full_contexts[n]);
+    end
+    read_status(status);
+    if (status[2:0] != 3'd4 || status[STATUS_OVERFLOW]) begin
+      bench_error($sformatf("contexts: STATUS %h after four pushes, expected four queued and no overflow", status));
+    end
+    push_context(make_context(40'h55_5555_5555, 1'b1));
+    read_status(status);
+    if (status[2:0] != 3'd4 || !status[STATUS_OVERFLOW]) begin
+      bench_error($sformatf("contexts: STATUS %h after a fifth push, expected four queued and overflow", status));
+    end
+    register_write(REG_STATUS, 32'h0000_0020);
+    read_status(status);
+    if (status[STATUS_OVERFLOW]) begin
+      bench_error("contexts: STATUS.ctx_overflow not cleared by writing one");
+    end
+    for (int n = 0; n < 4; n++) begin
+      random_indices($urandom_range(1, 20), $urandom_range(3), list_indices);
+      send(full_contexts[n], list_indices);
+    end
+    restart_contexts();
+    next_context_list = scoreboard.lists_added;
+    wait_idle("contexts full queue");
+    read_status(status);
+    if (status[2:0] != 3'd0) begin
+      bench_error($sformatf("contexts: %0d contexts left after their lists", status[2:0]));
+    end
+    restart_contexts();
+    feeder_enabled = 1'b1;
+
+    // A host write to a line that a list still waits for, then a list without and one with the flag
+    list_context = make_context(40'h21_0000_0000, 1'b0);
+    line = make_line(list_context, 4096, 9'h0C3);
+    controller.latency_min = 5;
+    controller.latency_max = 10;
+    controller.held_lines[line] = 1'b1;
+    for (int slot = 0; slot < 16; slot += 3) begin
+      first_indices.push_back(index_in_line(list_context, line, slot));
+    end
+    send(list_context, first_indices);
+    wait_line_requested(line, "contexts ordered");
+    send(list_context, first_indices);
+    line_version[line] = 1;
+    list_context.ordered = 1'b1;
+    send(list_context, first_indices);
+    repeat (300) @(posedge mclk);
+    if (controller.line_requests[line] != 1) begin
+      bench_error("contexts: the ordered list asked for its line before the earlier elements were written");
+    end
+    controller.held_lines.delete(line);
+    wait_idle("contexts ordered");
+    if (controller.line_requests[line] != 2) begin
+      bench_error($sformatf("contexts: line requested %0d times, expected twice", controller.line_requests[line]));
+    end
+    line_version.delete(line);
+    check_counters("contexts");
+  endtask
+
+  // TEST: MRESET
+
+  task automatic core_reset_round(int round);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          done;
+    string       what;
+
+    what = $sformatf("mreset round %0d", round);
+    outputs.ready_percent = 60;
+    controller.latency_min = 40;
+    controller.latency_max = 200;
+    random_lists(6, 120);
+
+    // Mid-list in both directions
+    for (int cycle = 0; cycle < 20000; cycle++) begin
+      @(posedge fclk);
+      if (indices.in_list && scoreboard.lists_closed > 0 && !scoreboard.idle() &&
+          scoreboard.open_lists[0].taken > 0) begin
+        break;
+      end
+    end
+    if (round > 0) begin
+      feeder_enabled = 1'b0;
+      while (registers.busy) begin
+        @(posedge rclk);
+      end
+    end else begin
+      fork
+        begin
+          registers.access(1'b0, REG_ID, '0, data, done);
+          if (done && data !== ENGINE_ID) begin
+            bench_error($sformatf("%s: ID read over the reset returned %h", what, data));
+          end
+        end
+      join_none
+      repeat (2) @(posedge rclk);
+    end
+    #0.37;
+    pulse_resets(1'b1, 1'b0, 1'b0, 20.0, 0.0, 0.0);
+    $display("[%0t] %s: mrst_n released, %0d lists may end early", $time, what,
+             scoreboard.open_lists.size());
+
+    // First accesses after release
+    if (round == 1) begin
+      register_write(REG_CTX_PUSH, 32'h0);
+      read_status(status);
+      if (status[2:0] != 0 || !status[STATUS_OVERFLOW]) begin
+        bench_error($sformatf("%s: CTX_PUSH in the table clear gave STATUS %h", what, status));
+      end
+      register_write(REG_STATUS, 32'h0000_0020);
+    end else if (round == 2) begin
+      read_status(status);
+      if (!status[STATUS_FLUSHING]) begin
+        bench_error($sformatf("%s: first access after mrst_n read STATUS %h without flushing", what, status));
+      end
+    end
+
+    wait_started_lists_closed();
+    recover(1'b1, 1'b0, what);
+    check_aborted_flag(what);
+    outputs.ready_percent = 100;
+    wait_idle(what);
+    check_reopen(what);
+    check_counters(what);
+  endtask
+
+  task automatic test_mreset();
+    for (int round = 0; round < 3; round++) begin
+      core_reset_round(round);
+    end
+  endtask
+
+  // TEST: FRESET
+
+  task automatic test_freset();
+    logic [31:0]   list_indices[$];
+    logic [31:0]   fresh_indices[$];
+    list_context_t list_context;
+    logic [33:0]   held;
+    logic [33:0]   colliding;
+    logic [33:0]   chain;
+    logic [31:0]   status;
+    int            index_total;
+
+    // A held line, a probe colliding with it, and a 96-waiter chain on a third line
+    list_context = make_context(40'h07_4000_0000, 1'b0);
+    held = make_line(list_context, 10, 9'h1C4);
+    colliding = make_line(list_context, 20, 9'h1C4);
+    chain = make_line(list_context, 30, 9'h0B2);
+    controller.held_lines[held] = 1'b1;
+    controller.held_lines[chain] = 1'b1;
+    list_indices.push_back(index_in_line(list_context, held, 1));
+    list_indices.push_back(index_in_line(list_context, colliding, 2));
+    for (int i = 0; i < 96; i++) begin
+      list_indices.push_back(index_in_line(list_context, chain, i % 16));
+    end
+    send(list_context, list_indices);
+    index_total = list_indices.size();
+    wait_index_count(index_total, "freset");
+    random_lists(3, 60);
+
+    // Two contexts queued for lists that never come
+    wait_line_requested(chain, "freset");
+    while (next_context_list < scoreboard.lists_added) begin
+      @(posedge rclk);
+    end
+    feeder_enabled = 1'b0;
+    while (registers.busy) begin
+      @(posedge rclk);
+    end
+    push_context(make_context(40'h11_1111_1100, 1'b1));
+    push_context(make_context(40'h22_2222_2200, 1'b0));
+
+    controller.held_lines.delete(chain);
+    while (controller.pending_line(chain)) begin
+      @(posedge mclk);
+    end
+    repeat (6) @(posedge mclk);
+    #0.29;
+    pulse_resets(1'b0, 1'b1, 1'b0, 0.0, 12.0, 0.0);
+
+    // A list offered from the first fclk cycle after release, and taken only at reopen
+    random_indices(40, 0, fresh_indices);
+    send(make_context(40'h33_0000_0000, 1'b1), fresh_indices);
+    repeat (400) @(posedge mclk);
+    read_status(status);
+    if (!status[STATUS_FLUSHING]) begin
+      bench_error("freset: STATUS.flushing clear while a line of the flush is still held");
+    end
+    if (indices.lists_started > 0 && indices.list_start_time.exists(first_new_list)) begin
+      bench_error("freset: a list was taken while the flush waited for a held line");
+    end
+    controller.held_lines.delete(held);
+    recover(1'b0, 1'b1, "freset");
+    wait_idle("freset");
+    check_reopen("freset");
+    if (controller.line_requests.exists(colliding)) begin
+      bench_error("freset: a probe that waited in a replay queue was sent after the flush began");
+    end
+    if (controller.pending_count() != 0) begin
+      bench_error("freset: line requests still outstanding after the flush");
+    end
+    read_status(status);
+    if (status[2:0] != 0) begin
+      bench_error($sformatf("freset: %0d contexts queued after the lists", status[2:0]));
+    end
+
+    // Traffic after the flush
+    random_lists(8, 80);
+    wait_idle("freset after");
+  endtask
+
+  // TEST: RRESET
+
+  task automatic port_reset_round(logic [7:0] address, bit write, logic [31:0] wdata, int delay_cycles,
+                                  output logic [31:0] old_value, output logic [31:0] new_value);
+    logic [31:0] data;
+    bit          done;
+
+    register_read(address, old_value);
+    fork
+      registers.access(write, address, wdata, data, done);
+    join_none
+    @(posedge rclk);
+    repeat (delay_cycles) @(posedge rclk);
+    #2.3;
+    pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, 40.0);
+    register_read(address, new_value);
+  endtask
+
+  task automatic test_rreset();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] status;
+    logic [31:0] queued;
+
+    // Traffic runs through every register reset
+    random_lists(8, 150);
+    while (next_context_list < scoreboard.lists_added) begin
+      @(posedge rclk);
+    end
+    feeder_enabled = 1'b0;
+    while (registers.busy) begin
+      @(posedge rclk);
+    end
+    staging_known = 1'b0;
+
+    for (int delay = 0; delay < 4; delay++) begin
+      port_reset_round(REG_CTX_BASE_LO, 1'b1, 32'h1357_9BD0 + delay, delay, old_value, new_value);
+      if (new_value !== old_value && new_value !== 32'h1357_9BD0 + delay) begin
+        bench_error($sformatf("rreset: CTX_BASE_LO reads %h after a write cut off by rrst_n", new_value));
+      end
+      port_reset_round(REG_ID, 1'b0, '0, delay, old_value, new_value);
+      if (new_value !== ENGINE_ID) begin
+        bench_error($sformatf("rreset: first read after rrst_n returned ID %h", new_value));
+      end
+    end
+    wait_idle("rreset traffic");
+
+    // A push cut off by the reset leaves zero or one context, and the first push after adds one
+    push_context(make_context(40'h00_4400_0000, 1'b1));
+    read_status(status);
+    queued = status[2:0];
+    if (queued != 1) begin
+      bench_error($sformatf("rreset: %0d contexts after one push", queued));
+    end
+    port_reset_round(REG_CTX_PUSH, 1'b1, 32'h1, 1, old_value, new_value);
+    read_status(status);
+    if (status[2:0] != queued && status[2:0] != queued + 1) begin
+      bench_error($sformatf("rreset: %0d contexts after a push cut off by rrst_n, expected %0d or %0d",
+                            status[2:0], queued, queued + 1));
+    end
+    queued = status[2:0];
+    rrst_n = 1'b0;
+    #40;
+    rrst_n = 1'b1;
+    register_write(REG_CTX_PUSH, 32'h1);
+    read_status(status);
+    if (status[2:0] != queued + 1) begin
+      bench_error($sformatf("rreset: push in the first cycle after rrst_n left %0d contexts, expected %0d",
+                            status[2:0], queued + 1));
+    end
+    queued = status[2:0];
+
+    // The queued contexts all carry the same base, so the lists that use them can be predicted.
+    begin
+      logic [31:0] list_indices[$];
+
+      for (int n = 0; n < queued; n++) begin
+        random_indices($urandom_range(1, 30), 2, list_indices);
+        send(make_context(40'h00_4400_0000, 1'b1), list_indices);
+      end
+    end
+    restart_contexts();
+    next_context_list = scoreboard.lists_added;
+    wait_idle("rreset queued");
+    feeder_enabled = 1'b1;
+    check_counters("rreset");
+  endtask
+
+  // TEST: RESETS_MIN
+
+  real core_minimum = 5.0;
+  real fabric_minimum = 7.0;
+  real port_minimum = 40.0;
+
+  // A random traffic state, then the reset at an offset from a transfer between clocks.
+  task automatic minimum_reset_round(int kind, int offset);
+    logic [31:0] list_indices[$];
+    logic [31:0] data;
+    bit          done;
+    bit          core;
+    bit          fabric;
+    bit          port;
+    string       what;
+
+    what = $sformatf("resets_min kind %0d offset %0d", kind, offset);
+    random_lists($urandom_range(1, 3), 60);
+    repeat ($urandom_range(50, 400)) @(posedge mclk);
+
+    case (kind)
+      // mrst_n after an index beat enters the FIFO
+      0, 1: begin
+        random_indices(8, 0, list_indices);
+        send(random_context(), list_indices);
+        do begin
+          @(posedge fclk);
+        end while (!(fab_idx_valid && fab_idx_ready));
+        #(offset * (kind == 0 ? 1.0 : 0.8333) + 0.21);
+      end
+      // mrst_n or frst_n after a line return, while its beats cross to fclk
+      2, 8: begin
+        do begin
+          @(posedge mclk);
+        end while (!(mem_rsp_valid && mem_rsp_ready));
+        #(offset * 1.0 + 0.33);
+      end
+      // resets during a register access
+      3, 4: begin
+        while (next_context_list < scoreboard.lists_added && feeder_enabled) begin
+          @(posedge rclk);
+        end
+        feeder_enabled = 1'b0;
+        while (registers.busy) begin
+          @(posedge rclk);
+        end
+        fork
+          registers.access(1'b0, REG_ID, '0, data, done);
+        join_none
+        @(posedge rclk);
+        #(kind == 3 ? offset * 10.0 + 1.7 : offset * 5.0 + 0.6);
+      end
+      default: begin
+        #($urandom_range(0, 9999) * 0.001);
+      end
+    endcase
+
+    core = kind inside {0, 2, 4, 6, 7};
+    fabric = kind inside {1, 6, 7, 8};
+    port = kind inside {3, 6};
+    pulse_resets(core, fabric, port, kind == 6 ? port_minimum : (kind == 7 ? fabric_minimum : core_minimum),
+                 kind == 6 ? port_minimum : fabric_minimum, port_minimum);
+
+    if (core || fabric) begin
+      recover(core, fabric, what);
+    end else begin
+      feeder_enabled = 1'b1;
+    end
+    if (core) begin
+      wait_started_lists_closed();
+      check_aborted_flag(what);
+    end
+    if (kind inside {3, 4}) begin
+      expect_register(REG_ID, ENGINE_ID, {what, " ID"});
+    end
+
+    random_indices($urandom_range(1, 20), $urandom_range(3), list_indices);
+    send(random_context(), list_indices);
+    wait_idle(what);
+    check_reopen(what);
+    check_counters(what);
+  endtask
+
+  task automatic test_resets_min();
+    // Kinds: 0 mrst_n and 1 frst_n on the index crossing, 2 mrst_n and 8 frst_n on the beat count
+    // crossing, 3 rrst_n and 4 mrst_n during a register access, 6 all three together, 7 mrst_n with
+    // frst_n.
+    for (int offset = 0; offset < 6; offset++) begin
+      minimum_reset_round(0, offset);
+      minimum_reset_round(1, offset);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      minimum_reset_round(2, offset);
+      minimum_reset_round(8, offset);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      minimum_reset_round(3, offset);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      minimum_reset_round(4, offset);
+    end
+    for (int round = 0; round < 3; round++) begin
+      minimum_reset_round(6, round);
+      minimum_reset_round(7, round);
+    end
+  endtask
+
+  // TEST: WORKLOAD
+
+  // Largest count in any window of the given length, from event times and their counts.
+  function automatic longint busiest_window(realtime times[$], int counts[$], realtime from_time,
+                                            realtime to_time, realtime length);
+    longint best;
+    longint total;
+    int     tail;
+
+    tail = 0;
+    foreach (times[head]) begin
+      if (times[head] < from_time || times[head] > to_time) begin
+        continue;
+      end
+      total += counts[head];
+      while (times[tail] < from_time || times[head] - times[tail] >= length) begin
+        if (times[tail] >= from_time) begin
+          total -= counts[tail];
+        end
+        tail++;
+      end
+      if (total > best) begin
+        best = total;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic test_workload();
+    logic [31:0]   list_indices[$];
+    list_context_t list_context;
+    logic [33:0]   line;
+    realtime       phase_start;
+    realtime       phase_end;
+    longint        peak_indices;
+    longint        peak_words;
+    longint        elements_before;
+    longint        sustained;
+    int            pairs;
+    int            returns_before;
+
+    // Peak in: lane 0 on lines of pair 0 and lane 1 on lines of pair 1, eight 8-byte elements to a
+    // line, every line on its own set, no return until all 480 indices are taken, so each probe
+    // allocates or appends and no walker runs. The port count equals dispatch once the index FIFO
+    // has filled, so windows are counted from the first refused beat on.
+    list_context = make_context(40'h0A_0000_0000, 1'b1);
+    controller.hold_returns = 1'b1;
+    pairs = 30;
+    for (int n = 0; n < pairs; n++) begin
+      logic [33:0] even_line;
+      logic [33:0] odd_line;
+
+      even_line = make_line(list_context, 2 * n, {1'b0, n[0], 7'(n)});
+      odd_line = make_line(list_context, 2 * n + 1, {1'b1, n[0], 7'(n + 64)});
+      for (int slot = 0; slot < 8; slot++) begin
+        list_indices.push_back(index_in_line(list_context, even_line, slot));
+        list_indices.push_back(index_in_line(list_context, odd_line, slot));
+      end
+    end
+    while (next_context_list < scoreboard.lists_added) begin
+      @(posedge rclk);
+    end
+    indices.record = 1'b1;
+    indices.first_refusal = 0.0;
+    phase_start = $realtime;
+    send(list_context, list_indices);
+    wait_index_count(list_indices.size(), "workload peak in");
+    indices.record = 1'b0;
+    if (indices.first_refusal == 0.0) begin
+      bench_error("workload: the index port never pushed back, so the peak in was not reached");
+    end
+    peak_indices = busiest_window(indices.accept_time, indices.accept_lanes, indices.first_refusal,
+                                  $realtime, 32.0 * period_ns);
+
+    // Peak out: the 60 lines return oldest first with nothing else running, so both walkers walk
+    // eight-waiter chains with no append. The drain passes at most one beat per mclk cycle, so the
+    // port count never runs ahead of the reorder writes by more than the chain being walked.
+    outputs.record = 1'b1;
+    controller.return_order = 3;
+    controller.latency_min = 0;
+    controller.latency_max = 0;
+    controller.hold_returns = 1'b0;
+    wait_idle("workload peak");
+    outputs.record = 1'b0;
+    peak_words = busiest_window(outputs.take_time, outputs.take_words, 0.0, $realtime, 32.0 * period_ns);
+
+    // Sustained: random lists of both sizes, random returns, no back-pressure
+    controller.return_order = 0;
+    controller.latency_min = 20;
+    controller.latency_max = 150;
+    list_style = 1;
+    elements_before = scoreboard.elements_checked;
+    phase_start = $realtime;
+    for (int n = 0; n < 60; n++) begin
+      random_indices($urandom_range(16, 160), $urandom_range(3), list_indices);
+      send(random_context(), list_indices);
+    end
+    wait_idle("workload random");
+    phase_end = $realtime - 20.0 * period_ns;
+    sustained = (scoreboard.elements_checked - elements_before) * 1000.0 * period_ns / (phase_end - phase_start);
+    check_counters("workload");
+
+    $display("FIGURE peak_indices_per_kcycle %0d", peak_indices * 1000 / 32);
+    $display("FIGURE peak_elements_per_kcycle %0d", peak_words / 2 * 1000 / 32);
+    $display("FIGURE sustained_elements_per_kcycle %0d", sustained);
+    $display("FIGURE cycles %0d", longint'((phase_end - phase_start) / period_ns));
+    $display("FIGURE power_start_ns %0d", longint'(phase_start));
+    $display("FIGURE power_end_ns %0d", longint'(phase_end));
+  endtask
+
+  // SEQUENCE
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+
+    fork
+      context_feeder();
+    join_none
+
+    start_engine();
+    case (test_name)
+      "smoke":      test_smoke();
+      "coalesce":   test_coalesce();
+      "collide":    test_collide();
+      "missfull":   test_missfull();
+      "window":     test_window();
+      "contexts":   test_contexts();
+      "returns":    test_returns();
+      "mreset":     test_mreset();
+      "freset":     test_freset();
+      "rreset":     test_rreset();
+      "resets_min": test_resets_min();
+      "workload":   test_workload();
+      default:      bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
