@@ -73,9 +73,11 @@ set_false_path -hold -from [get_clocks mclk] -to [get_clocks rclk]
 
 # ASYNCHRONOUS RESETS
 # The resets assert at any time and release through the reset synchronizers, so
-# they get the crossing bound and no hold check.
+# they get the crossing bound at every register and no hold check. Their paths to
+# the port handshakes, which close as a reset asserts, have no clock and stay
+# untimed, since the bound would count the outside's output budget against them.
 set reset_inputs [get_ports {mrst_n frst_n rrst_n}]
-set_max_delay 833.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay 833.0 -ignore_clock_latency -from $reset_inputs -to [all_registers]
 set_false_path -hold -from $reset_inputs
 
 # SCAN PORTS

@@ -37,10 +37,11 @@ set_output_delay {*}$tester_side -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 # The tester holds the functional inputs and the resets steady and samples the
-# outputs against the scan clock, with the scan port budget.
+# outputs against the scan clock. Each side gets 40% of the period, because the
+# resets still reach the port handshakes through the synchronizer bypass.
 set held_inputs [get_ports {mrst_n frst_n rrst_n mem_req_ready mem_rsp_valid mem_rsp_tag* mem_rsp_data* fab_idx_valid fab_idx_data* fab_idx_keep* fab_idx_last fab_out_ready reg_req reg_write reg_addr* reg_wdata*}]
 set sampled_outputs [get_ports {mem_req_valid mem_req_addr* mem_req_tag* mem_rsp_ready fab_idx_ready fab_out_valid fab_out_data* fab_out_keep* fab_out_last reg_ack reg_rdata*}]
-set_input_delay {*}$tester_side -max 5000.0 $held_inputs
+set_input_delay {*}$tester_side -max 4000.0 $held_inputs
 set_input_delay {*}$tester_side -min 0.0 $held_inputs
-set_output_delay {*}$tester_side -max 4500.0 $sampled_outputs
+set_output_delay {*}$tester_side -max 4000.0 $sampled_outputs
 set_output_delay {*}$tester_side -min 0.0 $sampled_outputs
