@@ -355,8 +355,9 @@ module gather_engine_tb;
 
   // LISTS
 
-  int list_style = 0;      // 0 two indices a beat, 1 random lane patterns
-  int list_elements [int];
+  int          list_style = 0;      // 0 two indices a beat, 1 random lane patterns
+  int          list_elements [int];
+  logic [33:0] list_lines [int][$];
 
   function automatic int queue_list(list_context_t list_context, logic [31:0] list_indices[$]);
     expected_list list;
@@ -371,6 +372,7 @@ module gather_engine_tb;
     foreach (list_indices[i]) begin
       address = element_address(list_context, list_indices[i]);
       controller.add_demand(address[39:6]);
+      list_lines[list.number].push_back(address[39:6]);
     end
 
     position = 0;
@@ -619,6 +621,14 @@ module gather_engine_tb;
   function automatic void core_reset_end(bit register_overlap);
     scoreboard.core_reset();
     restart_contexts();
+    foreach (scoreboard.open_lists[i]) begin
+      if (!scoreboard.open_lists[i].started) begin
+        foreach (list_lines[scoreboard.open_lists[i].number][k]) begin
+          controller.add_demand(list_lines[scoreboard.open_lists[i].number][k]);
+        end
+      end
+    end
+    indices.pause = 1'b0;
     first_new_list = next_context_list;
     first_counted_list = next_context_list;
     requests_at_reset = controller.requests_seen;
