@@ -24,5 +24,7 @@ gui::show [string map [list @RESOLUTION@ $resolution @PICTURE@ $::env(PICTURE)] 
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  # Without the detailed view a large design is drawn without its cells.
+  gui::set_display_controls "Misc/Detailed view" visible true
   save_image -resolution @RESOLUTION@ @PICTURE@
 }] false

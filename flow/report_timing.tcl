@@ -15,7 +15,7 @@ foreach group {mclk fclk rclk {path delay} asynchronous} {
       lappend row - - 0
       continue
     }
-    set ends [find_timing_paths -path_group $group -path_delay $delay -corner $corner \
+    set ends [find_timing_paths -path_group [list $group] -path_delay $delay -corner $corner \
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     set worst ""
     set total 0.0
@@ -41,9 +41,9 @@ close $summary
 # WORST PATHS
 foreach group {mclk fclk rclk {path delay}} {
   set name [string map {" " _} $group]
-  report_checks -path_group $group -path_delay max -corner slow -group_path_count 30 \
+  report_checks -path_group [list $group] -path_delay max -corner slow -group_path_count 30 \
     -endpoint_path_count 1 -format end > $out/${name}_endpoints.txt
-  report_checks -path_group $group -path_delay max -corner slow -group_path_count 8 \
+  report_checks -path_group [list $group] -path_delay max -corner slow -group_path_count 8 \
     -endpoint_path_count 1 -fields {fanout cap slew} > $out/${name}_paths.txt
 }
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $out/hold_endpoints.txt
