@@ -108,6 +108,12 @@ Checks
   and sdc, but only with two shift-mode port entries added to a configuration in ``build/``; the
   committed configuration lacks them, and its sdc check fails on every port in shift mode.
 
+Picture
+-------
+
+The picture ``runs/placed_layout.png`` is drawn from this run's placed DEF by ``make layout-picture``
+(``flow/picture.tcl``).
+
 Not done
 --------
 
