@@ -10,7 +10,7 @@ ASAP7_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                  $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 
-.PHONY: synth equiv floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad
+.PHONY: synth equiv equiv-placed floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad
 
 # SYNTHESIS
 SYNTH_DIR     := $(DESIGN_DIR)/synth
@@ -26,17 +26,22 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs
-# in the resolved build folder with its inputs one level down.
-EQUIV_DIR = $(realpath $(BUILD))/$(TOP)/equiv
+# in the resolved build folder with its inputs one level down. equiv proves the
+# synthesized netlist, equiv-placed the placed one with its scan flops.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR     ?= $(realpath $(BUILD))/$(TOP)/equiv
 
-equiv: $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G MISS_DEPTH=$(MISS_DEPTH) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	python3 tools/drop_port.py scan_out < $(SYNTH_NETLIST) > $(EQUIV_DIR)/in/net.v
+	python3 tools/drop_port.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
+
+equiv-placed: $(DESIGN_DIR)/placed/$(TOP).v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=$(realpath $(BUILD))/$(TOP)/equiv_placed
 
 # LAYOUT
 # The layout flow takes the netlist above in place of its own synthesis.
@@ -90,6 +95,10 @@ $(DESIGN_DIR)/placed/$(TOP).def: $(ORFS_RESULTS)/3_place.odb
 	ODB=$< DEF=$@ $(LAYPNR) -exit -no_init tools/write_def.tcl > $(dir $@)write_def.log 2>&1
 	cp $(ORFS_RESULTS)/3_place.sdc $(dir $@)$(TOP).sdc
 	cp $(ORFS_RESULTS)/scan_chains.tsv $(dir $@)
+
+$(DESIGN_DIR)/placed/$(TOP).v: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(dir $@)
+	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_init tools/write_netlist.tcl > $(dir $@)write_netlist.log 2>&1
 
 placed-def: $(DESIGN_DIR)/placed/$(TOP).def
 
