@@ -100,7 +100,8 @@ side so that the same feed-through fits there.
 Checks
 ------
 
-* The netlist was proved equivalent to RTL 7606ef4, with ``scan_en`` held at 0 and the scan outputs
+* The synthesized netlist and the placed one, with its scan flops, chains and placement buffers,
+  were both proved equivalent to RTL 7606ef4, with ``scan_en`` held at 0 and the scan outputs
   removed.
 * The floorplan and scan target check passed on the placed DEF, and refused the broken copy for
   both of its faults (a memory turned to R180 and ``mem_req_valid`` moved to the north edge).
