@@ -17,125 +17,166 @@ module miss_queue #(
   output logic              stat_miss_sent
 );
 
-  localparam int INDEX_BITS = $clog2(MISS_DEPTH);
   localparam int COUNT_BITS = $clog2(MISS_DEPTH + 1);
-  localparam int PAIRS      = MISS_DEPTH * (MISS_DEPTH - 1) / 2;
   localparam int PASS_LIMIT = 16;
+  localparam int TREE_LEVELS = $clog2(MISS_DEPTH);
+  localparam int TREE_WIDTH  = 2 ** TREE_LEVELS;
 
-  typedef logic [INDEX_BITS-1:0] index_t;
   typedef logic [COUNT_BITS-1:0] count_t;
 
-  // Position of the age bit of entries i < j in the upper triangle.
-  function automatic int pair_bit(input int i, input int j);
-    return i * MISS_DEPTH - (i * (i + 1)) / 2 + (j - i - 1);
-  endfunction
-
-  function automatic index_t wrap(input int position);
-    return index_t'(position >= MISS_DEPTH ? position - MISS_DEPTH : position);
-  endfunction
-
   // DECLARATIONS
-  logic                              reset_active;
+  logic                          reset_active;
 
-  logic [MISS_DEPTH-1:0][33:0]       entry_line;
-  logic [MISS_DEPTH-1:0][8:0]        entry_tag;
-  logic [MISS_DEPTH-1:0]             entry_valid;
-  logic [MISS_DEPTH-1:0][4:0]        entry_passed;   // younger entries issued before it
-  logic [MISS_DEPTH-1:0]             entry_match;    // same DRAM bank and row as the group
-  logic [MISS_DEPTH-1:0]             entry_clk;
-  logic [PAIRS-1:0]                  first_older;    // bit (i, j): entry i arrived before entry j
+  // Entries are kept in arrival order from entry 0 and close up when one is issued.
+  logic [MISS_DEPTH-1:0][33:0]   entry_line;
+  logic [MISS_DEPTH-1:0][8:0]    entry_tag;
+  logic [MISS_DEPTH-1:0]         entry_valid;
+  logic [MISS_DEPTH-1:0][4:0]    entry_passed;   // younger entries issued before it
+  logic [MISS_DEPTH-1:0]         entry_match;    // valid, and same DRAM bank and row as the group
+  logic [MISS_DEPTH-1:0]         entry_clk;
+  count_t                        entry_count;
 
-  index_t [MISS_DEPTH-1:0]           free_list;
-  index_t                            free_read;
-  index_t                            free_write;
-  count_t                            free_count;
+  logic [1:0]                    lane_valid;     // one push lane per waiter pair
+  logic [1:0][33:0]              lane_line;
+  logic [1:0][8:0]               lane_tag;
+  logic [1:0]                    lane_match;
+  logic [1:0]                    push_count;
+  count_t                        tail;           // first free entry after this cycle's issue
+  logic [MISS_DEPTH-1:0]         lane_0_at_count;
+  logic [MISS_DEPTH-1:0]         lane_0_below_count;
+  logic [MISS_DEPTH-1:0]         lane_1_at_count;
+  logic [MISS_DEPTH-1:0]         lane_1_below_count;
+  logic [MISS_DEPTH-1:0]         take_lane_0;
+  logic [MISS_DEPTH-1:0]         take_lane_1;
+  logic [MISS_DEPTH-1:0]         take_above;
+  logic [MISS_DEPTH-1:0]         entry_load;
+  logic [MISS_DEPTH-1:0]         compare;        // stored line against the group
 
-  logic [2:0]                        push_count;
-  logic [3:0]                        rank_active;
-  logic [3:0][1:0]                   rank_port;
-  index_t [3:0]                      rank_entry;
-  logic [3:0][33:0]                  rank_line;
-  logic [3:0][8:0]                   rank_tag;
-  logic [MISS_DEPTH-1:0]             entry_write;
-  logic [MISS_DEPTH-1:0][1:0]        entry_write_rank;
-  logic [MISS_DEPTH-1:0][33:0]       entry_line_next;
+  logic [27:0]                   group;          // {DRAM bank, row} being issued
+  logic                          group_stale;    // entry_match still refers to the old group
+  logic                          first_urgent;
+  logic                          any_match;
+  logic                          pick_from_match;
+  logic [MISS_DEPTH-1:0]         match_above;
+  logic [MISS_DEPTH-1:0]         at_or_above;    // thermometer from the picked entry up
+  logic [2*TREE_WIDTH-1:0]       tree_any;       // node n has children 2n and 2n+1
+  logic [2*TREE_WIDTH-1:0][42:0] tree_entry;
+  logic                          pick_valid;
+  logic [33:0]                   pick_line;
+  logic [8:0]                    pick_tag;
+  logic                          issue;
 
-  logic [27:0]                       group;          // {DRAM bank, row} being issued
-  logic                              group_stale;    // entry_match still refers to the old group
-  logic [MISS_DEPTH-1:0]             urgent;
-  logic [MISS_DEPTH-1:0]             candidate;
-  logic                              any_urgent;
-  logic                              any_match;
-  logic                              pick_from_match;
-  logic [MISS_DEPTH-1:0][MISS_DEPTH-1:0] older_than;  // [i][j]: entry j arrived before entry i
-  logic [MISS_DEPTH-1:0]             pick;
-  logic [MISS_DEPTH-1:0]             overtaken;
-  logic                              pick_valid;
-  index_t                            pick_index;
-  logic [33:0]                       pick_line;
-  logic [8:0]                        pick_tag;
-  logic                              issue;
-
-  logic                              request_valid;
-  logic [33:0]                       request_line;
-  logic [8:0]                        request_tag;
+  logic                          request_valid;
+  logic [33:0]                   request_line;
+  logic [8:0]                    request_tag;
 
   assign reset_active = ~rst_n;
 
-  // PUSH RANKS
-  // The pushes of one cycle take free-list entries in port order, so port order is also age order.
+  // PUSH LANES
+  // An allocation needs its pair's waiter port, so each pair pushes at most one miss per cycle.
   always_comb begin
-    push_count = '0;
-    rank_active = '0;
-    rank_port = '0;
-    for (int p = 0; p < 4; p++) begin
-      if (push_valid[p]) begin
-        rank_active[push_count[1:0]] = 1'b1;
-        rank_port[push_count[1:0]] = 2'(p);
-        push_count = push_count + 3'd1;
+    for (int p = 0; p < 2; p++) begin
+      lane_valid[p] = push_valid[2*p] || push_valid[2*p+1];
+      lane_line[p] = push_valid[2*p] ? push_line[2*p] : push_line[2*p+1];
+      lane_tag[p] = push_valid[2*p] ? push_tag[2*p] : push_tag[2*p+1];
+      lane_match[p] = lane_line[p][33:6] == group;
+    end
+    push_count = 2'(lane_valid[0]) + 2'(lane_valid[1]);
+  end
+
+  // PICK
+  // Entries sit in arrival order, and an issue passes over every older entry, so entry 0 is both
+  // the oldest and the one passed over most often. The age limit therefore only ever forces
+  // entry 0, and the pick is entry 0 or the first entry of the group.
+  // The match bits lag a change of group by one cycle. In that cycle entry 0 goes out and the
+  // group stays, so a stale match never pulls the queue to a third row.
+  always_comb begin
+    first_urgent = entry_valid[0] && entry_passed[0] == 5'(PASS_LIMIT);
+    any_match = |entry_match && !group_stale;
+    pick_from_match = any_match && !first_urgent;
+    match_above = entry_match;
+    for (int step = 1; step < MISS_DEPTH; step = step * 2) begin
+      match_above = match_above | (match_above << step);
+    end
+    at_or_above = pick_from_match ? match_above : entry_valid;
+    pick_valid = entry_valid[0];
+
+    // first matching entry as a tree of 2:1 muxes, about six gates deep
+    for (int i = 0; i < TREE_WIDTH; i++) begin
+      if (i < MISS_DEPTH) begin
+        tree_any[TREE_WIDTH + i] = entry_match[i];
+        tree_entry[TREE_WIDTH + i] = {entry_line[i], entry_tag[i]};
+      end else begin
+        tree_any[TREE_WIDTH + i] = 1'b0;
+        tree_entry[TREE_WIDTH + i] = '0;
       end
     end
-    for (int r = 0; r < 4; r++) begin
-      rank_entry[r] = free_list[wrap(int'(free_read) + r)];
-      rank_line[r] = push_line[rank_port[r]];
-      rank_tag[r] = push_tag[rank_port[r]];
+    for (int n = TREE_WIDTH - 1; n >= 1; n--) begin
+      tree_any[n] = tree_any[2*n] || tree_any[2*n+1];
+      tree_entry[n] = tree_any[2*n] ? tree_entry[2*n] : tree_entry[2*n+1];
     end
+    tree_any[0] = 1'b0;
+    tree_entry[0] = '0;
+    {pick_line, pick_tag} = pick_from_match ? tree_entry[1] : {entry_line[0], entry_tag[0]};
   end
+
+  assign issue = pick_valid && (!request_valid || mem_req_ready);
+
+  // ENTRY MOVES
+  // Entries above the issued one move down by one, and pushes land at the new tail in pair order.
+  // Both tail positions are decoded from the count, so the port's ready only picks one of them.
+  assign tail = entry_count - count_t'(issue);
 
   always_comb begin
     for (int i = 0; i < MISS_DEPTH; i++) begin
-      entry_write[i] = 1'b0;
-      entry_write_rank[i] = '0;
-      for (int r = 0; r < 4; r++) begin
-        if (rank_active[r] && rank_entry[r] == index_t'(i)) begin
-          entry_write[i] = 1'b1;
-          entry_write_rank[i] = 2'(r);
-        end
-      end
-      entry_line_next[i] = entry_write[i] ? rank_line[entry_write_rank[i]] : entry_line[i];
+      lane_0_at_count[i] = lane_valid[0] && entry_count == count_t'(i);
+      lane_0_below_count[i] = lane_valid[0] && entry_count == count_t'(i + 1);
+      lane_1_at_count[i] = lane_valid[1] && entry_count + count_t'(lane_valid[0]) == count_t'(i);
+      lane_1_below_count[i] = lane_valid[1] && entry_count + count_t'(lane_valid[0]) == count_t'(i + 1);
+      take_lane_0[i] = issue ? lane_0_below_count[i] : lane_0_at_count[i];
+      take_lane_1[i] = issue ? lane_1_below_count[i] : lane_1_at_count[i];
+      take_above[i] = issue && entry_valid[i] && at_or_above[i] && !take_lane_0[i] && !take_lane_1[i];
+      entry_load[i] = take_lane_0[i] || take_lane_1[i] || take_above[i];
+      compare[i] = entry_line[i][33:6] == group;
     end
   end
 
   // ENTRY STORAGE
   for (genvar i = 0; i < MISS_DEPTH; i++) begin : g_entry
+    logic [33:0] line;
+    logic [8:0]  tag;
+    logic [33:0] line_above;
+    logic [8:0]  tag_above;
+
+    if (i < MISS_DEPTH - 1) begin : g_above
+      assign line_above = entry_line[i+1];
+      assign tag_above = entry_tag[i+1];
+    end else begin : g_top
+      assign line_above = '0;
+      assign tag_above = '0;
+    end
+
     clock_gate u_gate (
       .clk          (clk),
-      .enable       (entry_write[i]),
+      .enable       (entry_load[i]),
       .test_enable  (scan_en),
       .reset_active (reset_active),
       .gated_clk    (entry_clk[i])
     );
 
-    logic [33:0] line;
-    logic [8:0]  tag;
-
     always_ff @(posedge entry_clk[i]) begin
       if (!rst_n) begin
         line <= '0;
         tag <= '0;
+      end else if (take_lane_0[i]) begin
+        line <= lane_line[0];
+        tag <= lane_tag[0];
+      end else if (take_lane_1[i]) begin
+        line <= lane_line[1];
+        tag <= lane_tag[1];
       end else begin
-        line <= rank_line[entry_write_rank[i]];
-        tag <= rank_tag[entry_write_rank[i]];
+        line <= line_above;
+        tag <= tag_above;
       end
     end
 
@@ -143,127 +184,53 @@ module miss_queue #(
     assign entry_tag[i] = tag;
   end
 
+  // ENTRY STATE
+  // The match bit of a moved entry is its compare in the old place, so no compare waits for a move.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_passed <= '0;
       entry_match <= '0;
+      entry_count <= '0;
     end else begin
       for (int i = 0; i < MISS_DEPTH; i++) begin
-        if (entry_write[i]) begin
+        if (take_lane_0[i] || take_lane_1[i]) begin
           entry_valid[i] <= 1'b1;
           entry_passed[i] <= '0;
-        end else if (issue && pick[i]) begin
-          entry_valid[i] <= 1'b0;
-        end else if (issue && overtaken[i] && !urgent[i]) begin
-          entry_passed[i] <= entry_passed[i] + 5'd1;
-        end
-        entry_match[i] <= entry_line_next[i][33:6] == group;
-      end
-    end
-  end
-
-  // AGE ORDER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_older <= '0;
-    end else begin
-      for (int i = 0; i < MISS_DEPTH; i++) begin
-        for (int j = i + 1; j < MISS_DEPTH; j++) begin
-          if (entry_write[i] && entry_write[j]) begin
-            first_older[pair_bit(i, j)] <= entry_write_rank[i] < entry_write_rank[j];
-          end else if (entry_write[i] || entry_write[j]) begin
-            first_older[pair_bit(i, j)] <= entry_write[j];
+          entry_match[i] <= take_lane_0[i] ? lane_match[0] : lane_match[1];
+        end else if (take_above[i]) begin
+          if (i < MISS_DEPTH - 1) begin
+            entry_valid[i] <= entry_valid[(i+1) % MISS_DEPTH];
+            entry_passed[i] <= entry_passed[(i+1) % MISS_DEPTH];
+            entry_match[i] <= entry_valid[(i+1) % MISS_DEPTH] && compare[(i+1) % MISS_DEPTH];
+          end else begin
+            entry_valid[i] <= 1'b0;
+            entry_passed[i] <= '0;
+            entry_match[i] <= 1'b0;
           end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < MISS_DEPTH; i++) begin
-      for (int j = 0; j < MISS_DEPTH; j++) begin
-        if (j < i) begin
-          older_than[i][j] = first_older[pair_bit(j, i)];
-        end else if (j > i) begin
-          older_than[i][j] = !first_older[pair_bit(i, j)];
         end else begin
-          older_than[i][j] = 1'b0;
+          if (issue && entry_valid[i] && entry_passed[i] != 5'(PASS_LIMIT)) begin
+            entry_passed[i] <= entry_passed[i] + 5'd1;
+          end
+          entry_match[i] <= entry_valid[i] && compare[i];
         end
       end
-    end
-  end
-
-  // FREE LIST
-  // Issued entries go to the tail, and the pushes of a cycle take the next ones from the head.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < MISS_DEPTH; i++) begin
-        free_list[i] <= index_t'(i);
-      end
-      free_read <= '0;
-      free_write <= '0;
-      free_count <= count_t'(MISS_DEPTH);
-    end else begin
-      if (issue) begin
-        free_list[free_write] <= pick_index;
-        free_write <= wrap(int'(free_write) + 1);
-      end
-      free_read <= wrap(int'(free_read) + int'(push_count));
-      free_count <= free_count - count_t'(push_count) + count_t'(issue);
+      entry_count <= tail + count_t'(push_count);
     end
   end
 
   // HOLD FLAG
-  // An allocation needs its pair's waiter port, so at most two pushes are decided per cycle. The
-  // flag is one cycle late and the pushes one cycle more, so four entries cover both.
+  // The flag is one cycle late and the pushes one cycle more. With at most two pushes decided per
+  // cycle, four free entries cover both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_hold <= 1'b0;
     end else begin
-      miss_hold <= free_count < count_t'(push_count) + count_t'(4);
+      miss_hold <= entry_count + count_t'(push_count) > count_t'(MISS_DEPTH - 4);
     end
   end
 
-  // PICK
-  // The match bits lag a change of group by one cycle. In that cycle the oldest entry goes out and
-  // the group stays, so a stale match never pulls the queue to a third row.
-  always_comb begin
-    for (int i = 0; i < MISS_DEPTH; i++) begin
-      urgent[i] = entry_valid[i] && entry_passed[i] == 5'(PASS_LIMIT);
-    end
-    any_urgent = |urgent;
-    any_match = |(entry_valid & entry_match) && !group_stale;
-    pick_from_match = !any_urgent && any_match;
-    if (any_urgent) begin
-      candidate = urgent;
-    end else if (any_match) begin
-      candidate = entry_valid & entry_match;
-    end else begin
-      candidate = entry_valid;
-    end
-    for (int i = 0; i < MISS_DEPTH; i++) begin
-      pick[i] = candidate[i] && !(|(candidate & older_than[i]));
-    end
-    for (int i = 0; i < MISS_DEPTH; i++) begin
-      overtaken[i] = 1'b0;
-      for (int j = 0; j < MISS_DEPTH; j++) begin
-        overtaken[i] = overtaken[i] | (pick[j] & older_than[j][i]);
-      end
-    end
-    pick_valid = |entry_valid;
-    pick_index = '0;
-    pick_line = '0;
-    pick_tag = '0;
-    for (int i = 0; i < MISS_DEPTH; i++) begin
-      pick_index = pick_index | ({INDEX_BITS{pick[i]}} & index_t'(i));
-      pick_line = pick_line | ({34{pick[i]}} & entry_line[i]);
-      pick_tag = pick_tag | ({9{pick[i]}} & entry_tag[i]);
-    end
-  end
-
-  assign issue = pick_valid && (!request_valid || mem_req_ready);
-
+  // GROUP
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group <= '0;
@@ -299,12 +266,13 @@ module miss_queue #(
   assign mem_req_addr  = request_line;
   assign mem_req_tag   = request_tag;
 
-  assign miss_empty = free_count == count_t'(MISS_DEPTH) && !(|push_valid) && !request_valid;
+  assign miss_empty = entry_count == '0 && !(|push_valid) && !request_valid;
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (count_t'(push_count) <= free_count);
+      assert (!(push_valid[0] && push_valid[1]) && !(push_valid[2] && push_valid[3]));
+      assert (tail + count_t'(push_count) <= count_t'(MISS_DEPTH));
     end
   end
 
