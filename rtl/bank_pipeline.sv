@@ -91,8 +91,8 @@ module bank_pipeline #(
 
   entry_t            read_data;
   entry_t            bypass_entry;
-  logic [6:0]        bypass_set;
-  logic              bypass_valid;
+  logic              bypass_hit;          // the decide reads the entry written at its read edge
+  logic              bypass_tag_match;
   entry_t            data;
   logic              data_pending;
   logic              tag_match;
@@ -116,7 +116,7 @@ module bank_pipeline #(
 
   logic [7:0]        pending_count;
   logic [33:0]       current_line;
-  logic [19:0]       unused_spare;
+  logic [44:0]       unused_fields;      // spare bits, and a tag that is compared before the bypass
 
   // TABLE CLEAR
   always_ff @(posedge clk) begin
@@ -239,17 +239,11 @@ module bank_pipeline #(
       next_consumed = choose(replay_base & ~own_slot, queue_count != 4'd0, queue_first);
     end
     next_held = choose(replay_base, queue_count != 4'd0, queue_first);
-    if (clearing) begin
-      next = '0;
-    end else if (held) begin
-      next = next_held;
-    end else begin
-      next = next_consumed;
-    end
+    next = held ? next_held : next_consumed;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clearing) begin
       current <= '0;
     end else begin
       current <= next;
@@ -257,7 +251,8 @@ module bank_pipeline #(
   end
 
   // TABLE
-  assign table_read = next.kind != OP_IDLE;
+  // The read enable looks only at registers, so it may read for an operation that is then held.
+  assign table_read = !clearing && (return_valid || (|replay_base) || queue_count != 4'd0);
 
   sram_2p_128x64 u_table (
     .write_clk    (clk),
@@ -273,25 +268,27 @@ module bank_pipeline #(
 
   // BYPASS
   // The table returns the old row when it is written at the read edge, so the decide takes the
-  // entry it wrote itself in the cycle before.
+  // entry it wrote itself in the cycle before. A write means the decided operation leaves, so the
+  // compare uses that choice alone and the bypass select is a flop, not a loop path. The tag
+  // compare against the written entry is made ahead too, so the bypass mux is not in front of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bypass_valid <= 1'b0;
-      bypass_set <= '0;
+      bypass_hit <= 1'b0;
+      bypass_tag_match <= 1'b0;
       bypass_entry <= '0;
     end else begin
-      bypass_valid <= table_write;
-      bypass_set <= table_write_set;
+      bypass_hit <= table_write && !clearing && next_consumed.set == current.set;
+      bypass_tag_match <= table_write_data.tag == next_consumed.probe.tag;
       bypass_entry <= table_write_data;
     end
   end
 
-  assign data = bypass_valid && bypass_set == current.set ? bypass_entry : read_data;
+  assign data = bypass_hit ? bypass_entry : read_data;
 
   // DECIDE
-  assign unused_spare   = data.spare;
+  assign unused_fields  = {data.spare, data.tag};
   assign data_pending   = data.state == STATE_PENDING;
-  assign tag_match      = data.tag == current.probe.tag;
+  assign tag_match      = bypass_hit ? bypass_tag_match : read_data.tag == current.probe.tag;
   assign count_plus_one = data.count + 9'd1;
 
   assign is_return = current.kind == OP_RETURN;
