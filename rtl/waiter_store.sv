@@ -40,6 +40,7 @@ module waiter_store (
   logic         release_valid;      // walker read of the previous cycle
   logic [7:0]   release_entry;
   logic [8:0]   live_count;
+  logic         consume_last;       // bank write of the previous cycle
 
   // PORT ARBITRATION
   // Requests and the walker claim are registered, so the grant is ready early in the bank loop.
@@ -156,16 +157,21 @@ module waiter_store (
   end
 
   // LIVE WAITERS
+  // Counted a cycle late from registered events, to keep the adder out of the bank loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      consume_last <= 1'b0;
       live_count <= '0;
-    end else if (consume && !release_valid) begin
-      live_count <= live_count + 9'd1;
-    end else if (release_valid && !consume) begin
-      live_count <= live_count - 9'd1;
+    end else begin
+      consume_last <= consume;
+      if (consume_last && !release_valid) begin
+        live_count <= live_count + 9'd1;
+      end else if (release_valid && !consume_last) begin
+        live_count <= live_count - 9'd1;
+      end
     end
   end
 
-  assign waiters_free_all = live_count == 9'd0;
+  assign waiters_free_all = live_count == 9'd0 && !consume_last;
 
 endmodule
