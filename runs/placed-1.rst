@@ -105,6 +105,9 @@ Checks
   removed.
 * The floorplan and scan target check passed on the placed DEF, and refused the broken copy for
   both of its faults (a memory turned to R180 and ``mem_req_valid`` moved to the north edge).
+* Sign-off's placement, grid and macros checks passed on the placed DEF (legal placement and taps,
+  every supply pin on the grid, memories inside the die and on grid), run from a configuration in
+  ``build/`` that points at the placed DEF.
 * The early sign-off run on the placed DEF passed lock, placement (taps), constrained, exceptions
   and sdc, but only with two shift-mode port entries added to a configuration in ``build/``; the
   committed configuration lacks them, and its sdc check fails on every port in shift mode.
