@@ -23,19 +23,18 @@ module register_port (
   // RCLK SIDE
   // ==========================================================================
 
-  logic        request;        // level request to mclk
-  logic        held_write;
-  logic [5:0]  held_word;
-  logic [31:0] held_wdata;
-  logic        ack_sync;
-  logic        sample;
-  logic [1:0]  ack_wait;
-  logic        confirm;
-  logic        ack_level;
-  logic        idle;
-  logic [31:0] rdata_sample;
-  logic        acknowledge;    // level acknowledge from mclk
-  logic [31:0] result;
+  logic             request;       // level request to mclk
+  logic             held_write;
+  logic [5:0]       held_word;
+  logic [31:0]      held_wdata;
+  logic             ack_sync;
+  logic             waiting;
+  logic             done;
+  logic             ack_level;
+  logic             idle;
+  logic [1:0][31:0] result_samples;
+  logic             acknowledge;   // level acknowledge from mclk
+  logic [31:0]      result;
 
   sync_2ff u_sync_ack (
     .clk (rclk),
@@ -43,14 +42,9 @@ module register_port (
     .q   (ack_sync)
   );
 
-  assign idle = ~request & ~ack_sync & ~ack_level & (ack_wait == 2'b00);
-  assign sample = request & ack_sync;
-
-  // The result is sampled at the first sight of the acknowledge and passed on only if the
-  // acknowledge was still high at that sample, which the synchronizer shows two cycles later. A
-  // core reset clears acknowledge and result together, so a cleared result never reaches the host,
-  // and the request is raised again for the access after the reset.
-  assign confirm = ack_wait[1] & ack_sync;
+  assign idle = ~request & ~ack_sync & ~ack_level;
+  assign waiting = request & ~ack_sync;
+  assign done = request & ack_sync;
 
   always_ff @(posedge rclk) begin
     if (!rclk_rst_n) begin
@@ -63,20 +57,20 @@ module register_port (
       held_write <= reg_write;
       held_word <= reg_addr[7:2];
       held_wdata <= reg_wdata;
-    end else if (sample) begin
+    end else if (done) begin
       request <= 1'b0;
     end
   end
 
+  // The result is sampled in every waiting cycle, and the acknowledge takes the sample from the
+  // edge at which the synchronizer caught it high. A core reset clears result and acknowledge at
+  // one edge, so that sample is never a cleared result, and a lost acknowledge leaves the request
+  // up for the access after the reset.
   always_ff @(posedge rclk) begin
     if (!rclk_rst_n) begin
-      ack_wait <= '0;
-      rdata_sample <= '0;
-    end else begin
-      ack_wait <= {ack_wait[0], sample};
-      if (sample) begin
-        rdata_sample <= result;
-      end
+      result_samples <= '0;
+    end else if (waiting) begin
+      result_samples <= {result_samples[0], result};
     end
   end
 
@@ -84,9 +78,9 @@ module register_port (
     if (!rclk_rst_n) begin
       ack_level <= 1'b0;
       reg_rdata <= '0;
-    end else if (confirm) begin
+    end else if (done) begin
       ack_level <= 1'b1;
-      reg_rdata <= rdata_sample;
+      reg_rdata <= result_samples[1];
     end else if (!reg_req) begin
       ack_level <= 1'b0;
     end
@@ -104,6 +98,7 @@ module register_port (
     CONFIRM,
     ACCESS,
     RESULT,
+    ANNOUNCE,
     DONE
   } port_state_t;
 
@@ -146,6 +141,9 @@ module register_port (
           state <= RESULT;
         end
         RESULT: begin
+          state <= ANNOUNCE;
+        end
+        ANNOUNCE: begin
           state <= DONE;
           acknowledge <= 1'b1;
         end
@@ -177,6 +175,7 @@ module register_port (
   // The register write enable closes at once when the core reset is asserted.
   assign access = mclk_rst_n & (state == ACCESS);
 
+  // The result settles a cycle before the acknowledge rises, so rclk never samples it changing.
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
       result <= '0;
