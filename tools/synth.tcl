@@ -30,10 +30,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# MARGINS
+# The second placement lost about 50 ps against the estimate on fabric paths, so
+# synthesis aims 5% past the layout's derate between registers and 50 ps past the
+# budgets at the inputs.
+set_layout_estimate -figures {derate 0.05}
+
 # DESIGN
 read_rtl -top $top -parameter MISS_DEPTH=$miss_depth -ignore_assertions $sources
 link_design $top
 read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+set_path_margin 50 -from [all_inputs]
 
 # The clock gates are instantiated by hand and stay, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
