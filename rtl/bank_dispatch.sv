@@ -46,7 +46,7 @@ module bank_dispatch (
   output logic             stat_list
 );
 
-  localparam int STEER_DEPTH = 4;
+  localparam int STEER_DEPTH = 5;   // a beat holds its credit for five cycles at full rate
 
   // ==========================================================================
   // FLUSH AND TABLE CLEAR
