@@ -58,8 +58,7 @@ module index_fifo (
   logic [3:0]           write_gray;
   logic [3:0]           read_gray;       // driven on the core side
   logic [3:0]           read_gray_sync;
-  logic [3:0]           read_gray_f;
-  logic [3:0]           used_next;
+  logic [3:0]           used;
 
   sync_2ff u_sync_open (
     .clk (fclk),
@@ -140,32 +139,17 @@ module index_fifo (
   end
 
   // Read pointer from mclk
-  // The extra stage after the synchronizer keeps a pointer reset in mclk behind the reset state,
-  // which crosses in two stages and closes the port first.
+  // A read pointer cleared by a core reset can arrive here with the reset state at the earliest,
+  // and the port is closed from then on, so two stages suffice on this side.
   sync_2ff #(.WIDTH(4)) u_sync_read_ptr (
     .clk (fclk),
     .d   (read_gray),
     .q   (read_gray_sync)
   );
 
-  always_ff @(posedge fclk) begin
-    if (!fclk_rst_n) begin
-      read_gray_f <= '0;
-    end else begin
-      read_gray_f <= read_gray_sync;
-    end
-  end
-
-  // Space for the next beat
-  assign used_next = write_ptr_next + 4'(store) - from_gray(read_gray_f);
-
-  always_ff @(posedge fclk) begin
-    if (!fclk_rst_n || !core_reset_n_f) begin
-      space <= 1'b0;
-    end else begin
-      space <= used_next < 4'd8;
-    end
-  end
+  // Space for a beat taken now, counting the one in the input register
+  assign used = write_ptr_next - from_gray(read_gray_sync);
+  assign space = used < 4'd8;
 
   // ==========================================================================
   // STORAGE
