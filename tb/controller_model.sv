@@ -55,7 +55,6 @@ module controller_model
   bit       previous_stalled;
   realtime  last_return_time;
   realtime  last_edge_time;
-  realtime  last_reset_change;
   logic [33:0] previous_addr;
   logic [8:0]  previous_tag;
 
@@ -215,12 +214,8 @@ module controller_model
     last_edge_time = $realtime;
   end
 
-  always @(mrst_n) begin
-    last_reset_change = $realtime;
-  end
-
   always @(mem_rsp_ready) begin
-    if ($realtime != last_edge_time && $realtime != last_reset_change && $realtime > 0) begin
+    if ($realtime != last_edge_time && !(mem_rsp_ready === 1'b0 && !mrst_n) && $realtime > 0) begin
       bench_error("mem_rsp_ready changed between mclk edges");
     end
   end

@@ -278,12 +278,12 @@ module gather_engine_tb;
 
   // CONTEXT FEEDER
 
-  // Contexts are pushed in list order, never into a full queue: a context counts as popped once
-  // its list has closed at the output, and STATUS is read when that bound says full.
+  // Contexts are pushed in list order, never into a full queue: the feeder counts its own pushes
+  // on top of the queue depth from its last STATUS read, and reads STATUS again at four.
   list_context_t planned_contexts [int];
   int            next_context_list;
   int            first_context_list;
-  int            contexts_pushed;
+  int            queued_bound;
   bit            feeder_enabled;
   bit            staging_known;
   logic [39:0]   staging_base;
@@ -291,9 +291,13 @@ module gather_engine_tb;
 
   bit pushing;
 
+  // A reset between the staging writes and the push ends the sequence, because the queue that
+  // the push was meant for is gone.
   task automatic push_context(list_context_t list_context);
     logic [39:0] base;
+    int          epoch;
 
+    epoch = reset_epoch;
     pushing = 1'b1;
     base = list_context.base;
     if (!staging_known || staging_base[31:0] != base[31:0]) begin
@@ -302,18 +306,15 @@ module gather_engine_tb;
     if (!staging_known || staging_base[39:32] != base[39:32]) begin
       register_write(REG_CTX_BASE_HI, {24'd0, base[39:32]});
     end
-    staging_base = base;
-    staging_known = 1'b1;
-    register_write(REG_CTX_PUSH, {30'd0, list_context.ordered, list_context.wide});
+    if (epoch == reset_epoch) begin
+      staging_base = base;
+      staging_known = 1'b1;
+      register_write(REG_CTX_PUSH, {30'd0, list_context.ordered, list_context.wide});
+    end else begin
+      staging_known = 1'b0;
+    end
     pushing = 1'b0;
   endtask
-
-  function automatic int contexts_popped_bound();
-    int closed;
-
-    closed = scoreboard.closed_through - first_context_list + 1;
-    return closed < 0 ? 0 : closed;
-  endfunction
 
   task automatic context_feeder();
     logic [31:0] status;
@@ -325,16 +326,19 @@ module gather_engine_tb;
         continue;
       end
       epoch = reset_epoch;
-      if (contexts_pushed - contexts_popped_bound() >= 4) begin
+      if (queued_bound >= 4) begin
         read_status(status);
-        if (status[2:0] >= 4 || !feeder_enabled || epoch != reset_epoch) begin
+        if (epoch == reset_epoch) begin
+          queued_bound = status[2:0];
+        end
+        if (queued_bound >= 4 || !feeder_enabled || epoch != reset_epoch) begin
           repeat (4) @(posedge rclk);
           continue;
         end
       end
       push_context(planned_contexts[next_context_list]);
       if (epoch == reset_epoch) begin
-        contexts_pushed++;
+        queued_bound++;
         next_context_list++;
       end
     end
@@ -350,7 +354,7 @@ module gather_engine_tb;
       end
     end
     first_context_list = next_context_list;
-    contexts_pushed = 0;
+    queued_bound = 0;
   endfunction
 
   // LISTS
@@ -680,6 +684,9 @@ module gather_engine_tb;
     join
     if (fabric) begin
       first_new_list = scoreboard.lists_added;
+      next_context_list = first_new_list;
+      first_context_list = first_new_list;
+      queued_bound = 0;
     end
   endtask
 
@@ -705,14 +712,14 @@ module gather_engine_tb;
     if (fabric && !core && stale != 0) begin
       logic [31:0] none[$];
 
-      restart_contexts();
+      if (scoreboard.lists_added != first_new_list) begin
+        bench_error($sformatf("%s: bench queued lists before a stale context was used up", what));
+      end
       for (int n = 0; n < stale; n++) begin
         void'(queue_list(make_context('0, 1'b0), none));
       end
-      contexts_pushed = stale;
+      queued_bound = stale;
       next_context_list = scoreboard.lists_added;
-    end else begin
-      restart_contexts();
     end
     feeder_enabled = 1'b1;
   endtask
@@ -756,7 +763,7 @@ module gather_engine_tb;
 
   task automatic wait_started_lists_closed();
     for (int cycle = 0; cycle < 20000; cycle++) begin
-      if (scoreboard.idle() || !scoreboard.open_lists[0].started) begin
+      if (scoreboard.idle() || !scoreboard.open_lists[0].abortable) begin
         return;
       end
       @(posedge mclk);
@@ -1061,6 +1068,7 @@ module gather_engine_tb;
     end
     restart_contexts();
     next_context_list = scoreboard.lists_added;
+    queued_bound = 4;
     wait_idle("contexts full queue");
     read_status(status);
     if (status[2:0] != 3'd0) begin
@@ -1333,6 +1341,7 @@ module gather_engine_tb;
     end
     restart_contexts();
     next_context_list = scoreboard.lists_added;
+    queued_bound = queued;
     wait_idle("rreset queued");
     feeder_enabled = 1'b1;
     check_counters("rreset");
@@ -1343,6 +1352,24 @@ module gather_engine_tb;
   real core_minimum = 5.0;
   real fabric_minimum = 7.0;
   real port_minimum = 40.0;
+
+  task automatic wait_transfer(bit index_port, string what);
+    for (int cycle = 0; cycle < 20000; cycle++) begin
+      if (index_port) begin
+        @(posedge fclk);
+        if (fab_idx_valid && fab_idx_ready) begin
+          return;
+        end
+      end else begin
+        @(posedge mclk);
+        if (mem_rsp_valid && mem_rsp_ready) begin
+          return;
+        end
+      end
+    end
+    bench_error($sformatf("%s: no transfer to start the reset from", what));
+    finish_bench();
+  endtask
 
   // A random traffic state, then the reset at an offset from a transfer between clocks.
   task automatic minimum_reset_round(int kind, int offset);
@@ -1359,24 +1386,22 @@ module gather_engine_tb;
     repeat ($urandom_range(50, 400)) @(posedge mclk);
 
     case (kind)
-      // mrst_n after an index beat enters the FIFO
+      // mrst_n or frst_n after an index beat enters the FIFO
       0, 1: begin
         random_indices(8, 0, list_indices);
         send(random_context(), list_indices);
-        do begin
-          @(posedge fclk);
-        end while (!(fab_idx_valid && fab_idx_ready));
-        #(offset * (kind == 0 ? 1.0 : 0.8333) + 0.21);
+        wait_transfer(1'b1, what);
+        #(offset * (kind == 0 ? 1.0 : 0.8333) * period_ns + 0.21);
       end
       // mrst_n or frst_n after a line return, while its beats cross to fclk
       2, 8: begin
-        do begin
-          @(posedge mclk);
-        end while (!(mem_rsp_valid && mem_rsp_ready));
-        #(offset * 1.0 + 0.33);
+        random_indices(8, 3, list_indices);
+        send(random_context(), list_indices);
+        wait_transfer(1'b0, what);
+        #(offset * period_ns + 0.33);
       end
-      // resets during a register access
-      3, 4: begin
+      // resets during a register access, the feeder idle so that only this access is cut
+      3, 4, 6: begin
         while (next_context_list < scoreboard.lists_added && feeder_enabled) begin
           @(posedge rclk);
         end
@@ -1388,7 +1413,7 @@ module gather_engine_tb;
           registers.access(1'b0, REG_ID, '0, data, done);
         join_none
         @(posedge rclk);
-        #(kind == 3 ? offset * 10.0 + 1.7 : offset * 5.0 + 0.6);
+        #((kind == 3 ? offset * 10.0 : offset * 5.0) * period_ns + (kind == 6 ? $urandom_range(0, 9999) * 0.001 : 0.6));
       end
       default: begin
         #($urandom_range(0, 9999) * 0.001);
@@ -1447,27 +1472,32 @@ module gather_engine_tb;
 
   // TEST: WORKLOAD
 
-  // Largest count in any window of the given length, from event times and their counts.
+  // Largest count of events that follow one event by at most the window length. Anchoring the
+  // window at an event keeps the one-beat jitter of a synchronized count out of the figure.
   function automatic longint busiest_window(realtime times[$], int counts[$], realtime from_time,
                                             realtime to_time, realtime length);
     longint best;
     longint total;
-    int     tail;
+    int     head;
 
-    tail = 0;
-    foreach (times[head]) begin
-      if (times[head] < from_time || times[head] > to_time) begin
+    head = 0;
+    foreach (times[tail]) begin
+      if (times[tail] < from_time || times[tail] > to_time) begin
         continue;
       end
-      total += counts[head];
-      while (times[tail] < from_time || times[head] - times[tail] >= length) begin
-        if (times[tail] >= from_time) begin
-          total -= counts[tail];
-        end
-        tail++;
+      if (head <= tail) begin
+        head = tail + 1;
+        total = 0;
+      end
+      while (head < times.size() && times[head] - times[tail] <= length && times[head] <= to_time) begin
+        total += counts[head];
+        head++;
       end
       if (total > best) begin
         best = total;
+      end
+      if (tail + 1 < head) begin
+        total -= counts[tail + 1];
       end
     end
     return best;
@@ -1518,6 +1548,8 @@ module gather_engine_tb;
     end
     peak_indices = busiest_window(indices.accept_time, indices.accept_lanes, indices.first_refusal,
                                   $realtime, 32.0 * period_ns);
+    $display("workload: %0d indices taken in %0.1f ns after the index port first pushed back",
+             indices.lanes_accepted, indices.accept_time[indices.accept_time.size() - 1] - indices.first_refusal);
 
     // Peak out: the 60 lines return oldest first with nothing else running, so both walkers walk
     // eight-waiter chains with no append. The drain passes at most one beat per mclk cycle, so the
@@ -1531,16 +1563,17 @@ module gather_engine_tb;
     outputs.record = 1'b0;
     peak_words = busiest_window(outputs.take_time, outputs.take_words, 0.0, $realtime, 32.0 * period_ns);
 
-    // Sustained: random lists of both sizes, random returns, no back-pressure
+    // Sustained: random lists of both sizes, random returns, no back-pressure. Lists are long and
+    // keep base[39:32], so a context costs two register accesses and the 100 MHz port keeps ahead.
     controller.return_order = 0;
     controller.latency_min = 20;
     controller.latency_max = 150;
     list_style = 1;
     elements_before = scoreboard.elements_checked;
     phase_start = $realtime;
-    for (int n = 0; n < 60; n++) begin
-      random_indices($urandom_range(16, 160), $urandom_range(3), list_indices);
-      send(random_context(), list_indices);
+    for (int n = 0; n < 40; n++) begin
+      random_indices($urandom_range(120, 400), $urandom_range(3), list_indices);
+      send(make_context({8'h5C, $urandom()}, $urandom_range(1)), list_indices);
     end
     wait_idle("workload random");
     phase_end = $realtime - 20.0 * period_ns;
