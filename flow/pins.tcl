@@ -10,7 +10,7 @@ proc spread_pins {ports layers edge from to} {
   set count [llength $ports]
   set step [expr {double($to - $from) / $count}]
   set depth 0.384
-  set side [expr {[lindex $edge 0] in {west east} ? "y" : "x"}]
+  set side [expr {[lindex $edge 0] in {west notch_west} ? "y" : "x"}]
   set i 0
   foreach port $ports {
     set layer [[ord::get_db_tech] findLayer [lindex $layers [expr {$i % [llength $layers]}]]]
