@@ -163,13 +163,21 @@ foreach bterm [$block getBTerms] {
     notch_south { set ok [expr {abs([$box yMax] - $notch_y) <= $slack && [$box xMin] >= $notch_x - $slack}] }
     notch_west  { set ok [expr {abs([$box xMax] - $notch_x) <= $slack && [$box yMin] >= $notch_y - $slack}] }
   }
+  set grid [$block findTrackGrid [$box getTechLayer]]
+  if {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
+    set on_track [expr {[lsearch -sorted -integer -exact [$grid getGridY] [expr {([$box yMin] + [$box yMax]) / 2}]] >= 0}]
+  } else {
+    set on_track [expr {[lsearch -sorted -integer -exact [$grid getGridX] [expr {([$box xMin] + [$box xMax]) / 2}]] >= 0}]
+  }
   if {!$ok || $layer ni $allowed} {
     judge 0 "$name is on the $side edge on [join $allowed { or }] (found $layer at [um [$box xMin]], [um [$box yMin]])"
+  } elseif {!$on_track} {
+    judge 0 "$name sits on a $layer track (found at [um [$box xMin]], [um [$box yMin]])"
   } else {
     incr placed_ports
   }
 }
-judge {$placed_ports > 0} "$placed_ports ports sit on their edges and layers"
+judge {$placed_ports > 0} "$placed_ports ports sit on their edges, layers and tracks"
 
 # SCAN CHAINS
 # Each chain is followed from its scan input, through buffers, from scan input pin to
