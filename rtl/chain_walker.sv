@@ -22,105 +22,199 @@ module chain_walker (
 );
 
   // DECLARATIONS
-  logic         reset_active;
+  logic             reset_active;
 
-  logic [511:0] line_current;
-  logic [511:0] line_staged;
-  logic         staged_valid;       // a line waits in the staging register
-  logic         current_load;
-  logic         clk_current;
-  logic         clk_staged;
+  // The two line registers swap roles: a line goes into whichever is free, and a register is
+  // freed when the element of the last waiter of its chain has been extracted.
+  logic [1:0][511:0] line;
+  logic [1:0]       line_busy;
+  logic [1:0]       line_clk;
+  logic             load_target;
+  logic [1:0]       line_load;
+  logic [1:0]       order;              // registers waiting for their chain, oldest in order[0]
+  logic [1:0]       order_valid;
 
-  logic         chain_arrive;
-  logic [7:0]   arrive_head;
-  logic [8:0]   arrive_count;
-  logic         arrive_empty;
-  logic         chain_pending;      // head and count of the staged line are known
-  logic [7:0]   start_head;
-  logic [8:0]   start_count;
+  logic [2:0]       chain_expect;       // loads of the last three cycles
+  logic             chain_arrive;
+  logic [7:0]       arrive_head;
+  logic [8:0]       arrive_count;
+  logic             arrive_empty;
+  logic             arrive_register;
 
-  logic         walk_active;
-  logic         select_head;        // this read starts a chain
-  logic [8:0]   remaining;          // reads left in the chain, this one included
-  logic         last_read;
-  logic         chain_start;
+  logic             chain_pending;      // a chain waits for the walk in progress to end
+  logic [7:0]       start_head;
+  logic [8:0]       start_count;
+  logic             start_register;
 
-  logic         write_move;
-  logic         element_accept;
-  logic         element_move;
-  logic         data_accept;
-  logic         data_move;
+  logic             walk_active;
+  logic             select_head;        // this read starts the pending chain
+  logic [8:0]       remaining;          // reads left in the chain, this one included
+  logic             walk_register;
+  logic             direct_start;       // an idle walker reads the arriving head at once
+  logic             walking;
+  logic             last_read;
+  logic             next_start;
+  logic             read_register;
+  logic             read_last;
 
-  logic         data_valid;
-  logic         data_first;         // read data is the first waiter of a chain
-  logic         element_valid;
-  logic [3:0]   element_offset;
-  logic [9:0]   element_pos;
-  logic         element_esize;
-  logic [63:0]  element_dword;
-  logic [63:0]  element_data;
-  logic [8:0]   unused_spare;       // spare bits of the waiter entry
+  logic             write_move;
+  logic             data_accept;
+  logic             data_move;
+  logic             data_valid;
+  logic             data_register;
+  logic             data_last;
+  logic [3:0]       data_offset;
+  logic [63:0]      data_dword;
+  logic [63:0]      element_data;
+  logic [8:0]       unused_spare;       // spare bits of the waiter entry
 
   assign reset_active = ~rst_n;
+  assign unused_spare = walk_data[31:23];
+
+  // LOAD
+  assign stage_free  = !(&line_busy);
+  assign load_target = line_busy[0];
+  assign line_load   = {stage_load && load_target, stage_load && !load_target};
+
+  for (genvar k = 0; k < 2; k++) begin : g_line
+    clock_gate u_gate (
+      .clk          (clk),
+      .enable       (line_load[k]),
+      .test_enable  (scan_en),
+      .reset_active (reset_active),
+      .gated_clk    (line_clk[k])
+    );
+
+    logic [511:0] stored;
+
+    always_ff @(posedge line_clk[k]) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= stage_data;
+      end
+    end
+
+    assign line[k] = stored;
+  end
 
   // CHAIN FROM THE BANKS
-  // Only one bank of the pair returns a chain at a time, because the walker stages one line.
-  assign chain_arrive = |chain_valid;
-  assign arrive_head  = chain_valid[0] ? chain_head[0] : chain_head[1];
-  assign arrive_count = chain_valid[0] ? chain_count[0] : chain_count[1];
-  assign arrive_empty = arrive_count == 9'd0;
-
+  // A bank takes a return operation as soon as it comes, so a chain arrives exactly three cycles
+  // after its line was loaded. The walker claims the waiter port from that registered timing, to
+  // keep the chain valid bit out of the port grant of the bank loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chain_pending <= 1'b0;
-      start_head <= '0;
-      start_count <= '0;
+      chain_expect <= '0;
     end else begin
-      if (chain_arrive) begin
-        start_head <= arrive_head;
-        start_count <= arrive_count;
-      end
-      if (chain_arrive && !arrive_empty) begin
-        chain_pending <= 1'b1;
-      end else if (chain_start) begin
-        chain_pending <= 1'b0;
-      end
+      chain_expect <= {chain_expect[1:0], stage_load};
     end
   end
 
-  assign unused_spare = walk_data[31:23];
+  // Chains come back in the order in which their lines were loaded, so the oldest register in
+  // the order list owns the arriving chain.
+  assign chain_arrive    = |chain_valid;
+  assign arrive_head     = chain_valid[0] ? chain_head[0] : chain_head[1];
+  assign arrive_count    = chain_valid[0] ? chain_count[0] : chain_count[1];
+  assign arrive_empty    = arrive_count == 9'd0;
+  assign arrive_register = order[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order <= '0;
+      order_valid <= '0;
+    end else begin
+      case ({stage_load, chain_arrive})
+        2'b10: begin
+          if (order_valid[0]) begin
+            order[1] <= load_target;
+            order_valid[1] <= 1'b1;
+          end else begin
+            order[0] <= load_target;
+            order_valid[0] <= 1'b1;
+          end
+        end
+        2'b01: begin
+          order[0] <= order[1];
+          order_valid <= {1'b0, order_valid[1]};
+        end
+        2'b11: begin
+          if (order_valid[1]) begin
+            order[0] <= order[1];
+            order[1] <= load_target;
+          end else begin
+            order[0] <= load_target;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   // STALL CHAIN
-  assign write_move     = !rob_write_valid || rob_write_ready;
-  assign element_accept = !element_valid || write_move;
-  assign element_move   = element_valid && write_move;
-  assign data_accept    = !data_valid || element_accept;
-  assign data_move      = data_valid && element_accept;
+  assign write_move  = !rob_write_valid || rob_write_ready;
+  assign data_accept = !data_valid || write_move;
+  assign data_move   = data_valid && write_move;
 
   // WALK LOOP
   // A stalled read leaves the memory disabled, so its read data and the next pointer stay put.
-  assign walk_claim   = walk_active || data_valid;
-  assign walk_read    = walk_active && data_accept;
-  assign walk_address = select_head ? start_head : walk_data[7:0];
+  assign direct_start = chain_arrive && !arrive_empty && !walk_active && !chain_pending && chain_expect[2];
+  assign walking      = walk_active || direct_start;
+  assign walk_claim   = walk_active || data_valid || chain_expect[2];
+  assign walk_read    = walking && data_accept;
+  assign walk_address = direct_start ? arrive_head : select_head ? start_head : walk_data[7:0];
 
-  assign last_read   = walk_read && remaining == 9'd1;
-  assign chain_start = chain_pending && (!walk_active || last_read);
+  assign read_register = direct_start ? arrive_register : walk_register;
+  assign read_last     = direct_start ? arrive_count == 9'd1 : remaining == 9'd1;
+  assign last_read     = walk_read && read_last;
+  assign next_start    = chain_pending && (!walk_active || last_read);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       select_head <= 1'b0;
       remaining <= '0;
-    end else if (chain_start) begin
+      walk_register <= 1'b0;
+    end else if (next_start) begin
       walk_active <= 1'b1;
       select_head <= 1'b1;
       remaining <= start_count;
+      walk_register <= start_register;
     end else if (last_read) begin
       walk_active <= 1'b0;
       select_head <= 1'b0;
     end else if (walk_read) begin
+      walk_active <= 1'b1;
       select_head <= 1'b0;
-      remaining <= remaining - 9'd1;
+      remaining <= (direct_start ? arrive_count : remaining) - 9'd1;
+      walk_register <= read_register;
+    end else if (direct_start) begin
+      walk_active <= 1'b1;
+      select_head <= 1'b1;
+      remaining <= arrive_count;
+      walk_register <= arrive_register;
+    end
+  end
+
+  // A chain that arrives while a walk runs waits here. A direct start whose first read is stalled
+  // reads its head from here too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_pending <= 1'b0;
+      start_head <= '0;
+      start_count <= '0;
+      start_register <= 1'b0;
+    end else begin
+      if (chain_arrive) begin
+        start_head <= arrive_head;
+        start_count <= arrive_count;
+        start_register <= arrive_register;
+      end
+      if (chain_arrive && !arrive_empty && !direct_start) begin
+        chain_pending <= 1'b1;
+      end else if (next_start) begin
+        chain_pending <= 1'b0;
+      end
     end
   end
 
@@ -128,85 +222,38 @@ module chain_walker (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_valid <= 1'b0;
-      data_first <= 1'b0;
+      data_register <= 1'b0;
+      data_last <= 1'b0;
     end else if (data_accept) begin
       data_valid <= walk_read;
-      data_first <= walk_read && select_head;
+      data_register <= read_register;
+      data_last <= last_read;
     end
   end
 
-  // LINE REGISTERS
-  // The staged line moves up when the first waiter of its chain enters the element stage,
-  // which is the edge where the last element of the old line leaves it.
-  assign current_load = data_move && data_first;
-  assign stage_free   = !staged_valid;
-
+  // LINE RELEASE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staged_valid <= 1'b0;
-    end else if (stage_load) begin
-      staged_valid <= 1'b1;
-    end else if (current_load || (chain_arrive && arrive_empty)) begin
-      staged_valid <= 1'b0;
-    end
-  end
-
-  clock_gate u_gate_staged (
-    .clk          (clk),
-    .enable       (stage_load),
-    .test_enable  (scan_en),
-    .reset_active (reset_active),
-    .gated_clk    (clk_staged)
-  );
-
-  always_ff @(posedge clk_staged) begin
-    if (!rst_n) begin
-      line_staged <= '0;
+      line_busy <= '0;
     end else begin
-      line_staged <= stage_data;
-    end
-  end
-
-  clock_gate u_gate_current (
-    .clk          (clk),
-    .enable       (current_load),
-    .test_enable  (scan_en),
-    .reset_active (reset_active),
-    .gated_clk    (clk_current)
-  );
-
-  always_ff @(posedge clk_current) begin
-    if (!rst_n) begin
-      line_current <= '0;
-    end else begin
-      line_current <= line_staged;
-    end
-  end
-
-  // ELEMENT STAGE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      element_valid <= 1'b0;
-      element_offset <= '0;
-      element_pos <= '0;
-      element_esize <= 1'b0;
-    end else begin
-      if (element_accept) begin
-        element_valid <= data_valid;
-      end
-      if (data_move) begin
-        element_offset <= walk_data[11:8];
-        element_pos <= walk_data[21:12];
-        element_esize <= walk_data[22];
+      for (int k = 0; k < 2; k++) begin
+        if (line_load[k]) begin
+          line_busy[k] <= 1'b1;
+        end else if ((data_move && data_last && data_register == 1'(k))
+                  || (chain_arrive && arrive_empty && arrive_register == 1'(k))) begin
+          line_busy[k] <= 1'b0;
+        end
       end
     end
   end
 
   // ELEMENT EXTRACTION
-  // An 8-byte element has an even offset, so it never straddles two doublewords.
-  assign element_dword = line_current[64*element_offset[3:1] +: 64];
-  assign element_data  = element_esize ? element_dword
-                       : {32'd0, element_offset[0] ? element_dword[63:32] : element_dword[31:0]};
+  // Taken straight from the read data and registered, off the walk loop. An 8-byte element has an
+  // even offset, so it never straddles two doublewords.
+  assign data_offset  = walk_data[11:8];
+  assign data_dword   = line[data_register][64*data_offset[3:1] +: 64];
+  assign element_data = walk_data[22] ? data_dword
+                      : {32'd0, data_offset[0] ? data_dword[63:32] : data_dword[31:0]};
 
   // REORDER BUFFER WRITE
   always_ff @(posedge clk) begin
@@ -217,18 +264,24 @@ module chain_walker (
       rob_write_data <= '0;
     end else begin
       if (write_move) begin
-        rob_write_valid <= element_valid;
+        rob_write_valid <= data_valid;
       end
-      if (element_move) begin
-        rob_write_pos <= element_pos;
-        rob_write_esize <= element_esize;
+      if (data_move) begin
+        rob_write_pos <= walk_data[21:12];
+        rob_write_esize <= walk_data[22];
         rob_write_data <= element_data;
       end
     end
   end
 
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!chain_arrive || chain_expect[2]);
+    end
+  end
+
   // STATUS
-  assign walker_idle = !walk_active && !chain_pending && !staged_valid
-                    && !data_valid && !element_valid && !rob_write_valid;
+  assign walker_idle = !(|line_busy) && !walk_active && !chain_pending && !data_valid && !rob_write_valid;
 
 endmodule
