@@ -104,6 +104,11 @@ module bank_pipeline #(
   logic              want_append;
   logic              want_collide;
   logic              held;
+  logic              held_if_match;
+  logic              held_if_other;
+  logic [6:0]        read_set;
+  logic [6:0]        read_set_if_match;
+  logic [6:0]        read_set_if_other;
   logic              do_allocate;
   logic              do_append;
   logic              do_collide;
@@ -251,6 +256,10 @@ module bank_pipeline #(
   end
 
   // TABLE
+  assign read_set_if_match = held_if_match ? next_held.set : next_consumed.set;
+  assign read_set_if_other = held_if_other ? next_held.set : next_consumed.set;
+  assign read_set          = tag_match ? read_set_if_match : read_set_if_other;
+
   // The read enable looks only at registers, so it may read for an operation that is then held.
   assign table_read = !clearing && (return_valid || (|replay_base) || queue_count != 4'd0);
 
@@ -262,7 +271,7 @@ module bank_pipeline #(
     .write_mask   ({64{1'b1}}),
     .read_clk     (clk),
     .read_enable  (table_read),
-    .read_addr    (next.set),
+    .read_addr    (read_set),
     .read_data    (read_data)
   );
 
@@ -298,9 +307,11 @@ module bank_pipeline #(
   assign want_append   = data_pending && tag_match;
   assign want_collide  = data_pending && !tag_match;
 
-  assign held = is_probe && (!waiter_grant
-                          || (want_allocate && miss_hold)
-                          || (want_collide && current.kind == OP_PROBE && replay_full));
+  // Held, worked out for both results of the tag compare, so that the compare drives one mux.
+  assign held_if_match = is_probe && (!waiter_grant || (want_allocate && miss_hold));
+  assign held_if_other = is_probe && (!waiter_grant || (want_allocate && miss_hold)
+                                   || (data_pending && current.kind == OP_PROBE && replay_full));
+  assign held          = tag_match ? held_if_match : held_if_other;
 
   assign do_allocate = is_probe && !held && want_allocate;
   assign do_append   = is_probe && !held && want_append;
