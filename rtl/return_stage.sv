@@ -1,4 +1,4 @@
-// Return register at the controller pins, feeding the walkers' staging registers and the banks.
+// Return register at the controller pins, feeding the walkers' line registers and the banks.
 module return_stage (
   input  logic              clk,
   input  logic              rst_n,
@@ -24,7 +24,7 @@ module return_stage (
   logic [511:0] held_data;
   logic         clk_data;
   logic         move;
-  logic         free_after;         // the accepted beat's walker can stage it next cycle
+  logic         free_after;         // the accepted beat's walker can take it next cycle
 
   assign reset_active = ~rst_n;
 
@@ -60,14 +60,14 @@ module return_stage (
     end
   end
 
-  // MOVE TO STAGING
+  // MOVE TO A WALKER
   assign move = held_valid && stage_free[held_tag[8]];
   assign stage_load[0] = move && !held_tag[8];
   assign stage_load[1] = move && held_tag[8];
   assign stage_data = held_data;
 
   // READY
-  // A beat's walker counts as busy next cycle if its staging register is full now or takes a line
+  // A beat's walker counts as full next cycle if it has no free line register now or takes a line
   // now. A held beat keeps ready low, so the port waits one cycle after its walker frees up.
   assign free_after = stage_free[mem_rsp_tag[8]] && !stage_load[mem_rsp_tag[8]];
 
