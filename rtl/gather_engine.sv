@@ -1,6 +1,6 @@
 // Hash-coalescing gather engine for one channel of the CXL memory-expansion controller.
 module gather_engine #(
-  parameter int MISS_DEPTH = 32
+  parameter int MISS_DEPTH = 16
 ) (
   input  logic         mclk,
   input  logic         fclk,

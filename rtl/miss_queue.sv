@@ -1,6 +1,6 @@
 // Miss queue that sends line requests grouped by DRAM bank and row.
 module miss_queue #(
-  parameter int MISS_DEPTH = 32
+  parameter int MISS_DEPTH = 16
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -15,6 +15,25 @@ sdc = ["constraints/gather_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/gather_engine.shift.sdc"]
 
+# SHIFT MODE PORTS
+# The specification, section Modes and scan, gives the scan ports 5.0 ns in and 4.5 ns out
+# against scan_clk, and every functional port 4.0 ns on each side while shifting.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
