@@ -158,9 +158,11 @@ module chain_walker (
 
   // WALK LOOP
   // A stalled read leaves the memory disabled, so its read data and the next pointer stay put.
+  // Read data can only stall behind a full write register, so the port is kept for it only then;
+  // otherwise it is taken at the edge where a bank write would change it.
   assign direct_start = chain_arrive && !arrive_empty && !walk_active && !chain_pending && chain_expect[2];
   assign walking      = walk_active || direct_start;
-  assign walk_claim   = walk_active || data_valid || chain_expect[2];
+  assign walk_claim   = walk_active || chain_expect[2] || (data_valid && rob_write_valid);
   assign walk_read    = walking && data_accept;
   assign walk_address = direct_start ? arrive_head : select_head ? start_head : walk_data[7:0];
 
