@@ -351,6 +351,10 @@ module reorder_buffer (
   logic [3:0]        read_keep;
   logic              aborting;
   logic [9:0]        lists_owed;
+  logic              end_sent;     // a beat with last was taken in the previous cycle
+  logic [15:0]       record_high;  // one-hot drain beat [7:4], a copy for the record select
+  logic [15:0]       record_low;   // one-hot drain beat [3:0]
+  logic [3:0]        record_selected;
   logic [1:0]        skid_valid;
   logic [1:0][132:0] skid_entry;   // {last, keep, data}
 
@@ -386,6 +390,27 @@ module reorder_buffer (
     end
   end
 
+  // The record select is kept as two one-hot halves of the drain beat, so the 256-way record
+  // read is an AND-OR tree without a decoder in front of it.
+  always_ff @(posedge fclk) begin
+    if (!fclk_rst_n || halt) begin
+      record_high <= 16'd1;
+      record_low <= 16'd1;
+    end else begin
+      record_high <= 16'd1 << drain_ptr_next[7:4];
+      record_low <= 16'd1 << drain_ptr_next[3:0];
+    end
+  end
+
+  always_comb begin
+    record_selected = '0;
+    for (int b = 0; b < 256; b++) begin
+      if (record_high[b/16] && record_low[b%16]) begin
+        record_selected = record_selected | records[b];
+      end
+    end
+  end
+
   // Read both slots of the beat
   assign lower_memory = memory_of_slot({drain_ptr[7:0], 1'b0});
   assign read_row = drain_ptr[7:1];
@@ -411,7 +436,7 @@ module reorder_buffer (
       read_record <= '0;
     end else if (issue) begin
       read_lower_memory <= lower_memory;
-      read_record <= records[drain_ptr[7:0]];
+      read_record <= record_selected;
     end
   end
 
@@ -441,7 +466,7 @@ module reorder_buffer (
   logic [132:0]      load_entry;
 
   assign pop = skid_valid[0] & fab_out_ready;
-  assign end_load = aborting & ~skid_valid[0] & (lists_owed != '0);
+  assign end_load = aborting & ~skid_valid[0] & ~end_sent & (lists_owed != '0);
   assign load = read_move | end_load;
   assign load_entry = end_load ? {1'b1, 4'b0000, 128'd0} : {read_record[3], read_keep, read_beat};
 
@@ -487,11 +512,15 @@ module reorder_buffer (
   // LISTS OWED AND ABORT
   // ==========================================================================
 
+  // List ends are counted a cycle after the transfer, so fab_out_ready drives only a register.
+  // Until then end_sent stands for the missing decrement.
   always_ff @(posedge fclk) begin
     if (!fclk_rst_n) begin
+      end_sent <= 1'b0;
       lists_owed <= '0;
     end else begin
-      lists_owed <= lists_owed + 10'(list_owed_inc) - 10'(pop & skid_entry[0][132]);
+      end_sent <= pop & skid_entry[0][132];
+      lists_owed <= lists_owed + 10'(list_owed_inc) - 10'(end_sent);
     end
   end
 
@@ -500,7 +529,7 @@ module reorder_buffer (
       aborting <= 1'b0;
     end else if (!core_reset_n_f) begin
       aborting <= 1'b1;
-    end else if (lists_owed == '0 && !skid_valid[0]) begin
+    end else if (lists_owed == '0 && !skid_valid[0] && !end_sent) begin
       aborting <= 1'b0;
     end
   end
@@ -509,7 +538,8 @@ module reorder_buffer (
   always_ff @(posedge fclk) begin
     if (!fclk_rst_n) begin
       lists_aborted_f <= 1'b0;
-    end else if (aborting && lists_owed > 10'(skid_valid[0] & skid_entry[0][132])) begin
+    end else if (aborting
+                 && lists_owed > 10'(skid_valid[0] & skid_entry[0][132]) + 10'(end_sent)) begin
       lists_aborted_f <= 1'b1;
     end else if (engine_open_f) begin
       lists_aborted_f <= 1'b0;
