@@ -24,8 +24,8 @@ module chain_walker (
   // DECLARATIONS
   logic             reset_active;
 
-  // The two line registers swap roles: a line goes into whichever is free, and a register is
-  // freed when the element of the last waiter of its chain has been extracted.
+  // A line goes into whichever line register is free, and the register is freed when the element
+  // of its chain's last waiter has been extracted.
   logic [1:0][511:0] line;
   logic [1:0]       line_busy;
   logic [1:0]       line_clk;

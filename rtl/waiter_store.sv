@@ -1,4 +1,4 @@
-// Waiter memory of one bank pair with its port arbiter and free list.
+// Waiter memory of one bank pair with its port arbiter and free bitmap.
 module waiter_store (
   input  logic              clk,
   input  logic              rst_n,
