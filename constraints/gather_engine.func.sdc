@@ -82,7 +82,10 @@ set_false_path -hold -from $reset_inputs
 
 # SCAN PORTS
 # The scan ports carry no data while scan_en is held at 0, so they are only bounded
-# here. Their budgets are in the shift mode constraints.
+# here. Their budgets are in the shift mode constraints. The scan inputs get an
+# arrival at mclk only so that the bound starts at them, because without one the
+# first flop of every chain is left untimed.
+set_input_delay {*}[at_mean_arrival mclk] 0.0 [get_ports scan_in*]
 set_max_delay 833.0 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 833.0 -ignore_clock_latency -to [get_ports scan_out*]
