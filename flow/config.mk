@@ -40,6 +40,15 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# CLOCK TREE
+# One buffer size through the tree keeps the levels few. The tree gets no skew on
+# purpose, and repair leaves it alone, so that the port registers stay at the mean
+# arrival that their budgets count from.
+export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_offsets.tcl
+export CTS_ARGS     = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 0
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
