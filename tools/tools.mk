@@ -10,7 +10,8 @@ ASAP7_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                  $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 
-.PHONY: synth equiv equiv-placed floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad
+.PHONY: synth equiv equiv-placed floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad \
+        place-checks place-checks-bad cts
 
 # SYNTHESIS
 SYNTH_DIR     := $(DESIGN_DIR)/synth
@@ -76,6 +77,10 @@ $(ORFS_RESULTS)/place.stamp: flow/scan_stitch.tcl $(ORFS_RESULTS)/grid.stamp
 	rm -f $(ORFS_RESULTS)/3_3_* $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
 	touch $@
 
+$(ORFS_RESULTS)/cts.stamp: flow/clock_prepare.tcl flow/clock_offsets.tcl flow/clock_offsets.csv $(ORFS_RESULTS)/place.stamp
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	touch $@
+
 floorplan: $(ORFS_RESULTS)/grid.stamp
 	$(ORFS) floorplan
 	$(MAKE) --no-print-directory $(DESIGN_DIR)/floorplan/$(TOP).def
@@ -100,6 +105,9 @@ $(DESIGN_DIR)/placed/$(TOP).v: $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_init tools/write_netlist.tcl > $(dir $@)write_netlist.log 2>&1
 
+cts: $(ORFS_RESULTS)/cts.stamp
+	$(ORFS) cts
+
 placed-def: $(DESIGN_DIR)/placed/$(TOP).def
 
 placed-timing: $(DESIGN_DIR)/placed/$(TOP).def
@@ -110,6 +118,31 @@ placed-timing: $(DESIGN_DIR)/placed/$(TOP).def
 
 layout-picture: $(DESIGN_DIR)/placed/$(TOP).def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=runs/placed_layout.png $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+
+# PLACEMENT CHECKS
+# The placed database must have every endpoint timed, no constraint that names
+# nothing, legal memories and every supply pin on its net.
+PLACE_CHECKS_DIR = $(DESIGN_DIR)/placed/checks
+PLACE_CHECKS = LIBERTY="$(SLOW_LIBS)" $(LAYPNR) -exit -no_init flow/place_checks.tcl
+
+place-checks: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(PLACE_CHECKS_DIR)
+	ODB=$< SDC=constraints/$(TOP).func.sdc REPORT=$(PLACE_CHECKS_DIR)/place_checks.rpt \
+	  $(PLACE_CHECKS) > $(PLACE_CHECKS_DIR)/place_checks.log 2>&1; status=$$?; \
+	  cat $(PLACE_CHECKS_DIR)/place_checks.rpt || tail -20 $(PLACE_CHECKS_DIR)/place_checks.log; exit $$status
+
+# Expected to fail: a constraint on a missing port, a flop without its clock, one
+# memory moved off the die and one onto another, and a cell without its supply.
+place-checks-bad: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(PLACE_CHECKS_DIR)
+	ODB=$< SDC=tests/cases/place_checks_bad.sdc BREAK=tests/cases/place_checks_break.tcl \
+	  REPORT=$(PLACE_CHECKS_DIR)/broken.rpt $(PLACE_CHECKS) > $(PLACE_CHECKS_DIR)/broken.log 2>&1; test $$? -ne 0
+	grep "^FAIL" $(PLACE_CHECKS_DIR)/broken.rpt
+	grep -q "^FAIL  every object named in the constraints exists (1 unmatched)" $(PLACE_CHECKS_DIR)/broken.rpt
+	grep -q "^FAIL  every endpoint is constrained" $(PLACE_CHECKS_DIR)/broken.rpt
+	grep -q "lies outside the die" $(PLACE_CHECKS_DIR)/broken.rpt
+	grep -q "overlaps" $(PLACE_CHECKS_DIR)/broken.rpt
+	grep -q "^FAIL  every supply pin is on a net of its kind (1 open)" $(PLACE_CHECKS_DIR)/broken.rpt
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK_FLOORPLAN = PROJECT_DIR=$(CURDIR) $(OPENROAD) -exit -no_init -no_splash checks/floorplan_targets.tcl
