@@ -66,9 +66,13 @@ module miss_queue #(
   logic [8:0]                    pick_tag;
   logic                          issue;
 
-  logic                          request_valid;
+  logic                          request_valid;  // port register
   logic [33:0]                   request_line;
   logic [8:0]                    request_tag;
+  logic                          waiting_valid;  // issued entry behind the port register
+  logic [33:0]                   waiting_line;
+  logic [8:0]                    waiting_tag;
+  logic                          request_taken;
 
   assign reset_active = ~rst_n;
 
@@ -120,7 +124,9 @@ module miss_queue #(
     {pick_line, pick_tag} = pick_from_match ? tree_entry[1] : {entry_line[0], entry_tag[0]};
   end
 
-  assign issue = pick_valid && (!request_valid || mem_req_ready);
+  // The queue issues while the second request register is empty, so mem_req_ready reaches only the
+  // two request registers and never the entries.
+  assign issue = pick_valid && !waiting_valid;
 
   // ENTRY MOVES
   // Entries above the issued one move down by one, and pushes land at the new tail in pair order.
@@ -243,22 +249,35 @@ module miss_queue #(
     end
   end
 
-  // REQUEST REGISTER
+  // REQUEST REGISTERS
+  assign request_taken = request_valid && mem_req_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_line <= '0;
       request_tag <= '0;
+      waiting_valid <= 1'b0;
+      waiting_line <= '0;
+      waiting_tag <= '0;
       stat_miss_sent <= 1'b0;
     end else begin
-      if (issue) begin
+      if (request_taken && waiting_valid) begin
+        request_line <= waiting_line;
+        request_tag <= waiting_tag;
+        waiting_valid <= 1'b0;
+      end else if (issue && (request_taken || !request_valid)) begin
         request_valid <= 1'b1;
         request_line <= pick_line;
         request_tag <= pick_tag;
-      end else if (mem_req_ready) begin
+      end else if (issue) begin
+        waiting_valid <= 1'b1;
+        waiting_line <= pick_line;
+        waiting_tag <= pick_tag;
+      end else if (request_taken) begin
         request_valid <= 1'b0;
       end
-      stat_miss_sent <= request_valid && mem_req_ready;
+      stat_miss_sent <= request_taken;
     end
   end
 
@@ -266,7 +285,7 @@ module miss_queue #(
   assign mem_req_addr  = request_line;
   assign mem_req_tag   = request_tag;
 
-  assign miss_empty = entry_count == '0 && !(|push_valid) && !request_valid;
+  assign miss_empty = entry_count == '0 && !(|push_valid) && !request_valid && !waiting_valid;
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
