@@ -67,3 +67,40 @@ foreach {inst orient x y} $places {
   set box [$inst getBBox]
   utl::info FLW 711 "[[$inst getMaster] getName] [$inst getName] at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]) $orient"
 }
+
+# PIN ACCESS
+# The memory pins are 24 nm wide at the edge. Where a vertical M3 or M5 track
+# crosses them, the router drops its vias right at the edge and breaks the spacing
+# to the ends of the M4 supply bars, which stop 48 nm inside. Each memory is moved
+# by a few nanometres until no such track falls on its pins, so that they are
+# reached along M4.
+set tech [ord::get_db_tech]
+set grids {}
+foreach layer {M3 M5} {
+  lappend grids [[$block findTrackGrid [$tech findLayer $layer]] getGridX]
+}
+foreach {inst orient x y} $places {
+  set box [$inst getBBox]
+  set edge [expr {$orient eq "R0" ? [$box xMin] : [$box xMax] - 24}]
+  set found ""
+  for {set step 0} {$step <= 100 && $found eq ""} {incr step} {
+    foreach shift [list $step [expr {-$step}]] {
+      set clear 1
+      foreach tracks $grids {
+        foreach track $tracks {
+          if {$track >= $edge + $shift - 2 && $track <= $edge + $shift + 26} { set clear 0; break }
+        }
+      }
+      if {$clear} { set found $shift; break }
+    }
+  }
+  if {$found eq ""} {
+    utl::warn FLW 712 "no shift within 100 nm keeps the M3 and M5 tracks off the pins of [$inst getName]"
+    continue
+  }
+  lassign [$inst getLocation] location_x location_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$location_x + $found}] $location_y
+  $inst setPlacementStatus FIRM
+  utl::info FLW 713 "[$inst getName] moved by $found nm for pin access"
+}
