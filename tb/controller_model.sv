@@ -47,16 +47,16 @@ module controller_model
 
   request_t outstanding[$];
   request_t presented;
-  longint   cycle;
-  int       requests_seen;
-  int       returns_sent;
-  int       requests_dropped;
+  longint   cycle = 0;
+  int       requests_seen = 0;
+  int       returns_sent = 0;
+  int       requests_dropped = 0;
   int       line_requests [logic [33:0]];
-  bit       previous_stalled;
-  realtime  last_return_time;
-  realtime  last_edge_time;
-  logic [33:0] previous_addr;
-  logic [8:0]  previous_tag;
+  bit       previous_stalled = 1'b0;
+  realtime  last_return_time = 0.0;
+  realtime  last_edge_time = 0.0;
+  logic [33:0] previous_addr = '0;
+  logic [8:0]  previous_tag = '0;
 
   // Demand set of the lines that the lists sent so far can ask for.
   bit demand [logic [33:0]];

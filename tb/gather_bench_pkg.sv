@@ -44,7 +44,7 @@ package gather_bench_pkg;
 
   // ERROR LOG
 
-  int unsigned error_count;
+  int unsigned error_count = 0;
   string       first_error = "";
 
   function automatic void bench_error(string message);

@@ -40,7 +40,7 @@ module gather_engine_tb;
     join_none
   end
 
-  longint mclk_cycle;
+  longint mclk_cycle = 0;
 
   always @(posedge mclk) begin
     mclk_cycle++;
@@ -48,9 +48,9 @@ module gather_engine_tb;
 
   // DESIGN
 
-  logic         mrst_n = 1'b0;
-  logic         frst_n = 1'b0;
-  logic         rrst_n = 1'b0;
+  logic         mrst_n = 1'b1;
+  logic         frst_n = 1'b1;
+  logic         rrst_n = 1'b1;
   logic         mem_req_valid;
   logic         mem_req_ready;
   logic [33:0]  mem_req_addr;
@@ -195,7 +195,7 @@ module gather_engine_tb;
   end
 
   // Output must keep moving while lists are open and the bench is not holding it back.
-  longint stuck_cycles;
+  longint stuck_cycles = 0;
   bit     progress_watch = 1'b1;
 
   always @(posedge fclk) begin
@@ -254,12 +254,18 @@ module gather_engine_tb;
     end
   endtask
 
-  realtime last_flushing_request;   // request edge of the latest STATUS read that showed flushing
+  realtime last_flushing_request = 0.0;   // request edge of the latest STATUS read that showed flushing
+
+  realtime flush_deadline = 0.0;    // end of the table clear after a core reset alone
 
   task automatic read_status(output logic [31:0] status);
     registers.read(REG_STATUS, status);
     if (status[STATUS_FLUSHING]) begin
       last_flushing_request = registers.request_time;
+      if (flush_deadline > 0.0 && registers.request_time > flush_deadline) begin
+        bench_error($sformatf("STATUS read requested at %0t shows flushing, later than 131 mclk cycles after mrst_n",
+                              registers.request_time));
+      end
     end
   endtask
 
@@ -281,15 +287,15 @@ module gather_engine_tb;
   // Contexts are pushed in list order, never into a full queue: the feeder counts its own pushes
   // on top of the queue depth from its last STATUS read, and reads STATUS again at four.
   list_context_t planned_contexts [int];
-  int            next_context_list;
-  int            first_context_list;
-  int            queued_bound;
-  bit            feeder_enabled;
-  bit            staging_known;
-  logic [39:0]   staging_base;
-  int            reset_epoch;
+  int            next_context_list = 0;
+  int            first_context_list = 0;
+  int            queued_bound = 0;
+  bit            feeder_enabled = 1'b0;
+  bit            staging_known = 1'b0;
+  logic [39:0]   staging_base = '0;
+  int            reset_epoch = 0;
 
-  bit pushing;
+  bit pushing = 1'b0;
 
   // A reset between the staging writes and the push ends the sequence, because the queue that
   // the push was meant for is gone.
@@ -521,15 +527,15 @@ module gather_engine_tb;
 
   // COUNTERS
 
-  int first_counted_list;
-  int requests_at_reset;
+  int first_counted_list = 0;
+  int requests_at_reset = 0;
   bit counters_valid = 1'b1;
 
   // Counters follow the lists started since the last core reset, and an frst_n flush leaves
   // them short of what the output shows.
   task automatic check_counters(string what);
-    longint      index_total;
-    int          list_total;
+    longint      index_total = 0;
+    int          list_total = 0;
     logic [31:0] misses;
 
     if (!counters_valid) begin
@@ -582,11 +588,11 @@ module gather_engine_tb;
 
   // RESETS
 
-  int      aborts_at_reset;
-  bit      reset_register_overlap;   // a register access was in flight at the latest reset
-  int      first_new_list;
-  longint  data_beats_allowed;
-  bit      abort_watch;
+  int      aborts_at_reset = 0;
+  bit      reset_register_overlap = 1'b0;   // a register access was in flight at the latest reset
+  int      first_new_list = 0;
+  longint  data_beats_allowed = 0;
+  bit      abort_watch = 1'b0;
 
   // Once the fabric side has seen the core reset, only the beat already on fab_out may still
   // carry data for a list that was cut short.
@@ -642,6 +648,7 @@ module gather_engine_tb;
   endfunction
 
   function automatic void fabric_reset_begin();
+    flush_deadline = 0.0;
     reset_epoch++;
     feeder_enabled = 1'b0;
     abort_watch = 1'b0;
@@ -672,6 +679,7 @@ module gather_engine_tb;
         #(core_ns);
         mrst_n = 1'b1;
         core_reset_end(register_overlap || registers.busy);
+        flush_deadline = fabric ? 0.0 : $realtime + 131.0 * period_ns;
       end
       if (fabric) begin
         #(fabric_ns);
@@ -773,7 +781,10 @@ module gather_engine_tb;
 
   // START
 
+  // The resets fall at 0.1 ns, before the first clock edge, so they act at once and no edge
+  // samples a port before its reset has closed it.
   task automatic start_engine();
+    #0.1;
     mrst_n = 1'b0;
     frst_n = 1'b0;
     rrst_n = 1'b0;
@@ -1476,8 +1487,8 @@ module gather_engine_tb;
   // window at an event keeps the one-beat jitter of a synchronized count out of the figure.
   function automatic longint busiest_window(realtime times[$], int counts[$], realtime from_time,
                                             realtime to_time, realtime length);
-    longint best;
-    longint total;
+    longint best = 0;
+    longint total = 0;
     int     head;
 
     head = 0;

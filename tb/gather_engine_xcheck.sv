@@ -89,10 +89,10 @@ module gather_engine_xcheck;
   // UNKNOWN CONTROL OUTPUTS
 
   // Each domain is checked from its third edge in reset on, when the synchronous reset has acted.
-  int mclk_edges;
-  int fclk_edges;
-  int rclk_edges;
-  int unknowns;
+  int mclk_edges = 0;
+  int fclk_edges = 0;
+  int rclk_edges = 0;
+  int unknowns = 0;
 
   always @(posedge mclk) begin
     mclk_edges++;

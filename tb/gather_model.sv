@@ -7,27 +7,27 @@ package gather_model_pkg;
   // EXPECTED LIST
 
   class expected_list;
-    int             number;
+    int             number = 0;
     list_context_t  list_context;
-    int unsigned    element_count;
+    int unsigned    element_count = 0;
     output_beat_t   beats[$];
-    int             taken;
-    bit             started;      // first index beat accepted at the port
-    bit             abortable;    // a core reset may close it early
+    int             taken = 0;
+    bit             started = 1'b0;     // first index beat accepted at the port
+    bit             abortable = 1'b0;   // a core reset may close it early
   endclass
 
   // REFERENCE MODEL AND SCOREBOARD
 
   class gather_model;
     expected_list open_lists[$];
-    int           lists_added;
-    int           lists_closed;
-    int           lists_aborted;
+    int           lists_added = 0;
+    int           lists_closed = 0;
+    int           lists_aborted = 0;
     int           closed_through = -1;
-    realtime      last_abort_time;
-    longint       abortable_data_beats;   // data beats taken for lists that a core reset may cut
-    longint       elements_checked;
-    longint       beats_checked;
+    realtime      last_abort_time = 0.0;
+    longint       abortable_data_beats = 0;  // data beats taken for lists that a core reset may cut
+    longint       elements_checked = 0;
+    longint       beats_checked = 0;
 
     function automatic expected_list predict(list_context_t list_context, logic [31:0] indices[$]);
       expected_list list;

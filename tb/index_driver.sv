@@ -29,16 +29,16 @@ module index_driver
 
   queued_beat_t queued[$];
   queued_beat_t offered;
-  bit           in_list;
-  longint       beats_accepted;
-  longint       lanes_accepted;
-  int           lists_started;
-  int           lists_ended;
+  bit           in_list = 1'b0;
+  longint       beats_accepted = 0;
+  longint       lanes_accepted = 0;
+  int           lists_started = 0;
+  int           lists_ended = 0;
   realtime      accept_time[$];
   int           accept_lanes[$];
-  realtime      first_refusal;    // first beat refused while recording
+  realtime      first_refusal = 0.0;    // first beat refused while recording
   realtime      list_start_time [int];
-  realtime      last_accept_time;
+  realtime      last_accept_time = 0.0;
 
   function automatic void add_beat(index_beat_t beat, int list, bit first);
     queued_beat_t entry;

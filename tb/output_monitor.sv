@@ -22,12 +22,12 @@ module output_monitor
 
   // STATE
 
-  longint       cycle;
-  longint       beats_taken;
-  longint       words_taken;
-  longint       last_beat_cycle;
-  longint       hold_until;
-  bit           previous_stalled;
+  longint       cycle = 0;
+  longint       beats_taken = 0;
+  longint       words_taken = 0;
+  longint       last_beat_cycle = 0;
+  longint       hold_until = 0;
+  bit           previous_stalled = 1'b0;
   output_beat_t previous_beat;
   realtime      take_time[$];
   int           take_words[$];

@@ -17,19 +17,19 @@ module register_driver
 
   // STATE
 
-  int          accesses;
-  int          aborted;
-  bit          busy;              // an access is in flight or waiting
-  int          next_ticket;
-  int          serving;
-  realtime     request_time;      // reg_req rise of the latest access
-  bit          previous_req;
-  bit          previous_ack;
-  bit          holding_rdata;
-  bit          cleared_rdata;     // rdata must read 0 from rrst_n until the next acknowledge
-  logic [31:0] held_rdata;
-  int          wait_cycles;
-  int          core_reset_cycles;
+  int          accesses = 0;
+  int          aborted = 0;
+  bit          busy = 1'b0;              // an access is in flight or waiting
+  int          next_ticket = 0;
+  int          serving = 0;
+  realtime     request_time = 0.0;      // reg_req rise of the latest access
+  bit          previous_req = 1'b0;
+  bit          previous_ack = 1'b0;
+  bit          holding_rdata = 1'b0;
+  bit          cleared_rdata = 1'b0;     // rdata must read 0 from rrst_n until the next acknowledge
+  logic [31:0] held_rdata = '0;
+  int          wait_cycles = 0;
+  int          core_reset_cycles = 0;
 
   // ACCESS
 
