@@ -19,11 +19,11 @@ proc nominal_arrival {clock} {
 }
 
 # Nets of a clock's tree reached from its port through buffers alone, with the
-# driving pin of each.
+# driving pin and cell of each. The port's own net comes first, with no driver.
 proc buffered_nets {port} {
   set block [ord::get_db_block]
-  set found {}
   set nets [list [[$block findBTerm $port] getNet]]
+  set found [list [list [lindex $nets 0] "" ""]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -110,9 +110,16 @@ foreach pass {1 2 3} {
     foreach tap [buffered_nets $clock] {
       lassign $tap net driver_pin inst
       if {[$net isDoNotTouch]} continue
-      set arrival [late_arrival [get_pins $driver_pin]]
+      if {$driver_pin eq ""} {
+        set arrival 0.0
+        set port_box [[$block findBTerm $clock] getBBox]
+        set tap_x [$port_box xMin]
+        set tap_y [$port_box yMin]
+      } else {
+        set arrival [late_arrival [get_pins $driver_pin]]
+        lassign [$inst getLocation] tap_x tap_y
+      }
       if {$arrival > $target - 10.0 || $arrival < $target - 200.0} continue
-      lassign [$inst getLocation] tap_x tap_y
       lappend candidates [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net $arrival]
     }
     set candidates [lrange [lsort -real -index 0 $candidates] 0 23]

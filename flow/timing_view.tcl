@@ -1,0 +1,8 @@
+foreach liberty $::env(LIBERTY) {
+  read_liberty $liberty
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+write_timing_model -library_name $::env(LIBRARY_NAME) $::env(LIBERTY_OUT)
