@@ -9,9 +9,11 @@ RTL_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open(
 ASAP7_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                  $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
+FAST_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) \
+                 $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 
 .PHONY: synth equiv equiv-placed floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad \
-        place-checks place-checks-bad cts
+        place-checks place-checks-bad cts route final views final-picture
 
 # SYNTHESIS
 SYNTH_DIR     := $(DESIGN_DIR)/synth
@@ -108,6 +110,13 @@ $(DESIGN_DIR)/placed/$(TOP).v: $(ORFS_RESULTS)/3_place.odb
 cts: $(ORFS_RESULTS)/cts.stamp
 	$(ORFS) cts
 
+$(ORFS_RESULTS)/route.stamp: flow/route_prepare.tcl $(ORFS_RESULTS)/cts.stamp
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	touch $@
+
+route: $(ORFS_RESULTS)/route.stamp
+	$(ORFS) route
+
 placed-def: $(DESIGN_DIR)/placed/$(TOP).def
 
 placed-timing: $(DESIGN_DIR)/placed/$(TOP).def
@@ -118,6 +127,71 @@ placed-timing: $(DESIGN_DIR)/placed/$(TOP).def
 
 layout-picture: $(DESIGN_DIR)/placed/$(TOP).def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=runs/placed_layout.png $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+
+# FINAL DATABASE
+FINAL_DIR := $(DESIGN_DIR)/final
+
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).slow.spef \
+       $(FINAL_DIR)/scan_chains.tsv
+
+$(ORFS_RESULTS)/final.stamp: flow/final_prepare.tcl $(ORFS_RESULTS)/route.stamp
+	rm -f $(ORFS_RESULTS)/6_*
+	touch $@
+
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/final.stamp
+	$(ORFS) finish
+
+$(FINAL_DIR)/$(TOP).def: $(ORFS_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/$(TOP).gds: $(ORFS_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(FINAL_DIR)/$(TOP).v: $(ORFS_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_init tools/write_netlist.tcl > $(FINAL_DIR)/write_netlist.log 2>&1
+
+$(FINAL_DIR)/$(TOP).slow.spef: $(ORFS_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	ODB=$< SPEFS="$@ $(FINAL_DIR)/$(TOP).fast.spef" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYPNR) -exit -no_init flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1
+
+$(FINAL_DIR)/scan_chains.tsv: $(ORFS_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(ORFS_RESULTS)/scan_chains.tsv $@
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, so that the fast
+# view cannot take the slow corner's delays, and from constraints without the
+# driving cells, which would count into every arc.
+views: final $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).slow.lib $(FINAL_DIR)/$(TOP).fast.lib \
+       $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc
+
+$(FINAL_DIR)/$(TOP).lef: $(ORFS_RESULTS)/6_final.odb
+	ODB=$< LEF=$@ $(LAYPNR) -exit -no_init flow/abstract.tcl > $(FINAL_DIR)/abstract.log 2>&1
+
+$(FINAL_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(FINAL_DIR)/view.sdc: constraints/$(TOP).func.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+$(FINAL_DIR)/$(TOP).slow.lib: $(FINAL_DIR)/$(TOP).slow.spef $(FINAL_DIR)/view.sdc
+	ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(FINAL_DIR)/view.sdc SPEF=$< LIBERTY="$(SLOW_LIBS)" \
+	  LIBRARY_NAME=$(TOP)_slow LIBERTY_OUT=$@ $(LAYPNR) -exit -no_init flow/timing_view.tcl > $(FINAL_DIR)/timing_view_slow.log 2>&1
+
+$(FINAL_DIR)/$(TOP).fast.lib: $(FINAL_DIR)/$(TOP).slow.spef $(FINAL_DIR)/view.sdc
+	ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(FINAL_DIR)/view.sdc SPEF=$(FINAL_DIR)/$(TOP).fast.spef LIBERTY="$(FAST_LIBS)" \
+	  LIBRARY_NAME=$(TOP)_fast LIBERTY_OUT=$@ $(LAYPNR) -exit -no_init flow/timing_view.tcl > $(FINAL_DIR)/timing_view_fast.log 2>&1
+
+# The picture keeps 16 colours, which holds it near 70 KB.
+final-picture: $(FINAL_DIR)/$(TOP).def
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(FINAL_DIR)/layout.png $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+	convert $(FINAL_DIR)/layout.png -colors 16 PNG8:runs/final_layout.png
+
 
 # PLACEMENT CHECKS
 # The placed database must have every endpoint timed, no constraint that names
