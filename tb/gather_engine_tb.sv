@@ -943,6 +943,7 @@ module gather_engine_tb;
   task automatic test_missfull();
     logic [31:0]   list_indices[$];
     list_context_t list_context;
+    logic [31:0]   taken;
 
     // Every index a new line, so every probe allocates and pushes a miss.
     controller.stall_every = 700;
@@ -956,6 +957,21 @@ module gather_engine_tb;
         list_indices.push_back(i * 16 + $urandom_range(3) * 16 * 1024);
       end
       send(list_context, list_indices);
+    end
+
+    // Well into a stall that began under traffic, allocations are held and ingress has stopped.
+    while (controller.cycle % 700 < 500 || indices.lanes_accepted < 16) begin
+      @(posedge mclk);
+    end
+    while (controller.cycle % 700 != 150) begin
+      @(posedge mclk);
+    end
+    taken = indices.lanes_accepted;
+    repeat (300) @(posedge mclk);
+    taken = indices.lanes_accepted - taken;
+    if (!mem_req_valid || taken > 0) begin
+      bench_error($sformatf("missfull: %0d indices taken and mem_req_valid %b late in a 500-cycle stall",
+                            taken, mem_req_valid));
     end
     wait_idle("missfull stalls");
 
