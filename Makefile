@@ -12,6 +12,7 @@ all: views
 
 include tools/tools.mk
 include checks/checks.mk
+include tools/xcheck.mk
 
 model:
 	$(MAKE) -C model all
@@ -20,9 +21,13 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: views
-	signoff run $(CONFIG)
-	$(MAKE) checks
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 # LANDING CHECKS
 ci-rtl:
