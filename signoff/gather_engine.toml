@@ -59,3 +59,5 @@ reason = "the register port takes byte addresses of 32-bit registers, and the in
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
