@@ -194,7 +194,8 @@ budgets are in the integration notes, section Port timing.
      - scan chain outputs (0 in the RTL, the chains are stitched after placement)
 
 The port list of the top module ``gather_engine`` follows the order of this table. Its one parameter is
-``MISS_DEPTH`` (default 32), which changes nothing that is seen at the ports.
+``MISS_DEPTH`` (default 16), which changes nothing that is seen at the ports but the point at which
+an all-allocate run is held (section Throughput).
 
 Clocks and resets
 -----------------
@@ -229,8 +230,10 @@ The three clocks are asynchronous to each other and have a 50% duty cycle.
 Each reset is asserted asynchronously and released synchronously inside its own domain through a
 two-stage synchronizer. A port whose handshake output belongs to a domain closes as soon as that
 domain's reset is asserted, not at the next clock edge (``mem_req_valid``, ``mem_rsp_ready``,
-``fab_idx_ready``, ``fab_out_valid`` and ``reg_ack`` fall at once). What each reset clears, what the
-host sees and how long it must be held are given in section Resets.
+``fab_idx_ready``, ``fab_out_valid`` and ``reg_ack`` fall at once). A domain learns of another
+domain's reset only through a synchronizer, so ``reg_ack`` can still rise for a short time after
+``mrst_n`` falls (section mrst_n alone). What each reset clears, what the host sees and how long it
+must be held are given in section Resets.
 
 Index stream
 ------------
@@ -306,8 +309,14 @@ with exactly one return.
   ``mem_rsp_valid`` and ``mem_rsp_ready`` are both high. The controller holds tag and data stable
   until then.
 * ``mem_rsp_ready`` comes from a register and does not depend on ``mem_rsp_valid`` or ``mem_rsp_tag``
-  in the same cycle. It can be low for several cycles while a walker is busy. The controller may
-  offer a return without waiting for ready.
+  in the same cycle. The controller may offer a return without waiting for ready.
+* Each walker has two line registers. After a return is taken, ready stays high only if the
+  walker of that return's pair (``mem_rsp_tag[8]``) had a free line register and took no line in
+  the cycle of the transfer. While a taken return waits for its walker, ready is low, and it rises
+  in the cycle after the return moves on, so it can be low for several cycles while a walker is
+  busy.
+* ``mem_rsp_ready`` is low while ``mrst_n`` is asserted and in the first mclk cycle after the core
+  leaves reset. It rises at the third mclk edge after the release of ``mrst_n``.
 * The controller must drop every outstanding request when ``mrst_n`` is asserted. No return for a
   request made before an ``mrst_n`` may arrive after it.
 
@@ -435,18 +444,21 @@ each finds its set free (it allocates) or its line pending (it appends), the mis
 and neither walker is walking. Every allocation queues a request and the controller takes at most one
 per cycle, so a run in which both lanes allocate grows the miss queue by one entry per cycle. The
 queue holds allocations once fewer than four entries are free, which such a run reaches after about
-MISS_DEPTH - 3 cycles (29 at the planned depth). Two elements per
-cycle are written to the reorder buffer while both walkers walk chains of eight or more waiters, no
-append is made and no reorder write queue is full. The fabric ports are not the limit (2.4 G indices
-per second in, one 16-byte beat per fclk cycle out), but the drain passes at most one beat per mclk
-cycle to fclk.
+MISS_DEPTH - 3 cycles (13 at the depth of 16 that is built). Two elements per cycle are written to
+the reorder buffer while both walkers walk chains of eight or more waiters, no append is made and no
+reorder write queue is full. The fabric ports are not the limit (2.4 G indices per second in, one
+16-byte beat per fclk cycle out), but the drain passes at most one beat per mclk cycle to fclk.
 
-Sustained throughput is near one element per mclk cycle, because each waiter memory has one port and
-a walk stalls the appends of its two banks. The workload run of the testbench prints the figures
-``peak_indices_per_kcycle``, ``peak_elements_per_kcycle`` and ``sustained_elements_per_kcycle``.
+Sustained throughput on random lists is about 0.65 elements per mclk cycle, because each waiter
+memory has one port and a walk stalls the appends of its two banks. The workload run of the
+testbench (``test=workload``) prints the figures ``peak_indices_per_kcycle``,
+``peak_elements_per_kcycle`` and ``sustained_elements_per_kcycle``. The measured values are given in
+the specification, section Throughput.
 
-At most 512 elements are in flight between dispatch and the reorder buffer, and the reorder window
-holds 256 output beats. Dispatch holds the index stream while either is full.
+At most 512 elements wait for their lines at once, 256 in each waiter pair, and a bank holds its
+probes while its pair has no free waiter entry. The reorder window holds 256 output beats, and
+dispatch holds the index stream once 255 of them are in use, because one index beat can reach into
+two output beats.
 
 Requests that meet
 ------------------
@@ -481,8 +493,8 @@ free, the host must accept every order listed.
      - Allowed in any order. Each return is walked by the walker of its pair (tag[8]) and its elements
        go to their fixed output positions, so the output is still in index order.
    * - Two returns for one walker back to back
-     - The walker holds one line and stages the next. ``mem_rsp_ready`` falls while a return could
-       find its walker full, and the controller waits.
+     - The walker holds two lines, one being walked and one waiting. ``mem_rsp_ready`` falls while
+       a return could find its walker full, and the controller waits.
    * - CTX_BASE_LO or CTX_BASE_HI written between pushes
      - Changes only contexts pushed later. Queued contexts and running lists keep their base.
    * - CTX_PUSH while lists run
@@ -557,9 +569,13 @@ ports run as before, and the beats they pass are ordinary beats. When the fabric
 * For new lists, ``fab_idx_ready`` stays low until every abort end beat has been sent, the dropped
   list has ended and the table clear is done.
 
-While ``mrst_n`` is asserted, ``mem_req_valid`` and ``mem_rsp_ready`` are low. The register port
-leaves an access in flight pending, and ``reg_ack`` does not rise. An ``reg_ack`` that is already high
-stays high until the host lowers ``reg_req``.
+While ``mrst_n`` is asserted, ``mem_req_valid`` and ``mem_rsp_ready`` are low. The rclk side of the
+register port learns of the core reset only through the acknowledge synchronizer, so an access that
+the core finished just before the reset can still be acknowledged. ``reg_ack`` can therefore rise up
+to 21 ns after ``mrst_n`` falls (two rclk cycles and one mclk cycle, at most the third rclk edge after
+the fall), and it then carries the read data from before the reset. Later in the reset ``reg_ack``
+does not rise, and an access in flight stays pending until the core leaves reset. A ``reg_ack`` that
+is already high stays high until the host lowers ``reg_req``.
 
 After release, the mclk domain leaves reset on the second mclk edge and clears the four tables in 128
 mclk cycles, with STATUS.flushing = 1. Flushing clears at most 131 mclk cycles after ``mrst_n`` rises.
@@ -599,9 +615,9 @@ port is not affected.
 rrst_n alone
 ~~~~~~~~~~~~
 
-``reg_ack`` falls at assertion and ``reg_rdata`` resets to 0. The configuration, the context queue
-and all traffic are not affected. An access in flight has one of two outcomes, and the host cannot
-tell which from the handshake:
+``reg_ack`` falls at assertion, and ``reg_rdata`` is cleared to 0 at the first rclk edge after it.
+The configuration, the context queue and all traffic are not affected. An access in flight has one
+of two outcomes, and the host cannot tell which from the handshake:
 
 * It was performed once (a read's data is lost with the handshake).
 * It was not performed.
@@ -700,7 +716,8 @@ An access offered in the first cycle after a reset ends is held by the host unti
      - takes a new list once abort end beats are sent and flushing has cleared
      - abort end beats, then the first new list
      - acknowledges the first access, which reads flushing as 1 and drops a CTX_PUSH
-     - no request until a list is taken, and no return can arrive (``mem_rsp_ready`` may be high)
+     - no request until a list is taken, no return can arrive, and ``mem_rsp_ready`` is low until the
+       third mclk edge after release
    * - ``frst_n``
      - takes a new list once the core has reopened
      - the first new list
