@@ -45,6 +45,9 @@ set_path_margin 50 -from [all_inputs]
 # The clock gates are instantiated by hand and stay, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The reset synchronizers' scan bypass is instantiated by hand too, and must not merge.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R || ref_name =~ INVx1_ASAP7_75t_R"]
+
 synthesize -effort medium -stages $out_dir/stages
 
 # REPORTS
