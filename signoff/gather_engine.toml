@@ -61,3 +61,50 @@ reason = "the register port takes byte addresses of 32-bit registers, and the in
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n", "frst_n", "rrst_n"]
+to = ["u_mclk_reset.stage1", "u_mclk_reset.stage2", "u_fclk_reset.stage1", "u_fclk_reset.stage2", "u_rclk_reset.stage1", "u_rclk_reset.stage2"]
+modes = ["func"]
+reason = "each reset port asserts its domain's reset synchronizer asynchronously and is released by its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mclk_reset.stage2", "u_fclk_reset.stage2", "u_rclk_reset.stage2"]
+reason = "each domain's reset state reaches the other domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_index_fifo.write_gray", "u_index_fifo.read_gray", "u_reorder_buffer.crossing_gray", "u_reorder_buffer.drain_gray"]
+reason = "Gray-coded FIFO and reorder-buffer pointers; the beat count to fclk takes a third stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank_dispatch.ingress_open", "u_register_port.request", "u_register_port.acknowledge", "u_reorder_buffer.lists_aborted_f"]
+reason = "level handshakes: ingress open, register request and acknowledge, and the abort report"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_index_fifo.g_entry[*].entry"]
+to = ["u_index_fifo.out_beat"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reorder_buffer.records"]
+to = ["u_reorder_buffer.read_record"]
+reason = "a beat record is read only behind the synchronized beat count, which passes it after the record is written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_word", "u_register_port.held_wdata"]
+to = ["u_register_port.access_write", "u_register_port.access_word", "u_register_port.access_wdata"]
+reason = "the access fields are held on rclk while the request is high and taken on mclk behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.result"]
+to = ["u_register_port.result_samples"]
+reason = "the read result is held on mclk while the acknowledge is high and taken on rclk behind the synchronized acknowledge"
