@@ -108,3 +108,9 @@ scheme = "qualified"
 from = ["u_register_port.result"]
 to = ["u_register_port.result_samples"]
 reason = "the read result is held on mclk while the acknowledge is high and taken on rclk behind the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register address is a byte address of 32-bit registers, so its two low bits are ignored (Gather engine interface, section Register map)"
