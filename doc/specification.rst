@@ -14,10 +14,10 @@ engine interface. This document is the design behind it.
 Data flow
 ---------
 
-An index beat enters through an asynchronous FIFO from fclk to mclk. The hash stage forms two byte
-addresses per cycle and folds each line address to a waiter pair, a bank and a set. Dispatch attaches
-the list's context, gives every element its output position and steers the two probes into the four
-bank queues.
+An index beat enters through an asynchronous FIFO from fclk to mclk. Dispatch takes it with its list's
+context and gives every element its output position. The hash stage forms two byte addresses per cycle
+and folds each line address to a waiter pair, a bank and a set, and dispatch then steers the two probes
+into the four bank queues.
 
 Each bank owns a pending-line table of 128 sets and performs one operation per cycle. A probe that
 finds its line pending appends a waiter to the line's chain. A probe that finds its set free allocates
@@ -49,26 +49,29 @@ Units
    * - ``bank_dispatch``
      - mclk
      - context pop at each list's first beat, output positions, beat records and padding, reorder
-       window and element limits, ORDERED hold, steering into the bank queues, flush and table-clear
-       control
+       window limit, ORDERED hold, steering queue of five beats into the bank queues, flush and
+       table-clear control
    * - ``bank_pipeline`` x4
      - mclk
-     - bank queue (8 entries, two push ports), replay queue (4 entries), one table operation per cycle
+     - bank queue (8 entries, two push ports), replay queue (4 entries with their age order), bypass
+       register, one table operation per cycle
    * - ``waiter_store`` x2
      - mclk
      - one single-port waiter memory shared by two banks and one walker, port arbitration, free bitmap
        of 256 bits with two pre-selected free entries
    * - ``miss_queue``
      - mclk
-     - ``MISS_DEPTH`` entries of {line, tag}, four push ports, hold flag, DRAM grouping, ``mem_req_*``
-       from a register
+     - ``MISS_DEPTH`` entries of {line, tag} in arrival order, one push lane per waiter pair, hold
+       flag, DRAM grouping with a limit on overtaking, ``mem_req_*`` from a port register with a second
+       request register behind it
    * - ``return_stage``
      - mclk
-     - one-entry return register at the pins, hand-off to the walkers' staging registers and to the
-       banks as return operations, ``mem_rsp_ready`` register
+     - one-entry return register at the pins, hand-off to a free line register of the walker and, as
+       a return operation, to the bank, ``mem_rsp_ready`` register
    * - ``chain_walker`` x2
      - mclk
-     - current and staged 512-bit lines, walk of one waiter per cycle, element extraction, reorder write
+     - two 512-bit line registers that swap roles, walk of one waiter per cycle, element extraction
+       into the reorder write register
    * - ``reorder_buffer``
      - mclk write, fclk read
      - four two-port memories behind two-entry write queues, word completion, complete-up-to pointer,
@@ -89,15 +92,19 @@ Pipeline
 The mclk core carries two indices per cycle from the FIFO to the bank queues.
 
 #. FIFO read into the beat register.
+#. Dispatch: context, positions, beat record, window check. A beat is issued while fewer than five
+   beats are in the hash stage and the steering queue.
 #. Address: a = base + (index << 2 or 3), 40 bits.
 #. Hash: fold, set, bank, tag, word offset.
-#. Dispatch: context, positions, beat record, window check, push into the bank queues when every target
-   bank shows ``probe_space``.
+#. Steering queue of five beats. The head is pushed into the bank queues when every target bank shows
+   ``probe_space``.
 #. Bank cycle: the selected operation reads its set. In the next cycle the bank loop decides and writes
-   the table, the waiter memory and the miss queue, and reads the set of the next operation.
-#. Miss queue to the ``mem_req`` register.
-#. Return register, then staging register of the walker and return operation in the bank.
-#. Walk loop, then a register stage for element extraction, then the reorder write queue.
+   the table, the waiter memory and the miss push register, and reads the set of the next operation.
+#. Miss queue, then the ``mem_req`` port register.
+#. Return register, then a free line register of the walker. The return operation reaches the bank in
+   the same cycle, and the chain reaches the walker three cycles after the line.
+#. Walk loop, then the element straight from the waiter read data into the reorder write register,
+   then the reorder write queue.
 #. Reorder memory write and word completion, complete-up-to pointer, beat count.
 #. In fclk: beat count through three stages, record and row read, skid buffer, ``fab_out`` register.
 
@@ -196,7 +203,10 @@ The walker stops after count waiters, so the chain needs no end marker.
      - valid words, 0 to 4, and ``fab_out_keep`` is the thermometer code of this number
 
 Three bits would not do in a plain encoding, because an empty list ends on a beat with no valid word.
-The records of the 256 beats are 1,024 flops.
+The records of the 256 beats are 1,024 flops without reset. A core reset would otherwise change a
+record that the drain can still read in the cycles before the fabric side sees that reset. A record
+that is never written is never read, because no beat is drained before dispatch has closed it and
+written its record.
 
 Reorder window. An output position pos[9:0] is a word of the 4 KB window (1024 words, 512 slots of
 8 bytes, 256 beats of 16 bytes). Slot s = pos[9:1] lives in memory
@@ -205,58 +215,206 @@ row (write mask bits 31:0 or 63:32). The two slots of one beat differ only in s[
 in different memories, and the drain reads a beat from two memories in one cycle. The fold also spreads
 the two walkers' writes, which meet in one memory one time in four.
 
-Miss queue entry: {line[33:0], tag[8:0]} and an age count. DRAM grouping reads line[5:0] as the column,
-line[10:6] as the 32 DRAM banks and line[33:11] as the row.
+Miss queue entry: {line[33:0], tag[8:0]}, a valid bit, a match bit against the DRAM group and a
+five-bit count of the younger entries issued before it.
 
 Bank operation
 --------------
 
-Every cycle each bank selects one operation, in this order:
+Each bank performs one operation per cycle in two stages. The select chooses the next operation and
+reads its set from the table. In the next cycle the decide stage acts on the read data and writes the
+table, the waiter memory and the miss queue, while the select of the following operation runs. The
+pipeline model settled the points that the plan left open (Protocol models, section Decisions), and the
+bank follows them as described here.
 
-#. A return for one of its sets, from the return stage.
-#. The oldest replay whose set has been freed since it collided.
+Every cycle each bank selects, in this order:
+
+#. A return operation from the return stage, which the bank takes in the cycle that it arrives.
+#. The oldest ready replay.
 #. The probe at the head of its bank queue.
 
-A return reads the entry, writes it free in the next cycle and passes head and count to its walker. A
-probe reads its set and, in the next cycle, takes one of three outcomes:
+The select sees the queues as the decision of the same cycle leaves them. When the head of the bank
+queue is decided in this cycle, the select takes the probe behind it, so the select looks at the head
+and its successor. A return writes its entry free and passes head and count to the walker of its pair.
+A probe, new or replayed, reads its set and has one of three outcomes:
 
 * Free set: allocate. The entry is written pending with head = the new waiter and count 1, the waiter
   is written, and the miss is pushed into the miss queue.
 * Same tag, pending: append. The new waiter gets next = old head, and the entry gets head = new waiter
   and count + 1.
-* Other tag, pending: collide. The probe goes to the replay queue, and the set is watched for its
-  return. A full replay queue stops the bank until an entry leaves.
+* Other tag, pending: collide. A new probe goes to the tail of the replay queue, not ready. A replay
+  that collides again keeps its place and clears its ready bit. Both wait for the next return of the
+  set.
 
-A probe is held in place, and the table is not written in that cycle, when its waiter write is not
-granted (the walker of the pair wins the port) or when it would allocate while the miss queue's hold
-flag is set. The table, the waiter chain and the miss queue therefore always change in the same cycle.
-A held probe is decided again in the next cycle on a fresh read of its set.
+A probe leaves its queue only when it is decided. It is held, and writes nothing at all (table,
+waiter, miss queue, replay queue, bank queue), in three cases:
+
+* Its pair's waiter port is not granted to it. This holds whatever the outcome, a collision included.
+* It would allocate while the miss queue's hold flag is set. Appends and collisions go on.
+* It is a new probe that would collide while the replay queue is full. Returns and ready replays
+  still go ahead.
+
+A held probe is not kept in the decide stage. It stays at the head of its bank queue, or in its replay
+entry with its ready bit kept, and is selected again by the normal order, so a return or a ready replay
+can go ahead of it. Its next decision uses a fresh read of its set. The table, the waiter chain and the
+miss queue are therefore always written by the same decision.
+
+Bypass. The table returns the old row when a set is written at the edge at which it is read. One bypass
+register keeps the set and the entry written at each edge, and the decide takes it instead of the read
+data when the sets match. Returns need it as well as probes. Without it, an append decided in the cycle
+in which the return of its line is selected is lost, because the return reads the count from before the
+append (the model's no_bypass variant). A write means that the decided operation leaves, so only the
+choice made for that case can read the written set, and the bypass select is registered from that
+choice alone. The tag compare against the written entry is registered a cycle ahead too, so the bypass
+mux does not stand in front of the compare.
+
+Replay wake. A return in the decide stage marks every replay of its set ready in the same cycle. The
+compare uses the set in the decide register, not the table read data, so it stays off the bank loop.
+The oldest ready replay can then be selected in that cycle and decided in the next, before a new probe
+of another line can take the freed set. A wake one cycle later passes every check of the models too,
+and we keep the same-cycle wake for this reason. The four replay entries stay in fixed slots, and their
+age order is kept in six bits, one for each pair of slots. An allocation or an append removes a replay.
 
 A probe that reaches its bank after the return of its line finds the set free and allocates again, so
 the line is fetched a second time. Two probes of one line in consecutive cycles see each other through
-the bypass from the entry being written.
+the bypass. A return for an entry that is not pending hands its walker an empty chain, so the walker
+frees the line, and an assertion in the bank reports it in simulation as a controller error.
 
-The hold flag of the miss queue is a register that is set while fewer than four entries are free. Four
-is the most that the four banks can push in one cycle, so a push never meets a full queue. The queue
-issues the entry whose {DRAM bank, row} equals the last one issued, and otherwise the oldest. An entry
-that has been passed over 16 times is issued next, so no entry waits forever.
+Waiter port. The waiter memory of a pair takes one access per cycle. Every probe in the decide stage
+requests the port before its tag compare is known, because the compare comes too late in the loop for
+the arbiter. The walker's claim wins. Between the two banks the priority passes to the other bank each
+time a bank is granted, so a bank waits at most one cycle behind the other. A bank is granted only while
+a free waiter entry is pre-selected, because the output window allows more elements in flight than a
+pair has waiters. The free bitmap keeps two free entries pre-selected and refills them from a four-way
+tree search, so a write in every cycle finds its entry without waiting for the search. With one grant
+per pair and cycle, at most one allocation per pair, two in all, reaches the miss queue in a cycle.
 
-Waiter port. The waiter memory takes one access per cycle. The walker's read wins, and otherwise the
-two banks of the pair take turns when both want to write, so a bank waits at most one cycle behind the
-other. A bank whose write is not granted holds its probe. The free bitmap keeps two free entries
-pre-selected, so a write in every cycle finds its entry without waiting for the bitmap search.
+Miss queue
+----------
 
-Return stage and walkers. The return register takes a beat when ``mem_rsp_ready`` is high. The ready
-flop's next value uses the accepted beat's pair bit (``mem_rsp_tag[8]``), so that a staged line on one
-walker closes the port only when the next beat could be for that walker. Each walker holds its current
-line and one staged line. The walk loop reads one waiter per cycle, and the 2:1 mux on the next pointer
-starts the staged line's head right after the current line's last waiter, without a gap.
+The miss queue holds up to ``MISS_DEPTH`` entries in arrival order, with the oldest in entry 0. An
+issued entry leaves, and the entries above it move down. Each waiter pair has one push lane, because an
+allocation needs its pair's waiter port. The banks register their pushes, so a miss enters the queue
+in the cycle after its allocation. An assertion checks that the two banks of a pair never push in the
+same cycle.
 
-Reorder buffer. Each memory has a two-entry write queue that merges the two halves of one slot. A
-walker stalls only when its target queue is full. A word counts as complete when its write lands, and
-dispatch marks padding words complete when it closes a beat. The complete-up-to pointer is binary in
-mclk. The beat count that crosses to fclk steps by at most one beat per mclk cycle, which is the
-two-element peak of 8-byte elements, so it moves as a Gray code with one bit changing per step.
+The hold flag is a register. It is set when the entries and the pushes arriving would leave fewer than
+four entries free (more than ``MISS_DEPTH`` - 4 in use). The flag is one cycle late and the pushes one
+cycle more, and two pushes in each of those cycles take four entries, so a push never meets a full
+queue. A second assertion checks that no push finds the queue full.
+
+The queue groups its requests by DRAM bank and row. It reads line[5:0] as the column, line[10:6] as the
+32 DRAM banks and line[33:11] as the row. The group is the {DRAM bank, row} that the queue is
+issuing. Each entry keeps a match bit against the group and a five-bit count of the younger entries
+issued before it. The queue issues:
+
+* entry 0, if it has been passed over 16 times,
+* otherwise the oldest entry of the group, if there is one,
+* otherwise entry 0.
+
+When entry 0 is issued, its {DRAM bank, row} becomes the group.
+
+Every issue passes over all the entries older than the one it takes, so entry 0 is both the oldest
+entry and the one passed over most often, and the limit only ever forces entry 0. No request waits for
+more than 16 + ``MISS_DEPTH`` later issues. The match bits are registered and lag a change of group by
+one cycle. In that cycle the queue issues entry 0 and keeps the group, so a stale match never pulls the
+queue to a third row.
+
+``mem_req_*`` come from a port register. A second request register behind it takes one issued request
+while ``mem_req_ready`` is low, and the queue issues only while that register is empty. The port input
+therefore reaches only these two registers, never the entries and their pass counts. One request per
+cycle is sent while ``mem_req_ready`` stays high.
+
+Return stage and walkers
+------------------------
+
+The return register takes a beat when ``mem_rsp_ready`` is high. It moves the line to the walker of its
+pair (``mem_rsp_tag[8]``) as soon as that walker has a free line register, and in the same cycle it
+sends the return operation, registered, to the bank. The bank takes it at once, because returns come
+first, so the chain (head and count) reaches the walker exactly three cycles after its line. After a
+transfer, the ready flop's next value uses the accepted beat's pair bit. Ready stays high if that
+walker had a free line register and took no line in the cycle of the transfer. While the beat waits for
+its walker, ready is low. Without the tag, ready would have to fall whenever either walker was full,
+which halves the return rate.
+
+Each walker has two 512-bit line registers whose roles swap. A line goes into whichever register is
+free, and the register is freed when the element of its chain's last waiter has been extracted. A
+one-waiter line holds its register for five cycles, and two lines can wait for their chains at once.
+Chains come back in the order of their lines, so the oldest waiting register owns an arriving chain.
+The walker claims the waiter port three cycles after each line load, from that registered timing, which
+keeps the chain valid bit out of the port grant of the bank loop. An assertion checks that every chain
+arrives in that cycle.
+
+The walk reads one waiter per cycle. An idle walker reads the head of an arriving chain in the cycle in
+which it arrives. A chain that arrives during a walk waits in a start register, and the walk moves to
+it in the cycle in which it reads the last waiter of the current chain, without a gap. A chain ends by
+its count, and the last waiter's next pointer is not used. The element is taken from the line by the
+waiter's offset, straight from the waiter read data into the reorder write register. A 4-byte element
+is written in bits 31:0. An 8-byte element has an even offset and is written as the doubleword
+{word offset+1, word offset}. The write register holds while the reorder buffer refuses it, and the
+stall only disables the waiter memory. The walker keeps the port for its read data only while the
+write register is full, because read data that moves on at the next edge is not changed by a bank
+write in its own cycle.
+
+Reorder buffer
+--------------
+
+Each memory has a two-entry write queue that merges the two halves of one slot. A walker stalls only
+when its target queue is full. A word counts as complete when its write lands, and dispatch marks
+padding words complete when it closes a beat. The complete-up-to pointer is binary in mclk. The beat
+count that crosses to fclk steps by at most one beat per mclk cycle, which is the two-element peak of
+8-byte elements, so it moves as a Gray code with one bit changing per step. An assertion in the reorder
+buffer (``crossing_gray_step``) checks in every simulation that the crossing count changes in at most
+one bit from one mclk cycle to the next, outside reset and flush.
+
+The fabric side selects the record of the beat it drains through two one-hot halves of the drain
+position, kept in registers, so the 256-way record read needs no decoder in front of it.
+
+Throughput
+----------
+
+The workload run of the testbench (``test=workload``) measures the two peaks and a sustained rate. The
+peaks are counted at the fabric ports in 32-cycle windows. The index peak uses lists in which lane 0
+and lane 1 fall in different waiter pairs, eight 8-byte elements to a line and no return until every
+index is taken. The element peak returns those 60 lines oldest first, so both walkers walk chains of
+eight waiters with no append. The sustained rate is measured on 40 random lists of 120 to 400 indices
+of both sizes, with returns in random order after 20 to 150 cycles and no back-pressure.
+
+.. list-table:: Workload figures, per 1,000 mclk cycles
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - RTL c3c2574
+     - RTL 3fd3a6a
+   * - ``peak_indices_per_kcycle``
+     - 2,000
+     - 2,000
+   * - ``peak_elements_per_kcycle``
+     - 2,000
+     - 2,000
+   * - ``sustained_elements_per_kcycle``
+     - 645
+     - 649
+
+Both columns come from sign-off's bench runs of that RTL, in which all twelve testbench runs passed.
+Both peaks reach the planned two per cycle. The sustained rate, 0.65 elements per cycle, falls well
+short of the one element per cycle that the plan expected. We traced the sustained phase of the
+workload run on RTL 3fd3a6a (seed 1, 16,359 mclk cycles) with counters bound into the bank pipelines,
+dispatch and the walkers. The counters are not part of the testbench and are not kept. They showed:
+
+* Each walker claimed its waiter port in 37% of cycles, and each bank held a probe for want of a
+  waiter grant in 31% to 36% of cycles.
+* Behind the held probes the bank queues fill. In 71% of cycles at least one of the four bank queues
+  had no room for two probes.
+* The head of the steering queue then waits for that bank, and dispatch stopped for want of a steering
+  credit in 59% of cycles.
+* The index FIFO was empty in 2.5% of cycles and the reorder window never stopped dispatch, so neither
+  the fabric nor the window is the limit.
+
+The limit is therefore the single port of each waiter memory, shared by the walk and the appends of two
+banks, as the plan foresaw, but its cost is larger than the plan assumed. The peak figures are met. The
+sustained rate stays an open shortfall against the plan.
 
 Single-cycle loops
 ------------------
@@ -288,18 +446,24 @@ fakeram timing views give 218 ps clock-to-output and 50 ps setup.
      - 643
      - 643
 
-Bank loop. Table read data, bypass mux from the entry being written in the same cycle, 25-bit tag
-compare, decision, next-entry select, then the table's write port, the next operation's read address
-and the write port of the pair's waiter memory. The loop has about a dozen gate levels, and the
-643 ps also carries the clock skew inside the offset group and the wire to the waiter memory (about
-40 um). Both tables of an arm and its waiter memory are one offset group driven by one buffer, so no
-offset difference comes out of the loop. The bank's logic sits at its table's pin edge.
+Bank loop. Table read data, 25-bit tag compare, then one mux between the held decision and the read
+address formed for each result of the compare, then the table's write port, the next operation's read
+address and the write port of the pair's waiter memory. The bypass select and the compare against the
+entry being written are registered a cycle ahead, and the waiter grant comes from registered requests
+and the walker's registered claim, so none of them lies in front of the compare. The loop has about a
+dozen gate levels, and the 643 ps also carries the clock skew inside the offset group and the wire to
+the waiter memory (about 40 um). Both tables of an arm and its waiter memory are one offset group
+driven by one buffer, so no offset difference comes out of the loop. The bank's logic sits at its
+table's pin edge.
 
-Walk loop. Waiter read data, next pointer, 2:1 mux with the staged line's head, port arbitration mux,
-waiter read address. It starts and ends on one macro, so no offset touches it. It is short in logic,
-and the risk is wire, so the walker's pointer logic sits at the waiter memory's pins. Element
-extraction and the reorder write are registered after the loop, because the reorder buffer is up to
-120 um away.
+Walk loop. Waiter read data, next pointer, a three-way mux with the head of an arriving or a waiting
+chain, port arbitration mux, waiter read address. It starts and ends on one macro, so no offset touches
+it. It is short in logic, and the risk is wire, so the walker's pointer logic sits at the waiter
+memory's pins. Element extraction is registered after the loop in the reorder write register, because
+the reorder buffer is up to 120 um away.
+
+Placed timing with ideal clocks and no offsets is in section Implementation figures. No routed timing
+of either loop has been recorded yet.
 
 Crossings
 ---------
@@ -329,7 +493,7 @@ Every crossing path is constrained with ``set_max_delay -ignore_clock_latency`` 
      - 2
    * - reorder beat count
      - mclk to fclk
-     - Gray, at most one step per mclk cycle
+     - Gray, at most one step per mclk cycle, checked by an assertion
      - 3
    * - reorder drained pointer
      - fclk to mclk
@@ -384,7 +548,12 @@ specified in Gather engine interface, section Resets. The design follows these r
 
 * Each domain has a ``reset_sync`` with asynchronous assertion and a two-stage synchronous release,
   bypassed by its reset port when ``scan_mode`` = 1. Every other flop has a synchronous reset from its
-  domain's ``reset_sync`` output, because no ASAP7 scan flop has an asynchronous reset.
+  domain's ``reset_sync`` output, because no ASAP7 scan flop has an asynchronous reset. The exceptions
+  are the stages of ``sync_2ff``, whose levels and Gray codes are qualified downstream, and the reorder
+  beat records (section Data formats).
+* The register port's rclk side takes no part in the core reset. Its mclk side clears the acknowledge
+  at the first mclk edge of the reset, and an acknowledge already in the synchronizer can still
+  complete the handshake, as Gather engine interface, section mrst_n alone, allows.
 * ``fab_idx_ready``, ``fab_out_valid``, ``reg_ack``, ``mem_req_valid``, ``mem_rsp_ready`` and the
   register write enable are gated by the asynchronously asserted ``reset_sync`` output of their domain,
   so the port closes at assertion.
@@ -399,7 +568,7 @@ specified in Gather engine interface, section Resets. The design follows these r
 * After ``mrst_n`` every bank writes its 128 sets free, one per cycle, in parallel with the others. The
   free bitmaps reset full.
 * Under ``frst_n`` dispatch runs the flush. It reopens when the tables, miss queue, return register,
-  staging registers, walkers and write queues are empty and both free bitmaps are full. At reopen the
+  walkers with their line registers and write queues are empty and both free bitmaps are full. At reopen the
   completion state, the beat records and the dispatch position restart, and the context queue is
   emptied in the same cycle that STATUS.flushing clears.
 
@@ -422,11 +591,13 @@ Modes, scan and clock gating
 
 The scan clock enters on the functional clock ports, so no functional tree has a clock mux. The flops
 are swapped to SDFHx1 scan flops after the floorplan and stitched by location after global placement
-into eight chains, each within one clock domain. With about 13,200 flops and four in five on mclk, we
-plan six mclk chains of about 1,750 flops, one fclk chain and one rclk chain. The scan flop has only an
-inverted output, so chains invert. No chain ends on the first stage of a synchronizer. In
-``scan_mode`` each ``reset_sync`` is bypassed by its reset port. The scan ports are timed against
-``scan_clk`` with 5.0 ns input and 4.5 ns output delay.
+into eight chains, each within one clock domain: six on mclk, one on fclk and one on rclk. Every flop
+but the six reset synchronizer stages is swapped. In placed-1 (``MISS_DEPTH`` 32) that was 14,589
+flops, in six mclk chains of about 2,250 flops, an fclk chain of 966 and an rclk chain of 109. The
+first estimate had about 13,200 flops and mclk chains of about 1,750. The scan flop has only an
+inverted output, so chains invert. A synchronizer's first stage is stitched directly before its
+second stage, so no chain ends on it. In ``scan_mode`` each ``reset_sync`` is bypassed by its reset
+port. The scan ports are timed against ``scan_clk`` with 5.0 ns input and 4.5 ns output delay.
 
 Clock gates (``clock_gate`` on ICGx1, test enable from ``scan_en``, enable forced on in reset) sit on
 the return register, the walkers' line registers, the FIFO storage, the write queues, the miss-queue
@@ -469,11 +640,21 @@ SDFHx1 area) plus taps plus macros, over the area of the L.
 
 At 52% the L needs 20,950 um2. An L made of three W/2 squares has area 3W²/4, so W = 167.1 um. We
 round W up to 167.40 um, which is 620 rows of 0.27 um and 3,100 sites of 0.054 um, and the notch is
-83.70 x 83.70 um. The L then has 21,017 um2 and the estimate gives 51.8%. The floorplan script repeats
-this sizing from the synthesized netlist, so the outline follows the first synthesis.
+83.70 x 83.70 um. The L then has 21,017 um2 and the estimate gives 51.8%.
 
-Coordinates below are in the core, with the origin at the L's south-west corner. The script snaps them
-to the site grid and may move a macro by a few microns to keep rows whole.
+The floorplan script repeats this sizing from each synthesized netlist, with every flop at SDFHx1 area,
+so the outline follows the design. The first synthesis had 62,636 cells against the 35,000 to 40,000
+estimated, and the L grew to 185.22 um in placed-1. After the miss queue was halved it settled at
+177.66 um in placed-2 to placed-4, where placement filled 53.4% of it. That L is 6% wider than the
+first estimate and 13% larger in area (23,672 against 21,017 um2). The synthesis at ``MISS_DEPTH`` 16
+(routed-1) gave an L of 172.80 um. The figures of each run are in section Implementation figures.
+
+Coordinates below are in the core, with the origin at the L's south-west corner, for the L of
+167.40 um. The script scales the macro places with the notch, so a resized L keeps the arrangement. It
+snaps them to the site grid and may move a macro by a few microns to keep rows whole. It then moves each
+memory by a few nanometres until no M3 or M5 track crosses its pins, because the router otherwise drops
+its vias at the pin edge against the M4 supply bars (1,223 violations in routed-1 before the move, none
+after).
 
 .. list-table:: Regions
    :header-rows: 1
@@ -598,14 +779,21 @@ the west arm, and is registered again in walker 0. Walker 1 is next to the retur
 Power grid
 ----------
 
-The standard cells have M1 and M2 rails along the rows. The grid is on M8 and M9, joined to the rails by
-via stacks, and signal routing uses M1 to M7 only. Each macro has its own grid, with an M8 strap over
-every M4 supply bar and a via stack from the bar to it.
+The standard cells have M1 and M2 rails along the rows. The core grid is a set of M9 straps, joined to
+the rails by via stacks from M2 to M9. The cuts of these stacks are pitched in the flow, because the
+default via arrays break the V6 spacing rule. Signal routing uses M1 to M7 only. Each macro has its own
+grid, with an M8 strap over every M4 supply bar and a single-cut stack from the bar to it, and the M8
+straps are joined to the M9 straps above them.
+
+The plan put the core grid on M8 and M9. We leave M8 to the macro grids, because core straps on M8
+stopped the stacks from the rails to M9. The core therefore has no M8 straps, and M8 carries supply
+only over the memories. The rails carry the current between the stacks, so the pitch of the M9 straps
+and their stacks decides the drop along the rails.
 
 The static drop limit is 3% per rail. Sign-off analyses the typical corner, whose supply is 0.7 V, so
 the limit is 21 mV. The drops of the chip grid and of ours add, and we size our grid for 14 mV (2%)
-from our M9 pins, which leaves 7 mV for the chip grid above them. We give 7 mV to the M8 and M9 grid
-from the pins to any stack and 7 mV to each stack and the rails below it.
+from our M9 pins, which leaves 7 mV for the chip grid above them. We give 7 mV to the straps from the
+pins to any stack and 7 mV to each stack and the rails below it.
 
 .. list-table:: Macro supply paths
    :header-rows: 1
@@ -635,9 +823,11 @@ from the pins to any stack and 7 mV to each stack and the rails below it.
 
 A stack from M4 to M8 is V4 + V5 + V6 + V7 = 11.8 + 11.8 + 8.2 + 8.2 = 40 ohm in the platform's via
 resistances, so a stack on every bar meets the budget with about half of it to spare. The platform gives
-M8 and M9 no resistance, so the flow sets their layer RC before its own drop analysis and uses
-``-cut_pitch`` on the upper connections. The strap width and pitch on M8 and M9 are sized with sign-off's
-drop check on the placed database.
+M8 and M9 no resistance, so the flow sets their layer resistance from the extraction rules before the
+final drop analysis and uses ``-cut_pitch`` on the upper connections. The width and pitch of the M9
+straps are sized with sign-off's drop check. No recorded run has made that check yet. The placed runs
+(placed-1, placed-3 and placed-4) passed sign-off's grid check, which finds every supply pin on the
+grid, but not its drop analysis.
 
 Clock tree and offsets
 ----------------------
@@ -698,6 +888,15 @@ fills the last column from the routed database.
 
 The reorder memories' read clocks are on fclk at its nominal arrival and have no offset.
 
+The first tree was built in routed-1 (RTL c3c2574), with the ten memories taken off their clocks, from
+BUFx12 cells only and with no skew on purpose. The tree builder estimated 221 to 234 ps on mclk,
+156 to 165 ps on fclk and 76 ps on rclk. Each offset group was then hung on its own buffer, tapped from
+the tree at its intent. A BUFx4 at each group's centroid put the arm groups at 350 to 388 ps, because the
+buffer alone took 180 ps into the 125 fF of five memory clock pins. With BUFx12, taps down to the root,
+a choice of buffer size and three passes against the moving nominal arrival, every group came within
+20 ps of its intent by the builder's estimate. The offset check on the routed database has not been run,
+so the last column of the table is still open.
+
 Sizes
 -----
 
@@ -710,7 +909,7 @@ Sizes
      - reason
    * - waiter entries
      - 2 x 256
-     - one macro per pair, at most 512 elements in flight
+     - one macro per pair, at most 512 elements waiting for their lines
    * - pending-line sets
      - 4 x 128
      - one macro per bank, tag 25 bits, 512 lines in flight at most, which matches the 9-bit tag
@@ -738,13 +937,19 @@ Sizes
      - 2 per memory
      - the two walkers meet in one memory one time in four, and two entries take both writes
    * - ``MISS_DEPTH``
-     - 32 (16 to 40)
-     - the DRAM grouping sees on average one entry per DRAM bank, and an all-allocate run keeps two
-       indices per cycle for MISS_DEPTH - 3 cycles
+     - 16 (16 to 40)
+     - the smallest accepted depth, nearest 50,000 placed cells, and an all-allocate run keeps two
+       indices per cycle for MISS_DEPTH - 3 = 13 cycles
 
-The miss-queue depth is the main area lever (about 50 flops per entry). After the first placement it
-may move within 16 to 40 to come nearest 50,000 placed cells. A depth of 36 or more would let an
-all-allocate run hold the two-index peak over a whole 32-cycle window.
+The miss-queue depth is the main area lever (about 50 flops per entry). The plan set 32, so that the
+DRAM grouping would see on average one entry per DRAM bank, and let it move within 16 to 40 after the
+first placement to come nearest 50,000 placed cells. At 32 the placed design held 59,452 cells in
+placed-4, 19% over, so we set the depth to 16, the lower end of its range, in RTL c3c2574. The grouping
+now sees about one entry for every two DRAM banks. No run measures the DRAM row hits, because the
+testbench's controller has no DRAM timing. An all-allocate run now reaches the hold flag after about 13
+cycles, so it cannot keep the two-index peak over a 32-cycle window. The workload run measures its
+index peak on lists with eight elements to a line, which allocate one probe in eight, and reaches
+two indices per cycle at this depth.
 
 Budgets
 -------
@@ -758,15 +963,21 @@ Budgets
    * - flops, first estimate
      - 13,184: line registers 2,560, miss queue 1,600, replay and bank queues 2,900, bitmaps and
        counters 2,000, FIFOs and pipelines 2,500, write queues 600, beat records 1,024
+   * - flops, built
+     - 14,595 at ``MISS_DEPTH`` 32 (placed-1), 13,122 at 16 (routed-1)
    * - cells
-     - 35,000 to 40,000 after synthesis, about 50,000 placed after scan, tree and repair
+     - 35,000 to 40,000 after synthesis, about 50,000 placed after scan, tree and repair. The design
+       as built is larger (section Implementation figures).
    * - hold buffers
-     - under 8% of standard-cell area, about 620 um2 of the 7,750 um2 estimated above
+     - under 8% of standard-cell area, about 620 um2 of the 7,750 um2 estimated above, not yet
+       measured, because no recorded run has repaired hold
    * - SLVT
      - at most 28% of cells, about 14,000 of 50,000. Synthesis names LVT first, so flops and clock
-       buffers are LVT.
+       buffers are LVT. After placement the share was 6% in placed-1 and 3.8% to 5.0% in placed-2 to
+       placed-4.
    * - utilization
-     - 52% of the L at the start, counted as in section Floorplan
+     - 52% of the L at the start, counted as in section Floorplan, and 53.4% after placement in
+       placed-3 and placed-4
 
 Every port is registered at its edge, and ``fab_out_ready`` and ``mem_rsp_tag`` drive only flop
 enables or registers. The budgets count from the mean clock arrival at the port registers.
@@ -810,5 +1021,96 @@ the output register, so each inside path is a short wire and one buffer.
 Implementation figures
 ----------------------
 
-Measured cell counts, area, utilization and timing come from the first synthesis and the runs after
-it. They are entered here with the run that produced each figure. None has been produced yet.
+Every figure below is taken from the record of the run named with it. The placed runs are at the slow
+corner with 5% OCV and ideal clocks, before any clock tree or hold repair.
+
+.. list-table:: Size by run
+   :header-rows: 1
+   :widths: 14 12 12 16 14 16 16
+
+   * - run
+     - RTL
+     - ``MISS_DEPTH``
+     - cells after synthesis
+     - side of the L (um)
+     - placed cells, taps aside
+     - placed utilization of the L
+   * - placed-1
+     - 7606ef4
+     - 32
+     - 62,636
+     - 185.22
+     - 68,304
+     - 53.6%
+   * - placed-2
+     - 2e7da4a
+     - 32
+     - 55,024
+     - 177.66
+     - 60,151
+     - 53.5%
+   * - placed-3
+     - 2e7da4a
+     - 32
+     - 54,406
+     - 177.66
+     - 59,460
+     - 53.4%
+   * - placed-4
+     - 2e7da4a
+     - 32
+     - 54,406
+     - 177.66
+     - 59,452
+     - 53.4%
+   * - routed-1
+     - c3c2574
+     - 16
+     - 50,065
+     - 172.80
+     - not recorded
+     - not recorded
+
+The first synthesis was 57% over the upper end of the 35,000 to 40,000 cells of the plan. In a
+synthesis of the same RTL that kept the hierarchy, the miss queue (17,781 cells) and the reorder buffer
+(14,772 cells) held about half of it (placed-1). The RTL of placed-2 kept the miss queue in arrival
+order at half its size, and synthesis gave 55,024 cells. Placement added 5,050 to 5,130 cells to the
+synthesized netlist in placed-2 to placed-4. At ``MISS_DEPTH`` 32 the placed design stayed 19% over
+the 50,000 cells aimed at, which set the depth to 16. Synthesis at 16 gave 50,065 cells, and the
+placed count at 16 has not been recorded yet.
+
+.. list-table:: Setup after detailed placement (WNS / TNS in ps)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - run
+     - mclk
+     - fclk
+     - closest endpoint
+   * - placed-1
+     - -36.2 / -284.5
+     - -20.1 / -53.6
+     - ``u_miss_queue.entry_match`` behind the free-slot choice
+   * - placed-2
+     - 17.8 / 0
+     - -44.8 / -197.4
+     - ``u_reorder_buffer.lists_owed`` from ``fab_out_ready``
+   * - placed-3
+     - 5.4 / 0
+     - 25.8 / 0
+     - ``u_miss_queue.entry_passed`` from ``mem_req_ready``
+   * - placed-4
+     - 0.1 / 0
+     - 21.6 / 0
+     - ``u_miss_queue.entry_passed`` from ``mem_req_ready``
+
+The RTL was changed after placed-4 to remove these paths. ``mem_req_ready`` now reaches only
+the two request registers of the miss queue (section Miss queue), ``fab_out_ready`` no longer feeds the
+lists-owed adder, and the record select of the drain is predecoded. No placement of that RTL has been
+recorded yet. The closest bank-loop endpoint was ``bypass_tag_match`` with 10.0 ps (placed-3) and
+5.9 ps (placed-4) to spare.
+
+The run routed-1 took RTL c3c2574 through the clock tree and routing. Detailed routing ended with no violation
+after the memories were moved off the M3 and M5 tracks (section Floorplan), with 179 gcell edges over
+their adjusted capacity in global routing, all of them with free tracks. Its routed timing, hold, drop,
+DRC and sign-off were not measured, so no routed figure is given here.
