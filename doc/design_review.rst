@@ -5,9 +5,16 @@ The plan was reviewed before any design work, on the requirements and the plan a
 concrete cases through it. A second review covered the resets, the context queue and read ordering.
 Every finding below has its failing case, and the plan now carries its fix. No target was eased.
 
-The last column names the test (a testbench run, by its plusargs) or the flow run that is meant to
-cover the finding. All of them are planned. None has passed yet, and the table is updated as each one
-passes.
+The last column names what covers each finding: a testbench run (by its plusargs), an assertion in
+the RTL, a check of the project or a recorded layout run. A testbench run is named only where it drives
+the failing case, and what it leaves out is said with it. All twelve testbench runs passed in sign-off's
+bench runs on RTL c3c2574 and on RTL 3fd3a6a. The assertions in the RTL are compiled into every
+testbench run and stop the run when they fire. A finding that rests on a layout run names the run
+record where one exists, and is marked not yet run where none does.
+
+Sign-off's coverage check passes. Its first mutation run caught 24 of 30 mutants over all modules,
+where 26 are needed, and 15 of 20 in the control logic. The runs below therefore do not yet catch
+every change to the design. Where a surviving mutant lies in the logic of a fix, its row says so.
 
 First review
 ------------
@@ -27,14 +34,17 @@ First review
      - Serious
      - Binary pointer in mclk. The count that crosses steps at most one beat per mclk cycle. List ends
        and keep travel as beat records read behind it.
-     - test=returns, oldest line returned last, with an assertion on single-bit steps of the crossing
-       count (planned)
+     - test=returns holds the oldest outstanding line until it is the last one, so the pointer
+       jumps when it lands. The assertion ``crossing_gray_step`` in the reorder buffer checks in every
+       run that the crossing count changes in at most one bit per mclk cycle, outside reset and
+       flush.
    * - R2
      - Padding words at a list end are never written (three 8-byte elements leave slot 3 empty), so
        completion stops and the engine hangs. One end marker cannot describe several lists in flight.
      - Serious
      - Dispatch writes a record {last, words} for each beat it closes and marks padding complete.
-     - test=smoke, lists of every length from 0 to 9 of both sizes back to back (planned)
+     - test=smoke, lists of every length from 0 to 9 of both sizes back to back. The first mutation
+       run left a change of the padding condition and an inverted record bit uncaught.
    * - R3
      - Base and size written through the slow register port have no defined place in the index
        stream, so a list can be hashed with the previous list's base, and a walker cannot tell an
@@ -42,95 +52,112 @@ First review
      - Serious
      - Four-entry context queue popped at each list's first beat, ingress held while empty, element
        size carried with every element.
-     - test=contexts, back-to-back lists with different bases and sizes while earlier lines are
-       outstanding (planned)
+     - test=contexts, eight overlapping lists of both sizes and different bases with returns after
+       150 to 300 cycles, and staging writes between two pushes while they run
    * - R4
      - With ``mem_req_ready`` low the miss queue fills, an allocation writes its entry pending but
        loses its miss, its waiters never return and the window fills.
      - Serious
      - Four push ports and a registered hold flag at fewer than four free entries. Table, waiter and
        push change in the same cycle.
-     - test=missfull, long ``mem_req_ready`` stall under allocation load (planned)
+     - test=missfull, every index a new line with ``mem_req_ready`` low for 500 of every 700
+       cycles. The run checks that ingress has stopped and a request is offered late in a stall, and
+       that every list completes. Only ``MISS_DEPTH`` 16 is run.
    * - R5
      - The ``frst_n`` flush reopened while a long chain was still being walked and a replayed probe
        could allocate afterwards, and stale completion state and positions broke the next list.
      - Serious
      - The flush drops all that is not in a table, walks without writing, and reopens only when the
        core is empty. Completion state, records and positions restart at reopen.
-     - test=freset, a probe in a replay queue and a long chain in walk at the reset, then a list in the
-       first cycle after (planned)
+     - test=freset, a probe in a replay queue and a 96-waiter chain in walk at the reset, then a list
+       offered from the first fclk cycle after it. The reopen is bounded only by STATUS reads.
    * - R6
      - ``mrst_n`` alone cleared the held output beat and the configuration, so the rest of a half-sent
        list came out as a new list with a default base, and the host saw a wrong length with no sign.
      - Serious
      - fclk port state under ``frst_n``. Index beats dropped through the next last, an offered beat
        held until taken, the list closed by an abort end beat, STATUS.aborted set.
-     - test=mreset, ``mrst_n`` alone in the middle of both streams (planned)
+     - test=mreset, three rounds of ``mrst_n`` alone in the middle of both streams. A data beat
+       after the reset is judged only from the fifth fclk edge.
    * - R7
      - The bank loop also ends at the pair's waiter memory, so different offsets on a table and its
        waiter memory take their difference out of the loop's 643 ps.
      - Serious
      - Each arm's two tables and its waiter memory form one offset group with one intended offset.
-     - offset script on the routed database, and routed timing of the bank loops (planned)
+     - not yet run. routed-1 built the offset groups, but neither the offset check nor routed timing
+       was run on it.
    * - R8
      - A bank taken from the top of the fold is the same across an 8 KB block, so a gather over a small
        table uses one bank, one waiter memory and one walker.
      - Moderate
      - Waiter pair from fold[0], bank within the pair from fold[1], set from fold[8:2].
-     - test=workload, dense and strided lists and the throughput figures (planned)
+     - test=workload, sustained phase with dense, strided and random lists. It gives the throughput
+       figure only, and no run checks the spread over the banks.
    * - R9
      - The two walkers' writes meet in one reorder memory one time in four, so the walk stalls, and
        4-byte pairs in one slot always meet.
      - Moderate
      - Two-entry write queue per memory that merges the halves of a slot. A walker stalls only on a
        full queue.
-     - test=workload, peak_elements_per_kcycle (planned)
+     - test=workload, peak_elements_per_kcycle of 2,000 with 8-byte elements. The merge of two 4-byte
+       halves of one slot is exercised for data in every run with 4-byte lists, but its rate is not
+       measured.
    * - R10
      - Two hits in banks of one pair need the one waiter memory in the same cycle, so "no bank
        collision" still gives one index per cycle.
      - Moderate
      - The peak conditions name different waiter pairs, free or pending sets and idle walkers for
        indices, and long chains without appends for elements.
-     - test=workload, peak_indices_per_kcycle (planned)
+     - test=workload, peak_indices_per_kcycle of 2,000, counted at the index port in 32-cycle windows
+       from the first refused beat
    * - R11
      - A register behind a clock gate that is closed during reset never takes its synchronous reset and
        stays unknown in four-state simulation.
      - Moderate
      - Every clock gate opens while its domain is in reset.
-     - four-state reset simulation (planned)
+     - the four-state reset check (``make xcheck``), which passed on RTL 3fd3a6a. It covers the
+       control outputs through one list only, so a register behind a gate that reaches no control
+       output is not seen.
    * - R12
      - A handshake flop with synchronous reset stays high until the next edge after an asynchronous
        reset, so a beat can be accepted and lost, and a register write can land while the rclk side
        is in reset.
      - Moderate
      - Port handshakes and the register write enable are gated by the asynchronously asserted reset.
-     - test=resets_min, each reset at its minimum length in every cycle of a transfer (planned)
+     - test=resets_min, each reset at its minimum length at offsets of up to seven cycles from an
+       index beat, a line return and a register request, and the check in every run that each port
+       handshake is low 10 ps after its reset falls. A register write cut by ``mrst_n`` is not aimed
+       at.
    * - R13
      - A registered ``mem_rsp_ready`` that cannot see the tag must close whenever either walker has a
        staged line, which halves the return rate.
      - Moderate
      - The ready flop's next value uses the accepted beat's pair bit, ``mem_rsp_tag[8]``.
-     - test=workload, return rate with one walker in a long chain (planned)
+     - not aimed at. test=workload returns lines with no gap during its element peak, but no run
+       measures the return rate while one walker is in a long chain.
    * - R14
      - Sizing the L from the netlist before the scan swap starts placement near 57%, because scan flops
        are larger.
      - Moderate
      - The L is sized from the scan-swapped flop area plus taps plus macros.
-     - floorplan check in CI, utilization of the L (planned)
+     - placed-1, placed-3 and placed-4, on which the floorplan and scan target check passed. The L
+       was 53.4% to 53.6% full after placement in placed-1 to placed-4.
    * - R15
      - Hanging a table's clock pins on a built tree node slows that node by 25 to 65 ps and every sink
        below it.
      - Moderate
      - Each offset group has its own buffer beside it, tapped at the intended arrival less its delay,
        and the tree is timed again.
-     - clock scripts for insertion, skew per sink group and offsets (planned)
+     - not yet run. routed-1 built the groups on their own buffers, within 20 ps of intent by the
+       tree builder's estimate, but the clock checks were not run on it.
    * - R16
      - The flow's drop analysis stops on M8 and M9, which have no resistance, and one via stack
        (40 ohm) to a macro's M4 bars is far above the path that 3.6 mA allows.
      - Moderate
      - A stack on every macro supply bar, layer RC for M8 and M9 set in the flow, ``-cut_pitch`` on
        upper connections, grid sized with sign-off's drop check.
-     - sign-off drop check on the placed and final databases (planned)
+     - not yet run. The grid check of sign-off passed on placed-1, placed-3 and placed-4, but no
+       recorded run has made the drop analysis.
 
 Second review
 -------------
@@ -150,32 +177,90 @@ Second review
      - Serious
      - The context queue is emptied at the end of the flush, STATUS.flushing shows the flush, and the
        host queues its contexts again once it clears.
-     - test=freset, contexts queued before the reset, new lists after flushing clears (planned)
+     - test=freset, two contexts queued for lists that never come, then new lists after flushing
+       clears. The run checks that no context survives the flush.
    * - S2
      - ``mrst_n`` closed only one output list, so with several lists in flight the host waited for the
        others forever.
      - Serious
      - An fclk count of lists owed, reset only by ``frst_n``, and one abort end beat for each owed list.
-     - test=mreset, several lists in flight at the reset (planned)
+     - test=mreset, six lists queued and several in flight at each reset, each owed list closed by
+       one abort end beat
    * - S3
      - Clearing the beat count on ``mrst_n`` changes many bits at once, and the fclk drain could read
        stale memory rows into the skid buffer before it saw the reset.
      - Serious
      - The count has one more fclk synchronizer stage than the mclk reset state, and the reset state
        stops drain reads and skid loads.
-     - test=resets_min, ``mrst_n`` at its minimum length in every cycle of the count's crossing
-       (planned)
+     - test=resets_min, ``mrst_n`` at its minimum length at offsets of 0 to 7 mclk cycles after a
+       line return, while its beats cross to fclk
    * - S4
      - A list sent after a completed host write appends to a line that an earlier list is still
        fetching and returns the data from before the write.
      - Serious
      - ORDERED context flag, which holds the list until every earlier element is written. Without
        it, the older data is allowed and specified.
-     - test=contexts, a list with and without the flag behind an outstanding miss of the same line
-       after a write to it (planned)
+     - test=contexts, a list without and one with the flag behind an outstanding miss of a line that
+       the host has written. The run checks that the ordered list requests the line again only after
+       the earlier elements are written.
    * - S5
      - With an unaligned base an 8-byte element can cross a line boundary, and only one of its lines is
        fetched.
      - Moderate
      - The base is aligned to the element size when the context is queued.
-     - test=contexts, unaligned bases for both sizes (planned)
+     - test=contexts, eight lists of both sizes whose bases end in every byte offset from 0 to 7
+
+Cases from the protocol models
+------------------------------
+
+Each failing variant of the protocol models gave a counterexample (Protocol models, section Checks seen
+failing). The testbench must drive each of these cases against the RTL. Two variants of the pipeline
+model fail on the same case, so they share a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Without the bypass, a second probe of a line appends in the cycle in which the line's return is
+       selected. The return reads the row from before the append, so the walker gets count 1 and the
+       new waiter is lost (no_bypass).
+     - Serious
+     - One bypass register of the entry written at each edge, used by returns as well as probes.
+     - not aimed at. No run times a return against an append of its line. test=coalesce and
+       test=collide make such meetings likely, but no run counts them.
+   * - M2
+     - An allocation that does not push its miss leaves a pending entry with no request, or a hold flag
+       that never clears holds every allocation, and the list never ends (no_miss_push, hold_stuck).
+     - Serious
+     - The table, the waiter and the miss push are written by one decision, and the flag is
+       recomputed every cycle from the count.
+     - test=missfull. Every list must complete, the controller model fails a line requested again
+       before its return, and MISS_COUNT must equal the requests seen.
+   * - M3
+     - A walker that takes the wrong line register gives wrong elements from the first chain of a
+       second line (wrong_line).
+     - Serious
+     - The oldest waiting line register owns an arriving chain, and the walk moves to the next chain
+       without a gap.
+     - test=workload, element peak, in which both walkers go from one 8-waiter chain into the next
+       with no gap, with every element checked
+   * - M4
+     - Dispatch that takes one index beyond the window gives two indices one position (window_overrun).
+     - Serious
+     - Dispatch holds the index stream once 255 of the 256 beats of the window are in use.
+     - test=window fills the window with the output held and checks that 1,024 to 1,032 indices are
+       taken. The model's trace, with the oldest line returned last, is not run as such.
+   * - M5
+     - A return that does not wake the replays of its set leaves a colliding probe waiting forever
+       (no_wake).
+     - Serious
+     - The return in the decide stage marks every replay of its set ready in the same cycle.
+     - test=collide, five lines on one set of bank 1 and two on a set of bank 2, first with returns
+       held and then with returns in random order. The run checks that COLLISION_COUNT is not zero.
+       The first mutation run left a change of the replay age order uncaught.
