@@ -2,8 +2,11 @@ Gather engine integration notes
 ===============================
 
 The gather engine is delivered as one hard block, ``gather_engine``, for each DDR5 channel of the
-memory-expansion controller. It is an L-shaped block of 167.4 x 167.4 um with an 83.7 x 83.7 um notch
-in its north-east quarter, where the channel's command scheduler is placed. These notes give what the
+memory-expansion controller. It is an L-shaped block, a square whose north-east quarter is left out as
+a notch, where the channel's command scheduler is placed. The side of the square is sized from the
+synthesized netlist (Gather engine specification, section Floorplan). It was 177.66 um in the placed
+runs at a miss-queue depth of 32 and 172.80 um in routed-1, the first run at the depth of 16 that is
+built. The side of the hand-off views is that of the final layout. These notes give what the
 chip needs to place, connect, time and sign off the block. The ports and their protocols are specified
 in Gather engine interface, and the design in Gather engine specification.
 
@@ -69,8 +72,8 @@ section Memory controller interface:
 Floorplan and pins
 ------------------
 
-The notch (x 83.7 to 167.4, y 83.7 to 167.4 in the block's coordinates, origin at the south-west corner)
-is not part of the block. It has no rows, cells or wires of ours on any layer, and the command
+The notch (the north-east quarter, from half the side to the side in x and in y, with the origin at the
+south-west corner) is not part of the block. It has no rows, cells or wires of ours on any layer, and the command
 scheduler fills it. The memory pins sit on its two inner edges, so the scheduler reaches them without
 crossing the block.
 
@@ -83,7 +86,7 @@ crossing the block.
      - layers
      - count
    * - ``mem_rsp_*``
-     - notch south edge, x 83.7 to 167.4
+     - notch south edge
      - M5, M7
      - 523
    * - ``mem_req_*``, ``mclk``, ``mrst_n``
@@ -91,7 +94,7 @@ crossing the block.
      - M4, M6
      - 47
    * - ``fab_*``, ``fclk``, ``frst_n``
-     - west edge, y 0 to 83.7
+     - west edge, south half
      - M4, M6
      - 206
    * - ``reg_*``, ``rclk``, ``rrst_n``, ``scan_*``
@@ -100,7 +103,7 @@ crossing the block.
      - 95
 
 Signals of the block use M1 to M7. The chip must not route over the block on those layers. M8 and M9
-carry the block's power grid.
+carry the block's power grid, with M9 straps over the whole L and M8 straps only over the memories.
 
 Port timing
 -----------
@@ -140,8 +143,9 @@ mode and carry no budget.
 Power
 -----
 
-The block has one supply net and one ground net, with pins on M9. Inside, the grid runs on M8 and M9
-and reaches the M1 and M2 rails and every macro supply bar through via stacks. The static drop limit is
+The block has one supply net and one ground net, with pins on M9. Inside, M9 straps reach the M1 and
+M2 rails through via stacks, and M8 straps over each memory reach every one of its supply bars. The
+block's drop has not yet been analysed on a recorded layout. The static drop limit is
 3% per rail, and the drops of the chip grid and the block grid add. We size the block's grid for 2%
 (14 mV at 0.7 V) from its M9 pins, which leaves 1% (7 mV) for the chip grid that feeds those pins. The
 block's drop analysis counts 2.5 mW for each two-port and 2 mW for each single-port macro, and the
@@ -179,7 +183,8 @@ The block's macros are clocked early on purpose. Each arm's two tables and waite
 reorder memories' write clocks, form offset groups planned 60 ps ahead of the nominal mclk arrival. The
 table of every intended offset, with its reason and the achieved arrival at SS, is in Gather engine
 specification, section Clock tree and offsets. The achieved arrivals are filled in by a script from the
-routed database and are held within 25 ps of their intents. None of these offsets reaches the block's
+routed database, which must find each within 25 ps of its intent. No recorded run has made that check
+yet. None of these offsets reaches the block's
 ports, so the chip sees only the port budgets above.
 
 Hand-off
