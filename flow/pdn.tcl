@@ -11,8 +11,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# At a pitch of 8 um the drop on VDD reached 3.4% at the east end of the south arm,
-# mostly along the thin M1 and M2 rails between straps, so the straps stand 6 um apart.
+# At a pitch of 8 um sign-off read 2.5 to 3.4% of drop on VDD at the east end of the
+# south arm, against a limit of 3%, so the straps stand 6 um apart, which shortens the
+# rails between them.
 # The offset keeps the via stacks clear of the request pins on the notch's west edge
 # at 86.4 um, where a stack at 86 um broke the M6 spacing to seven of them.
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.0 -pitch 6.0 -offset 3.0

@@ -4,3 +4,4 @@ placed-2,2e7da4a,detailed placement,17.8,0.0,-44.8,-197.4,-4.8 (ideal clocks),no
 placed-3,2e7da4a,detailed placement,5.4,0.0,25.8,0.0,-2.7 (ideal clocks),not routed,not routed,59460,9552,53.4
 placed-4,2e7da4a,detailed placement,0.1,0.0,21.6,0.0,-4.1 (ideal clocks),not routed,not routed,59452,9552,53.4
 routed-1,c3c2574,detailed route,not measured,not measured,not measured,not measured,not measured,179 edges over adjusted capacity (203 tracks) with free tracks,1223 then 0,not measured,not measured,not measured
+signoff-1,3fd3a6a,sign-off (GDS),+103.5 (flow timing; sign-off worst setup +114.6),0,+109.0 (flow timing),0,+9.4 func FF; -87.7 shift SS,135 edges over adjusted capacity (135 tracks) with free tracks,0,56556,9249,55.1
