@@ -50,12 +50,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
 
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]"]
-reason = "the register port takes byte addresses of 32-bit registers, and the interface document, section Ports, has address bits 1:0 ignored"
-
 # POWER
 [power]
 workload = "test=workload"
