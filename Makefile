@@ -4,6 +4,7 @@ TOP        := gather_engine
 MISS_DEPTH ?= 16
 BUILD      := build
 NUM_CORES  ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
 CONFIG     := signoff/$(TOP).toml
 
 .PHONY: all model bench signoff ci-rtl ci-place ci-equiv ci-early ci-floorplan clean
