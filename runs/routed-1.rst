@@ -15,14 +15,8 @@ arrival, every group came within 20 ps of its intent at the estimate.
 
 Global routing ended with 179 gcell edges over their adjusted capacity by 203 tracks, all of them
 with free tracks, and the tightest area at 85%. Detailed routing stopped after five rounds with
-1,223 violations that no longer fell:
-
-::
-
-   [WARNING DRT-9910] 1223 violations are left after 5 rounds; this layout does not close.
-       700 violation type: Metal Spacing
-       304 violation type: Short
-       196 violation type: Lef58EolKeepOut
+1,223 violations that no longer fell: 700 metal spacing, 304 shorts and 196 end-of-line keep-outs
+(the router's lines are in tools/logs/routed.txt).
 
 Of these, 633 lay at x = 55.9 um and 566 at x = 62.1 um, which are the pin edges of the four
 memories placed R0 at the corner (reorder memories 1 and 3, tables 0 and 1). Almost all were on M4,
