@@ -32,7 +32,7 @@ signoff: views
 
 # LANDING CHECKS
 ci-rtl:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-rtl
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
 
 ci-place: place place-checks
 
