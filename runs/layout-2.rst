@@ -31,9 +31,9 @@ slack,electrical,ir,drc,routing`` (build/signoff/layout-2), and the project's ch
    * - removal, shift, TT / FF (ps)
      - -2.7 / -3.8
      - met / -0.02
-   * - static drop, VDD
-     - 2.53%
-     - not read yet
+   * - static drop, VDD / VSS
+     - 2.53% / 1.89%
+     - 2.83% / 1.82% (19.8 and 12.7 mV, from the check's voltage files)
    * - router violations
      - 0
      - 0
@@ -54,8 +54,10 @@ slack,electrical,ir,drc,routing`` (build/signoff/layout-2), and the project's ch
      - 55.3%
 
 Electrical now passes, and the shift-mode output hold and removal misses shrank with the port
-buffers. The drop, drc and routing checks of this run had not finished when this record was
-written, so the effect of the denser straps is not measured yet.
+buffers. Routing and the drop check pass. The denser but narrower straps did not lower the drop:
+VDD reads 2.83% against 2.53% at 8 um with 1.6 um straps, so the drop is not set by the distance
+between straps, and the 3.4% that prompted the change was read on a run whose files were being
+replaced under it. The drc check had not finished when this record was written.
 
 The shift-mode hold is unchanged in kind: the rclk and fclk trees reach the scan clock 160 and 80 ps
 before the mclk tree, and nothing in the flow repairs hold against the shift constraints. It stays
