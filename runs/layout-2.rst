@@ -57,9 +57,10 @@ Electrical now passes, and the shift-mode output hold and removal misses shrank 
 buffers. Routing and the drop check pass. The denser but narrower straps did not lower the drop:
 VDD reads 2.83% against 2.53% at 8 um with 1.6 um straps, so the drop is not set by the distance
 between straps, and the 3.4% that prompted the change was read on a run whose files were being
-replaced under it. The drc check had not finished when this record was written.
+replaced under it. The drc check passes with no marker beyond the stock ones.
 
 The shift-mode hold is unchanged in kind: the rclk and fclk trees reach the scan clock 160 and 80 ps
 before the mclk tree, and nothing in the flow repairs hold against the shift constraints. It stays
-pending. The functional mode was timed by the flow's own extraction only on this layout:
-mclk +67.9 ps and fclk +100.2 ps of setup at SS, +8.1 ps of hold at FF.
+pending. The functional mode meets setup by +86.3 / +192.3 / +237.5 ps at SS / TT / FF and hold by
++26.3 ps at SS and +7.9 ps at FF. The flow's own extraction gave mclk +67.9 ps and fclk +100.2 ps of
+setup at SS.
