@@ -38,7 +38,7 @@ Timing figures rest on the memories' typical-only views with a 10% derate, so th
 | peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | bench, test=workload |
 | sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 649 (**short of the plan**) | bench, test=workload |
 | coverage, lines and branches | at least 90% | passes | sign-off at RTL |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 (**open**) / 15 of 20 | sign-off at RTL |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 of 30 (**open**) / 15 of 20 | landing check at cce6428 |
 
 ## Documents
 
@@ -95,7 +95,7 @@ Open, each with its figure in `signoff/pending`:
 - Shift-mode hold. In shift mode the scan clock enters on all three clock ports, whose trees differ in
   insertion (rclk 88 ps, fclk 166 ps, mclk 248 ps), and the flow repairs hold only in the functional
   mode.
-- Mutants: 24 of 30 caught over all modules, where 26 are needed.
+- Mutants: 23 of 30 caught over all modules, where 26 are needed.
 - Crossings. The entries were written after the first whole run; the run at the head of the record
   table says whether they now hold.
 - The sustained rate of about 0.65 elements per cycle, against the plan's near one element per
