@@ -10,7 +10,7 @@ scheduler.
 
 ![Routed layout](runs/final_layout.png)
 
-The block is **not signed off**. The last whole sign-off run ended in SIGNOFF FAIL. Every item that
+The block is **not signed off**. The last whole sign-off run (signoff-2, a clean build of commit 6725955) ended in SIGNOFF FAIL. Every item that
 failed is listed in `signoff/pending` with its figure and cause, and the table below gives the state
 of each target.
 
@@ -20,19 +20,19 @@ Timing figures rest on the memories' typical-only views with a 10% derate, so th
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup, func mode, SS / TT / FF | no negative slack | +114.6 / +195.3 / +236.3 ps | signoff-1 |
-| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.2 / +9.4 ps | signoff-1 |
-| hold, shift mode, SS / TT / FF | no negative slack | -87.7 / -74.6 / -69.2 ps (**open**) | signoff-1 |
-| port budgets (memory 400/400, fabric 420/380, register 5000/4500 ps) | met from the mean clock arrival | met (sdc and slack checks pass in func mode) | signoff-1 |
+| setup, func mode, SS / TT / FF | no negative slack | +87.1 / +191.0 / +232.1 ps | signoff-2 |
+| hold, func mode, SS / TT / FF | no negative slack | +28.4 / +18.9 / +8.1 ps | signoff-2 |
+| hold, shift mode, SS / TT / FF | no negative slack | -89.4 / -78.9 / -75.3 ps (**open**) | signoff-2 |
+| port budgets (memory 400/400, fabric 420/380, register 5000/4500 ps) | met from the mean clock arrival | met (sdc and slack checks pass in func mode) | signoff-2 |
 | mclk insertion at every sink, SS | at most 350 ps | 234.3 to 267.2 ps at the flops | layout-2, make checks |
 | skew within a sink group | at most 80 ps | 32.8 ps (mclk flops) | layout-2, make checks |
 | clock offsets, achieved against intent | within 25 ps | -16.7 to +7.7 ps | layout-2, make checks |
 | hold buffers, share of standard-cell area | under 8% | 2.02% | layout-2, make checks |
 | SLVT cells | at most 28% | 0.99% | layout-2, make checks |
-| static IR drop per rail | at most 3% | 2.83% VDD, 1.82% VSS | layout-2 |
-| routing layers | M1 to M7 | M1 to M7, routing check passes | signoff-1 |
-| router violations, DRC beyond a stock block, LVS | none | 0, 0, clean | signoff-1, layout-2 |
-| placed cells | about 50,000 | 57,044 (MISS_DEPTH 16, the smallest accepted) | layout-2 |
+| static IR drop per rail | at most 3% | 3.60% VSS (**open**); 2.83% VDD, 1.82% VSS on layout-2 | signoff-2, layout-2 |
+| routing layers | M1 to M7 | M1 to M7, routing check passes | signoff-2 |
+| router violations, DRC beyond a stock block, LVS | none | 0, 0, clean | signoff-2 |
+| placed cells | about 50,000 | 59,094 (MISS_DEPTH 16, the smallest accepted) | signoff-2 |
 | starting utilization of the L | 52% | 51.7% at the floorplan, 55.3% routed | placed-1, layout-2 |
 | peak indices in, per 1000 mclk cycles | at least 2000 | 2000 | bench, test=workload |
 | peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | bench, test=workload |
@@ -83,8 +83,8 @@ RTL freeze was declared at commit 96cb74d on 2026-12-25, once the bench passed a
 coverage passed. Any later RTL change names the report, review finding or failing test that calls
 for it in its commit message.
 
-Closed, each shown by the run named in the table: the functional mode's setup and hold at every
-corner, the layout checks (placement, grid, memories, routing, DRC, LVS, drop, power, clocks), the
+Closed, each shown by the run named in the table or by signoff-2: the functional mode's setup and hold at every
+corner, the layout checks (placement, grid, memories, routing, DRC, LVS, power, clocks), the crossings, the
 project's own target checks (`make checks`: insertion, skew, offsets, hold-buffer share, SLVT share,
 utilization of the L, scan shift through all eight chains, clock-path slew), the four-state reset
 check (`make xcheck`), the two protocol models (`make model`), the bench with its throughput goals,
@@ -96,12 +96,11 @@ Open, each with its figure in `signoff/pending`:
   insertion (rclk 88 ps, fclk 166 ps, mclk 248 ps), and the flow repairs hold only in the functional
   mode.
 - Mutants: 23 of 30 caught over all modules, where 26 are needed.
-- Crossings. The entries were written after the first whole run; the run at the head of the record
-  table says whether they now hold.
+- Static drop on VSS: 3.60% at the east end of the south arm in signoff-2, not yet diagnosed.
 - The sustained rate of about 0.65 elements per cycle, against the plan's near one element per
   cycle. Walks and appends share the single waiter port, and the bank queues are short of room in
   about 71% of cycles (see the specification, section Throughput).
-- The placed size is 57,044 cells against the roughly 50,000 aimed at, with `MISS_DEPTH` already at
+- The placed size is 59,094 cells against the roughly 50,000 aimed at, with `MISS_DEPTH` already at
   the smallest accepted depth.
 
 The block is flat, so flat timing across a hierarchy does not apply. The locked limit plans 100,000
