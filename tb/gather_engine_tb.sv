@@ -525,6 +525,13 @@ module gather_engine_tb;
     return index;
   endfunction
 
+  function automatic logic [33:0] line_of(list_context_t list_context, logic [31:0] index);
+    logic [39:0] address;
+
+    address = element_address(list_context, index);
+    return address[39:6];
+  endfunction
+
   // COUNTERS
 
   int first_counted_list = 0;
@@ -804,8 +811,9 @@ module gather_engine_tb;
   // TEST: SMOKE
 
   task automatic test_smoke();
-    logic [31:0] list_indices[$];
-    logic [31:0] status;
+    logic [31:0]   list_indices[$];
+    logic [31:0]   status;
+    list_context_t list_context;
 
     expect_register(REG_ID, ENGINE_ID, "smoke ID");
     read_status(status);
@@ -830,6 +838,46 @@ module gather_engine_tb;
     list_style = 1;
     random_lists(24, 12);
     wait_idle("smoke lane patterns");
+
+    // One-beat lists of one, two and three words and empty ones, four times round the window, so
+    // that every beat of the window is read as each kind of last beat
+    list_style = 0;
+    list_context = make_context({$urandom(), $urandom()}, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < 256; n++) begin
+        random_indices((n + round) % 4, 2, list_indices);
+        send(list_context, list_indices);
+      end
+    end
+    wait_idle("smoke list ends");
+
+    // The line of the last element is held after the others have returned, so the last beat of
+    // every length has to wait for its own element and not only for its padding.
+    for (int wide = 0; wide < 2; wide++) begin
+      for (int length = 1; length <= 9; length++) begin
+        logic [33:0] last_line;
+        int          number;
+
+        list_context = make_context({$urandom(), $urandom()}, wide);
+        random_indices(length, 3, list_indices);
+        last_line = line_of(list_context, list_indices[length - 1]);
+        for (int i = 0; i < length - 1; i++) begin
+          while (line_of(list_context, list_indices[i]) == last_line) begin
+            list_indices[i] = $urandom();
+          end
+        end
+        controller.held_lines[last_line] = 1'b1;
+        number = queue_list(list_context, list_indices);
+        wait_line_requested(last_line, "smoke held end");
+        repeat (250) @(posedge mclk);
+        if (scoreboard.closed_through >= number) begin
+          bench_error($sformatf("smoke: list of %0d %0d-byte elements closed before the line of its last element returned",
+                                length, wide ? 8 : 4));
+        end
+        controller.held_lines.delete(last_line);
+        wait_idle("smoke held end");
+      end
+    end
     check_counters("smoke");
   endtask
 
