@@ -532,6 +532,19 @@ module gather_engine_tb;
     return address[39:6];
   endfunction
 
+  // Wait for an INDEX_COUNT value
+  task automatic wait_indices_taken(logic [31:0] count, string what);
+    logic [31:0] taken;
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      register_read(REG_INDEX_COUNT, taken);
+      if (taken == count) begin
+        return;
+      end
+    end
+    bench_error($sformatf("%s: INDEX_COUNT stays at %0d, expected %0d", what, taken, count));
+  endtask
+
   // COUNTERS
 
   int first_counted_list = 0;
@@ -923,6 +936,33 @@ module gather_engine_tb;
     expect_register(REG_HIT_COUNT, index_total - 3, "coalesce HIT_COUNT before returns");
     controller.hold_returns = 1'b0;
     wait_idle("coalesce held");
+
+    // A chain of 256 waiters, all that a pair has, on one held line of each pair, the first pair
+    // twice: every probe gets its waiter entry while the line is held, so one request and 255
+    // appends are counted before the return.
+    for (int round = 0; round < 3; round++) begin
+      logic [33:0] line;
+      logic [31:0] misses_before;
+      logic [31:0] hits_before;
+
+      list_context = make_context(40'h12_3456_7000, 1'b0);
+      line = make_line(list_context, 8 + round, {round == 2, round[0], 7'(17 + 40 * round)});
+      list_indices.delete();
+      for (int i = 0; i < 256; i++) begin
+        list_indices.push_back(index_in_line(list_context, line, (7 * i) % 16));
+      end
+      register_read(REG_MISS_COUNT, misses_before);
+      register_read(REG_HIT_COUNT, hits_before);
+      controller.held_lines[line] = 1'b1;
+      send(list_context, list_indices);
+      index_total += 256;
+      wait_indices_taken(index_total, "coalesce full chain");
+      repeat (100) @(posedge mclk);
+      expect_register(REG_MISS_COUNT, misses_before + 1, $sformatf("coalesce full chain %0d MISS_COUNT", round));
+      expect_register(REG_HIT_COUNT, hits_before + 255, $sformatf("coalesce full chain %0d HIT_COUNT", round));
+      controller.held_lines.delete(line);
+      wait_idle("coalesce full chain");
+    end
 
     list_style = 1;
     for (int n = 0; n < 16; n++) begin
