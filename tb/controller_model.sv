@@ -52,6 +52,7 @@ module controller_model
   int       returns_sent = 0;
   int       requests_dropped = 0;
   int       line_requests [logic [33:0]];
+  logic [33:0] request_order[$];   // lines in the order of their transfers
   bit       previous_stalled = 1'b0;
   realtime  last_return_time = 0.0;
   realtime  last_edge_time = 0.0;
@@ -179,6 +180,7 @@ module controller_model
         request.data = line_data(mem_req_addr);
         request.due = cycle + latency;
         outstanding.push_back(request);
+        request_order.push_back(mem_req_addr);
         if (line_requests.exists(mem_req_addr)) begin
           line_requests[mem_req_addr]++;
         end else begin

@@ -365,7 +365,8 @@ module gather_engine_tb;
 
   // LISTS
 
-  int          list_style = 0;      // 0 two indices a beat, 1 random lane patterns
+  int          list_style = 0;      // 0 two indices a beat, 1 random lane patterns, 2 as beat_plan says
+  int          beat_plan[$];        // indices in each beat, 1 in lane 0 or 2, one index a beat once empty
   int          list_elements [int];
   logic [33:0] list_lines [int][$];
 
@@ -390,7 +391,21 @@ module gather_engine_tb;
     while (position < list_indices.size() || beat_total == 0) begin
       beat.data = {$urandom(), $urandom()};
       beat.keep = 2'b00;
-      if (list_style == 0) begin
+      if (list_style == 2) begin
+        int lanes;
+
+        lanes = (beat_plan.size() > 0) ? beat_plan.pop_front() : 1;
+        if (position < list_indices.size()) begin
+          beat.data[31:0] = list_indices[position];
+          beat.keep[0] = 1'b1;
+          position++;
+        end
+        if (lanes == 2 && position < list_indices.size()) begin
+          beat.data[63:32] = list_indices[position];
+          beat.keep[1] = 1'b1;
+          position++;
+        end
+      end else if (list_style == 0) begin
         if (position < list_indices.size()) begin
           beat.data[31:0] = list_indices[position];
           beat.keep[0] = 1'b1;
@@ -422,7 +437,7 @@ module gather_engine_tb;
         end
       end
       beat_total++;
-      beat.last = (position >= list_indices.size()) && (list_style == 0 || $urandom_range(3) != 0);
+      beat.last = (position >= list_indices.size()) && (list_style != 1 || $urandom_range(3) != 0);
       indices.add_beat(beat, list.number, beat_total == 1);
     end
     if (!beat.last) begin
@@ -604,6 +619,95 @@ module gather_engine_tb;
       end
     end
     bench_error($sformatf("%s: INDEX_COUNT stays at %0d, expected %0d", what, taken, count));
+  endtask
+
+  // The replay queue of a bank fills in slot order: X waits on set T in slot again, Y on set S in
+  // slot other, and two more probes on set U in the rest. The return of T lets X go, and W, on
+  // set S, takes its slot. The return of S must then replay Y first, the oldest replay of that set
+  // (Gather engine specification, section Bank operation).
+  task automatic replay_order_round(int bank, int again, int other);
+    list_context_t list_context;
+    logic [33:0]   held_s;
+    logic [33:0]   held_t;
+    logic [33:0]   held_u;
+    logic [33:0]   line_x;
+    logic [33:0]   line_y;
+    logic [33:0]   line_w;
+    logic [33:0]   fillers[2];
+    logic [31:0]   replay_indices[$];
+    logic [31:0]   collisions;
+    int            filled;
+    int            mark;
+    int            first;
+    int            step;
+
+    step = 200 + 16 * (16 * bank + 4 * again + other);
+    list_context = make_context(40'h00_8000_0000, 1'b0);
+    held_s = make_line(list_context, step, {2'(bank), 7'h15});
+    held_t = make_line(list_context, step + 1, {2'(bank), 7'h6A});
+    held_u = make_line(list_context, step + 2, {2'(bank), 7'h33});
+    line_x = make_line(list_context, step + 3, {2'(bank), 7'h6A});
+    line_y = make_line(list_context, step + 4, {2'(bank), 7'h15});
+    line_w = make_line(list_context, step + 5, {2'(bank), 7'h15});
+    fillers[0] = make_line(list_context, step + 6, {2'(bank), 7'h33});
+    fillers[1] = make_line(list_context, step + 7, {2'(bank), 7'h33});
+    controller.held_lines[held_s] = 1'b1;
+    controller.held_lines[held_t] = 1'b1;
+    controller.held_lines[held_u] = 1'b1;
+    register_read(REG_COLLISION_COUNT, collisions);
+
+    replay_indices.push_back(index_in_line(list_context, held_s, 1));
+    replay_indices.push_back(index_in_line(list_context, held_t, 2));
+    replay_indices.push_back(index_in_line(list_context, held_u, 3));
+    filled = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot == again) begin
+        replay_indices.push_back(index_in_line(list_context, line_x, 4));
+      end else if (slot == other) begin
+        replay_indices.push_back(index_in_line(list_context, line_y, 5));
+      end else begin
+        replay_indices.push_back(index_in_line(list_context, fillers[filled], 6));
+        filled++;
+      end
+    end
+    list_style = 2;
+    send(list_context, replay_indices);
+    wait_collisions(collisions + 4, "collide replay order");
+    controller.held_lines.delete(held_t);
+    wait_line_requested(line_x, "collide replay order");
+
+    replay_indices.delete();
+    replay_indices.push_back(index_in_line(list_context, line_w, 7));
+    send(list_context, replay_indices);
+    list_style = 0;
+    wait_collisions(collisions + 5, "collide replay order");
+    mark = controller.request_order.size();
+    controller.held_lines.delete(held_s);
+    wait_line_requested(line_w, "collide replay order");
+    first = -1;
+    for (int n = mark; n < controller.request_order.size() && first < 0; n++) begin
+      if (controller.request_order[n] == line_y || controller.request_order[n] == line_w) begin
+        first = n;
+      end
+    end
+    if (first < 0 || controller.request_order[first] != line_y) begin
+      bench_error($sformatf("collide: bank %0d replayed slot %0d before the older slot %0d of the same set",
+                            bank, again, other));
+    end
+    controller.held_lines.delete(held_u);
+    wait_idle("collide replay order");
+  endtask
+
+  task automatic wait_collisions(logic [31:0] count, string what);
+    logic [31:0] seen;
+
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      register_read(REG_COLLISION_COUNT, seen);
+      if (seen >= count) begin
+        return;
+      end
+    end
+    bench_error($sformatf("%s: COLLISION_COUNT stays at %0d, expected %0d", what, seen, count));
   endtask
 
   // RESETS
@@ -1008,6 +1112,17 @@ module gather_engine_tb;
     register_read(REG_COLLISION_COUNT, collisions);
     if (collisions == 0) begin
       bench_error("collide: COLLISION_COUNT is 0 after colliding lines");
+    end
+
+    // Replay order in every bank, for every slot that is taken again against every other slot.
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int again = 0; again < 4; again++) begin
+        for (int other = 0; other < 4; other++) begin
+          if (other != again) begin
+            replay_order_round(bank, again, other);
+          end
+        end
+      end
     end
 
     // Colliding lines at random with returns in random order
