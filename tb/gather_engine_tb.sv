@@ -1183,7 +1183,225 @@ module gather_engine_tb;
     random_lists(4, 48);
     wait_idle("missfull slow ready");
     controller.ready_percent = 100;
+
+    // DRAM grouping in a full queue, with one line of the open group at each place or none, for a
+    // group and its complement
+    begin
+      logic [5:0]  high;
+      logic [21:0] group;
+
+      high = 6'($urandom());
+      group = 22'($urandom());
+      for (int place = -1; place < 16; place++) begin
+        grouping_round(place, place % 2 == 0 ? high : ~high, place % 2 == 0 ? group : ~group);
+        grouping_round(place, place % 2 == 0 ? ~high : high, place % 2 == 0 ? ~group : group);
+      end
+    end
+
+    // Age limit while requests flow, with the late line landing at each place of the queue that
+    // an unheld run reaches
+    for (int older = 1; older < 12; older++) begin
+      age_round(6'($urandom()), 22'($urandom()), older);
+    end
     check_counters("missfull");
+  endtask
+
+  // Line in DRAM group {high, group} of a context based at {high, 34'd0}
+  function automatic logic [33:0] group_line(logic [5:0] high, logic [21:0] group, logic [5:0] column);
+    return {high, group, column};
+  endfunction
+
+  bit used_tags [logic [8:0]];
+
+  // A line of a group that no other line of the round uses, on a free tag of the given pair
+  function automatic logic [33:0] lone_line(logic [5:0] high, logic [21:0] avoid, bit pair);
+    logic [21:0] group;
+    logic [33:0] line;
+
+    forever begin
+      group = 22'($urandom());
+      if (group == avoid) begin
+        continue;
+      end
+      for (int column = 0; column < 64; column++) begin
+        line = group_line(high, group, 6'(column));
+        if (line_pair(line) == pair && !used_tags.exists(line_tag(line))) begin
+          used_tags[line_tag(line)] = 1'b1;
+          return line;
+        end
+      end
+    end
+  endfunction
+
+  // First line of a group on a pair, from a column on
+  function automatic logic [33:0] group_line_on(logic [5:0] high, logic [21:0] group, int column, bit pair);
+    logic [33:0] line;
+
+    for (int step = 0; step < 64; step++) begin
+      line = group_line(high, group, 6'(column + step));
+      if (line_pair(line) == pair) begin
+        used_tags[line_tag(line)] = 1'b1;
+        return line;
+      end
+    end
+    return line;
+  endfunction
+
+  // With the request port stopped, a beat of two lines of group A is issued and waits at the
+  // port, and nine beats of two lines of groups of their own fill the queue and the banks behind
+  // it, with one line of A at a given place among them, or none for a negative place. The queue
+  // must then send the line of A first, the group last issued, and the rest oldest first (Gather
+  // engine specification, section Bank operation). Lane 0 always carries a line of pair 0 and
+  // lane 1 one of pair 1, so both lanes allocate in each cycle. The two lines of a beat may leave
+  // in either order.
+  task automatic grouping_round(int place, logic [5:0] high, logic [21:0] group);
+    list_context_t list_context;
+    logic [31:0]   list_indices[$];
+    logic [33:0]   slots[$];
+    logic [33:0]   open_line;
+    logic [33:0]   expected[$];
+    int            batch[$];      // requests in each unordered batch of expected
+    logic [31:0]   taken;
+    int            mark;
+    int            requests_before;
+    int            position;
+
+    used_tags.delete();
+    list_context = make_context({high, 34'd0}, 1'b0);
+    expected.push_back(group_line_on(high, group, 0, 1'b0));
+    expected.push_back(group_line_on(high, group, 8, 1'b1));
+    batch.push_back(2);
+    open_line = group_line_on(high, group, 16, 1'(place % 2));
+    if (place >= 0) begin
+      expected.push_back(open_line);
+      batch.push_back(1);
+    end
+    for (int slot = 0; slot < 18; slot++) begin
+      slots.push_back(slot == place ? open_line : lone_line(high, group, 1'(slot % 2)));
+    end
+    for (int beat = 0; beat < 9; beat++) begin
+      int lines;
+
+      lines = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (2 * beat + lane != place) begin
+          expected.push_back(slots[2 * beat + lane]);
+          lines++;
+        end
+      end
+      batch.push_back(lines);
+    end
+
+    list_indices.push_back(index_in_line(list_context, expected[0], 1));
+    list_indices.push_back(index_in_line(list_context, expected[1], 2));
+    foreach (slots[n]) begin
+      list_indices.push_back(index_in_line(list_context, slots[n], 3));
+    end
+
+    controller.ready_percent = 0;
+    repeat (4) @(posedge mclk);
+    register_read(REG_INDEX_COUNT, taken);
+    mark = controller.request_order.size();
+    requests_before = controller.requests_seen - requests_at_reset;
+    list_style = 2;
+    beat_plan.delete();
+    repeat (10) beat_plan.push_back(2);
+    send(list_context, list_indices);
+    list_style = 0;
+    wait_indices_taken(taken + list_indices.size(), "missfull grouping");
+    repeat (60) @(posedge mclk);
+    controller.ready_percent = 100;
+    wait_requests(requests_before + expected.size(), "missfull grouping");
+
+    position = 0;
+    foreach (batch[b]) begin
+      for (int n = position; n < position + batch[b]; n++) begin
+        logic [33:0] line;
+        bit          found;
+
+        line = controller.request_order[mark + n];
+        found = 1'b0;
+        for (int k = position; k < position + batch[b]; k++) begin
+          found |= expected[k] == line;
+        end
+        if (!found) begin
+          bench_error($sformatf("missfull: open group line at place %0d: request %0d is line %h, expected %h",
+                                place, n, line, expected[n]));
+          break;
+        end
+      end
+      position += batch[b];
+    end
+    wait_idle("missfull grouping");
+  endtask
+
+  // Requests flow while both pairs allocate a line of group A in every cycle, so the queue grows.
+  // A line of another group, alone in its beat, is passed over by the younger lines of A and has
+  // to go out after exactly 16 of them (Gather engine specification, section Bank operation).
+  task automatic age_round(logic [5:0] high, logic [21:0] group, int older);
+    list_context_t list_context;
+    logic [31:0]   list_indices[$];
+    logic [33:0]   even[$];
+    logic [33:0]   odd[$];
+    logic [33:0]   late;
+    bit            younger [logic [33:0]];
+    int            mark;
+    int            passes;
+    int            found;
+
+    used_tags.delete();
+    for (int column = 0; column < 64; column++) begin
+      logic [33:0] line;
+
+      line = group_line(high, group, 6'(column));
+      used_tags[line_tag(line)] = 1'b1;
+      if (line_pair(line)) begin
+        odd.push_back(line);
+      end else begin
+        even.push_back(line);
+      end
+    end
+    late = lone_line(high, group, 1'b0);
+
+    list_context = make_context({high, 34'd0}, 1'b0);
+    beat_plan.delete();
+    for (int beat = 0; beat < older + 21; beat++) begin
+      if (beat == older) begin
+        list_indices.push_back(index_in_line(list_context, late, 0));
+        beat_plan.push_back(1);
+      end
+      list_indices.push_back(index_in_line(list_context, even[beat], 1));
+      list_indices.push_back(index_in_line(list_context, odd[beat], 2));
+      beat_plan.push_back(2);
+      if (beat >= older) begin
+        younger[even[beat]] = 1'b1;
+        younger[odd[beat]] = 1'b1;
+      end
+    end
+
+    controller.hold_returns = 1'b1;
+    mark = controller.request_order.size();
+    list_style = 2;
+    send(list_context, list_indices);
+    list_style = 0;
+    wait_line_requested(late, "missfull age");
+    passes = 0;
+    found = 0;
+    for (int n = mark; n < controller.request_order.size(); n++) begin
+      if (controller.request_order[n] == late) begin
+        found = 1;
+        break;
+      end
+      if (younger.exists(controller.request_order[n])) begin
+        passes++;
+      end
+    end
+    if (found == 0 || passes != 16) begin
+      bench_error($sformatf("missfull: line %h went out after %0d younger lines of the open group, expected 16",
+                            late, passes));
+    end
+    controller.hold_returns = 1'b0;
+    wait_idle("missfull age");
   endtask
 
   // TEST: WINDOW
