@@ -1638,6 +1638,19 @@ module gather_engine_tb;
     logic [31:0]   status;
     int            index_total;
 
+    // Every tag outstanding at once, 128 lines pending in each bank, before the flush below has
+    // to find every table empty
+    list_context = make_context(40'h05_2000_0000, 1'b0);
+    for (int tag = 0; tag < 512; tag++) begin
+      list_indices.push_back(index_in_line(list_context, make_line(list_context, tag, 9'(tag)), tag % 16));
+    end
+    controller.hold_returns = 1'b1;
+    send(list_context, list_indices);
+    wait_requests(512, "freset every tag");
+    controller.hold_returns = 1'b0;
+    wait_idle("freset every tag");
+    list_indices.delete();
+
     // A held line, a probe colliding with it, and a 96-waiter chain on a third line
     list_context = make_context(40'h07_4000_0000, 1'b0);
     held = make_line(list_context, 10, 9'h1C4);
@@ -1651,7 +1664,7 @@ module gather_engine_tb;
       list_indices.push_back(index_in_line(list_context, chain, i % 16));
     end
     send(list_context, list_indices);
-    index_total = list_indices.size();
+    index_total = 512 + list_indices.size();
     wait_index_count(index_total, "freset");
     random_lists(3, 60);
 
