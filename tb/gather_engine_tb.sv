@@ -1871,7 +1871,12 @@ module gather_engine_tb;
           @(posedge rclk);
         end
         fork
-          registers.access(1'b0, REG_ID, '0, data, done);
+          begin
+            registers.access(1'b0, REG_ID, '0, data, done);
+            if (done && data !== ENGINE_ID) begin
+              bench_error($sformatf("%s: ID read over the reset returned %h", what, data));
+            end
+          end
         join_none
         @(posedge rclk);
         #((kind == 3 ? offset * 10.0 : offset * 5.0) * period_ns + (kind == 6 ? $urandom_range(0, 9999) * 0.001 : 0.6));
