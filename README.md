@@ -38,7 +38,7 @@ Timing figures rest on the memories' typical-only views with a 10% derate, so th
 | peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | bench, test=workload |
 | sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 649 (**short of the plan**) | bench, test=workload |
 | coverage, lines and branches | at least 90% | passes | sign-off at RTL |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 of 30 (**open**) / 15 of 20 | landing check at cce6428 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | landing check at d8181cc |
 
 ## Documents
 
@@ -88,14 +88,14 @@ corner, the layout checks (placement, grid, memories, routing, DRC, LVS, power, 
 project's own target checks (`make checks`: insertion, skew, offsets, hold-buffer share, SLVT share,
 utilization of the L, scan shift through all eight chains, clock-path slew), the four-state reset
 check (`make xcheck`), the two protocol models (`make model`), the bench with its throughput goals,
-and coverage.
+coverage, and mutants (26 of 30 over all modules and 16 of 20 in control logic at d8181cc, after
+the bench gained directed cases for the beat records, the waiter refill and the replay order).
 
 Open, each with its figure in `signoff/pending`:
 
 - Shift-mode hold. In shift mode the scan clock enters on all three clock ports, whose trees differ in
   insertion (rclk 88 ps, fclk 166 ps, mclk 248 ps), and the flow repairs hold only in the functional
   mode.
-- Mutants: 23 of 30 caught over all modules, where 26 are needed.
 - Static drop on VSS: 3.60% at the east end of the south arm in signoff-2, not yet diagnosed.
 - The sustained rate of about 0.65 elements per cycle, against the plan's near one element per
   cycle. Walks and appends share the single waiter port, and the bank queues are short of room in
