@@ -38,7 +38,7 @@ Timing figures rest on the memories' typical-only views with a 10% derate, so th
 | peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | bench, test=workload |
 | sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 649 (**short of the plan**) | bench, test=workload |
 | coverage, lines and branches | at least 90% | passes | sign-off at RTL |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | landing check at d8181cc |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | verif_mut2 at 6e7914c |
 
 ## Documents
 
@@ -88,7 +88,7 @@ corner, the layout checks (placement, grid, memories, routing, DRC, LVS, power, 
 project's own target checks (`make checks`: insertion, skew, offsets, hold-buffer share, SLVT share,
 utilization of the L, scan shift through all eight chains, clock-path slew), the four-state reset
 check (`make xcheck`), the two protocol models (`make model`), the bench with its throughput goals,
-coverage, and mutants (26 of 30 over all modules and 16 of 20 in control logic at d8181cc, after
+coverage, and mutants (29 of 30 over all modules and 17 of 20 in control logic at 6e7914c, after
 the bench gained directed cases for the beat records, the waiter refill and the replay order).
 
 Open, each with its figure in `signoff/pending`:
@@ -100,6 +100,9 @@ Open, each with its figure in `signoff/pending`:
 - The sustained rate of about 0.65 elements per cycle, against the plan's near one element per
   cycle. Walks and appends share the single waiter port, and the bank queues are short of room in
   about 71% of cycles (see the specification, section Throughput).
+- The miss queue sends its oldest entry in the cycle after it opens a new DRAM group, even while
+  another entry of that group waits, where the specification, section Bank operation, sends the
+  group first. A probe showed it; no run checks it yet (row `bench-group-switch`).
 - The placed size is 59,094 cells against the roughly 50,000 aimed at, with `MISS_DEPTH` already at
   the smallest accepted depth.
 
