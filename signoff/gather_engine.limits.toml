@@ -81,3 +81,11 @@ min = 2000
 
 [[goal]]
 figure = "bench_sustained_elements_per_kcycle"
+
+# OUTLINE
+# The L at 52% starting utilization for the netlist at RTL freeze: a 173.34 um square
+# box with its north-east quarter left to the scheduler, plus one 0.54 um step of the
+# placement grid on the side.
+[[goal]]
+figure = "die_area_um2"
+max = 30240
