@@ -1,22 +1,59 @@
 # FOUR-STATE RESET CHECK
-# Runs the engine from unknown flops and memories through reset and one list in poppy, which
-# simulates in four states by default, and fails on any unknown control output after reset.
+# Runs the engine in poppy, which simulates in four states by default, from unknown flops,
+# memories and inputs through power-up, lists in traffic and a reset of each domain alone in
+# mid-traffic, and fails on any unknown output that the testbench watches.
 POPPY        ?= poppy
 XCHECK_DIR   := $(BUILD)/xcheck
 XCHECK_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 XCHECK_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
                   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-XCHECK_SEED  ?= 1
+XCHECK_SEEDS ?= 1 2 3 4
+XCHECK_SIM    = timeout 300 $(POPPY) sim --top gather_engine_xcheck -nospecify --threads 1 --build-threads 1
 
-.PHONY: xcheck
+.PHONY: xcheck xcheck-bad
 
 xcheck: $(XCHECK_DIR)/xcheck.log
 
-$(XCHECK_DIR)/xcheck.log: $(XCHECK_RTL) macros/fakeregfile_128x64.sv macros/fakeram7_256x32.sv tb/gather_engine_xcheck.sv tools/xcheck.mk
+$(XCHECK_DIR)/files.f: design.json tools/xcheck.mk
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_RTL) macros/fakeregfile_128x64.sv macros/fakeram7_256x32.sv \
-	  $(addprefix -v ,$(XCHECK_CELLS)) tb/gather_engine_xcheck.sv > $(XCHECK_DIR)/files.f
-	$(POPPY) sim -f $(XCHECK_DIR)/files.f --top gather_engine_xcheck --seed $(XCHECK_SEED) -nospecify \
-	  > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
-	tail -1 $@.run | grep -qx "XCHECK PASS" || { tail -20 $@.run; exit 1; }
+	  $(addprefix -v ,$(XCHECK_CELLS)) > $@
+
+# Each seed moves the three resets to other points of the traffic.
+$(XCHECK_DIR)/xcheck.log: $(XCHECK_RTL) macros/fakeregfile_128x64.sv macros/fakeram7_256x32.sv tb/gather_engine_xcheck.sv \
+                          $(XCHECK_DIR)/files.f
+	test -n "$(strip $(XCHECK_SEEDS))"
+	rm -f $@ $@.run
+	status=0; \
+	for seed in $(XCHECK_SEEDS); do \
+	  log=$(XCHECK_DIR)/seed_$$seed.log; \
+	  $(XCHECK_SIM) -f $(XCHECK_DIR)/files.f tb/gather_engine_xcheck.sv --seed $$seed > $$log 2>&1 || status=1; \
+	  tail -1 $$log | grep -qx "XCHECK PASS" || { status=1; grep -m 20 "ERROR" $$log; }; \
+	  echo "seed $$seed: $$(grep '^end at' $$log) $$(tail -1 $$log)" | tee -a $@.run; \
+	done; \
+	exit $$status
 	mv $@.run $@
+
+# BAD INPUTS
+# Each case compiles a copy of one RTL file without the first assignment of one register, which
+# is its reset, and must fail with that output reported unknown. Without the reset of ack_level
+# reg_ack is unknown at the first access after power-up. Without the reset of crossing_gray the
+# reorder pointer also survives the flush after frst_n, and the drain reads unwritten rows, which
+# a check of one list after power-up does not reach.
+XCHECK_BAD_DIR := $(BUILD)/xcheck-bad
+
+define xcheck_bad_case
+	sed '0,/^ *$(2) <= /{/^ *$(2) <= /d}' rtl/$(1).sv > $(XCHECK_BAD_DIR)/$(1).sv
+	! cmp -s rtl/$(1).sv $(XCHECK_BAD_DIR)/$(1).sv
+	sed 's|^rtl/$(1).sv$$|$(XCHECK_BAD_DIR)/$(1).sv|' $(XCHECK_DIR)/files.f > $(XCHECK_BAD_DIR)/$(1).f
+	grep -qx '$(XCHECK_BAD_DIR)/$(1).sv' $(XCHECK_BAD_DIR)/$(1).f
+	! $(XCHECK_SIM) -f $(XCHECK_BAD_DIR)/$(1).f tb/gather_engine_xcheck.sv --seed 1 > $(XCHECK_BAD_DIR)/$(1).log 2>&1
+	grep -m 1 "$(3) unknown" $(XCHECK_BAD_DIR)/$(1).log
+	tail -1 $(XCHECK_BAD_DIR)/$(1).log | grep "^XCHECK FAIL"
+endef
+
+xcheck-bad: $(XCHECK_DIR)/files.f
+	rm -rf $(XCHECK_BAD_DIR)
+	mkdir -p $(XCHECK_BAD_DIR)
+	$(call xcheck_bad_case,register_port,ack_level,reg_ack)
+	$(call xcheck_bad_case,reorder_buffer,crossing_gray,fab_out_data of an offered beat)
