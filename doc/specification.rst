@@ -316,9 +316,13 @@ When entry 0 is issued, its {DRAM bank, row} becomes the group.
 
 Every issue passes over all the entries older than the one it takes, so entry 0 is both the oldest
 entry and the one passed over most often, and the limit only ever forces entry 0. No request waits for
-more than 16 + ``MISS_DEPTH`` later issues. The match bits are registered and lag a change of group by
-one cycle. In that cycle the queue issues entry 0 and keeps the group, so a stale match never pulls the
-queue to a third row.
+more than 16 + ``MISS_DEPTH`` later issues.
+
+The match bits are registers, and they follow a change of group with no lost cycle. An entry keeps its
+bit while the group stays, and a moved entry brings its own. When entry 0 is issued, every entry and
+every push is compared with the {DRAM bank, row} of entry 0 instead of the group, so the cycle after a
+change of group already issues the oldest entry of the new group. Lines X1, Y1 and X2 of groups X, Y
+and X that are all queued when X1 opens group X therefore go out as X1, X2 and Y1.
 
 ``mem_req_*`` come from a port register. A second request register behind it takes one issued request
 while ``mem_req_ready`` is low, and the queue issues only while that register is empty. The port input

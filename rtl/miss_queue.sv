@@ -39,7 +39,8 @@ module miss_queue #(
   logic [1:0]                    lane_valid;     // one push lane per waiter pair
   logic [1:0][33:0]              lane_line;
   logic [1:0][8:0]               lane_tag;
-  logic [1:0]                    lane_match;
+  logic [1:0]                    lane_match;     // lane line against the group
+  logic [1:0]                    lane_first;     // lane line against entry 0
   logic [1:0]                    push_count;
   count_t                        tail;           // first free entry after this cycle's issue
   logic [MISS_DEPTH-1:0]         lane_0_at_count;
@@ -50,10 +51,10 @@ module miss_queue #(
   logic [MISS_DEPTH-1:0]         take_lane_1;
   logic [MISS_DEPTH-1:0]         take_above;
   logic [MISS_DEPTH-1:0]         entry_load;
-  logic [MISS_DEPTH-1:0]         compare;        // stored line against the group
+  logic [MISS_DEPTH-1:0]         compare;        // stored line against entry 0
 
   logic [27:0]                   group;          // {DRAM bank, row} being issued
-  logic                          group_stale;    // entry_match still refers to the old group
+  logic                          open_group;     // entry 0 issued, its group is next
   logic                          first_urgent;
   logic                          any_match;
   logic                          pick_from_match;
@@ -84,6 +85,7 @@ module miss_queue #(
       lane_line[p] = push_valid[2*p] ? push_line[2*p] : push_line[2*p+1];
       lane_tag[p] = push_valid[2*p] ? push_tag[2*p] : push_tag[2*p+1];
       lane_match[p] = lane_line[p][33:6] == group;
+      lane_first[p] = lane_line[p][33:6] == entry_line[0][33:6];
     end
     push_count = 2'(lane_valid[0]) + 2'(lane_valid[1]);
   end
@@ -92,11 +94,9 @@ module miss_queue #(
   // Entries sit in arrival order, and an issue passes over every older entry, so entry 0 is both
   // the oldest and the one passed over most often. The age limit therefore only ever forces
   // entry 0, and the pick is entry 0 or the first entry of the group.
-  // The match bits lag a change of group by one cycle. In that cycle entry 0 goes out and the
-  // group stays, so a stale match never pulls the queue to a third row.
   always_comb begin
     first_urgent = entry_valid[0] && entry_passed[0] == 5'(PASS_LIMIT);
-    any_match = |entry_match && !group_stale;
+    any_match = |entry_match;
     pick_from_match = any_match && !first_urgent;
     match_above = entry_match;
     for (int step = 1; step < MISS_DEPTH; step = step * 2) begin
@@ -127,6 +127,7 @@ module miss_queue #(
   // The queue issues while the second request register is empty, so mem_req_ready reaches only the
   // two request registers and never the entries.
   assign issue = pick_valid && !waiting_valid;
+  assign open_group = issue && !pick_from_match;
 
   // ENTRY MOVES
   // Entries above the issued one move down by one, and pushes land at the new tail in pair order.
@@ -143,7 +144,7 @@ module miss_queue #(
       take_lane_1[i] = issue ? lane_1_below_count[i] : lane_1_at_count[i];
       take_above[i] = issue && entry_valid[i] && at_or_above[i] && !take_lane_0[i] && !take_lane_1[i];
       entry_load[i] = take_lane_0[i] || take_lane_1[i] || take_above[i];
-      compare[i] = entry_line[i][33:6] == group;
+      compare[i] = entry_line[i][33:6] == entry_line[0][33:6];
     end
   end
 
@@ -191,7 +192,9 @@ module miss_queue #(
   end
 
   // ENTRY STATE
-  // The match bit of a moved entry is its compare in the old place, so no compare waits for a move.
+  // A match bit holds while the group stays, and a moved entry brings its own. When entry 0 opens
+  // a group, every entry and push takes its compare against entry 0 instead, so the match bits
+  // follow the new group from the next cycle and no compare waits for the pick.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -203,12 +206,20 @@ module miss_queue #(
         if (take_lane_0[i] || take_lane_1[i]) begin
           entry_valid[i] <= 1'b1;
           entry_passed[i] <= '0;
-          entry_match[i] <= take_lane_0[i] ? lane_match[0] : lane_match[1];
+          if (take_lane_0[i]) begin
+            entry_match[i] <= open_group ? lane_first[0] : lane_match[0];
+          end else begin
+            entry_match[i] <= open_group ? lane_first[1] : lane_match[1];
+          end
         end else if (take_above[i]) begin
           if (i < MISS_DEPTH - 1) begin
             entry_valid[i] <= entry_valid[(i+1) % MISS_DEPTH];
             entry_passed[i] <= entry_passed[(i+1) % MISS_DEPTH];
-            entry_match[i] <= entry_valid[(i+1) % MISS_DEPTH] && compare[(i+1) % MISS_DEPTH];
+            if (open_group) begin
+              entry_match[i] <= entry_valid[(i+1) % MISS_DEPTH] && compare[(i+1) % MISS_DEPTH];
+            end else begin
+              entry_match[i] <= entry_match[(i+1) % MISS_DEPTH];
+            end
           end else begin
             entry_valid[i] <= 1'b0;
             entry_passed[i] <= '0;
@@ -218,7 +229,6 @@ module miss_queue #(
           if (issue && entry_valid[i] && entry_passed[i] != 5'(PASS_LIMIT)) begin
             entry_passed[i] <= entry_passed[i] + 5'd1;
           end
-          entry_match[i] <= entry_valid[i] && compare[i];
         end
       end
       entry_count <= tail + count_t'(push_count);
@@ -240,12 +250,8 @@ module miss_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group <= '0;
-      group_stale <= 1'b0;
-    end else begin
-      if (issue && !group_stale) begin
-        group <= pick_line[33:6];
-      end
-      group_stale <= issue && !group_stale && !pick_from_match;
+    end else if (open_group) begin
+      group <= entry_line[0][33:6];
     end
   end
 
