@@ -1203,6 +1203,19 @@ module gather_engine_tb;
     for (int older = 1; older < 12; older++) begin
       age_round(6'($urandom()), 22'($urandom()), older);
     end
+
+    // Group order with every line queued before the group that it joins is opened, first X1 Y1 X2,
+    // then several groups of more than one line each, then random patterns of three groups
+    group_order_round('{0, 1, 0});
+    group_order_round('{0, 1, 0, 1, 2, 0, 1, 2, 3, 2, 3, 1});
+    for (int round = 0; round < 4; round++) begin
+      int pattern[$];
+
+      for (int n = 0; n < 12; n++) begin
+        pattern.push_back($urandom_range(2));
+      end
+      group_order_round(pattern);
+    end
     check_counters("missfull");
   endtask
 
@@ -1251,7 +1264,7 @@ module gather_engine_tb;
   // port, and nine beats of two lines of groups of their own fill the queue and the banks behind
   // it, with one line of A at a given place among them, or none for a negative place. The queue
   // must then send the line of A first, the group last issued, and the rest oldest first (Gather
-  // engine specification, section Bank operation). Lane 0 always carries a line of pair 0 and
+  // engine specification, section Miss queue). Lane 0 always carries a line of pair 0 and
   // lane 1 one of pair 1, so both lanes allocate in each cycle. The two lines of a beat may leave
   // in either order.
   task automatic grouping_round(int place, logic [5:0] high, logic [21:0] group);
@@ -1335,9 +1348,147 @@ module gather_engine_tb;
     wait_idle("missfull grouping");
   endtask
 
+  // Order in which the queue sends lines that all wait in it, from an open group: entry 0 once it
+  // has been passed over 16 times, else the oldest line of the group, else entry 0, which opens
+  // its own group (Gather engine specification, section Miss queue).
+  function automatic void grouping_order(logic [27:0] group, logic [33:0] queued[$], ref logic [33:0] order[$]);
+    int passed[$];
+    int pick;
+
+    foreach (queued[n]) begin
+      passed.push_back(0);
+    end
+    while (queued.size() > 0) begin
+      pick = 0;
+      if (passed[0] < 16) begin
+        for (int n = queued.size() - 1; n >= 0; n--) begin
+          if (queued[n][33:6] == group) begin
+            pick = n;
+          end
+        end
+      end
+      if (pick == 0) begin
+        group = queued[0][33:6];
+      end
+      for (int n = 0; n < pick; n++) begin
+        passed[n]++;
+      end
+      order.push_back(queued[pick]);
+      queued.delete(pick);
+      passed.delete(pick);
+    end
+  endfunction
+
+  // First line of a group, from a column on, whose tag no other line of the round uses
+  function automatic logic [33:0] next_group_line(logic [5:0] high, logic [21:0] group, int column);
+    logic [33:0] line;
+
+    for (int step = column; step < 64; step++) begin
+      line = group_line(high, group, 6'(step));
+      if (!used_tags.exists(line_tag(line))) begin
+        used_tags[line_tag(line)] = 1'b1;
+        return line;
+      end
+    end
+    bench_error($sformatf("bench: group %h has no line left on a free tag", group));
+    return line;
+  endfunction
+
+  // With the request port stopped, two lines of group P take the port register and the register
+  // behind it, and the lines of the pattern (0 for group X, 1 for Y, 2 for Z, 3 for W) then enter
+  // the queue one at a time, each in a list of its own that is sent once dispatch has taken the
+  // one before. When the port runs again, P is the open group and every line waits in the queue,
+  // so the request order must follow the grouping rule from P, checked request by request.
+  task automatic group_order_round(int pattern[$]);
+    list_context_t list_context;
+    logic [31:0]   list_indices[$];
+    logic [5:0]    high;
+    logic [21:0]   groups[5];
+    int            columns[5];
+    logic [33:0]   lines[$];
+    logic [33:0]   queued[$];
+    logic [33:0]   expected[$];
+    logic [31:0]   taken;
+    string         names;
+    string         seen_groups;
+    string         expected_groups;
+    int            mark;
+    int            requests_before;
+    int            wrong;
+
+    used_tags.delete();
+    high = 6'($urandom());
+    for (int g = 0; g < 5; g++) begin
+      groups[g] = 22'($urandom());
+      for (int h = 0; h < g; h++) begin
+        if (groups[h] == groups[g]) begin
+          groups[g] = ~groups[g] ^ 22'(g);
+        end
+      end
+      columns[g] = 0;
+    end
+
+    // Group 4 is P
+    for (int n = 0; n < 2; n++) begin
+      lines.push_back(next_group_line(high, groups[4], columns[4]));
+      columns[4] = lines[n][5:0] + 1;
+    end
+    foreach (pattern[n]) begin
+      queued.push_back(next_group_line(high, groups[pattern[n]], columns[pattern[n]]));
+      columns[pattern[n]] = queued[n][5:0] + 1;
+      lines.push_back(queued[n]);
+    end
+    expected.push_back(lines[0]);
+    expected.push_back(lines[1]);
+    grouping_order({high, groups[4]}, queued, expected);
+
+    list_context = make_context({high, 34'd0}, 1'b0);
+    controller.ready_percent = 0;
+    repeat (4) @(posedge mclk);
+    register_read(REG_INDEX_COUNT, taken);
+    mark = controller.request_order.size();
+    requests_before = controller.requests_seen - requests_at_reset;
+    foreach (lines[n]) begin
+      list_indices.delete();
+      list_indices.push_back(index_in_line(list_context, lines[n], n % 16));
+      send(list_context, list_indices);
+      wait_indices_taken(taken + n + 1, "missfull group order");
+      repeat (30) @(posedge mclk);
+    end
+    controller.ready_percent = 100;
+    wait_requests(requests_before + lines.size(), "missfull group order");
+
+    wrong = -1;
+    names = "PXYZW";
+    seen_groups = "";
+    expected_groups = "";
+    foreach (expected[n]) begin
+      logic [33:0] line;
+
+      line = controller.request_order[mark + n];
+      if (line != expected[n] && wrong < 0) begin
+        wrong = n;
+      end
+      for (int g = 0; g < 5; g++) begin
+        if (line[27:6] == groups[g]) begin
+          seen_groups = $sformatf("%s %c", seen_groups, names[(g + 1) % 5]);
+        end
+        if (expected[n][27:6] == groups[g]) begin
+          expected_groups = $sformatf("%s %c", expected_groups, names[(g + 1) % 5]);
+        end
+      end
+    end
+    if (wrong >= 0) begin
+      bench_error($sformatf("missfull: request %0d is line %h, expected %h; the groups went out as%s, the grouping rule gives%s",
+                            wrong, controller.request_order[mark + wrong], expected[wrong], seen_groups,
+                            expected_groups));
+    end
+    wait_idle("missfull group order");
+  endtask
+
   // Requests flow while both pairs allocate a line of group A in every cycle, so the queue grows.
   // A line of another group, alone in its beat, is passed over by the younger lines of A and has
-  // to go out after exactly 16 of them (Gather engine specification, section Bank operation).
+  // to go out after exactly 16 of them (Gather engine specification, section Miss queue).
   task automatic age_round(logic [5:0] high, logic [21:0] group, int older);
     list_context_t list_context;
     logic [31:0]   list_indices[$];
