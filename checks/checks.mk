@@ -93,7 +93,7 @@ CLOCK_TARGETS = $(RUN_PYTHON) checks/clock_targets.py --sinks $(CHECKS_OUT)/cloc
   --clocks mclk fclk rclk --insertion-clock mclk --insertion-limit $(INSERTION_LIMIT_PS) \
   --skew-limit $(SKEW_LIMIT_PS) --offset-limit $(OFFSET_LIMIT_PS) --arrival-tolerance $(ARRIVAL_TOLERANCE_PS)
 
-$(CHECKS_OUT)/clock_sinks.tsv: $(DEF) $(SPEF_SLOW) $(SDC_FUNC) checks/clock_arrivals.tcl
+$(CHECKS_OUT)/clock_sinks.tsv: $(DEF) $(SPEF_SLOW) $(SDC_FUNC) checks/clock_arrivals.tcl checks/timing_design.tcl
 	$(call run_check,clock_arrivals,DEF=$(DEF) SPEF=$(SPEF_SLOW) SDC=$(SDC_FUNC) SINKS=$@ \
 	  LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_SLOW)" $(RUN_OPENROAD) checks/clock_arrivals.tcl)
 
@@ -105,6 +105,50 @@ check-clocks: $(CHECKS_OUT)/clock_sinks.tsv
 check-clocks-bad: $(CHECKS_OUT)/clock_sinks.tsv
 	$(call expect_failure,clock_targets_bad,$(CLOCK_TARGETS) --offsets tests/cases/clock_offsets_bad.csv \
 	  --table-rst $(CHECKS_OUT)/bad/offsets_measured.rst --table-csv $(CHECKS_OUT)/bad/offsets_measured.csv,scheduled -150 ps.*FAIL)
+
+# MEASURED OFFSET TABLE
+# The document names the run and the commit of the database it reads. The run must be
+# given, and the commit defaults to the checkout's.
+RUN        ?=
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+OFFSET_DOC ?= doc/offsets.rst
+ifneq ($(filter offset-table,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error offset-table needs the name of the run that built the database, for example RUN=signoff-3)
+endif
+endif
+
+COST_RUN = DEF=$(DEF) SDC=$(SDC_FUNC) LEFS="$(KIT_LEFS)" HOLD_NAME_REGEX='$(HOLD_NAME_REGEX)' $(RUN_OPENROAD) checks/offset_costs.tcl
+COST_INPUTS = $(DEF) $(SDC_FUNC) checks/offset_costs.tcl checks/timing_design.tcl
+
+$(CHECKS_OUT)/offset_costs_ss.tsv: $(COST_INPUTS) $(SPEF_SLOW)
+	$(call run_check,offset_costs_ss,CORNER=SS SPEF=$(SPEF_SLOW) LIBERTY="$(LIBERTY_SLOW)" COSTS=$@ $(COST_RUN))
+
+$(CHECKS_OUT)/offset_costs_ff.tsv: $(COST_INPUTS) $(SPEF_FAST)
+	$(call run_check,offset_costs_ff,CORNER=FF SPEF=$(SPEF_FAST) LIBERTY="$(LIBERTY_FAST)" COSTS=$@ $(COST_RUN))
+
+OFFSET_TABLE_INPUTS = $(CHECKS_OUT)/clock_sinks.tsv $(CHECKS_OUT)/offset_costs_ss.tsv $(CHECKS_OUT)/offset_costs_ff.tsv
+OFFSET_TABLE = $(RUN_PYTHON) checks/offset_table.py --sinks $(CHECKS_OUT)/clock_sinks.tsv \
+  --setup $(CHECKS_OUT)/offset_costs_ss.tsv --hold $(CHECKS_OUT)/offset_costs_ff.tsv --clocks mclk fclk rclk \
+  --arrival-tolerance $(ARRIVAL_TOLERANCE_PS) --run '$(RUN)' --commit '$(RUN_COMMIT)' --target offset-table
+
+.PHONY: offset-table offset-table-bad
+BAD_CHECKS += offset-table-bad
+
+offset-table: $(OFFSET_TABLE_INPUTS)
+	$(call run_check,offset_table,$(OFFSET_TABLE) --offsets $(OFFSETS) --output $(OFFSET_DOC))
+
+# The bad table names a fifth bank in place of waiter memory 0, and the bad cost run is given
+# parasitics that do not exist. Neither may leave a table behind.
+offset-table-bad: $(OFFSET_TABLE_INPUTS)
+	@mkdir -p $(CHECKS_OUT)/bad
+	@rm -f $(CHECKS_OUT)/bad/offsets.rst $(CHECKS_OUT)/bad/missing.spef $(CHECKS_OUT)/bad/offset_costs.tsv
+	$(call expect_failure,offset_table_bad,$(OFFSET_TABLE) --offsets tests/cases/clock_offsets_unmatched.csv \
+	  --run bad-input --output $(CHECKS_OUT)/bad/offsets.rst,matches no macro clock pin.*FAIL)
+	@test ! -e $(CHECKS_OUT)/bad/offsets.rst || { echo "offset_table_bad: a table was written"; exit 1; }
+	$(call expect_failure,offset_costs_bad,CORNER=FF SPEF=$(CHECKS_OUT)/bad/missing.spef LIBERTY="$(LIBERTY_FAST)" \
+	  COSTS=$(CHECKS_OUT)/bad/offset_costs.tsv $(COST_RUN),cannot read the SPEF file.*FAIL)
+	@test ! -e $(CHECKS_OUT)/bad/offset_costs.tsv || { echo "offset_costs_bad: a cost file was written"; exit 1; }
 
 # CLOCK SLEW
 # Each mode is read at each corner. Where the constraints set no -clock_path limit

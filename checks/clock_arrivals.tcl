@@ -1,48 +1,10 @@
 set report [open $::env(REPORT) w]
 fconfigure $report -buffering line
 
-# DESIGN AND SLOW CORNER
-foreach lef $::env(LEFS) { read_lef $lef }
-foreach lib $::env(LIBERTY) { read_liberty $lib }
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-puts $report "read $::env(DEF), $::env(SPEF), $::env(SDC) and [llength $::env(LIBERTY)] Liberty files, clocks propagated"
-
-# PARASITICS ON THE CLOCK NETWORK
-# A clock net without extracted parasitics would be timed on a guess, so any such
-# driver stops the check. Unannotated drivers elsewhere (open outputs) are only counted.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "cannot read the parasitic annotation report"
-}
-set clock_drivers {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [sta::get_port_pin [get_ports -quiet $name]] }
-  if {$pin eq ""} { error "cannot find the unannotated driver $name" }
-  if {[sta::is_clock $pin]} { lappend clock_drivers $name }
-}
-if {[llength $clock_drivers]} {
-  error "clock drivers without parasitics: [lrange $clock_drivers 0 9]"
-}
-puts $report "parasitics: $unannotated unannotated drivers, none on a clock net"
-
-# MACRO MASTERS
-set macro_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock]} { lappend macro_masters [$master getName] }
-  }
-}
+source [file join [file dirname [info script]] timing_design.tcl]
 
 # CLOCK SINKS
 # Arrivals are the late rise arrivals at SS with the constraints' derates, in ps.
-set to_ps [expr {[sta::unit_scale time] / 1e-12}]
-
 # A pin that no clock reaches gets no arrival, and the judging script fails it.
 proc sink_row {pin cell master kind} {
   set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
