@@ -892,6 +892,11 @@ fills the last column from the routed database.
 
 The reorder memories' read clocks are on fclk at its nominal arrival and have no offset.
 
+The achieved arrivals are kept in the document Measured clock offsets, which ``make offset-table``
+generates from a final database and which names the run and commit it was read from. For each group
+it also gives the worst setup slack at SS and hold slack at FF into and out of the memories, an
+estimate of both with the group at the nominal arrival, and the hold buffers on the group's paths.
+
 The first tree was built in routed-1 (RTL c3c2574), with the ten memories taken off their clocks, from
 BUFx12 cells only and with no skew on purpose. The tree builder estimated 221 to 234 ps on mclk,
 156 to 165 ps on fclk and 76 ps on rclk. Each offset group was then hung on its own buffer, tapped from
