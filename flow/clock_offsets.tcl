@@ -174,17 +174,72 @@ foreach pass {1 2 3} {
   }
 }
 
-# Repair must leave the offset buffers and their nets as they are.
-dict for {group buffer} $buffers {
+# TREE BALANCE
+# In shift mode the tester drives one scan clock into all three clock ports, so a
+# path from the shorter fabric or register tree into the memory clock tree loses
+# the difference in insertion as hold slack. Each shorter tree gets a chain of
+# buffers at its root that brings its mean arrival to the memory clock's, and the
+# last buffer's size trims what a whole buffer would overshoot.
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_sizes {2 3 4 4f 5 6f 8 10 12}
+set delay_buffers {}
+estimate_parasitics -placement
+set reference [nominal_arrival mclk]
+foreach clock {fclk rclk} {
+  set port_net [get_nets -of_objects [get_ports $clock]]
+  set port_box [[$block findBTerm $clock] getBBox]
+  set location [list [ord::dbu_to_microns [$port_box xMin]] [ord::dbu_to_microns [$port_box yMin]]]
+  set count 0
+  while {[nominal_arrival $clock] < $reference - 5.0 && $count < 16} {
+    incr count
+    set buffer [insert_buffer -buffer_cell $delay_cell -net $port_net -location $location \
+      -buffer_name ${clock}_delay$count -net_name ${clock}_delay$count]
+    set first [$block findInst [get_full_name $buffer]]
+    lappend delay_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+  }
+  if {$count == 0} continue
+
+  set best ""
+  foreach size $delay_sizes {
+    $first swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set error [expr {abs([nominal_arrival $clock] - $reference)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $size] }
+  }
+  $first swapMaster [[ord::get_db] findMaster BUFx[lindex $best 1]_ASAP7_75t_L]
+  estimate_parasitics -placement
+  utl::info FLW 725 [format "%s: %d buffers at the root, nominal %.1f ps against mclk's %.1f ps" \
+    $clock $count [nominal_arrival $clock] $reference]
+}
+
+# Repair must leave the offset and delay buffers and their nets as they are.
+foreach buffer [concat [dict values $buffers] $delay_buffers] {
   set_dont_touch [get_cells $buffer]
   set_dont_touch [get_nets -of_objects [get_pins $buffer/Y]]
 }
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean arrival at the registers, so the constraints
-# are read again now that the tree exists.
+# are read again now that the tree exists. Shift mode joins as a second mode with a
+# scene at each corner, so that repair also mends hold between the trees under the
+# one scan clock. The functional mode stays the mode of commands and of the saved
+# constraints.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/gather_engine.func.sdc
+read_sdc -mode func $::env(PROJECT_DIR)/constraints/gather_engine.func.sdc
+
+set slow_libs {}
+set fast_libs {}
+foreach lib [get_libs *] {
+  set file [get_property $lib filename]
+  if {![string match *_FF_* $file]} { lappend slow_libs $file }
+  if {![string match *_SS_* $file]} { lappend fast_libs $file }
+}
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+read_sdc -mode shift $::env(PROJECT_DIR)/constraints/gather_engine.shift.sdc
+set_mode func
 estimate_parasitics -placement
 report_clock_latency
 
