@@ -171,10 +171,10 @@ module gather_engine_tb;
     if (error_count == 0 && !scoreboard.idle()) begin
       bench_error($sformatf("%0d lists still open at the end", scoreboard.open_lists.size()));
     end
-    $display("lists %0d closed %0d aborted %0d, beats %0d, elements %0d, requests %0d, returns %0d",
+    $display("lists %0d closed %0d aborted %0d, beats %0d, elements %0d, requests %0d, returns %0d, counter reads in traffic %0d",
              scoreboard.lists_added, scoreboard.lists_closed, scoreboard.lists_aborted,
              scoreboard.beats_checked, scoreboard.elements_checked, controller.requests_seen,
-             controller.returns_sent);
+             controller.returns_sent, counter_samples);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -566,26 +566,115 @@ module gather_engine_tb;
   int requests_at_reset = 0;
   bit counters_valid = 1'b1;
 
+  localparam int COUNTERS = 6;
+
+  logic [7:0]  counter_address [COUNTERS] = '{REG_INDEX_COUNT, REG_ELEMENT_COUNT, REG_MISS_COUNT,
+                                               REG_HIT_COUNT, REG_COLLISION_COUNT, REG_LIST_COUNT};
+  string       counter_name [COUNTERS] = '{"INDEX_COUNT", "ELEMENT_COUNT", "MISS_COUNT", "HIT_COUNT",
+                                           "COLLISION_COUNT", "LIST_COUNT"};
+  logic [31:0] counter_floor [COUNTERS] = '{default: '0};   // last value read since the core reset
+  int          core_epoch = 0;                              // steps at each edge of mrst_n
+  bit          counter_watch = 1'b0;
+  bit          counter_reading = 1'b0;
+  longint      counter_samples = 0;
+
+  function automatic longint indices_sent();
+    longint total = 0;
+
+    for (int n = first_counted_list; n < scoreboard.lists_added; n++) begin
+      total += list_elements[n];
+    end
+    return total;
+  endfunction
+
+  // Most that a counter can hold now: indices and lists of the lists sent, and requests taken,
+  // since the last core reset. COLLISION_COUNT has no such bound.
+  function automatic longint counter_limit(int counter);
+    case (counter)
+      0, 1, 3: return indices_sent();
+      2:       return controller.requests_seen - requests_at_reset;
+      5:       return scoreboard.lists_added - first_counted_list;
+      default: return 64'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // Counters are reset only by mrst_n, so every read after another since then is at least as high.
+  function automatic void note_counter(int counter, logic [31:0] value, string what);
+    if (value < counter_floor[counter]) begin
+      bench_error($sformatf("%s: %s reads %0d after an earlier read of %0d", what, counter_name[counter],
+                            value, counter_floor[counter]));
+    end
+    counter_floor[counter] = value;
+  endfunction
+
+  // Reads each counter in turn while lists run. A read that overlaps a core reset may return the
+  // value before or after it, so it is not judged.
+  task automatic counter_watcher();
+    logic [31:0] value;
+    int          epoch;
+    int          counter;
+
+    counter = 0;
+    forever begin
+      if (!counter_watch) begin
+        @(posedge rclk);
+        continue;
+      end
+      counter_reading = 1'b1;
+      epoch = core_epoch;
+      register_read(counter_address[counter], value);
+      if (epoch == core_epoch && mrst_n) begin
+        counter_samples++;
+        note_counter(counter, value, "counter read in traffic");
+        if (value > counter_limit(counter)) begin
+          bench_error($sformatf("counter read in traffic: %s reads %0d, more than the %0d that the lists and requests so far allow",
+                                counter_name[counter], value, counter_limit(counter)));
+        end
+      end
+      counter_reading = 1'b0;
+      counter = (counter + 1) % COUNTERS;
+      repeat (2) @(posedge rclk);
+    end
+  endtask
+
+  task automatic stop_counter_watch();
+    counter_watch = 1'b0;
+    while (counter_reading) begin
+      @(posedge rclk);
+    end
+  endtask
+
+  task automatic expect_counter(int counter, logic [31:0] expected, string what);
+    logic [31:0] data;
+
+    registers.read(counter_address[counter], data);
+    if (data !== expected) begin
+      bench_error($sformatf("%s %s: register %h reads %h, expected %h", what, counter_name[counter],
+                            counter_address[counter], data, expected));
+    end
+    note_counter(counter, data, what);
+  endtask
+
   // Counters follow the lists started since the last core reset, and an frst_n flush leaves
-  // them short of what the output shows.
+  // them short of what the output shows. The final values must also be at least every value read
+  // while the lists ran.
   task automatic check_counters(string what);
-    longint      index_total = 0;
-    int          list_total = 0;
+    longint      index_total;
     logic [31:0] misses;
+    logic [31:0] collisions;
 
     if (!counters_valid) begin
       return;
     end
-    for (int n = first_counted_list; n < scoreboard.lists_added; n++) begin
-      index_total += list_elements[n];
-      list_total++;
-    end
+    index_total = indices_sent();
     misses = controller.requests_seen - requests_at_reset;
-    expect_register(REG_INDEX_COUNT, index_total[31:0], {what, " INDEX_COUNT"});
-    expect_register(REG_ELEMENT_COUNT, index_total[31:0], {what, " ELEMENT_COUNT"});
-    expect_register(REG_LIST_COUNT, list_total, {what, " LIST_COUNT"});
-    expect_register(REG_MISS_COUNT, misses, {what, " MISS_COUNT"});
-    expect_register(REG_HIT_COUNT, index_total[31:0] - misses, {what, " HIT_COUNT"});
+    expect_counter(0, index_total[31:0], what);
+    expect_counter(1, index_total[31:0], what);
+    expect_counter(5, scoreboard.lists_added - first_counted_list, what);
+    expect_counter(2, misses, what);
+    expect_counter(3, index_total[31:0] - misses, what);
+    registers.read(REG_COLLISION_COUNT, collisions);
+    note_counter(4, collisions, what);
   endtask
 
   task automatic wait_requests(int count, string what);
@@ -740,6 +829,7 @@ module gather_engine_tb;
 
   function automatic void core_reset_begin();
     reset_epoch++;
+    core_epoch++;
     feeder_enabled = 1'b0;
     indices.pause = 1'b1;
     abort_watch = 1'b0;
@@ -767,6 +857,8 @@ module gather_engine_tb;
     first_counted_list = next_context_list;
     requests_at_reset = controller.requests_seen;
     counters_valid = 1'b1;
+    core_epoch++;
+    counter_floor = '{default: '0};
     staging_known = !register_overlap;
     staging_base = '0;
   endfunction
@@ -953,8 +1045,10 @@ module gather_engine_tb;
     wait_idle("smoke lengths");
 
     list_style = 1;
+    counter_watch = 1'b1;
     random_lists(24, 12);
     wait_idle("smoke lane patterns");
+    stop_counter_watch();
 
     // One-beat lists of one, two and three words and empty ones, four times round the window, so
     // that every beat of the window is read as each kind of last beat
@@ -1069,11 +1163,13 @@ module gather_engine_tb;
     end
 
     list_style = 1;
+    counter_watch = 1'b1;
     for (int n = 0; n < 16; n++) begin
       random_indices($urandom_range(1, 40), n % 3, list_indices);
       send(random_context(), list_indices);
     end
     wait_idle("coalesce dense");
+    stop_counter_watch();
     check_counters("coalesce");
   endtask
 
@@ -1128,6 +1224,7 @@ module gather_engine_tb;
     // Colliding lines at random with returns in random order
     controller.latency_min = 5;
     controller.latency_max = 120;
+    counter_watch = 1'b1;
     for (int n = 0; n < 12; n++) begin
       list_context = make_context(40'h00_8000_0000, $urandom_range(1));
       list_indices.delete();
@@ -1138,6 +1235,7 @@ module gather_engine_tb;
       send(list_context, list_indices);
     end
     wait_idle("collide random");
+    stop_counter_watch();
     check_counters("collide");
   endtask
 
@@ -1578,8 +1676,10 @@ module gather_engine_tb;
     outputs.ready_percent = 35;
     indices.gap_percent = 30;
     list_style = 1;
+    counter_watch = 1'b1;
     random_lists(10, 200);
     wait_idle("window back-pressure");
+    stop_counter_watch();
     outputs.ready_percent = 100;
     indices.gap_percent = 0;
     check_counters("window");
@@ -1593,6 +1693,7 @@ module gather_engine_tb;
     controller.return_order = 1;
     controller.latency_min = 30;
     controller.latency_max = 60;
+    counter_watch = 1'b1;
     for (int n = 0; n < 6; n++) begin
       random_indices(120, n % 3, list_indices);
       send(make_context({$urandom(), $urandom()}, n % 2), list_indices);
@@ -1602,6 +1703,7 @@ module gather_engine_tb;
     controller.return_order = 2;
     random_lists(6, 150);
     wait_idle("returns newest first");
+    stop_counter_watch();
     check_counters("returns");
   endtask
 
@@ -1716,16 +1818,18 @@ module gather_engine_tb;
     outputs.ready_percent = 60;
     controller.latency_min = 40;
     controller.latency_max = 200;
+    counter_watch = 1'b1;
     random_lists(6, 120);
 
-    // Mid-list in both directions
+    // Mid-list in both directions, between two counter reads
     for (int cycle = 0; cycle < 20000; cycle++) begin
       @(posedge fclk);
       if (indices.in_list && scoreboard.lists_closed > 0 && !scoreboard.idle() &&
-          scoreboard.open_lists[0].taken > 0) begin
+          scoreboard.open_lists[0].taken > 0 && !counter_reading) begin
         break;
       end
     end
+    counter_watch = 1'b0;
     if (round > 0) begin
       feeder_enabled = 1'b0;
       while (registers.busy) begin
@@ -1766,7 +1870,9 @@ module gather_engine_tb;
     recover(1'b1, 1'b0, what);
     check_aborted_flag(what);
     outputs.ready_percent = 100;
+    counter_watch = 1'b1;
     wait_idle(what);
+    stop_counter_watch();
     check_reopen(what);
     check_counters(what);
   endtask
@@ -1817,6 +1923,7 @@ module gather_engine_tb;
     send(list_context, list_indices);
     index_total = 512 + list_indices.size();
     wait_index_count(index_total, "freset");
+    counter_watch = 1'b1;
     random_lists(3, 60);
 
     // Two contexts queued for lists that never come
@@ -1824,6 +1931,7 @@ module gather_engine_tb;
     while (next_context_list < scoreboard.lists_added) begin
       @(posedge rclk);
     end
+    stop_counter_watch();
     feeder_enabled = 1'b0;
     while (registers.busy) begin
       @(posedge rclk);
@@ -1865,9 +1973,11 @@ module gather_engine_tb;
       bench_error($sformatf("freset: %0d contexts queued after the lists", status[2:0]));
     end
 
-    // Traffic after the flush
+    // Traffic after the flush, with counters that the fabric reset has kept
+    counter_watch = 1'b1;
     random_lists(8, 80);
     wait_idle("freset after");
+    stop_counter_watch();
   endtask
 
   // TEST: RRESET
@@ -2215,6 +2325,7 @@ module gather_engine_tb;
 
     fork
       context_feeder();
+      counter_watcher();
     join_none
 
     start_engine();
