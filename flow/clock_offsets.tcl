@@ -225,21 +225,7 @@ foreach buffer [concat [dict values $buffers] $delay_buffers] {
 # scene at each corner, so that repair also mends hold between the trees under the
 # one scan clock. The functional mode stays the mode of commands and of the saved
 # constraints.
-set ::clock_tree_built 1
-read_sdc -mode func $::env(PROJECT_DIR)/constraints/gather_engine.func.sdc
-
-set slow_libs {}
-set fast_libs {}
-foreach lib [get_libs *] {
-  set file [get_property $lib filename]
-  if {![string match *_FF_* $file]} { lappend slow_libs $file }
-  if {![string match *_SS_* $file]} { lappend fast_libs $file }
-}
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-read_sdc -mode shift $::env(PROJECT_DIR)/constraints/gather_engine.shift.sdc
-set_mode func
+source $::env(PROJECT_DIR)/flow/modes.tcl
 estimate_parasitics -placement
 report_clock_latency
 

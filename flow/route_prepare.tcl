@@ -1,10 +1,3 @@
-# CLOCK TRUNK
-# The three upper levels of each tree are routed on M6 and M7, above the signal
-# wiring of the lower layers.
-set trunk [get_nets -quiet {clknet_0_* clknet_1_* clknet_2_*}]
-set_net_routing -layers M6-M7 $trunk
-utl::info FLW 730 "[llength $trunk] clock trunk nets kept to M6 and M7"
-
 # PORT BUFFERS
 # Every port that meets logic directly gets a buffer of its own, because repair
 # leaves some ports unbuffered (mrst_n, and a scan output after stitching).
@@ -30,3 +23,7 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 731 "$port buffered by [get_full_name $buffer]"
 }
 detailed_placement
+
+# MODES
+# Repair after global routing keeps shift-mode hold as well.
+source $::env(PROJECT_DIR)/flow/modes.tcl
