@@ -13,7 +13,7 @@ FAST_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
                  $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 
 .PHONY: synth equiv equiv-placed floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad \
-        place-checks place-checks-bad cts route final views final-picture
+        place-checks place-checks-bad cts route eco final views final-picture
 
 # SYNTHESIS
 SYNTH_DIR     := $(DESIGN_DIR)/synth
@@ -53,6 +53,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*' \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_hook.tcl \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # The flow treats its own netlist as old, so a new one must clear what was built on it.
@@ -79,7 +80,7 @@ $(ORFS_RESULTS)/place.stamp: flow/scan_stitch.tcl $(ORFS_RESULTS)/grid.stamp
 	rm -f $(ORFS_RESULTS)/3_3_* $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
 	touch $@
 
-$(ORFS_RESULTS)/cts.stamp: flow/clock_prepare.tcl flow/clock_offsets.tcl flow/clock_offsets.csv $(ORFS_RESULTS)/place.stamp
+$(ORFS_RESULTS)/cts.stamp: flow/clock_prepare.tcl flow/clock_offsets.tcl flow/clock_offsets.csv flow/modes.tcl $(ORFS_RESULTS)/place.stamp
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	touch $@
 
@@ -110,7 +111,7 @@ $(DESIGN_DIR)/placed/$(TOP).v: $(ORFS_RESULTS)/3_place.odb
 cts: $(ORFS_RESULTS)/cts.stamp
 	$(ORFS) cts
 
-$(ORFS_RESULTS)/route.stamp: flow/route_prepare.tcl $(ORFS_RESULTS)/cts.stamp
+$(ORFS_RESULTS)/route.stamp: flow/route_prepare.tcl tools/route_hook.tcl $(ORFS_RESULTS)/cts.stamp
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	touch $@
 
@@ -128,6 +129,32 @@ placed-timing: $(DESIGN_DIR)/placed/$(TOP).def
 layout-picture: $(DESIGN_DIR)/placed/$(TOP).def
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=runs/placed_layout.png $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
 
+# ECO
+# The last setup, hold, slew and capacitance misses of both modes are mended on the
+# routed database by flow/eco.tcl, in a flow variant of its own whose final stage
+# writes the database, DEF and GDS that are handed off. eco.rpt lists every cell
+# that it added, resized or moved, with the slack before and after. The hold margin
+# covers the 2 ps by which the router's extraction read hold better than sign-off
+# on the same layout.
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/eco
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 3
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb flow/eco.tcl flow/modes.tcl
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=../base/6_final \
+	  ECO_REPORT=$(ECO_RESULTS)/eco.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
+	cat $(ECO_RESULTS)/eco.rpt | cut -c1-200
+
+$(FINAL_ODB): $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+eco: $(FINAL_ODB)
+
 # FINAL DATABASE
 FINAL_DIR := $(DESIGN_DIR)/final
 
@@ -141,24 +168,24 @@ $(ORFS_RESULTS)/final.stamp: flow/final_prepare.tcl $(ORFS_RESULTS)/route.stamp
 $(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/final.stamp
 	$(ORFS) finish
 
-$(FINAL_DIR)/$(TOP).def: $(ORFS_RESULTS)/6_final.odb
+$(FINAL_DIR)/$(TOP).def: $(FINAL_ODB)
 	mkdir -p $(dir $@)
-	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.def $@
 
-$(FINAL_DIR)/$(TOP).gds: $(ORFS_RESULTS)/6_final.odb
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_ODB)
 	mkdir -p $(dir $@)
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.gds $@
 
-$(FINAL_DIR)/$(TOP).v: $(ORFS_RESULTS)/6_final.odb
+$(FINAL_DIR)/$(TOP).v: $(FINAL_ODB)
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_init tools/write_netlist.tcl > $(FINAL_DIR)/write_netlist.log 2>&1
 
-$(FINAL_DIR)/$(TOP).slow.spef: $(ORFS_RESULTS)/6_final.odb
+$(FINAL_DIR)/$(TOP).slow.spef: $(FINAL_ODB)
 	mkdir -p $(dir $@)
 	ODB=$< SPEFS="$@ $(FINAL_DIR)/$(TOP).fast.spef" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYPNR) -exit -no_init flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1
 
-$(FINAL_DIR)/scan_chains.tsv: $(ORFS_RESULTS)/6_final.odb
+$(FINAL_DIR)/scan_chains.tsv: $(FINAL_ODB)
 	mkdir -p $(dir $@)
 	cp $(ORFS_RESULTS)/scan_chains.tsv $@
 
@@ -169,7 +196,7 @@ $(FINAL_DIR)/scan_chains.tsv: $(ORFS_RESULTS)/6_final.odb
 views: final $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).slow.lib $(FINAL_DIR)/$(TOP).fast.lib \
        $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc
 
-$(FINAL_DIR)/$(TOP).lef: $(ORFS_RESULTS)/6_final.odb
+$(FINAL_DIR)/$(TOP).lef: $(FINAL_ODB)
 	ODB=$< LEF=$@ $(LAYPNR) -exit -no_init flow/abstract.tcl > $(FINAL_DIR)/abstract.log 2>&1
 
 $(FINAL_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
@@ -180,11 +207,11 @@ $(FINAL_DIR)/view.sdc: constraints/$(TOP).func.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 $(FINAL_DIR)/$(TOP).slow.lib: $(FINAL_DIR)/$(TOP).slow.spef $(FINAL_DIR)/view.sdc
-	ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(FINAL_DIR)/view.sdc SPEF=$< LIBERTY="$(SLOW_LIBS)" \
+	ODB=$(FINAL_ODB) SDC=$(FINAL_DIR)/view.sdc SPEF=$< LIBERTY="$(SLOW_LIBS)" \
 	  LIBRARY_NAME=$(TOP)_slow LIBERTY_OUT=$@ $(LAYPNR) -exit -no_init flow/timing_view.tcl > $(FINAL_DIR)/timing_view_slow.log 2>&1
 
 $(FINAL_DIR)/$(TOP).fast.lib: $(FINAL_DIR)/$(TOP).slow.spef $(FINAL_DIR)/view.sdc
-	ODB=$(ORFS_RESULTS)/6_final.odb SDC=$(FINAL_DIR)/view.sdc SPEF=$(FINAL_DIR)/$(TOP).fast.spef LIBERTY="$(FAST_LIBS)" \
+	ODB=$(FINAL_ODB) SDC=$(FINAL_DIR)/view.sdc SPEF=$(FINAL_DIR)/$(TOP).fast.spef LIBERTY="$(FAST_LIBS)" \
 	  LIBRARY_NAME=$(TOP)_fast LIBERTY_OUT=$@ $(LAYPNR) -exit -no_init flow/timing_view.tcl > $(FINAL_DIR)/timing_view_fast.log 2>&1
 
 # The picture keeps 16 colours, which holds it near 70 KB.
