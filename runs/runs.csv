@@ -7,3 +7,5 @@ routed-1,c3c2574,detailed route,not measured,not measured,not measured,not measu
 signoff-1,3fd3a6a,sign-off (GDS),+103.5 (flow timing; sign-off worst setup +114.6),0,+109.0 (flow timing),0,+9.4 func FF; -87.7 shift SS,135 edges over adjusted capacity (135 tracks) with free tracks,0,56556,9249,55.1
 layout-2,3fd3a6a,detailed route and GDS (partial sign-off),+67.9 (flow timing),0,+100.2 (flow timing),0,+8.1 func FF; -89.8 shift SS,131 edges over adjusted capacity (131 tracks) with free tracks,0,57044,9289,55.3
 signoff-2,6725955,sign-off (GDS; clean build),+87.1 (sign-off worst setup; func SS),0,not split by clock,0,+8.1 func FF; -89.4 shift SS,not read,0,59094,not read,not read
+layout-3,99b03ac,detailed route and GDS (sign-off slack; electrical; clocks),+51.9 (sign-off worst setup; func SS),0,not split by clock,0,+6.4 func FF; +6.4 shift FF,not read,not read,not read,not read,not read
+layout-4,99b03ac,detailed route and GDS (sign-off slack),+40.0 (sign-off worst setup; func SS),0,not split by clock,0,+6.6 func FF; +6.6 shift FF,not read,not read,not read,not read,not read
