@@ -90,9 +90,10 @@ layout-4 adds shift mode to the repair after global routing. Both were checked w
 ``signoff run --only slack,electrical,clocks`` (layout-3) and ``--only slack`` (layout-4). Every
 slack item passed, and electrical and clocks passed on layout-3. The flow inserted 1,791 hold
 buffers after the tree on layout-3, against 1,461 on signoff-2's build. The setup figure fell by 35
-to 47 ps. Its worst paths are fabric input paths (``fab_idx_last``, ``fab_out_ready``) into fclk
-registers, which the longer fclk tree does not change, because their budgets count from the mean
-arrival.
+to 47 ps and still passes. Its worst paths are fabric input paths (``fab_idx_last``,
+``fab_out_ready``) into fclk registers. Their budgets count from the mean arrival, so the longer
+fclk tree should cost them only the derate on its extra 75 ps (about 4 ps). We did not trace the
+rest of the loss.
 
 The ECO stage was run once on a later layout with a hold margin of 15 ps to see it mend. It
 buffered 638 endpoints, routed 1,276 nets again and left no miss in either mode under the router's
