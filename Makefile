@@ -14,6 +14,7 @@ all: views
 include tools/tools.mk
 include checks/checks.mk
 include tools/xcheck.mk
+include tools/depths.mk
 
 model:
 	$(MAKE) -C model all
@@ -28,6 +29,7 @@ signoff: views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) depths || status=1; \
 	exit $$status
 
 # LANDING CHECKS
