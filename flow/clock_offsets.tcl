@@ -109,16 +109,11 @@ foreach pass {1 2 3} {
     set candidates {}
     foreach tap [buffered_nets $clock] {
       lassign $tap net driver_pin inst
-      if {[$net isDoNotTouch]} continue
-      if {$driver_pin eq ""} {
-        set arrival 0.0
-        set port_box [[$block findBTerm $clock] getBBox]
-        set tap_x [$port_box xMin]
-        set tap_y [$port_box yMin]
-      } else {
-        set arrival [late_arrival [get_pins $driver_pin]]
-        lassign [$inst getLocation] tap_x tap_y
-      }
+      # A tap on the port's own net loads the external driver, which delays the
+      # whole tree and moves the nominal arrival that the taps aim at.
+      if {[$net isDoNotTouch] || $driver_pin eq ""} continue
+      set arrival [late_arrival [get_pins $driver_pin]]
+      lassign [$inst getLocation] tap_x tap_y
       if {$arrival > $target - 10.0 || $arrival < $target - 200.0} continue
       lappend candidates [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net $arrival]
     }
