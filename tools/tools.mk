@@ -15,13 +15,22 @@ FAST_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
 .PHONY: synth equiv equiv-placed floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad \
         place-checks place-checks-bad cts route eco final views final-picture
 
+# CONTENT DIGESTS
+# A stage is redone when the content of its inputs changes, not their dates. Each
+# stage's inputs have a digest file, which is written again only when it differs.
+.PHONY: always
+write_digest = @mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SYNTHESIS
 SYNTH_DIR     := $(DESIGN_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl
+$(SYNTH_DIR)/inputs.md5: always
+	$(call write_digest,$(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(TOP) $(MISS_DEPTH) $(SYNTH_DIR) $(NUM_CORES) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -57,30 +66,46 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # The flow treats its own netlist as old, so a new one must clear what was built on it.
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/$(TOP).func.sdc
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_synth.*
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/$(TOP).func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # A changed hook restarts the flow at its own stage.
-$(ORFS_RESULTS)/floorplan.stamp: flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(ORFS_RESULTS)/1_2_yosys.v
+$(ORFS_RESULTS)/floorplan.md5: always
+	$(call write_digest,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl)
+
+$(ORFS_RESULTS)/floorplan.stamp: $(ORFS_RESULTS)/floorplan.md5 $(ORFS_RESULTS)/1_2_yosys.v
 	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	touch $@
 
-$(ORFS_RESULTS)/macros.stamp: flow/macros.tcl $(ORFS_RESULTS)/floorplan.stamp
+$(ORFS_RESULTS)/macros.md5: always
+	$(call write_digest,flow/macros.tcl)
+
+$(ORFS_RESULTS)/macros.stamp: $(ORFS_RESULTS)/macros.md5 $(ORFS_RESULTS)/floorplan.stamp
 	rm -f $(ORFS_RESULTS)/2_2_* $(ORFS_RESULTS)/2_3_* $(ORFS_RESULTS)/2_4_* $(ORFS_RESULTS)/2_floorplan.* $(ORFS_RESULTS)/3_*
 	touch $@
 
-$(ORFS_RESULTS)/grid.stamp: flow/pdn.tcl $(ORFS_RESULTS)/macros.stamp
+$(ORFS_RESULTS)/grid.md5: always
+	$(call write_digest,flow/pdn.tcl)
+
+$(ORFS_RESULTS)/grid.stamp: $(ORFS_RESULTS)/grid.md5 $(ORFS_RESULTS)/macros.stamp
 	rm -f $(ORFS_RESULTS)/2_4_* $(ORFS_RESULTS)/2_floorplan.* $(ORFS_RESULTS)/3_*
 	touch $@
 
-$(ORFS_RESULTS)/place.stamp: flow/scan_stitch.tcl $(ORFS_RESULTS)/grid.stamp
+$(ORFS_RESULTS)/place.md5: always
+	$(call write_digest,flow/scan_stitch.tcl)
+
+$(ORFS_RESULTS)/place.stamp: $(ORFS_RESULTS)/place.md5 $(ORFS_RESULTS)/grid.stamp
 	rm -f $(ORFS_RESULTS)/3_3_* $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
 	touch $@
 
-$(ORFS_RESULTS)/cts.stamp: flow/clock_prepare.tcl flow/clock_offsets.tcl flow/clock_offsets.csv flow/modes.tcl $(ORFS_RESULTS)/place.stamp
+$(ORFS_RESULTS)/cts.md5: always
+	$(call write_digest,flow/clock_prepare.tcl flow/clock_offsets.tcl flow/clock_offsets.csv flow/modes.tcl \
+	  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc)
+
+$(ORFS_RESULTS)/cts.stamp: $(ORFS_RESULTS)/cts.md5 $(ORFS_RESULTS)/place.stamp
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	touch $@
 
@@ -111,7 +136,10 @@ $(DESIGN_DIR)/placed/$(TOP).v: $(ORFS_RESULTS)/3_place.odb
 cts: $(ORFS_RESULTS)/cts.stamp
 	$(ORFS) cts
 
-$(ORFS_RESULTS)/route.stamp: flow/route_prepare.tcl tools/route_hook.tcl $(ORFS_RESULTS)/cts.stamp
+$(ORFS_RESULTS)/route.md5: always
+	$(call write_digest,flow/route_prepare.tcl tools/route_hook.tcl)
+
+$(ORFS_RESULTS)/route.stamp: $(ORFS_RESULTS)/route.md5 $(ORFS_RESULTS)/cts.stamp
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	touch $@
 
@@ -141,7 +169,12 @@ ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 3
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb flow/eco.tcl flow/modes.tcl
+$(ECO_RESULTS)/eco.md5: always
+	@mkdir -p $(dir $@)
+	@{ md5sum flow/eco.tcl flow/modes.tcl; echo "hold margin $(ECO_HOLD_MARGIN), setup margin $(ECO_SETUP_MARGIN)"; } > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/eco.md5
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=../base/6_final \
@@ -161,7 +194,10 @@ FINAL_DIR := $(DESIGN_DIR)/final
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).slow.spef \
        $(FINAL_DIR)/scan_chains.tsv
 
-$(ORFS_RESULTS)/final.stamp: flow/final_prepare.tcl $(ORFS_RESULTS)/route.stamp
+$(ORFS_RESULTS)/final.md5: always
+	$(call write_digest,flow/final_prepare.tcl)
+
+$(ORFS_RESULTS)/final.stamp: $(ORFS_RESULTS)/final.md5 $(ORFS_RESULTS)/route.stamp
 	rm -f $(ORFS_RESULTS)/6_*
 	touch $@
 
