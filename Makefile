@@ -6,6 +6,7 @@ BUILD      := build
 NUM_CORES  ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 CONFIG     := signoff/$(TOP).toml
+SIGNOFF_ARGS ?= -j 4
 
 .PHONY: all model bench signoff ci-rtl ci-place ci-equiv ci-early ci-floorplan clean
 
@@ -26,7 +27,7 @@ bench:
 # Every step runs, and the target fails at the end if any of them failed.
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) depths || status=1; \
