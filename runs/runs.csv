@@ -9,3 +9,6 @@ layout-2,3fd3a6a,detailed route and GDS (partial sign-off),+67.9 (flow timing),0
 signoff-2,6725955,sign-off (GDS; clean build),+87.1 (sign-off worst setup; func SS),0,not split by clock,0,+8.1 func FF; -89.4 shift SS,not read,0,59094,not read,not read
 layout-3,99b03ac,detailed route and GDS (sign-off slack; electrical; clocks),+51.9 (sign-off worst setup; func SS),0,not split by clock,0,+6.4 func FF; +6.4 shift FF,not read,not read,not read,not read,not read
 layout-4,99b03ac,detailed route and GDS (sign-off slack),+40.0 (sign-off worst setup; func SS),0,not split by clock,0,+6.6 func FF; +6.6 shift FF,not read,not read,not read,not read,not read
+ir-1a,99b03ac,detailed route and GDS (partial sign-off: grid ir drc routing; links under the notch only),not measured,not measured,not measured,not measured,not measured,not kept,0 (router); 0 beyond stock (deck),not read,not read,not read
+ir-1b,99b03ac,detailed route and GDS (partial sign-off: grid ir drc routing),+40.5 (flow timing; worst of all clocks),0,not split by clock,0,not measured,169 edges over adjusted capacity (195 tracks) with free tracks,0 (router); 0 beyond stock (deck),not read,not read,not read
+ir-1c,99b03ac,detailed route and GDS (partial sign-off: grid ir; placement density 0.58),+66.4 (flow timing; worst of all clocks),0,not split by clock,0,not measured,151 edges over adjusted capacity (151 tracks) with free tracks,0 (router),not read,not read,not read
