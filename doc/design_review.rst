@@ -156,8 +156,9 @@ First review
      - Moderate
      - A stack on every macro supply bar, layer RC for M8 and M9 set in the flow, ``-cut_pitch`` on
        upper connections, grid sized with sign-off's drop check.
-     - not yet run. The grid check of sign-off passed on placed-1, placed-3 and placed-4, but no
-       recorded run has made the drop analysis.
+     - ir-1b and ir-1c: sign-off's drop check reads 1.80% on VDD and 1.82% on VSS, at the reorder
+       memories, where 11.1 mV of the 12.7 mV lies in the single-cut stacks. signoff-2 read 3.60% on
+       VSS before the rails under the edge pins got their links.
 
 Second review
 -------------

@@ -145,11 +145,13 @@ Power
 
 The block has one supply net and one ground net, with pins on M9. Inside, M9 straps reach the M1 and
 M2 rails through via stacks, and M8 straps over each memory reach every one of its supply bars. The
-block's drop has not yet been analysed on a recorded layout. The static drop limit is
-3% per rail, and the drops of the chip grid and the block grid add. We size the block's grid for 2%
-(14 mV at 0.7 V) from its M9 pins, which leaves 1% (7 mV) for the chip grid that feeds those pins. The
-block's drop analysis counts 2.5 mW for each two-port and 2 mW for each single-port macro, and the
-standard cells' power from the sustained workload of its testbench.
+static drop limit is 3% per rail, and the drops of the chip grid and the block grid add. We size the
+block's grid for 2% (14 mV at 0.7 V) from its M9 pins, which leaves 1% (7 mV) for the chip grid that
+feeds those pins, the drop along the M9 straps included. The block's drop analysis counts each
+memory's own power plus 2.5 mW for each two-port and 2 mW for each single-port macro, and the
+standard cells' power from the sustained workload of its testbench. It reads 1.80% on VDD and 1.82%
+on VSS (runs ir-1b and ir-1c), both at the reorder memories, with the straps fed over their whole
+length.
 
 Scan
 ----

@@ -783,55 +783,81 @@ the west arm, and is registered again in walker 0. Walker 1 is next to the retur
 Power grid
 ----------
 
-The standard cells have M1 and M2 rails along the rows. The core grid is a set of M9 straps, joined to
-the rails by via stacks from M2 to M9. The cuts of these stacks are pitched in the flow, because the
-default via arrays break the V6 spacing rule. Signal routing uses M1 to M7 only. Each macro has its own
-grid, with an M8 strap over every M4 supply bar and a single-cut stack from the bar to it, and the M8
-straps are joined to the M9 straps above them.
+The standard cells have M1 and M2 rails along the rows. The core grid is a set of M9 straps, 1.2 um
+wide, in VSS and VDD pairs 1.0 um apart and repeated every 6 um, with the VSS strap of each pair
+centred at 3.0 um plus a multiple of 6 um. The straps are the block's supply pins. A via stack from
+M2 to M9 joins each rail to every strap of its net that crosses it, two cuts wide at a pitch of
+0.078 um, because the default via arrays break the V6 spacing rule. Signal routing uses M1 to M7.
 
 The plan put the core grid on M8 and M9. We leave M8 to the macro grids, because core straps on M8
-stopped the stacks from the rails to M9. The core therefore has no M8 straps, and M8 carries supply
-only over the memories. The rails carry the current between the stacks, so the pitch of the M9 straps
-and their stacks decides the drop along the rails.
+stopped the stacks from the rails to M9. M8 therefore carries supply only over the memories. Each
+memory has its own grid, with an M8 strap over every M4 supply bar, a single-cut stack from the bar
+to it, and vias from the M8 straps to the M9 straps above them.
 
-The static drop limit is 3% per rail. Sign-off analyses the typical corner, whose supply is 0.7 V, so
-the limit is 21 mV. The drops of the chip grid and of ours add, and we size our grid for 14 mV (2%)
-from our M9 pins, which leaves 7 mV for the chip grid above them. We give 7 mV to the straps from the
-pins to any stack and 7 mV to each stack and the rails below it.
+The pins on the south edge (register port and scan) and on the notch's south edge (``mem_rsp_*``)
+stand on M5 and M7, 0.384 um deep, and cover the two outer rails along their stretch. No stack can
+pass through them, so each rail there gets an M3 link, 0.54 um long with one V2 cut at each end, to
+the next rail of its net further in. The links sit 0.2 um outside every strap of that net over the
+pins, and are drawn before the grid, which otherwise drops the stacks of the rails that they reach.
+The flow places 49 of them. Without them those rails were fed from one end only, and the VSS rail
+under the notch read 3.60% of drop in signoff-2 (run record ir-1).
 
-.. list-table:: Macro supply paths
+The static drop limit is 3% per rail. Sign-off analyses the typical corner, whose supply is 0.7 V,
+so the limit is 21 mV. The drops of the chip grid and of ours add. We keep ours to 14 mV (2%) from
+our M9 pins, which leaves 7 mV for the chip grid above them. Sign-off's check feeds each net over the
+whole length of its M9 straps, so the drop along the straps themselves falls in the chip grid's share.
+
+In sign-off's workload each memory draws its model's own power plus the specification's figure for
+it, 2.4 to 3.4 times that figure alone. The memories' single-cut stacks then carry most of the
+block's drop.
+
+.. list-table:: Memory supply paths (run ir-1b)
    :header-rows: 1
    :widths: 40 30 30
 
    * - item
      - two-port
      - single-port
-   * - power, from the specification's figures
-     - 2.5 mW
-     - 2.0 mW
+   * - power in the workload, the specification's figure included
+     - 8.0 mW (tables), 8.6 mW (reorder)
+     - 4.8 mW
    * - current at 0.7 V
-     - 3.57 mA
-     - 2.86 mA
-   * - resistance for 7 mV
-     - 1.96 ohm
-     - 2.45 ohm
-   * - single-cut stacks of 40 ohm (V4 to V7) needed
-     - 21
-     - 17
-   * - M4 supply bars per net in the LEF
-     - 45
-     - 56
-   * - stack on every bar
-     - 0.89 ohm, 3.2 mV
-     - 0.71 ohm, 2.0 mV
+     - 11.4 to 12.2 mA
+     - 6.9 mA
+   * - stacks from M4 bars to M8, per net
+     - 44
+     - 55
+   * - stack resistance, V4 to V7 with one cut each
+     - 40 ohm
+     - 40 ohm
+   * - drop in the stacks
+     - 10.4 to 11.1 mV
+     - 5.0 mV
+   * - drop at the memory, measured
+     - 11.3 to 12.7 mV
+     - 5.1 to 5.2 mV
 
-A stack from M4 to M8 is V4 + V5 + V6 + V7 = 11.8 + 11.8 + 8.2 + 8.2 = 40 ohm in the platform's via
-resistances, so a stack on every bar meets the budget with about half of it to spare. The platform gives
-M8 and M9 no resistance, so the flow sets their layer resistance from the extraction rules before the
-final drop analysis and uses ``-cut_pitch`` on the upper connections. The width and pitch of the M9
-straps are sized with sign-off's drop check. No recorded run has made that check yet. The placed runs
-(placed-1, placed-3 and placed-4) passed sign-off's grid check, which finds every supply pin on the
-grid, but not its drop analysis.
+.. list-table:: Measured static drop
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - run
+     - VDD
+     - VSS
+   * - signoff-2
+     - 1.80% (12.6 mV), reorder memory 2
+     - 3.60% (25.2 mV), rail under the notch at (169.6, 86.4)
+   * - ir-1b
+     - 1.80% (12.6 mV), reorder memory 2
+     - 1.82% (12.7 mV), reorder memory 3
+   * - ir-1c (placement density 0.58)
+     - 1.80% (12.6 mV), reorder memory 2
+     - 1.82% (12.7 mV), reorder memory 3
+
+Both nets meet our 2% with 1.3 mV to spare, and the worst point is a memory on both placements, so
+it does not move with the cells. The worst standard cell read 5.4 mV in ir-1b and 9.0 mV in ir-1c (a
+clock buffer beside the reorder memories). A second cut on each memory stack would about halve the
+memories' share, should their power grow.
 
 Clock tree and offsets
 ----------------------
