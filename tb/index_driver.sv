@@ -65,10 +65,6 @@ module index_driver
 
     taken = fab_idx_valid && fab_idx_ready;
 
-    if (!frst_n && fab_idx_ready) begin
-      bench_error("fab_idx_ready high while frst_n is asserted");
-    end
-
     if (record && fab_idx_valid && !fab_idx_ready && first_refusal == 0.0) begin
       first_refusal = $realtime;
     end
@@ -105,6 +101,32 @@ module index_driver
       end else begin
         fab_idx_valid <= 1'b0;
       end
+    end
+  end
+
+  // The port is judged by its value at the edge. When frst_n falls in the time step of an edge,
+  // the reset gate closes the port later in that step, so that edge is judged 10 ps after it.
+  realtime reset_fall_time = -1.0;
+
+  always @(negedge frst_n) begin
+    reset_fall_time = $realtime;
+  end
+
+  always @(posedge fclk) begin
+    realtime edge_time;
+    bit      reset_at_edge;
+    bit      open_at_edge;
+
+    edge_time = $realtime;
+    reset_at_edge = !frst_n;
+    open_at_edge = fab_idx_ready;
+    #0.01;
+    if (reset_fall_time == edge_time) begin
+      reset_at_edge = 1'b1;
+      open_at_edge = fab_idx_ready;
+    end
+    if (reset_at_edge && open_at_edge) begin
+      bench_error("fab_idx_ready high while frst_n is asserted");
     end
   end
 

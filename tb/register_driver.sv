@@ -109,9 +109,6 @@ module register_driver
     core_reset_cycles = mrst_n ? 0 : core_reset_cycles + 1;
 
     if (!rrst_n) begin
-      if (reg_ack) begin
-        bench_error("reg_ack high while rrst_n is asserted");
-      end
       holding_rdata = 1'b0;
       cleared_rdata = 1'b1;
       wait_cycles = 0;
@@ -155,6 +152,32 @@ module register_driver
     end
     previous_req = rrst_n && reg_req;
     previous_ack = rrst_n && reg_ack;
+  end
+
+  // The port is judged by its value at the edge. When rrst_n falls in the time step of an edge,
+  // the reset gate lowers reg_ack later in that step, so that edge is judged 10 ps after it.
+  realtime reset_fall_time = -1.0;
+
+  always @(negedge rrst_n) begin
+    reset_fall_time = $realtime;
+  end
+
+  always @(posedge rclk) begin
+    realtime edge_time;
+    bit      reset_at_edge;
+    bit      open_at_edge;
+
+    edge_time = $realtime;
+    reset_at_edge = !rrst_n;
+    open_at_edge = reg_ack;
+    #0.01;
+    if (reset_fall_time == edge_time) begin
+      reset_at_edge = 1'b1;
+      open_at_edge = reg_ack;
+    end
+    if (reset_at_edge && open_at_edge) begin
+      bench_error("reg_ack high while rrst_n is asserted");
+    end
   end
 
   initial begin
