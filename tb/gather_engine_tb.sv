@@ -1245,25 +1245,51 @@ module gather_engine_tb;
     logic [31:0]   list_indices[$];
     list_context_t list_context;
     logic [31:0]   taken;
+    logic [31:0]   status;
+    logic [31:0]   index;
+    longint        start;
+    bit            stall_tags [logic [8:0]];
 
-    // Every index a new line, so every probe allocates and pushes a miss.
+    // Every index a new line on a tag of its own, so every probe allocates and pushes a miss and
+    // none collides.
     controller.stall_every = 700;
     controller.stall_length = 500;
     controller.latency_min = 10;
     controller.latency_max = 40;
+    indices.pause = 1'b1;
     for (int n = 0; n < 6; n++) begin
       list_context = make_context({$urandom(), $urandom()}, n % 2);
       list_indices.delete();
-      for (int i = 0; i < 64; i++) begin
-        list_indices.push_back(i * 16 + $urandom_range(3) * 16 * 1024);
+      for (int i = 0; list_indices.size() < 64; i++) begin
+        index = i * 16 + $urandom_range(3) * 16 * 1024;
+        if (!stall_tags.exists(line_tag(line_of(list_context, index)))) begin
+          stall_tags[line_tag(line_of(list_context, index))] = 1'b1;
+          list_indices.push_back(index);
+        end
       end
       send(list_context, list_indices);
     end
 
-    // Well into a stall that began under traffic, allocations are held and ingress has stopped.
-    while (controller.cycle % 700 < 500 || indices.lanes_accepted < 16) begin
+    // The lists are held back until the first four contexts are queued. Dispatch waits at a list
+    // start with no context, and a context that arrived late in the stall would reopen it into
+    // queues that the held misses had never filled. The four lists carry 256 indices, more than the
+    // engine can hold behind its miss queue at any accepted depth.
+    while (next_context_list < 4 || pushing) begin
+      @(posedge rclk);
+    end
+    read_status(status);
+    if (status[2:0] != 4) begin
+      bench_error($sformatf("missfull: STATUS shows %0d contexts queued after four pushes", status[2:0]));
+    end
+
+    // Traffic starts 40 cycles before a stall, so requests flow when it begins.
+    while (controller.cycle % 700 != 660) begin
       @(posedge mclk);
     end
+    start = indices.lanes_accepted;
+    indices.pause = 1'b0;
+
+    // Well into the stall, allocations are held and ingress has stopped.
     while (controller.cycle % 700 != 150) begin
       @(posedge mclk);
     end
@@ -1273,6 +1299,10 @@ module gather_engine_tb;
     if (!mem_req_valid || taken > 0) begin
       bench_error($sformatf("missfull: %0d indices taken and mem_req_valid %b late in a 500-cycle stall",
                             taken, mem_req_valid));
+    end
+    if (indices.lanes_accepted - start >= 256) begin
+      bench_error($sformatf("missfull: %0d indices taken in the stall, so ingress never stopped inside the four lists whose contexts were queued",
+                            indices.lanes_accepted - start));
     end
     wait_idle("missfull stalls");
 
