@@ -2152,6 +2152,20 @@ module gather_engine_tb;
         wait_transfer(1'b0, what);
         #(offset * period_ns + 0.33);
       end
+      // frst_n while a beat waits on fab_out
+      5: begin
+        outputs.ready_percent = 0;
+        random_indices(8, 0, list_indices);
+        send(random_context(), list_indices);
+        for (int cycle = 0; cycle < 20000 && !fab_out_valid; cycle++) begin
+          @(posedge fclk);
+        end
+        if (!fab_out_valid) begin
+          bench_error($sformatf("%s: no beat offered to start the reset from", what));
+          finish_bench();
+        end
+        #(offset * 0.8333 * period_ns + 0.21);
+      end
       // resets during a register access, the feeder idle so that only this access is cut
       3, 4, 6: begin
         while (next_context_list < scoreboard.lists_added && feeder_enabled) begin
@@ -2178,10 +2192,11 @@ module gather_engine_tb;
     endcase
 
     core = kind inside {0, 2, 4, 6, 7};
-    fabric = kind inside {1, 6, 7, 8};
+    fabric = kind inside {1, 5, 6, 7, 8};
     port = kind inside {3, 6};
     pulse_resets(core, fabric, port, kind == 6 ? port_minimum : (kind == 7 ? fabric_minimum : core_minimum),
                  kind == 6 ? port_minimum : fabric_minimum, port_minimum);
+    outputs.ready_percent = 100;
 
     if (core || fabric) begin
       recover(core, fabric, what);
@@ -2205,11 +2220,14 @@ module gather_engine_tb;
 
   task automatic test_resets_min();
     // Kinds: 0 mrst_n and 1 frst_n on the index crossing, 2 mrst_n and 8 frst_n on the beat count
-    // crossing, 3 rrst_n and 4 mrst_n during a register access, 6 all three together, 7 mrst_n with
-    // frst_n.
+    // crossing, 3 rrst_n and 4 mrst_n during a register access, 5 frst_n with a beat on fab_out,
+    // 6 all three together, 7 mrst_n with frst_n.
     for (int offset = 0; offset < 6; offset++) begin
       minimum_reset_round(0, offset);
       minimum_reset_round(1, offset);
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      minimum_reset_round(5, offset);
     end
     for (int offset = 0; offset < 8; offset++) begin
       minimum_reset_round(2, offset);
