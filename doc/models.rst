@@ -244,30 +244,37 @@ the testbench must reproduce against the RTL.
      - deadlock (28,739 states)
      - Line B collides with pending line A. A returns, B's replay is never woken, and the list stops.
 
-These become testbench cases, which are planned and not yet written:
+Each counterexample became a testbench case. The design review, section Cases from the protocol models (M1 to M5),
+names the run that drives each one and what it leaves out.
 
 .. list-table:: Testbench cases from the models
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 55 25
 
    * - source
      - case
+     - run
    * - no_bypass
      - Two probes of one line into one bank on consecutive beats, with the controller returning that
        line so that its return op follows the second probe's append at once. Both elements must be
        output.
+     - test=coalesce and test=collide make such meetings likely, but no run times them exactly (M1)
    * - no_miss_push, hold_stuck
-     - A long ``mem_req_ready`` stall under allocation load (the missfull case of the design review).
-       Every allocated line is requested exactly once, and allocations resume after the stall.
+     - A long ``mem_req_ready`` stall under allocation load. Every allocated line is requested
+       exactly once, and allocations resume after the stall.
+     - test=missfull (M2)
    * - wrong_line
      - Two lines of one pair returned back to back with chains of several waiters, so that the walker
        goes from one chain into the staged one without a gap.
+     - test=workload, element peak (M3)
    * - window_overrun
      - A list longer than the output window with the oldest line returned last, so that dispatch must
        hold ingress on a full window.
+     - test=window fills the window with the output held; the model's trace is not run as such (M4)
    * - no_wake
      - Two lines of one set of one bank interleaved, with returns out of order, so that every probe of
        the second line replays.
+     - test=collide (M5)
 
 What the models leave out
 -------------------------
