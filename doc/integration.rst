@@ -10,6 +10,57 @@ built. The side of the hand-off views is that of the final layout. These notes g
 chip needs to place, connect, time and sign off the block. The ports and their protocols are specified
 in Gather engine interface, and the design in Gather engine specification.
 
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout, and each file below can also be made on its
+own by its path. The views are not kept in the repository. Paths are relative to the checkout, with
+``final/`` standing for ``build/gather_engine/final/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - file
+     - make target
+   * - routed database
+     - ``final/gather_engine.def``, and the router's own database
+       ``build/gather_engine/orfs/results/asap7/gather_engine/eco/6_final.odb``
+     - ``final`` (or ``eco`` for the database alone)
+   * - GDS
+     - ``final/gather_engine.gds``, merged with the kit's cells and memories
+     - ``final``
+   * - abstract
+     - ``final/gather_engine.lef``
+     - ``views``
+   * - timing models
+     - ``final/gather_engine.slow.lib`` (SS, 0.63 V, 100 C) and ``final/gather_engine.fast.lib`` (FF)
+     - ``views``
+   * - netlist
+     - ``final/gather_engine.v``, with the scan chains stitched
+     - ``final``
+   * - scan chain list
+     - ``final/scan_chains.tsv``
+     - ``final``
+   * - parasitics
+     - ``final/gather_engine.slow.spef`` and ``final/gather_engine.fast.spef``
+     - ``final``
+   * - constraints
+     - ``final/gather_engine.func.sdc`` and ``final/gather_engine.shift.sdc``
+     - ``views``
+
+The platform has one set of extraction rules, so both SPEF files hold the same parasitics. Each timing
+model is written in a session that loads its corner alone, from the functional constraints without
+driving cells.
+
+The committed constraints count the port budgets from the mean clock arrival at the block's registers,
+which a helper of our sign-off tool finds on the layout. The hand-off constraints are the same files
+with that helper's answer written in: each budget counts from the register nearest the mean arrival at
+both corners, named by its clock pin, and the head of each file gives that register and the mean at
+SS and FF. The hand-off files propagate the clocks themselves and read in any timer that takes
+``-reference_pin``.
+
 Clocks
 ------
 
@@ -26,17 +77,24 @@ Clocks
        west edge and carries about four in five of the block's sinks.
    * - ``fclk``
      - 833.3 ps
-     - the fabric clock, asynchronous to mclk, on the west edge
+     - the fabric clock, on the west edge
    * - ``rclk``
      - 10000 ps
-     - the sideband clock, asynchronous to both, on the south edge
+     - the sideband clock, on the south edge
    * - ``scan_clk``
      - 10000 ps
      - shift mode only, applied to ``mclk``, ``fclk`` and ``rclk`` together
 
-The block's mclk insertion delay is at most 350 ps at every sink at SS, offsets included, and its
-nominal is 250 ps, so that it matches the controller's boundary flops. Port registers stay within 30 ps
-of the mean arrival. The block has no clock mux and no generated clock.
+mclk, fclk and rclk are asynchronous to each other. Every crossing goes through a synchronizer inside
+the block, so the chip times no path between them. The block has no clock mux and no generated clock.
+
+The block's mclk insertion is at most 350 ps at every sink at SS, offsets included, with a nominal
+target of 250 ps. The mean arrival at the registers was 233.6 ps at SS in layout-3. The controller's
+boundary flops that launch into and capture from the ``mem_*`` ports must be clocked at that insertion,
+because the 400 ps budgets below count from it. The fclk and rclk trees are balanced to the same mean
+(241.3 and 242.8 ps in layout-3), so that one scan clock reaches all three trees together. Port
+registers stay within 30 ps of their clock's mean. The timing models carry each tree's delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on its clock pin.
 
 Resets
 ------
@@ -46,14 +104,36 @@ Resets
 asynchronously and released inside the block through its own synchronizers, so the chip needs no
 reset synchronizer of its own for them.
 
-* At power-on, assert all three together for at least 40 ns and release them in any order.
-* Every clock must run while any reset is asserted, because each reset is also taken by the other
-  domains through synchronizers.
-* Each reset alone has its own minimum length (5.0 ns, 7.0 ns and 40 ns for ``mrst_n``, ``frst_n``
-  and ``rrst_n``), derived in Gather engine interface, section Minimum reset lengths.
-* After ``mrst_n`` the block clears its tables for 128 mclk cycles and takes no index until then. After
-  ``mrst_n`` or ``frst_n`` the host must wait for STATUS.flushing to clear and then queue its contexts
-  again.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``mrst_n``
+     - 5.0 ns
+     - the core, the memory ports and the mclk ends of every crossing
+   * - ``frst_n``
+     - 7.0 ns
+     - the fabric ports, and starts the flush of the core
+   * - ``rrst_n``
+     - 40 ns
+     - the register port's rclk side
+   * - all three together
+     - 40 ns
+     - everything, at power-on
+
+The lengths are derived in Gather engine interface, section Minimum reset lengths. Every clock must
+run while any reset is asserted, because each reset is also taken by the other domains through
+synchronizers. The resets may be released in any order. After ``mrst_n`` the block clears its tables
+for 128 mclk cycles and takes no index until then. After ``mrst_n`` or ``frst_n`` the host must wait
+for STATUS.flushing to clear and then queue its contexts again.
+
+The block's constraints bound each reset by 833 ps from its port to every register, ignoring clock
+latency, and check no hold on it. The timing models cannot carry that bound and give each reset only a
+setup arc against its clock, so the chip constrains the reset nets as asynchronous in its own
+constraints.
 
 Memory controller
 -----------------
@@ -72,10 +152,12 @@ section Memory controller interface:
 Floorplan and pins
 ------------------
 
-The notch (the north-east quarter, from half the side to the side in x and in y, with the origin at the
-south-west corner) is not part of the block. It has no rows, cells or wires of ours on any layer, and the command
-scheduler fills it. The memory pins sit on its two inner edges, so the scheduler reaches them without
-crossing the block.
+The notch is the north-east quarter, from half the side to the side in x and in y, with the origin at
+the south-west corner. It is not part of the block and must hold no shape of ours on any layer, so the
+command scheduler can fill it. The memory pins sit on its two inner edges, so the scheduler reaches
+them without crossing the block. Like every edge of the block, the notch's edges carry the rails and
+cell shapes of the rows that end on them, which reach up to 22 nm across, as between abutted cells of
+the kit.
 
 .. list-table::
    :header-rows: 1
@@ -102,15 +184,16 @@ crossing the block.
      - M5, M7
      - 95
 
-Signals of the block use M1 to M7. The chip must not route over the block on those layers. M8 and M9
-carry the block's power grid, with M9 straps over the whole L and M8 straps only over the memories.
+The abstract blocks every layer from M1 to M9 over the whole L, and the chip routes nothing over the L.
+Signals of the block use M1 to M7. M8 and M9 carry the block's power grid, with M9 straps over the
+whole L and M8 straps only over the memories.
 
 Port timing
 -----------
 
 Every port is registered at the block's edge. The budgets are the delays outside the block, counted
-from the mean clock arrival at the block's port registers, at SS, 0.63 V, 100 C with 5% OCV. The
-block's sign-off assumes a BUFx4 driver and a 4 fF load at every port.
+from the mean clock arrival at the block's registers, at SS, 0.63 V, 100 C with 5% OCV. The block's
+sign-off assumes a BUFx4 driver and a 4 fF load at every port.
 
 .. list-table::
    :header-rows: 1
@@ -140,26 +223,36 @@ block's sign-off assumes a BUFx4 driver and a 4 fF load at every port.
 Hold at the ports is checked with zero outside delay. ``scan_en`` and ``scan_mode`` are static in each
 mode and carry no budget.
 
+The timing models describe the functional mode. Their setup and hold arcs include the block's 5%
+derate and leave out the clock uncertainty, which the chip adds. Their clock-to-output arcs are
+written without the derate, because the chip's own derate applies to them. The capacitance of each
+output pin is the port's net inside the block, which a timer adds to the load that it looks up. The
+scan ports carry no data in the functional mode, and their arcs there are only bounds.
+
 Power
 -----
 
-The block has one supply net and one ground net, with pins on M9. Inside, M9 straps reach the M1 and
-M2 rails through via stacks, and M8 straps over each memory reach every one of its supply bars. The
-static drop limit is 3% per rail, and the drops of the chip grid and the block grid add. We size the
-block's grid for 2% (14 mV at 0.7 V) from its M9 pins, which leaves 1% (7 mV) for the chip grid that
-feeds those pins, the drop along the M9 straps included. The block's drop analysis counts each
-memory's own power plus 2.5 mW for each two-port and 2 mW for each single-port macro, and the
-standard cells' power from the sustained workload of its testbench. It reads 1.80% on VDD and 1.82%
-on VSS (runs ir-1b and ir-1c), both at the reorder memories, with the straps fed over their whole
-length.
+The block has one supply net and one ground net, with pins on the M9 straps, and the chip feeds both
+nets there. Inside, M9 straps reach the M1 and M2 rails through via stacks, and M8 straps over each
+memory reach every one of its supply bars. The static drop limit is 3% per rail, and the drops of the
+chip grid and the block grid add. We size the block's grid for 2% (14 mV at 0.7 V) from its M9 pins,
+which leaves 1% (7 mV) for the chip grid that feeds those pins, the drop along the M9 straps included.
+The block's drop analysis counts each memory's own power plus 2.5 mW for each two-port and 2 mW for
+each single-port macro, and the standard cells' power from the sustained workload of its testbench.
+It reads 1.80% on VDD and 1.82% on VSS (runs ir-1b and ir-1c), both at the reorder memories, with the
+straps fed over their whole length. On those runs 1.18% (8.3 mV) of the limit is left to the chip
+grid. **The figure for the final layout is to be taken from the closing run; see the closing run.**
 
 Scan
 ----
 
 The block has full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``. Each chain stays within one
 clock domain: six chains on mclk, one on fclk and one on rclk. The chains are stitched by location after
-placement, so their lengths are known only from the layout. The scan flops have only an inverted output,
-so a chain may invert the shifted data.
+placement, so their order is known only from the layout. ``final/scan_chains.tsv`` lists each chain's
+number, clock domain, length and first and last flop. The order between them is that of the final
+netlist, in which each scan flop's scan input is driven, through buffers or inverters only, by the
+previous flop of its chain. The scan flops have only an inverted output, so a chain may invert the
+shifted data.
 
 .. list-table::
    :header-rows: 1
@@ -183,39 +276,49 @@ Clock offsets
 
 The block's macros are clocked early on purpose. Each arm's two tables and waiter memory, and the four
 reorder memories' write clocks, form offset groups planned 60 ps ahead of the nominal mclk arrival. The
-table of every intended offset, with its reason and the achieved arrival at SS, is in Gather engine
-specification, section Clock tree and offsets. The achieved arrivals are filled in by a script from the
-routed database, which must find each within 25 ps of its intent. No recorded run has made that check
-yet. None of these offsets reaches the block's
-ports, so the chip sees only the port budgets above.
+table of every intended offset, with its reason, is in Gather engine specification, section Clock tree
+and offsets, and the achieved arrivals in Measured clock offsets. None of these offsets reaches the
+block's ports, so the chip sees only the port budgets above.
 
-Hand-off
---------
+Estimates
+---------
 
-``make views`` builds the hand-off views from a clean checkout. None of them is kept in the repository.
+The memories have a typical view only, which the block's constraints derate by 10% at SS and FF.
+Every figure that passes through a memory is an estimate: the block's internal setup and hold slacks,
+the arrivals of the memory offset groups, and the minimum period in the timing models. The port arcs
+of the models start or end at flops at the edge and pass through no memory, but the clock tree that
+they include also drives the memories' clock pins, whose load comes from the typical view.
+
+Checks of the views
+-------------------
+
+``make check-views`` checks the views as the chip receives them, and ``make check-views-bad`` shows
+each check failing on a damaged copy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 76
 
-   * - view
-     - content
-   * - routed database
-     - the final OpenROAD database of the block
-   * - GDS
-     - the block merged with the standard cells and macros of the kit
-   * - LEF
-     - abstract with the L outline, pins, and obstructions on M1 to M7 over the L, with the notch left
-       open
-   * - Liberty
-     - timing model of the block, one file for each corner, each written in a session that loads that
-       corner alone
-   * - netlist
-     - the final Verilog netlist, with the scan chains
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - constraints for ``func`` and for ``shift``
+   * - check
+     - passes when
+   * - ``check-lef-outline``
+     - no obstruction or pin of the abstract lies more than 22 nm inside the notch on any layer, and the
+       obstructions and pins close M1 to M7 over the whole L
+   * - ``check-gds-notch``
+     - no shape of the GDS lies more than 22 nm inside the notch on any layer, the notch being the
+       north-east quarter of the die outline
+   * - ``check-liberty-arcs``
+     - at each corner, every setup, hold and clock-to-output arc of the data ports lies within 1 ps of
+       a timing session of the routed layout at that corner alone, with zero slew at the ports and a
+       4 fF output load
+   * - ``check-sdc-standalone``
+     - for each mode at each corner, the hand-off constraints load in a plain session, name no missing
+       object, and give every port the same delay as the committed constraints read with their helper,
+       within 5 ps
 
-The Liberty models are written from constraints without a driving cell on the clock ports, so the
-clock-to-output of each arc does not count the port driver twice.
+The 22 nm is the most that the kit's standard cells reach past their own outline (GCut). The model is
+read at its first slew index and interpolated only along the load, which is off by a few tenths of a
+ps, and 1 ps still shows an output arc that leaves out a port net of 0.3 fF. The committed constraints
+pick a reference register at each corner alone, and the hand-off copy one for both corners, so the two
+differ by the gap between those registers' arrivals. That gap is a few ps where the arrivals are
+spread, and 5 ps is about 1% of the smallest budget.
