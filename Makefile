@@ -14,6 +14,8 @@ all: views
 
 include tools/tools.mk
 include checks/checks.mk
+include checks/views.mk
+include tools/views.mk
 include tools/xcheck.mk
 include tools/depths.mk
 

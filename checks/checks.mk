@@ -75,9 +75,9 @@ define expect_failure
 	  else echo "$(1): did not fail as it must (exit $$status)"; exit 1; fi
 endef
 
-CHECKS     = check-clocks check-clock-slew check-hold-share check-slvt-share check-utilization check-scan-shift
+CHECKS     = check-clocks check-clock-slew check-hold-share check-slvt-share check-utilization check-scan-shift check-views
 BAD_CHECKS = check-clocks-bad check-clock-slew-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad \
-             check-scan-shift-bad check-scan-chain-bad
+             check-scan-shift-bad check-scan-chain-bad check-views-bad
 
 .PHONY: checks checks-bad $(CHECKS) $(BAD_CHECKS)
 
