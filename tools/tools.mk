@@ -232,23 +232,8 @@ $(FINAL_DIR)/scan_chains.tsv: $(FINAL_ODB)
 views: final $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).slow.lib $(FINAL_DIR)/$(TOP).fast.lib \
        $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc
 
-$(FINAL_DIR)/$(TOP).lef: $(FINAL_ODB)
-	ODB=$< LEF=$@ $(LAYPNR) -exit -no_init flow/abstract.tcl > $(FINAL_DIR)/abstract.log 2>&1
-
-$(FINAL_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
-
 $(FINAL_DIR)/view.sdc: constraints/$(TOP).func.sdc
 	grep -v "^set_driving_cell" $< > $@
-
-$(FINAL_DIR)/$(TOP).slow.lib: $(FINAL_DIR)/$(TOP).slow.spef $(FINAL_DIR)/view.sdc
-	ODB=$(FINAL_ODB) SDC=$(FINAL_DIR)/view.sdc SPEF=$< LIBERTY="$(SLOW_LIBS)" \
-	  LIBRARY_NAME=$(TOP)_slow LIBERTY_OUT=$@ $(LAYPNR) -exit -no_init flow/timing_view.tcl > $(FINAL_DIR)/timing_view_slow.log 2>&1
-
-$(FINAL_DIR)/$(TOP).fast.lib: $(FINAL_DIR)/$(TOP).slow.spef $(FINAL_DIR)/view.sdc
-	ODB=$(FINAL_ODB) SDC=$(FINAL_DIR)/view.sdc SPEF=$(FINAL_DIR)/$(TOP).fast.spef LIBERTY="$(FAST_LIBS)" \
-	  LIBRARY_NAME=$(TOP)_fast LIBERTY_OUT=$@ $(LAYPNR) -exit -no_init flow/timing_view.tcl > $(FINAL_DIR)/timing_view_fast.log 2>&1
 
 # The picture keeps 16 colours, which holds it near 70 KB.
 final-picture: $(FINAL_DIR)/$(TOP).def
