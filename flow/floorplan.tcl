@@ -52,17 +52,18 @@ foreach row [$block getRows] {
 }
 
 # KEEP-OUTS
-# The routing keep-out starts 0.2 um inside the notch, so that the pins on its edges
-# and the last rail under it keep their spacing and vias.
+# The keep-out on M1 to M7 starts 0.2 um inside the notch, so that the pins on its
+# edges and the last rail under it keep their spacing and vias. On M8 and M9, which
+# carry no pins there, it starts at the edge, and the grid trims its straps to it.
 odb::dbBlockage_create $block {*}$::notch
 set margin [ord::microns_to_dbu 0.2]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  if {[$layer getRoutingLevel] > 7} continue
-  odb::dbObstruction_create $block $layer [expr {$notch_x + $margin}] [expr {$notch_y + $margin}] [$die xMax] [$die yMax]
+  set inset [expr {[$layer getRoutingLevel] > 7 ? 0 : $margin}]
+  odb::dbObstruction_create $block $layer [expr {$notch_x + $inset}] [expr {$notch_y + $inset}] [$die xMax] [$die yMax]
 }
 
-utl::info FLW 700 "notch from ([ord::dbu_to_microns $notch_x], [ord::dbu_to_microns $notch_y]) to the north-east corner, rows cut and M1 to M7 blocked"
+utl::info FLW 700 "notch from ([ord::dbu_to_microns $notch_x], [ord::dbu_to_microns $notch_y]) to the north-east corner, rows cut and every routing layer blocked"
 
 source $::env(PROJECT_DIR)/flow/pins.tcl
 source $::env(PROJECT_DIR)/flow/scan_swap.tcl
