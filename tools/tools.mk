@@ -208,9 +208,10 @@ $(FINAL_DIR)/$(TOP).def: $(FINAL_ODB)
 	mkdir -p $(dir $@)
 	cp $(ECO_RESULTS)/6_final.def $@
 
-$(FINAL_DIR)/$(TOP).gds: $(FINAL_ODB)
+# The merged GDS gets the L as its outline in place of the square die area.
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_ODB) flow/gds_outline.py
 	mkdir -p $(dir $@)
-	cp $(ECO_RESULTS)/6_final.gds $@
+	$(or $(PYTHON_EXE),python3) flow/gds_outline.py $(ECO_RESULTS)/6_final.gds $@
 
 $(FINAL_DIR)/$(TOP).v: $(FINAL_ODB)
 	mkdir -p $(dir $@)
