@@ -33,6 +33,7 @@ export MACRO_ROWS_HALO_Y   = 2.16
 
 # POWER GRID
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_notch.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.64
