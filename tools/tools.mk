@@ -88,7 +88,7 @@ $(ORFS_RESULTS)/macros.stamp: $(ORFS_RESULTS)/macros.md5 $(ORFS_RESULTS)/floorpl
 	touch $@
 
 $(ORFS_RESULTS)/grid.md5: always
-	$(call write_digest,flow/pdn.tcl)
+	$(call write_digest,flow/pdn.tcl flow/pdn_notch.tcl)
 
 $(ORFS_RESULTS)/grid.stamp: $(ORFS_RESULTS)/grid.md5 $(ORFS_RESULTS)/macros.stamp
 	rm -f $(ORFS_RESULTS)/2_4_* $(ORFS_RESULTS)/2_floorplan.* $(ORFS_RESULTS)/3_*
