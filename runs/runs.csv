@@ -12,3 +12,4 @@ layout-4,99b03ac,detailed route and GDS (sign-off slack),+40.0 (sign-off worst s
 ir-1a,99b03ac,detailed route and GDS (partial sign-off: grid ir drc routing; links under the notch only),not measured,not measured,not measured,not measured,not measured,not kept,0 (router); 0 beyond stock (deck),not read,not read,not read
 ir-1b,99b03ac,detailed route and GDS (partial sign-off: grid ir drc routing),+40.5 (flow timing; worst of all clocks),0,not split by clock,0,not measured,169 edges over adjusted capacity (195 tracks) with free tracks,0 (router); 0 beyond stock (deck),not read,not read,not read
 ir-1c,99b03ac,detailed route and GDS (partial sign-off: grid ir; placement density 0.58),+66.4 (flow timing; worst of all clocks),0,not split by clock,0,not measured,151 edges over adjusted capacity (151 tracks) with free tracks,0 (router),not read,not read,not read
+signoff-3,93eeba4,sign-off (GDS; clean build; SIGNOFF PASS),+44.2 (sign-off worst setup; func SS),0,+79.9 (func SS),0,+6.7 func FF; +3.7 shift FF,not read,0,58582,9312,55.1
