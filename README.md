@@ -33,7 +33,7 @@ typical-only views with a 10% derate, so they are estimates.
 | static IR drop per rail | at most 3% | 1.80% VDD, 1.82% VSS (12.6 and 12.7 mV, at the reorder memories) |
 | routing layers | M1 to M7 | M1 to M7, routing check passes |
 | router violations, DRC beyond a stock block, LVS | none | 0, 0, clean |
-| die area (outline goal) | at most 30,240 um2 | 30,046.8 um2 (173.34 um square less the notch for the scheduler) |
+| die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) |
 | starting utilization of the L | 52% | 51.9% at the floorplan, 55.1% routed |
 | cells | about 50,000 placed | 51,282 after synthesis, 58,582 placed (`MISS_DEPTH` 16) |
 | peak indices in, per 1000 mclk cycles | at least 2000 | 2000 |
