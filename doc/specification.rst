@@ -4,9 +4,10 @@ Gather engine specification
 The gather engine sits beside one DDR5-8000 channel of the CXL memory-expansion controller. The host
 streams lists of 32-bit indices in. The engine turns each index into a 64-byte line read, merges
 indices that fall in a line already being fetched, and streams the elements back densely packed and in
-index order. It is one flat level, ``gather_engine``, in ASAP7 at 1.0 GHz, with about 50,000 placed
-cells and ten SRAM macros. We keep it flat because both single-cycle loops start and end at macros and
-the return bus serves both arms of the L, so any partition boundary would cut one of them.
+index order. It is one flat level, ``gather_engine``, in ASAP7 at 1.0 GHz, with ten SRAM macros. It
+was planned at about 50,000 placed cells and holds 58,582 after routing in signoff-3. We keep it flat
+because both single-cycle loops start and end at macros and the return bus serves both arms of the L,
+so any partition boundary would cut one of them.
 
 What is seen at the ports and registers, including every reset, is specified in the document Gather
 engine interface. This document is the design behind it.
@@ -386,24 +387,29 @@ of both sizes, with returns in random order after 20 to 150 cycles and no back-p
 
 .. list-table:: Workload figures, per 1,000 mclk cycles
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - RTL c3c2574
      - RTL 3fd3a6a
+     - RTL 7d4b81f (signoff-3)
    * - ``peak_indices_per_kcycle``
+     - 2,000
      - 2,000
      - 2,000
    * - ``peak_elements_per_kcycle``
      - 2,000
      - 2,000
+     - 2,000
    * - ``sustained_elements_per_kcycle``
      - 645
      - 649
+     - 656
 
-Both columns come from sign-off's bench runs of that RTL, in which all twelve testbench runs passed.
-Both peaks reach the planned two per cycle. The sustained rate, 0.65 elements per cycle, falls well
-short of the one element per cycle that the plan expected. We traced the sustained phase of the
+Each column comes from sign-off's bench runs of that RTL, in which all twelve testbench runs passed.
+The RTL of signoff-3 is unchanged since 7d4b81f, and its sustained phase took 16,176 mclk cycles. Both
+peaks reach the planned two per cycle. The sustained rate, 0.66 elements per cycle in signoff-3, falls
+well short of the one element per cycle that the plan expected. We traced the sustained phase of the
 workload run on RTL 3fd3a6a (seed 1, 16,359 mclk cycles) with counters bound into the bank pipelines,
 dispatch and the walkers. The counters are not part of the testbench and are not kept. They showed:
 
@@ -466,8 +472,10 @@ it. It is short in logic, and the risk is wire, so the walker's pointer logic si
 memory's pins. Element extraction is registered after the loop in the reorder write register, because
 the reorder buffer is up to 120 um away.
 
-Placed timing with ideal clocks and no offsets is in section Implementation figures. No routed timing
-of either loop has been recorded yet.
+Placed timing with ideal clocks and no offsets is in section Implementation figures. Both loops start
+and end at memories of the arm groups. In signoff-3 every timed path into or out of those groups had at
+least +55.6 ps of setup slack at SS (Measured clock offsets, section Cost of each offset), and the worst
+setup path of the block, +44.2 ps, lies outside both loops.
 
 Crossings
 ---------
@@ -597,7 +605,9 @@ The scan clock enters on the functional clock ports, so no functional tree has a
 are swapped to SDFHx1 scan flops after the floorplan and stitched by location after global placement
 into eight chains, each within one clock domain: six on mclk, one on fclk and one on rclk. Every flop
 but the six reset synchronizer stages is swapped. In placed-1 (``MISS_DEPTH`` 32) that was 14,589
-flops, in six mclk chains of about 2,250 flops, an fclk chain of 966 and an rclk chain of 109. The
+flops, in six mclk chains of about 2,250 flops, an fclk chain of 966 and an rclk chain of 109. In
+signoff-3 (``MISS_DEPTH`` 16) it was 13,192 flops, in six mclk chains of 2,007 to 2,024 flops, an fclk
+chain of 994 and an rclk chain of 139, and the scan shift simulation passed on every chain. The
 first estimate had about 13,200 flops and mclk chains of about 1,750. The scan flop has only an
 inverted output, so chains invert. A synchronizer's first stage is stitched directly before its
 second stage, so no chain ends on it. In ``scan_mode`` each ``reset_sync`` is bypassed by its reset
@@ -611,7 +621,21 @@ Floorplan
 ---------
 
 The outline is an L around the controller's command scheduler, which fills the notch in the north-east
-quarter. The notch is not our area, and rows, placement and routing on M1 to M7 are blocked in it.
+quarter. The notch is not our area. Rows are cut and placement is blocked in it, and every routing
+layer from M1 to M7 is kept out of it. A layer's keep-out starts at the notch's edge, except along an
+edge where that layer has pins or the rails of the rows that end there. It starts 0.2 um inside
+there, so that the pins and the last rail keep their spacing and vias. That is M1, M2, M4 and M6 on
+the west edge, and M1, M2, M3, M5 and M7 on the south edge, where M3 carries the grid's links under
+the return pins (section Power grid). On M4 and M6 a strip of the same 0.2 um along the west edge is
+blocked from the inner corner up to 0.2 um below the lowest pin, so that no wire turns round the
+corner inside the notch. M8 and M9 carry only the grid, whose M9 straps are cut back to the notch's
+edge after they are laid.
+
+The layout database keeps the square die area, and the merged GDS is written with the L as its
+outline and without the notch's blockage layer. The kit's standard cells reach up to 22 nm past their
+own outline, so the rows that end on the notch's edges reach as far into it. In signoff-3 the view
+checks of ``make checks`` found no shape of the GDS on any of its 48 layers, and no obstruction or pin
+of the abstract, more than 22 nm inside the notch.
 
 We size the L for 52% utilization, counted as standard-cell area after the scan swap (every flop at
 SDFHx1 area) plus taps plus macros, over the area of the L.
@@ -651,7 +675,8 @@ so the outline follows the design. The first synthesis had 62,636 cells against 
 estimated, and the L grew to 185.22 um in placed-1. After the miss queue was halved it settled at
 177.66 um in placed-2 to placed-4, where placement filled 53.4% of it. That L is 6% wider than the
 first estimate and 13% larger in area (23,672 against 21,017 um2). The synthesis at ``MISS_DEPTH`` 16
-(routed-1) gave an L of 172.80 um. The figures of each run are in section Implementation figures.
+gave an L of 172.80 um in routed-1 and 173.34 um in signoff-3 (22,535 um2), which the routed layout
+filled to 55.1%. The figures of each run are in section Implementation figures.
 
 Coordinates below are in the core, with the origin at the L's south-west corner, for the L of
 167.40 um. The script scales the macro places with the notch, so a resized L keeps the arrangement. It
@@ -785,9 +810,11 @@ Power grid
 
 The standard cells have M1 and M2 rails along the rows. The core grid is a set of M9 straps, 1.2 um
 wide, in VSS and VDD pairs 1.0 um apart and repeated every 6 um, with the VSS strap of each pair
-centred at 3.0 um plus a multiple of 6 um. The straps are the block's supply pins. A via stack from
-M2 to M9 joins each rail to every strap of its net that crosses it, two cuts wide at a pitch of
-0.078 um, because the default via arrays break the V6 spacing rule. Signal routing uses M1 to M7.
+centred at 3.0 um plus a multiple of 6 um. The straps are the block's supply pins. They are laid
+over the whole square and then cut back to the notch's edge, pins included, because a keep-out on M9
+in the notch made the grid drop the stacks of the rails beside it. A via stack from M2 to M9 joins
+each rail to every strap of its net that crosses it, two cuts wide at a pitch of 0.078 um, because the
+default via arrays break the V6 spacing rule. Signal routing uses M1 to M7.
 
 The plan put the core grid on M8 and M9. We leave M8 to the macro grids, because core straps on M8
 stopped the stacks from the rails to M9. M8 therefore carries supply only over the memories. Each
@@ -853,11 +880,15 @@ block's drop.
    * - ir-1c (placement density 0.58)
      - 1.80% (12.6 mV), reorder memory 2
      - 1.82% (12.7 mV), reorder memory 3
+   * - signoff-3
+     - 1.80% (12.6 mV), reorder memory 2
+     - 1.82% (12.7 mV), reorder memory 3
 
-Both nets meet our 2% with 1.3 mV to spare, and the worst point is a memory on both placements, so
+Both nets meet our 2% with 1.3 mV to spare, and the worst point is a memory on every placement, so
 it does not move with the cells. The worst standard cell read 5.4 mV in ir-1b and 9.0 mV in ir-1c (a
-clock buffer beside the reorder memories). A second cut on each memory stack would about halve the
-memories' share, should their power grow.
+clock buffer beside the reorder memories). In the drop files of signoff-3 it read 6.5 mV on VDD (the
+fclk root buffer) and 7.2 mV on VSS (the reorder write group's clock buffer). A second cut on each
+memory stack would about halve the memories' share, should their power grow.
 
 Clock tree and offsets
 ----------------------
@@ -877,9 +908,9 @@ than 800 ps. We therefore plan 60 ps early for every macro group. That covers th
 for skew within the group and derate on the group's own clock branch.
 
 Each offset group is driven by its own buffer beside it, tapped from the built tree at the intended
-arrival less that buffer's delay, and the tree is timed again after. The arrivals are checked by a
-script against this table, which holds every achieved arrival within 25 ps of its intent. The script
-fills the last column from the routed database.
+arrival less that buffer's delay, and the tree is timed again after. The clock check of ``make checks``
+holds every achieved arrival within 25 ps of its intent. The last column gives the range of the
+achieved offsets of each row's pins from the nominal arrival at SS in signoff-3.
 
 .. list-table:: Clock offsets
    :header-rows: 1
@@ -894,29 +925,30 @@ fills the last column from the routed database.
      - rclk, wclk
      - -60 ps (190 ps)
      - west arm group, bank loop ends at both tables and waiter memory 0, macro input hold
-     - not yet measured
+     - -69.5 to -67.4 ps
    * - waiter memory 0
      - clk
      - -60 ps (190 ps)
      - west arm group, as above
-     - not yet measured
+     - -74.6 ps
    * - bank 2 and bank 3 tables
      - rclk, wclk
      - -60 ps (190 ps)
      - south arm group, bank loop, macro input hold
-     - not yet measured
+     - -64.2 to -59.9 ps
    * - waiter memory 1
      - clk
      - -60 ps (190 ps)
      - south arm group, as above
-     - not yet measured
+     - -78.6 ps
    * - reorder memories 0 to 3
      - wclk
      - -60 ps (190 ps)
      - reorder write group, hold of the write-queue paths
-     - not yet measured
+     - -52.0 to -50.2 ps
 
-The reorder memories' read clocks are on fclk at its nominal arrival and have no offset.
+The reorder memories' read clocks are on fclk at its nominal arrival and have no offset. In signoff-3
+they arrived 2.7 to 6.7 ps after it.
 
 The achieved arrivals are kept in the document Measured clock offsets, which ``make offset-table``
 generates from a final database and which names the run and commit it was read from. For each group
@@ -929,8 +961,60 @@ BUFx12 cells only and with no skew on purpose. The tree builder estimated 221 to
 the tree at its intent. A BUFx4 at each group's centroid put the arm groups at 350 to 388 ps, because the
 buffer alone took 180 ps into the 125 fF of five memory clock pins. With BUFx12, taps down to the root,
 a choice of buffer size and three passes against the moving nominal arrival, every group came within
-20 ps of its intent by the builder's estimate. The offset check on the routed database has not been run,
-so the last column of the table is still open.
+20 ps of its intent by the builder's estimate. In signoff-3, on the routed database with extracted
+parasitics, the nominal mclk arrival at SS was 251.0 ps and every one of the 18 memory clock pins lay
+within 25 ps of its intent, from 18.6 ps early (waiter memory 1) to 9.8 ps late (reorder memory 0).
+
+Tree balance. In shift mode the tester drives one scan clock into all three clock ports. Built apart,
+the three trees reached their registers at about 248 ps (mclk), 166 ps (fclk) and 88 ps (rclk) at SS
+in signoff-2, and every path from an earlier tree into a later one lost the difference as hold slack
+(run record layout-3). After the offset taps are placed, the clock stage therefore puts a chain of
+buffers at the fclk and rclk roots until each tree's mean arrival comes within 5 ps of mclk's, and
+then trims the match by the size of one buffer of the chain. In signoff-3 the chain took four buffers
+on fclk and seven on rclk, and sign-off's clock check read the mean arrivals at the port registers as
+234.0 ps (mclk), 239.3 ps (fclk) and 245.1 ps (rclk) at SS. Repair leaves the offset and delay buffers
+and their nets as they are. Shift mode is repaired as a second mode, with a scene of its own at each
+corner (``flow/modes.tcl``), after the tree and again after global routing. Hold between the trees
+under the scan clock is therefore mended together with the functional hold. No timing exception was
+added for it.
+
+ECO stage. The routed database passes one more stage before it is handed off (``flow/eco.tcl``). It
+extracts the parasitics and times both modes at both corners. An endpoint under a hold margin of
+3 ps gets a buffer in front of it where its setup slack in both modes can pay for it, and setup, slew
+and capacitance are repaired only where they miss. The placed cells stay locked while the new ones
+are legalized, the touched nets are routed again, and the stage's report lists every cell that it
+added, resized, moved or removed. The 3 ps covers the 2 ps by which the router's extraction read hold
+better than sign-off on layout-4.
+
+In signoff-3 the ECO stage found nothing to mend, and the routed database was handed off as it was.
+
+.. list-table:: ECO stage of signoff-3, router's extraction (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - worst slack
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup
+     - +31.9
+     - +216.8
+     - +1159.9
+     - +1422.5
+   * - hold
+     - +16.1
+     - +9.5
+     - +16.1
+     - +6.3
+   * - hold, sign-off
+     - +17.0
+     - +6.7
+     - +17.0
+     - +3.7
+
+No endpoint lay under either margin, and there was no slew or capacitance violation. Sign-off read hold
+at FF 2.6 to 2.8 ps worse than the router's extraction, which the 3 ps margin still covers.
 
 Sizes
 -----
@@ -973,17 +1057,20 @@ Sizes
      - the two walkers meet in one memory one time in four, and two entries take both writes
    * - ``MISS_DEPTH``
      - 16 (16 to 40)
-     - the smallest accepted depth, nearest 50,000 placed cells, and an all-allocate run keeps two
-       indices per cycle for MISS_DEPTH - 3 = 13 cycles
+     - the smallest accepted depth, which comes nearest the 50,000 placed cells of the first estimate,
+       and an all-allocate run keeps two indices per cycle for MISS_DEPTH - 3 = 13 cycles
 
 The miss-queue depth is the main area lever (about 50 flops per entry). The plan set 32, so that the
 DRAM grouping would see on average one entry per DRAM bank, and let it move within 16 to 40 after the
 first placement to come nearest 50,000 placed cells. At 32 the placed design held 59,452 cells in
-placed-4, 19% over, so we set the depth to 16, the lower end of its range, in RTL c3c2574. The grouping
-now sees about one entry for every two DRAM banks. No run measures the DRAM row hits, because the
-testbench's controller has no DRAM timing. An all-allocate run now reaches the hold flag after about 13
-cycles, so it cannot keep the two-index peak over a 32-cycle window. The workload run measures its
-index peak on lists with eight elements to a line, which allocate one probe in eight, and reaches
+placed-4, 19% over, so we set the depth to 16, the lower end of its range, in RTL c3c2574. At 16 the
+block is still larger than the estimate. In signoff-3 synthesis gave 51,282 cells with 13,198 flops,
+detailed placement 55,978 cells and the routed layout 58,582 cells, taps aside, which is 17% over
+50,000. The depth can go no lower within its range, so this is the size of the block as built. The
+grouping now sees about one entry for every two DRAM banks. No run measures the DRAM row hits, because
+the testbench's controller has no DRAM timing. An all-allocate run now reaches the hold flag after
+about 13 cycles, so it cannot keep the two-index peak over a 32-cycle window. The workload run measures
+its index peak on lists with eight elements to a line, which allocate one probe in eight, and reaches
 two indices per cycle at this depth.
 
 Budgets
@@ -999,20 +1086,23 @@ Budgets
      - 13,184: line registers 2,560, miss queue 1,600, replay and bank queues 2,900, bitmaps and
        counters 2,000, FIFOs and pipelines 2,500, write queues 600, beat records 1,024
    * - flops, built
-     - 14,595 at ``MISS_DEPTH`` 32 (placed-1), 13,122 at 16 (routed-1)
+     - 14,595 at ``MISS_DEPTH`` 32 (placed-1), 13,122 at 16 (routed-1), 13,198 at 16 (signoff-3)
    * - cells
-     - 35,000 to 40,000 after synthesis, about 50,000 placed after scan, tree and repair. The design
-       as built is larger (section Implementation figures).
+     - 35,000 to 40,000 after synthesis, about 50,000 placed after scan, tree and repair. Built,
+       51,282 after synthesis and 58,582 after routing, taps aside (signoff-3, section Implementation
+       figures).
    * - hold buffers
-     - under 8% of standard-cell area, about 620 um2 of the 7,750 um2 estimated above, not yet
-       measured, because no recorded run has repaired hold
+     - under 8% of standard-cell area, about 620 um2 of the 7,750 um2 estimated above. The hold-buffer
+       check of ``make checks`` read 1.87% in signoff-3, 2,123 buffers of 174.1 um2 in 9,312.0 um2 of
+       standard cells.
    * - SLVT
      - at most 28% of cells, about 14,000 of 50,000. Synthesis names LVT first, so flops and clock
        buffers are LVT. After placement the share was 6% in placed-1 and 3.8% to 5.0% in placed-2 to
-       placed-4.
+       placed-4. The SLVT check of ``make checks`` read 2.05% after routing in signoff-3, 1,199 of
+       58,582 cells.
    * - utilization
-     - 52% of the L at the start, counted as in section Floorplan, and 53.4% after placement in
-       placed-3 and placed-4
+     - 52% of the L at the start, counted as in section Floorplan, 53.4% after placement in placed-3
+       and placed-4, and 55.1% after routing in signoff-3
 
 Every port is registered at its edge, and ``fab_out_ready`` and ``mem_rsp_tag`` drive only flop
 enables or registers. The budgets count from the mean clock arrival at the port registers.
@@ -1056,8 +1146,9 @@ the output register, so each inside path is a short wire and one buffer.
 Implementation figures
 ----------------------
 
-Every figure below is taken from the record of the run named with it. The placed runs are at the slow
-corner with 5% OCV and ideal clocks, before any clock tree or hold repair.
+Every figure below is taken from the record of the run named with it, and those of signoff-3 from its
+sign-off report, the project's checks and the flow's logs. The placed runs are at the slow corner with
+5% OCV and ideal clocks, before any clock tree or hold repair.
 
 .. list-table:: Size by run
    :header-rows: 1
@@ -1103,16 +1194,26 @@ corner with 5% OCV and ideal clocks, before any clock tree or hold repair.
      - 16
      - 50,065
      - 172.80
-     - not recorded
-     - not recorded
+     - not read
+     - not read
+   * - signoff-3
+     - 7d4b81f
+     - 16
+     - 51,282
+     - 173.34
+     - 55,978
+     - 53.7%
 
 The first synthesis was 57% over the upper end of the 35,000 to 40,000 cells of the plan. In a
 synthesis of the same RTL that kept the hierarchy, the miss queue (17,781 cells) and the reorder buffer
 (14,772 cells) held about half of it (placed-1). The RTL of placed-2 kept the miss queue in arrival
 order at half its size, and synthesis gave 55,024 cells. Placement added 5,050 to 5,130 cells to the
 synthesized netlist in placed-2 to placed-4. At ``MISS_DEPTH`` 32 the placed design stayed 19% over
-the 50,000 cells aimed at, which set the depth to 16. Synthesis at 16 gave 50,065 cells, and the
-placed count at 16 has not been recorded yet.
+the 50,000 cells aimed at, which set the depth to 16. Synthesis at 16 gave 50,065 cells in routed-1,
+whose placed figures were overwritten before they were read. signoff-3, a clean build of commit
+93eeba4, gave 51,282 standard cells after synthesis (51,292 with the memories), 55,978 after detailed
+placement and 58,582 after the tree, hold repair and routing, taps aside. The routed layout fills
+55.1% of the L.
 
 .. list-table:: Setup after detailed placement (WNS / TNS in ps)
    :header-rows: 1
@@ -1141,11 +1242,44 @@ placed count at 16 has not been recorded yet.
 
 The RTL was changed after placed-4 to remove these paths. ``mem_req_ready`` now reaches only
 the two request registers of the miss queue (section Miss queue), ``fab_out_ready`` no longer feeds the
-lists-owed adder, and the record select of the drain is predecoded. No placement of that RTL has been
-recorded yet. The closest bank-loop endpoint was ``bypass_tag_match`` with 10.0 ps (placed-3) and
-5.9 ps (placed-4) to spare.
+lists-owed adder, and the record select of the drain is predecoded. The closest bank-loop endpoint was
+``bypass_tag_match`` with 10.0 ps (placed-3) and 5.9 ps (placed-4) to spare. The later RTL was first
+timed after routing, in signoff-3 below.
 
 The run routed-1 took RTL c3c2574 through the clock tree and routing. Detailed routing ended with no violation
 after the memories were moved off the M3 and M5 tracks (section Floorplan), with 179 gcell edges over
 their adjusted capacity in global routing, all of them with free tracks. Its routed timing, hold, drop,
-DRC and sign-off were not measured, so no routed figure is given here.
+DRC and sign-off were not measured.
+
+signoff-3 is a clean build of commit 93eeba4 (RTL 7d4b81f) through synthesis, layout, the ECO stage and
+the hand-off views, followed by the whole of sign-off, ``make checks``, ``make xcheck`` and
+``make depths``. Sign-off gave SIGNOFF PASS, with 28 checks passed and six not applicable, and the
+project's checks, the four-state check at four seeds and the twelve testbench runs at depths 16, 32
+and 40 all passed. Sign-off's figures are read with extracted parasitics and 5% OCV.
+
+.. list-table:: Routed figures of signoff-3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - worst setup slack, func SS / TT / FF
+     - +44.2 / +175.0 / +222.8 ps
+   * - worst hold slack, func SS / TT / FF
+     - +17.0 / +14.8 / +6.7 ps
+   * - worst hold slack, shift SS / TT / FF
+     - +17.0 / +10.9 / +3.7 ps
+   * - worst removal, shift FF
+     - +11.7 ps
+   * - router violations, DRC markers beyond stock
+     - 0, 0
+   * - hold buffers, SLVT cells
+     - 1.87% of standard-cell area, 2.05% of cells
+   * - static drop, VDD / VSS
+     - 1.80% / 1.82%
+   * - power at the workload
+     - 95.1 mW, of which 76.0 mW is the memories'
+
+The worst setup path at SS runs from ``g_bank[0].u_bank_pipeline.chain_valid`` to
+``g_pair[0].u_chain_walker.remaining[6]``, and the worst hold path at FF from ``reg_wdata[26]`` to
+``u_register_port.held_wdata[26]`` in shift mode.
