@@ -8,9 +8,9 @@ Every finding below has its failing case, and the plan now carries its fix. No t
 The last column names what covers each finding: a testbench run (by its plusargs), an assertion in
 the RTL, a check of the project or a recorded layout run. A testbench run is named only where it drives
 the failing case, and what it leaves out is said with it. All twelve testbench runs passed in sign-off's
-bench runs on RTL c3c2574 and on RTL 3fd3a6a. The assertions in the RTL are compiled into every
-testbench run and stop the run when they fire. A finding that rests on a layout run names the run
-record where one exists, and is marked not yet run where none does.
+bench runs of signoff-3, a clean build of commit 93eeba4, whose RTL is unchanged since 7d4b81f. The
+assertions in the RTL are compiled into every testbench run and stop the run when they fire. A finding
+that rests on a layout run names the run, and its run record where one exists.
 
 Sign-off's coverage and mutation checks pass. The last mutation run, on RTL 7d4b81f, caught 29 of 30
 mutants over all modules, where 26 are needed, and 17 of 20 in the control logic. The four survivors
@@ -84,8 +84,10 @@ First review
        waiter memory take their difference out of the loop's 643 ps.
      - Serious
      - Each arm's two tables and its waiter memory form one offset group with one intended offset.
-     - not yet run. routed-1 built the offset groups, but neither the offset check nor routed timing
-       was run on it.
+     - signoff-3. Sign-off's routed timing passes setup and hold in both modes at every corner (worst
+       setup +44.2 ps, func SS). The pins of each arm group lie within 7.2 ps (west) and 18.7 ps
+       (south) of each other, and the worst setup slack into and out of the arm groups is +55.6 and
+       +101.3 ps (Measured clock offsets, section Cost of each offset).
    * - R8
      - A bank taken from the top of the fold is the same across an 8 KB block, so a gather over a small
        table uses one bank, one waiter memory and one walker.
@@ -115,9 +117,14 @@ First review
        stays unknown in four-state simulation.
      - Moderate
      - Every clock gate opens while its domain is in reset.
-     - the four-state reset check (``make xcheck``), which passed on RTL 3fd3a6a. It covers the
-       control outputs through one list only, so a register behind a gate that reaches no control
-       output is not seen.
+     - the four-state check (``make xcheck``), which passed at four seeds in signoff-3. Each seed runs
+       from unknown flops, memories and inputs through about 35 random lists of up to 40 indices, with
+       a reset of each domain alone at its minimum length in mid-traffic. It fails when a watched
+       output, or the data of an offered transfer, is unknown. Resets together, scan mode, a full
+       miss queue, a full reorder window and long waiter chains are not run in four states, and the
+       simulator takes an unknown branch condition as false. A probe that removed each of the 175
+       register resets in turn found 114 that still pass at seed 1 and 13 that fail only by hanging
+       (open item bench-two-state).
    * - R12
      - A handshake flop with synchronous reset stays high until the next edge after an asynchronous
        reset, so a beat can be accepted and lost, and a register write can land while the rclk side
@@ -148,17 +155,20 @@ First review
      - Moderate
      - Each offset group has its own buffer beside it, tapped at the intended arrival less its delay,
        and the tree is timed again.
-     - not yet run. routed-1 built the groups on their own buffers, within 20 ps of intent by the
-       tree builder's estimate, but the clock checks were not run on it.
+     - signoff-3, the clock check of ``make checks``. Every memory clock pin lies within 18.6 ps of its
+       intent, the skew within each offset group is 1.9 to 18.7 ps, and the latest mclk flop arrives at
+       258.3 ps at SS, under the 350 ps limit. Sign-off's clock check finds every port register within
+       6.9 ps of its clock's mean at every corner.
    * - R16
      - The flow's drop analysis stops on M8 and M9, which have no resistance, and one via stack
        (40 ohm) to a macro's M4 bars is far above the path that 3.6 mA allows.
      - Moderate
      - A stack on every macro supply bar, layer RC for M8 and M9 set in the flow, ``-cut_pitch`` on
        upper connections, grid sized with sign-off's drop check.
-     - ir-1b and ir-1c: sign-off's drop check reads 1.80% on VDD and 1.82% on VSS, at the reorder
-       memories, where 11.1 mV of the 12.7 mV lies in the single-cut stacks. signoff-2 read 3.60% on
-       VSS before the rails under the edge pins got their links.
+     - signoff-3: sign-off's drop check reads 1.80% (12.6 mV) on VDD at reorder memory 2 and 1.82%
+       (12.7 mV) on VSS at reorder memory 3, as on ir-1b and ir-1c, where 11.1 mV of it lay in the
+       memories' single-cut stacks. signoff-2 read 3.60% on VSS before the rails under the edge pins
+       got their links.
 
 Second review
 -------------

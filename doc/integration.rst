@@ -4,11 +4,11 @@ Gather engine integration notes
 The gather engine is delivered as one hard block, ``gather_engine``, for each DDR5 channel of the
 memory-expansion controller. It is an L-shaped block, a square whose north-east quarter is left out as
 a notch, where the channel's command scheduler is placed. The side of the square is sized from the
-synthesized netlist (Gather engine specification, section Floorplan). It was 177.66 um in the placed
-runs at a miss-queue depth of 32 and 172.80 um in routed-1, the first run at the depth of 16 that is
-built. The side of the hand-off views is that of the final layout. These notes give what the
-chip needs to place, connect, time and sign off the block. The ports and their protocols are specified
-in Gather engine interface, and the design in Gather engine specification.
+synthesized netlist (Gather engine specification, section Floorplan), and the hand-off views take the
+side of the final layout. It was 173.34 um in signoff-3, the closing run at a miss-queue depth of 16,
+whose figures these notes give. They give what the chip needs to place, connect, time and sign off the
+block. The ports and their protocols are specified in Gather engine interface, and the design in
+Gather engine specification.
 
 Hand-off views
 --------------
@@ -29,7 +29,8 @@ own by its path. The views are not kept in the repository. Paths are relative to
        ``build/gather_engine/orfs/results/asap7/gather_engine/eco/6_final.odb``
      - ``final`` (or ``eco`` for the database alone)
    * - GDS
-     - ``final/gather_engine.gds``, merged with the kit's cells and memories
+     - ``final/gather_engine.gds``, merged with the kit's cells and memories, with the L drawn as its
+       outline on layer 235/0
      - ``final``
    * - abstract
      - ``final/gather_engine.lef``
@@ -89,12 +90,45 @@ mclk, fclk and rclk are asynchronous to each other. Every crossing goes through 
 the block, so the chip times no path between them. The block has no clock mux and no generated clock.
 
 The block's mclk insertion is at most 350 ps at every sink at SS, offsets included, with a nominal
-target of 250 ps. The mean arrival at the registers was 233.6 ps at SS in layout-3. The controller's
-boundary flops that launch into and capture from the ``mem_*`` ports must be clocked at that insertion,
-because the 400 ps budgets below count from it. The fclk and rclk trees are balanced to the same mean
-(241.3 and 242.8 ps in layout-3), so that one scan clock reaches all three trees together. Port
-registers stay within 30 ps of their clock's mean. The timing models carry each tree's delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on its clock pin.
+target of 250 ps. The controller's boundary flops that launch into and capture from the ``mem_*``
+ports must be clocked at the mean arrival at the block's mclk port registers, because the 400 ps
+budgets below count from it. The fclk and rclk trees are balanced to the mean of the mclk tree, so that
+one scan clock reaches all three trees together. Port registers stay within 30 ps of their clock's
+mean. The timing models carry each tree's delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+on its clock pin.
+
+.. list-table:: Clock arrivals of signoff-3 (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - mclk
+     - fclk
+     - rclk
+   * - mean at the port registers, SS
+     - 234.0
+     - 239.3
+     - 245.1
+   * - mean at the port registers, FF
+     - 134.7
+     - 136.9
+     - 140.9
+   * - farthest port register from the mean, SS
+     - 5.6
+     - 1.7
+     - 0.8
+   * - flops, SS with derate, lowest to highest
+     - 242.2 to 258.3
+     - 254.7 to 260.2
+     - 260.6 to 262.4
+   * - memory clock pins, SS with derate
+     - 172.4 to 200.8
+     - 260.6 to 264.6
+     -
+
+The first three rows come from sign-off's clock check. The last two come from the clock check of
+``make checks``, which reads late arrivals with the constraints' derates, so they lie above the
+sign-off means. Their latest sink, at 258.3 ps, is within the 350 ps.
 
 Resets
 ------
@@ -239,9 +273,27 @@ chip grid and the block grid add. We size the block's grid for 2% (14 mV at 0.7 
 which leaves 1% (7 mV) for the chip grid that feeds those pins, the drop along the M9 straps included.
 The block's drop analysis counts each memory's own power plus 2.5 mW for each two-port and 2 mW for
 each single-port macro, and the standard cells' power from the sustained workload of its testbench.
-It reads 1.80% on VDD and 1.82% on VSS (runs ir-1b and ir-1c), both at the reorder memories, with the
-straps fed over their whole length. On those runs 1.18% (8.3 mV) of the limit is left to the chip
-grid. **The figure for the final layout is to be taken from the closing run; see the closing run.**
+It reads the drop with the straps fed over their whole length.
+
+.. list-table:: Static drop of signoff-3 (typical corner, 0.7 V)
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - net
+     - drop
+     - left to the chip grid
+     - worst point
+   * - VDD
+     - 1.80% (12.6 mV)
+     - 1.20% (8.4 mV)
+     - reorder memory 2 at (27.1, 67.2)
+   * - VSS
+     - 1.82% (12.7 mV)
+     - 1.18% (8.3 mV)
+     - reorder memory 3 at (60.2, 66.9)
+
+The runs ir-1b and ir-1c read the same figures on other placements, because the worst point of each
+net is a memory's own feed.
 
 Scan
 ----
@@ -306,7 +358,7 @@ each check failing on a damaged copy.
        obstructions and pins close M1 to M7 over the whole L
    * - ``check-gds-notch``
      - no shape of the GDS lies more than 22 nm inside the notch on any layer, the notch being the
-       north-east quarter of the die outline
+       north-east quarter of the outline's bounding box
    * - ``check-liberty-arcs``
      - at each corner, every setup, hold and clock-to-output arc of the data ports lies within 1 ps of
        a timing session of the routed layout at that corner alone, with zero slew at the ports and a
