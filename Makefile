@@ -6,11 +6,12 @@ BUILD      := build
 NUM_CORES  ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 CONFIG     := signoff/$(TOP).toml
+RELEASE_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: all model bench signoff ci-rtl ci-place ci-equiv ci-early ci-floorplan clean
+.PHONY: all model bench signoff signoff-1.0 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release clean
 
-all: views
+all: views release-views
 
 include tools/tools.mk
 include checks/checks.mk
@@ -18,26 +19,38 @@ include checks/views.mk
 include tools/views.mk
 include tools/xcheck.mk
 include tools/depths.mk
+include tools/release.mk
 
 model:
 	$(MAKE) -C model all
 
-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+bench: release-src
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# Every step runs, and the target fails at the end if any of them failed.
-signoff: views
+# Release 1.1 is signed off on its ECO layout, whose base must equal release 1.0. Every
+# step runs, and the target fails at the end if any of them failed.
+signoff: views release-views
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) base-check || status=1; \
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) release-checks || status=1; \
+	$(MAKE) release-xcheck || status=1; \
+	$(MAKE) release-depths || status=1; \
+	exit $$status
+
+# Release 1.0 as it was signed off, from the committed sources.
+signoff-1.0: views
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)-1.0 || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) depths || status=1; \
 	exit $$status
 
 # LANDING CHECKS
-ci-rtl:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
+ci-rtl: release-src
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
 
 ci-place: place place-checks
 
@@ -47,6 +60,8 @@ ci-early: $(DESIGN_DIR)/placed/$(TOP).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/ci-early
 
 ci-floorplan: check-floorplan check-floorplan-bad
+
+ci-release: release-equiv $(PATCH_DIR)/cones.tsv
 
 clean:
 	rm -rf $(BUILD)/*

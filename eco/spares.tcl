@@ -1,0 +1,95 @@
+# SPARE CELLS
+# Groups of spare gates for later metal-only changes. The kit has no mux cell, so an
+# AO22 with one of the inverters serves as one. Each group's inputs, the flop's clock
+# included, are tied low by a tie cell of its own, and the outputs stay open. Nothing
+# may size, buffer or remove them.
+set spare_mix {
+  inv   INVx2_ASAP7_75t_R    2
+  buf   BUFx2_ASAP7_75t_R    1
+  nand  NAND2x1_ASAP7_75t_R  2
+  nor   NOR2x1_ASAP7_75t_R   2
+  aoi   AOI21x1_ASAP7_75t_R  1
+  oai   OAI21x1_ASAP7_75t_R  1
+  ao    AO22x1_ASAP7_75t_R   1
+  flop  DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
+# PLACES
+# A 7 by 7 grid over the square, less the notch and the memories, and eight groups
+# around each of the control units, whose small changes are the likeliest.
+set core [$block getCoreArea]
+set side_x [expr {[$core xMax] - [$core xMin]}]
+set side_y [expr {[$core yMax] - [$core yMin]}]
+set notch_x [expr {[$core xMin] + $side_x / 2}]
+set notch_y [expr {[$core yMin] + $side_y / 2}]
+
+proc over_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+set spare_places {}
+for {set i 0} {$i < 7} {incr i} {
+  for {set j 0} {$j < 7} {incr j} {
+    set x [expr {[$core xMin] + int(($i + 0.5) * $side_x / 7)}]
+    set y [expr {[$core yMin] + int(($j + 0.5) * $side_y / 7)}]
+    if {($x >= $notch_x && $y >= $notch_y) || [over_macro $x $y]} continue
+    lappend spare_places [list grid $x $y]
+  }
+}
+
+set ring [expr {[ord::microns_to_dbu 20.0]}]
+foreach unit {u_register_file u_bank_dispatch u_miss_queue} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $unit.* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} { fail "no cells of $unit for its spares" }
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+  for {set k 0} {$k < 8} {incr k} {
+    set angle [expr {$k * acos(-1) / 4}]
+    lappend spare_places [list $unit [expr {int($center_x + $ring * cos($angle))}] [expr {int($center_y + $ring * sin($angle))}]]
+  }
+}
+
+# CELLS
+set spare_cells {}
+set group 0
+foreach place $spare_places {
+  lassign $place near x y
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${group}_tie]
+  set low [odb::dbNet_create $block spare_${group}_low]
+  [$tie findITerm L] connect $low
+  set members [list $tie]
+  foreach {kind master_name count} $spare_mix {
+    for {set n 0} {$n < $count} {incr n} {
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${group}_${kind}_$n]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $low }
+      }
+      lappend members $inst
+    }
+  }
+  foreach inst $members {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    lappend spare_cells [list $group [$inst getName] $near]
+  }
+  $low setDoNotTouch 1
+  incr group
+}
+set spare_count [expr {[llength $spare_cells] - $group}]
+puts $report "spare groups: $group, $spare_count spare cells and $group ties"

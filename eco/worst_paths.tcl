@@ -1,0 +1,33 @@
+set report [open $::env(REPORT) w]
+fconfigure $report -buffering line
+source $::env(PROJECT_DIR)/checks/timing_design.tcl
+
+# Sign-off's 5% on-chip variation, so that slacks read close to its own.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Times are in the constraints' unit, ps.
+set delay [dict get {SS max FF min} $::env(CORNER)]
+set bound $::env(BOUND)
+
+proc name {object} {
+  string map {\\ {}} [get_full_name $object]
+}
+
+# ENDPOINTS
+# Every endpoint whose slack lies within the bound, with its worst path's start and
+# capture clock.
+set out [open $::env(PATHS) w]
+puts $out "endpoint\tslack_ps\tstartpoint\tclock"
+set count 0
+foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max $bound] {
+  set clock [get_property $path endpoint_clock]
+  set clock_name [expr {$clock eq "" ? "none" : [get_name $clock]}]
+  puts $out [join [list [name [get_property $path endpoint]] [format %.1f [get_property $path slack]] \
+    [name [get_property $path startpoint]] $clock_name] "\t"]
+  incr count
+}
+close $out
+puts $report "$count endpoints within $bound ps at $::env(CORNER), $delay delay"
+close $report
