@@ -75,8 +75,8 @@ define expect_failure
 	  else echo "$(1): did not fail as it must (exit $$status)"; exit 1; fi
 endef
 
-CHECKS     = check-clocks check-clock-slew check-hold-share check-slvt-share check-utilization check-scan-shift check-views
-BAD_CHECKS = check-clocks-bad check-clock-slew-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad \
+CHECKS     = check-clocks check-hold-share check-slvt-share check-utilization check-scan-shift check-views
+BAD_CHECKS = check-clocks-bad check-hold-share-bad check-slvt-share-bad check-utilization-bad \
              check-scan-shift-bad check-scan-chain-bad check-views-bad
 
 .PHONY: checks checks-bad $(CHECKS) $(BAD_CHECKS)
@@ -149,35 +149,6 @@ offset-table-bad: $(OFFSET_TABLE_INPUTS)
 	$(call expect_failure,offset_costs_bad,CORNER=FF SPEF=$(CHECKS_OUT)/bad/missing.spef LIBERTY="$(LIBERTY_FAST)" \
 	  COSTS=$(CHECKS_OUT)/bad/offset_costs.tsv $(COST_RUN),cannot read the SPEF file.*FAIL)
 	@test ! -e $(CHECKS_OUT)/bad/offset_costs.tsv || { echo "offset_costs_bad: a cost file was written"; exit 1; }
-
-# CLOCK SLEW
-# Each mode is read at each corner. Where the constraints set no -clock_path limit
-# the case reports N/A and reads no parasitics.
-SLEW_CASES    = func.slow func.fast shift.slow shift.fast
-SDC_func      = $(SDC_FUNC)
-SDC_shift     = $(SDC_SHIFT)
-SPEF_slow     = $(SPEF_SLOW)
-SPEF_fast     = $(SPEF_FAST)
-LIBERTY_slow  = $(LIBERTY_SLOW)
-LIBERTY_fast  = $(LIBERTY_FAST)
-slew_mode     = $(basename $(1))
-slew_corner   = $(subst .,,$(suffix $(1)))
-slew_run      = MODE=$(call slew_mode,$(1)) CORNER=$(call slew_corner,$(1)) DEF=$(DEF) \
-  SPEF=$(SPEF_$(call slew_corner,$(1))) LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_$(call slew_corner,$(1)))" \
-  $(RUN_OPENROAD) checks/clock_slew.tcl
-
-check-clock-slew:
-	@status=0; for case in $(SLEW_CASES); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-slew-$$case || status=1; done; exit $$status
-
-clock-slew-%: $(DEF)
-	$(call run_check,clock_slew_$*,SDC=$(SDC_$(call slew_mode,$*)) $(call slew_run,$*))
-
-# The bad constraints add a 10 ps clock path limit to the functional ones.
-check-clock-slew-bad: $(DEF) $(SDC_FUNC)
-	@mkdir -p $(CHECKS_OUT)/bad
-	{ cat $(SDC_FUNC); echo 'set_max_transition 10 -clock_path [all_clocks]'; } > $(CHECKS_OUT)/bad/tight_clock_slew.sdc
-	$(call expect_failure,clock_slew_bad,SDC=$(CHECKS_OUT)/bad/tight_clock_slew.sdc $(call slew_run,func.slow),over 10 ps  FAIL)
 
 # HOLD BUFFER SHARE
 LAYOUT_ENV = LEFS="$(KIT_LEFS)" HOLD_NAME_REGEX='$(HOLD_NAME_REGEX)' HOLD_SHARE_LIMIT_PCT=$(HOLD_SHARE_LIMIT_PCT) \

@@ -75,6 +75,8 @@ check-gds-notch-bad: $(VIEW_GDS)
 # LIBERTY MODELS
 # Each corner's model is held against a timing session of the routed layout at that
 # corner alone, with the hand-off constraints.
+LIBERTY_slow  = $(LIBERTY_SLOW)
+LIBERTY_fast  = $(LIBERTY_FAST)
 SPEF_FOR_slow = $(SPEF_SLOW)
 SPEF_FOR_fast = $(SPEF_FAST)
 # The scan ports carry no data in the functional mode that the models describe. The
