@@ -10,7 +10,7 @@ RELEASE_DIR     := $(BUILD)/$(RELEASE)
 RELEASE_SRC     := $(RELEASE_DIR)/src
 RELEASE_PATCH   := eco/$(RELEASE).patch
 RELEASE_FOLDERS := rtl tb tests macros model tools checks flow constraints signoff
-RELEASE_RTL      = $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
+RELEASE_RTL     := $(addprefix $(RELEASE_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 RELEASE_SYNTH   := $(RELEASE_DIR)/synth/$(TOP).v
 RELEASE_FINAL   := $(RELEASE_DIR)/final
 PATCH_DIR       := $(RELEASE_DIR)/patch
@@ -56,7 +56,7 @@ $(RELEASE_SYNTH): $(RELEASE_DIR)/rtl.md5
 release-synth: $(RELEASE_SYNTH)
 
 release-equiv: $(RELEASE_SYNTH)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RELEASE_SYNTH) SYNTH_DIR=$(RELEASE_DIR)/synth \
+	$(MAKE) --no-print-directory -o $(RELEASE_SYNTH) equiv EQUIV_NETLIST=$(RELEASE_SYNTH) SYNTH_DIR=$(RELEASE_DIR)/synth \
 	  RTL_FILES="$(RELEASE_RTL)" EQUIV_DIR=$(realpath $(BUILD))/$(RELEASE)/equiv
 
 # PATCH
@@ -65,10 +65,10 @@ $(PATCH_DIR)/cones.tsv: $(RELEASE_SYNTH) eco/cones.py eco/registers.txt
 	python3 eco/cones.py --netlist $(RELEASE_SYNTH) --lef $(KIT_LEFS) --registers eco/registers.txt \
 	  --prefix eco11 --output $@
 
-$(PATCH_DIR)/inputs.md5: always
+$(PATCH_DIR)/inputs.md5: $(PATCH_DIR)/cones.tsv always
 	$(call write_digest,$(PATCH_DIR)/cones.tsv eco/patch.tcl eco/spares.tcl)
 
-$(PATCH_RESULTS)/6_1_fill.odb: $(FINAL_ODB) $(PATCH_DIR)/cones.tsv $(PATCH_DIR)/inputs.md5
+$(PATCH_RESULTS)/6_1_fill.odb: $(FINAL_ODB) $(PATCH_DIR)/inputs.md5
 	rm -rf $(PATCH_RESULTS) && mkdir -p $(PATCH_RESULTS)
 	$(ORFS) FLOW_VARIANT=patch run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl ECO_SOURCE=../eco/6_final \
 	  PATCH_CONES=$(abspath $(PATCH_DIR))/cones.tsv PATCH_REPORT=$(abspath $(PATCH_DIR))/patch.rpt PATCH_PREFIX=eco11 \
