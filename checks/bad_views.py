@@ -69,9 +69,19 @@ def broken_sdc(source, target):
     open(target, "w").write(changed)
 
 
+def broken_spares(source, target):
+    """The first listed NAND2 becomes a NOR2 in the list, and the last row is left out."""
+    lines = open(source).read().rstrip("\n").split("\n")
+    index = next((number for number, line in enumerate(lines) if "\tNAND2x1_" in line), None)
+    if index is None or len(lines) < 3:
+        sys.exit(f"{source} does not list a NAND2 spare")
+    lines[index] = lines[index].replace("\tNAND2x1_", "\tNOR2x1_")
+    open(target, "w").write("\n".join(lines[:-1]) + "\n")
+
+
 if __name__ == "__main__":
     operations = {"square-lef": square_lef, "notch-gds": notch_gds, "shifted-liberty": shifted_liberty,
-                  "broken-sdc": broken_sdc}
+                  "broken-sdc": broken_sdc, "broken-spares": broken_spares}
     operation = operations[sys.argv[1]]
     arguments = sys.argv[2:]
     if operation is shifted_liberty:

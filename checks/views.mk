@@ -6,6 +6,7 @@ VIEW_LIB_slow  ?= $(FINAL_DIR)/$(TOP).slow.lib
 VIEW_LIB_fast  ?= $(FINAL_DIR)/$(TOP).fast.lib
 VIEW_SDC_func  ?= $(FINAL_DIR)/$(TOP).func.sdc
 VIEW_SDC_shift ?= $(FINAL_DIR)/$(TOP).shift.sdc
+VIEW_SPARES    ?= $(FINAL_DIR)/spares.tsv
 VIEWS_OUT      ?= $(CHECKS_OUT)/views
 
 # The notch checks need KLayout's Python module.
@@ -34,6 +35,12 @@ SDC_TOLERANCE_PS ?= 5.0
 
 VIEW_CHECKS     = check-lef-outline check-gds-notch check-liberty-arcs check-sdc-standalone
 VIEW_BAD_CHECKS = check-lef-outline-bad check-gds-notch-bad check-liberty-arcs-bad check-sdc-standalone-bad
+
+# A layout with spare cells hands off their list too.
+ifneq ($(wildcard $(VIEW_SPARES)),)
+VIEW_CHECKS     += check-spare-list
+VIEW_BAD_CHECKS += check-spare-list-bad
+endif
 
 .PHONY: check-views check-views-bad $(VIEW_CHECKS) $(VIEW_BAD_CHECKS)
 
@@ -135,3 +142,16 @@ check-sdc-standalone-bad: $(VIEWS_OUT)/sdc_times.func.slow.tsv
 	$(call expect_failure,sdc_standalone_bad,$(call sdc_env,func.slow) SDC=$(CHECKS_OUT)/bad/broken.sdc REFERENCE=$< \
 	  TOLERANCE_PS=$(SDC_TOLERANCE_PS) $(RUN_OPENROAD) checks/sdc_ports.tcl,^every object named .*fab_out_redy.*FAIL)
 	grep -q "^every port delay within .*fab_.*FAIL" $(CHECKS_OUT)/sdc_standalone_bad.rpt
+
+# SPARE CELLS
+SPARE_LIST = $(PYTHON) checks/spare_list.py --def $(DEF) --lef $(KIT_LEFS)
+
+check-spare-list: $(VIEW_SPARES) $(DEF)
+	$(call run_check,spare_list,$(SPARE_LIST) --list $(VIEW_SPARES))
+
+# The copy lists one NAND2 as a NOR2 and leaves the last spare out.
+check-spare-list-bad: $(VIEW_SPARES) $(DEF)
+	@mkdir -p $(CHECKS_OUT)/bad
+	$(PYTHON) checks/bad_views.py broken-spares $(VIEW_SPARES) $(CHECKS_OUT)/bad/spares.tsv
+	$(call expect_failure,spare_list_bad,$(SPARE_LIST) --list $(CHECKS_OUT)/bad/spares.tsv,placed as listed .*is NAND2x1.*FAIL)
+	grep -q "^every spare in the layout listed (1 not.*FAIL" $(CHECKS_OUT)/spare_list_bad.rpt
