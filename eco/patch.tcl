@@ -316,7 +316,7 @@ foreach item $spare_cells {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
   puts $spare_list [join [list $group $name [[$inst getMaster] getName] $near \
-    [format %.2f [ord::dbu_to_microns $x]] [format %.2f [ord::dbu_to_microns $y]]] "\t"]
+    [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]]] "\t"]
 }
 close $spare_list
 

@@ -16,7 +16,7 @@ set spare_mix {
 set spare_tie TIELOx1_ASAP7_75t_R
 
 # PLACES
-# A 7 by 7 grid over the square, less the notch and the memories, and eight groups
+# A 7 by 7 grid over the square, less the notch and the memories, and ten groups
 # around each of the control units, whose small changes are the likeliest.
 set core [$block getCoreArea]
 set side_x [expr {[$core xMax] - [$core xMin]}]
@@ -58,8 +58,8 @@ foreach unit {u_register_file u_bank_dispatch u_miss_queue} {
   if {!$count} { fail "no cells of $unit for its spares" }
   set center_x [expr {$sum_x / $count}]
   set center_y [expr {$sum_y / $count}]
-  for {set k 0} {$k < 8} {incr k} {
-    set angle [expr {$k * acos(-1) / 4}]
+  for {set k 0} {$k < 10} {incr k} {
+    set angle [expr {$k * acos(-1) / 5}]
     lappend spare_places [list $unit [expr {int($center_x + $ring * cos($angle))}] [expr {int($center_y + $ring * sin($angle))}]]
   }
 }
