@@ -26,7 +26,7 @@ RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_ODB) -o $(RELEASE_RESUL
   FINAL_DIR=$(RELEASE_FINAL) FINAL_ODB=$(RELEASE_ODB) ECO_RESULTS=$(RELEASE_RESULTS) CHECKS_OUT=$(RELEASE_DIR)/checks
 
 .PHONY: release-src release-synth release-equiv patch release-eco release-final release-views \
-        release-checks release-xcheck release-depths release-paths base-digest base-check base-check-bad
+        release-checks release-xcheck release-depths release-paths release-offset-table base-digest base-check base-check-bad
 
 # SOURCES
 $(RELEASE_DIR)/inputs.md5: always
@@ -100,6 +100,10 @@ release-final: $(RELEASE_ODB)
 
 release-views: release-final
 	$(RELEASE_MAKE) views
+
+# The measured offset table of doc/offsets.rst, from the 1.1 database, for the run named by RUN.
+release-offset-table: release-final
+	$(RELEASE_MAKE) offset-table RUN=$(RUN)
 
 # CHECKS OF RELEASE 1.1
 # The own checks judge the 1.1 layout. The four-state check and the depth runs take the
