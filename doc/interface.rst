@@ -337,6 +337,19 @@ While no reset is asserted, ``reg_ack`` rises at most 8 rclk cycles after ``reg_
 most 8 rclk cycles after ``reg_req`` falls. ``reg_ack`` never falls while ``reg_req`` is high, except
 when ``rrst_n`` is asserted.
 
+The access is performed at one mclk edge, the access edge R. Outside resets it is found from the rclk
+edge r0 at which the port takes the request:
+
+* r0 is the first rclk edge at which ``reg_req`` is high, but no earlier than the third rclk edge
+  after the edge at which ``reg_ack`` rose for the previous access. A host that waits for ``reg_ack``
+  to be low and then raises ``reg_req`` at an rclk edge always meets the second condition, so r0 is
+  then the rclk edge after the one at which it raised ``reg_req``.
+* R is the sixth or seventh mclk edge after r0. The request synchronizer decides which, so the host
+  must accept both. R therefore lies more than 5.0 ns and at most 7.0 ns after r0.
+* A read returns the state in the mclk cycle that ends at R, which is the state left by the mclk edge
+  before R. All fields of one register come from that cycle. A write takes effect at R, so every
+  later access sees it.
+
 Register map
 ------------
 
@@ -355,7 +368,7 @@ ignored.
    * - 0x00
      - ID
      - RO
-     - 32'h5347_0001
+     - 32'h5347_0002 from release 1.1 (revision 2 in bits 15:0, release 1.0 reads 32'h5347_0001)
    * - 0x08
      - CTX_BASE_LO
      - RW
@@ -372,7 +385,8 @@ ignored.
    * - 0x14
      - STATUS
      - RO, [5:4] W1C
-     - [2:0] contexts queued (0 to 4), [3] flushing, [4] aborted (sticky), [5] ctx_overflow (sticky)
+     - [2:0] contexts queued (0 to 4), [3] flushing, [4] aborted (sticky), [5] ctx_overflow (sticky),
+       [6] idle (from release 1.1)
    * - 0x20
      - INDEX_COUNT
      - RO
@@ -400,7 +414,7 @@ ignored.
 
 The counters wrap modulo 2^32 and reset to 0. The staging registers read back what was written,
 without alignment. Elements that an ``frst_n`` flush walks without writing are not counted in
-ELEMENT_COUNT. When the engine is idle and no ``frst_n`` has occurred since the last ``mrst_n``,
+ELEMENT_COUNT. When STATUS.idle reads 1 and no ``frst_n`` has occurred since the last ``mrst_n``,
 INDEX_COUNT = ELEMENT_COUNT = HIT_COUNT + MISS_COUNT, because every index ends as exactly one append
 or one allocation and every allocation sends one request.
 
@@ -413,6 +427,80 @@ STATUS bits:
 * aborted is set after an ``mrst_n`` that closed at least one list with an abort end beat (section
   Resets). Writing 1 clears it.
 * ctx_overflow is set by a push to a full queue and by a push while flushing. Writing 1 clears it.
+* idle (from release 1.1) is 1 when the engine holds no accepted work and is not flushing. Work is a
+  queued context, an index beat that the index port has stored and dispatch has not yet taken, a list
+  whose first beat has reached dispatch and whose last beat has not, and every output beat of the
+  lists taken until the drain has read it out of the reorder buffer. The elements in between (in the
+  hash stage, the bank and replay queues, pending lines with their queued or outstanding requests,
+  returns not yet walked and walks in progress) all keep idle at 0. idle is 0 whenever flushing is 1.
+  Section STATUS.idle gives when a read sees it change.
+
+STATUS.idle
+~~~~~~~~~~~
+
+idle is formed in the mclk domain and sees the fabric side only through two synchronizers: the index
+FIFO write pointer, which shows that an index beat has been stored, and the drained position of the
+reorder buffer, which shows that the drain has read an output beat. The bounds are given for the
+access edge R and the request edge r0 of the STATUS read (section Register port), at the nominal clock
+periods. A read between the two columns may show either value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - event at time t
+     - reads that do not show it yet
+     - reads that show it
+   * - an index beat is transferred on ``fab_idx`` at fclk edge t and stored
+     - R earlier than t + 3.83 ns
+     - R later than t + 5.0 ns, which holds for every r0 at or after t (idle = 0)
+   * - the beat with ``fab_out_last`` of the last list is transferred at fclk edge t, no context is
+       left queued and no index beat follows
+     - R earlier than t + 1.33 ns, if ``fab_out_ready`` is held high while the last list drains
+       (idle = 0)
+     - R later than t + 3.0 ns, which holds for every r0 later than t - 2.0 ns (idle = 1)
+   * - a CTX_PUSH queues a context
+     - accesses before it
+     - every later access (idle = 0)
+   * - ``frst_n`` is asserted at time t
+     - none, R up to t + 4.0 ns may show either value
+     - R later than t + 4.0 ns (flushing = 1, idle = 0)
+
+The bounds follow from the synchronizers and the drain pipeline:
+
+* An index beat first passes the input register of the port, so the write pointer moves one fclk
+  cycle after the transfer (t + 0.83 ns). The mclk side takes it after one edge that may be lost to
+  metastability, two synchronizer stages and one more register, so at the third or fourth mclk edge
+  after t + 0.83 ns. That edge is later than t + 2.83 ns and no later than t + 4.83 ns. A read shows
+  the beat when R is a later mclk edge, which every R later than t + 5.0 ns is, because mclk edges
+  are 1.0 ns apart.
+* The drain reads a beat out of the reorder buffer at least two fclk cycles (1.67 ns) before the beat
+  can be transferred, because it passes the read stage and the output skid buffer. The drained
+  position reaches the mclk side through the same three stages, at the third or fourth mclk edge after
+  the read, so no later than t + 2.33 ns. With ``fab_out_ready`` held high the last beat is
+  transferred exactly two fclk cycles after its read, and that edge comes later than t + 0.33 ns.
+* From the edge at which the mclk side sees a stored index beat or a queued context, idle stays 0
+  until the drain has read the last output beat of the lists taken. It does not return to 1 while the
+  beat moves from the FIFO through dispatch and the core to the reorder buffer.
+* idle covers an output beat up to the drain's read of it, not up to its transfer. While
+  ``fab_out_ready`` is low, idle can read 1 with up to three beats not yet transferred (the read stage
+  and the two skid entries). A host that must know that the output is complete also counts the beats
+  with ``fab_out_last``.
+
+Around the resets:
+
+* ``frst_n``: the fabric side resets the drained position, which can cross in a mixed state before the
+  core starts to flush, so reads whose R is no later than t + 4.0 ns may show idle at either value.
+  Later reads show flushing = 1 and idle = 0 until the flush ends. The first read that shows
+  flushing = 0 shows idle = 1, unless the host has queued a context or sent an index beat since the
+  flush ended.
+* ``mrst_n``: no access is performed while it is asserted, and a read acknowledged shortly after its
+  assertion carries the state from before the reset (section mrst_n alone). After release the reads
+  show flushing = 1 and idle = 0 during the table clear, and the first read that shows flushing = 0
+  shows idle = 1 under the same condition as after ``frst_n``. idle does not count the abort end beats
+  still owed at the output port or a list that is being dropped at the index port, so it can read 1
+  before they are done. A beat that the index port drops is never stored.
+* ``rrst_n`` does not affect idle.
 
 Context queue
 -------------

@@ -51,7 +51,7 @@ Units
      - mclk
      - context pop at each list's first beat, output positions, beat records and padding, reorder
        window limit, ORDERED hold, steering queue of five beats into the bank queues, flush and
-       table-clear control
+       table-clear control, engine idle status
    * - ``bank_pipeline`` x4
      - mclk
      - bank queue (8 entries, two push ports), replay queue (4 entries with their age order), bypass
@@ -374,6 +374,58 @@ one bit from one mclk cycle to the next, outside reset and flush.
 
 The fabric side selects the record of the beat it drains through two one-hot halves of the drain
 position, kept in registers, so the 256-way record read needs no decoder in front of it.
+
+Engine idle status
+------------------
+
+From release 1.1 STATUS.idle reports an engine that holds no accepted work (Gather engine interface,
+section STATUS.idle). It is a combinational function of registers that release 1.0 already has, so
+the change adds no register and no crossing. Dispatch forms it, because most of its terms are there,
+and the register file reads it into the read data like the other STATUS fields. idle is the AND of
+these terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - term
+     - registers
+     - covers
+   * - not flushing
+     - ``u_bank_dispatch.flush_active``, ``table_ready`` of each bank
+     - flush after ``frst_n``, table clear after ``mrst_n``
+   * - no context queued
+     - ``u_register_file.queued``
+     - contexts pushed and not yet taken
+   * - index FIFO empty
+     - ``u_index_fifo.write_gray_m`` equal to ``u_index_fifo.read_gray``, ``u_index_fifo.out_valid``
+     - stored beats as the mclk side sees the write pointer, and the beat register
+   * - no list open
+     - ``u_bank_dispatch.in_list``
+     - a list whose last beat has not reached dispatch
+   * - hash stage empty
+     - ``u_bank_dispatch.in_flight`` equal to 0
+     - beats in the hash stage and the steering queue
+   * - core empty
+     - the flush's own condition: ``table_empty`` of each bank, ``miss_empty``, ``return_empty``,
+       ``walker_idle`` of each walker, ``waiters_free_all`` of each pair, ``write_queues_empty``
+     - pending lines, queued and outstanding requests, returns, walks, waiter entries, write queues
+   * - window drained
+     - ``u_bank_dispatch.cursor[10:2]`` equal to ``u_reorder_buffer.drained_beat``
+     - output beats not yet read by the drain
+
+The window term carries most of the meaning. Dispatch moves its cursor past a beat's output position
+when it takes the beat, and the drain reads a beat only once dispatch has closed it and every word of
+it has been written. The cursor therefore equals the drained position only when every element taken
+has been written to the reorder buffer and read out again. Alone it misses an open list, whose cursor
+can stand inside the next beat to be drained, where the two positions compare equal, and work that
+has not reached dispatch, so the list, FIFO and context terms are needed. Outside a flush the hash stage and core terms are
+implied by the window term. We keep them, because they cost a few gates and tie idle to the
+definition of an empty core that the flush already uses.
+
+The window term sees the drained position, which moves when the drain reads a beat, not when the beat
+is transferred. The read stage and the two-entry skid buffer on the fabric side can hold up to three
+beats that idle does not see, and seeing them would take a new synchronizer.
 
 Throughput
 ----------
