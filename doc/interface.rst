@@ -456,8 +456,8 @@ periods. A read between the two columns may show either value.
      - R later than t + 5.0 ns, which holds for every r0 at or after t (idle = 0)
    * - the beat with ``fab_out_last`` of the last list is transferred at fclk edge t, no context is
        left queued and no index beat follows
-     - R earlier than t + 1.33 ns, if ``fab_out_ready`` is held high while the last list drains
-       (idle = 0)
+     - R earlier than t + 1.33 ns, if ``fab_out_ready`` has been high at every fclk edge at which
+       ``fab_out_valid`` was high (idle = 0)
      - R later than t + 3.0 ns, which holds for every r0 later than t - 2.0 ns (idle = 1)
    * - a CTX_PUSH queues a context
      - accesses before it
@@ -477,8 +477,10 @@ The bounds follow from the synchronizers and the drain pipeline:
 * The drain reads a beat out of the reorder buffer at least two fclk cycles (1.67 ns) before the beat
   can be transferred, because it passes the read stage and the output skid buffer. The drained
   position reaches the mclk side through the same three stages, at the third or fourth mclk edge after
-  the read, so no later than t + 2.33 ns. With ``fab_out_ready`` held high the last beat is
-  transferred exactly two fclk cycles after its read, and that edge comes later than t + 0.33 ns.
+  the read, so no later than t + 2.33 ns. If ``fab_out_ready`` has never held a beat back, the skid
+  buffer never holds more than one beat and every beat is transferred exactly two fclk cycles after
+  its read. The mclk side then sees the read of the last beat no earlier than the third mclk edge
+  after it, which is later than t + 0.33 ns.
 * From the edge at which the mclk side sees a stored index beat or a queued context, idle stays 0
   until the drain has read the last output beat of the lists taken. It does not return to 1 while the
   beat moves from the FIFO through dispatch and the core to the reorder buffer.
