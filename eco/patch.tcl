@@ -239,7 +239,8 @@ puts $report "leaf pins taken from a nearer buffered copy: $moved_leaves of [lle
 # TAPS
 # A leaf whose driver lies far from the copied gate that reads it is tapped by a buffer
 # beside the driver, so that the long wire to the cone loads no path of release 1.0.
-set tap_cell [$db findMaster BUFx2_ASAP7_75t_R]
+# BUFx4 takes no more input load than BUFx2 and drives the wire twice as hard.
+set tap_cell [$db findMaster BUFx4_ASAP7_75t_R]
 set tap_reach [ord::microns_to_dbu 10.0]
 set taps {}
 foreach item $leaf_pins {

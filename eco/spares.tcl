@@ -64,6 +64,49 @@ foreach unit {u_register_file u_bank_dispatch u_miss_queue} {
   }
 }
 
+# LEAST CROWDED SPOT
+# Each group moves to the spot within 10 um of its place with the fewest cells around
+# it, because the router moves the wires of a crowded spot out of the group's way and
+# slows the paths that they carry.
+set bucket [ord::microns_to_dbu 2.5]
+set crowd {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict incr crowd "[expr {$x / $bucket}] [expr {$y / $bucket}]"
+}
+proc crowding {x y} {
+  global crowd bucket
+  set count 0
+  for {set i -2} {$i <= 2} {incr i} {
+    for {set j -2} {$j <= 2} {incr j} {
+      set key "[expr {$x / $bucket + $i}] [expr {$y / $bucket + $j}]"
+      if {[dict exists $crowd $key]} { incr count [dict get $crowd $key] }
+    }
+  }
+  return $count
+}
+set refined {}
+foreach place $spare_places {
+  lassign $place near x y
+  set best [list [crowding $x $y] 0 $x $y]
+  for {set i -4} {$i <= 4} {incr i} {
+    for {set j -4} {$j <= 4} {incr j} {
+      set cx [expr {$x + $i * $bucket}]
+      set cy [expr {$y + $j * $bucket}]
+      if {$cx < [$core xMin] || $cy < [$core yMin] || $cx > [$core xMax] || $cy > [$core yMax]} continue
+      if {($cx >= $notch_x && $cy >= $notch_y) || [over_macro $cx $cy]} continue
+      set candidate [list [crowding $cx $cy] [expr {abs($i) + abs($j)}] $cx $cy]
+      if {[lindex $candidate 0] < [lindex $best 0] ||
+          ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+        set best $candidate
+      }
+    }
+  }
+  lappend refined [list $near [lindex $best 2] [lindex $best 3]]
+}
+set spare_places $refined
+
 # CELLS
 set spare_cells {}
 set group 0

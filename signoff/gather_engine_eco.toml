@@ -29,7 +29,9 @@ except = [
   "spare_34_flop_0", "spare_35_flop_0", "spare_36_flop_0", "spare_37_flop_0",
   "spare_38_flop_0", "spare_39_flop_0", "spare_40_flop_0", "spare_41_flop_0",
   "spare_42_flop_0", "spare_43_flop_0", "spare_44_flop_0", "spare_45_flop_0",
-  "spare_46_flop_0", "spare_47_flop_0", "spare_48_flop_0"
+  "spare_46_flop_0", "spare_47_flop_0", "spare_48_flop_0", "spare_49_flop_0",
+  "spare_50_flop_0", "spare_51_flop_0", "spare_52_flop_0", "spare_53_flop_0",
+  "spare_54_flop_0"
 ]
 reason = "the gates listed first are the release 1.0 read-data cones of access_rdata bits 0, 1 and 6, which the patch leaves dead; the spare flops hold their clock pins tied low, off the tree, and the clock tree check counts them as added sinks"
 
