@@ -139,16 +139,18 @@ paths_spef   = $(if $(filter base,$(1)),$(FINAL_DIR),$(RELEASE_FINAL))/$(TOP).$(
 
 $(PATHS_DIR)/%.tsv: $(BASE_DEF) $(RELEASE_FINAL)/$(TOP).def eco/worst_paths.tcl
 	@mkdir -p $(dir $@)
-	REPORT=$(PATHS_DIR)/$*.rpt PATHS=$@ CORNER=$(call part,3,$*) PROJECT_DIR=$(CURDIR) \
+	REPORT=$(PATHS_DIR)/$*.rpt PATHS=$@.part CORNER=$(call part,3,$*) PROJECT_DIR=$(CURDIR) \
 	  BOUND=$(call paths_bound,$(call part,2,$*),$(call part,3,$*)) \
 	  DEF=$(call paths_def,$(call part,1,$*)) SPEF=$(call paths_spef,$(call part,1,$*),$(call part,3,$*)) \
 	  SDC=constraints/$(TOP).$(call part,2,$*).sdc LEFS="$(KIT_LEFS)" \
 	  LIBERTY="$(if $(filter SS,$(call part,3,$*)),$(LIBERTY_SLOW),$(LIBERTY_FAST))" \
 	  $(OPENROAD) -exit -no_init -no_splash eco/worst_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
+	mv $@.part $@
 
 release-paths: $(addprefix $(PATHS_DIR)/,$(addsuffix .tsv,$(PATHS_CASES)))
-	python3 eco/compare_paths.py --folder $(PATHS_DIR) --loss 5 --patch-report $(PATCH_DIR)/patch.rpt \
+	python3 eco/compare_paths.py --folder $(PATHS_DIR) --loss 5 --base-spef $(FINAL_DIR)/$(TOP).slow.spef \
+	  --release-spef $(RELEASE_FINAL)/$(TOP).slow.spef --release-def $(RELEASE_FINAL)/$(TOP).def \
 	  --output $(PATHS_DIR)/compare.txt
 	cat $(PATHS_DIR)/compare.txt
 
