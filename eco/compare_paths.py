@@ -19,16 +19,52 @@ def read(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
 parser.add_argument("--loss", type=float, default=5.0)
-parser.add_argument("--patch-report", required=True)
+parser.add_argument("--base-spef", required=True)
+parser.add_argument("--release-spef", required=True)
+parser.add_argument("--release-def", required=True)
+parser.add_argument("--prefix", default="eco11_")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
-loaded = set()
-with open(args.patch_report) as report:
-    for line in report:
-        words = line.split()
-        if len(words) == 2 and words[0] == "loaded":
-            loaded.add(words[1].replace("\\", ""))
+
+def net_caps(path):
+    """Total capacitance of each net, in fF, from a SPEF file."""
+    names = {}
+    caps = {}
+    for line in open(path):
+        if line.startswith("*D_NET"):
+            words = line.split()
+            caps[names.get(words[1], words[1]).replace("\\", "")] = float(words[2]) * 1000.0
+        elif line.startswith("*"):
+            words = line.split()
+            if len(words) == 2 and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+    return caps
+
+
+def patch_loads(path, prefix):
+    """Nets of the base that gained a pin of a copied gate or tap."""
+    loaded = set()
+    section = False
+    net = None
+    for line in open(path):
+        if line.startswith("NETS"):
+            section = True
+            continue
+        if section and line.startswith("END NETS"):
+            break
+        if section:
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                net = stripped.split()[1].replace("\\", "")
+            if f"( {prefix}" in line and not net.startswith(prefix):
+                loaded.add(net)
+    return loaded
+
+
+base_caps = net_caps(args.base_spef)
+release_caps = net_caps(args.release_spef)
+loaded = patch_loads(args.release_def, args.prefix)
 
 lines = []
 losses = []
@@ -54,24 +90,35 @@ for mode in ("func", "shift"):
                 continue
             lost = before_slack - float(after["slack_ps"])
             if lost > args.loss:
-                losses.append((mode, corner, check, endpoint, before_slack, float(after["slack_ps"]), after["startpoint"]))
+                growth = sorted(((release_caps.get(net, 0.0) - base_caps.get(net, 0.0), net)
+                                 for net in after["nets"].split()), reverse=True)
+                grown, net = growth[0] if growth else (0.0, "")
+                if grown < 0.1:
+                    cause = "no net of the data path grew by 0.1 fF (the capture clock path is not traced)"
+                elif net in loaded:
+                    cause = f"net {net} takes a new load of the patch, +{grown:.1f} fF"
+                else:
+                    cause = f"net {net} routed again, +{grown:.1f} fF"
+                losses.append((mode, corner, check, endpoint, before_slack, float(after["slack_ps"]), cause))
         lines.append(f"{mode:5} {corner} {check:5} endpoints within the bound: before {len(base)}, after {len(release)}")
 
 lines.append(f"endpoints of release 1.0 that lost more than {args.loss} ps: {len(losses)}")
 
-# Grouped by the register or port that starts the worst path. A start whose output the
-# patch loads explains the loss at its first stage; any other start's paths cross nets
-# that the router moved.
+# Grouped by cause: the net on the path whose capacitance grew the most, from the
+# extracted parasitics of both layouts, and whether the patch hangs a pin on it.
 groups = {}
-for mode, corner, check, endpoint, before_slack, after_slack, start in losses:
-    instance = start.rsplit("/", 1)[0]
-    cause = "output loaded by the patch" if instance in loaded else "path not loaded at its start"
-    groups.setdefault((start, cause), []).append((before_slack - after_slack, after_slack, mode, corner, check, endpoint))
-lines.append("start, cause, endpoints, largest loss, worst slack after, its endpoint")
-for (start, cause), items in sorted(groups.items(), key=lambda item: -len(item[1])):
+for mode, corner, check, endpoint, before_slack, after_slack, cause in losses:
+    groups.setdefault(cause, []).append((before_slack - after_slack, after_slack, mode, corner, check, endpoint))
+kinds = {}
+for cause, items in groups.items():
+    kind = "load" if "new load" in cause else "routed" if "routed again" in cause else "other"
+    kinds[kind] = kinds.get(kind, 0) + len(items)
+lines.append("by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+lines.append("cause, endpoints, largest loss, worst slack after, its endpoint")
+for cause, items in sorted(groups.items(), key=lambda item: -len(item[1])):
     largest = max(items)
     worst = min(items, key=lambda item: item[1])
-    lines.append(f"  {start}  {cause}  {len(items)}  {largest[0]:.1f} ps  {worst[1]:+.1f} ps "
+    lines.append(f"  {cause}; {len(items)}; {largest[0]:.1f} ps; {worst[1]:+.1f} ps "
                  f"({worst[2]} {worst[3]} {worst[4]}) {worst[5]}")
 with open(args.output, "w") as out:
     out.write("\n".join(lines) + "\n")

@@ -15,17 +15,28 @@ proc name {object} {
 }
 
 # ENDPOINTS
-# Every endpoint whose slack lies within the bound, with its worst path's start and
-# capture clock.
+# Every endpoint whose slack lies within the bound, with its worst path's start, capture
+# clock and the nets that the path's drivers drive.
+proc path_nets {path} {
+  set nets {}
+  foreach point [get_property $path points] {
+    if {[catch {get_property $point pin} pin] || $pin eq "NULL" || $pin eq ""} continue
+    foreach net [get_nets -quiet -of_objects $pin] {
+      if {$net ne "NULL"} { lappend nets [name $net] }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 set out [open $::env(PATHS) w]
-puts $out "endpoint\tslack_ps\tstartpoint\tclock"
+puts $out "endpoint\tslack_ps\tstartpoint\tclock\tnets"
 set count 0
 foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint -slack_max $bound] {
   set clock [get_property $path endpoint_clock]
   set clock_name [expr {$clock eq "" ? "none" : [get_name $clock]}]
   puts $out [join [list [name [get_property $path endpoint]] [format %.1f [get_property $path slack]] \
-    [name [get_property $path startpoint]] $clock_name] "\t"]
+    [name [get_property $path startpoint]] $clock_name [join [path_nets $path] " "]] "\t"]
   incr count
 }
 close $out
