@@ -37,6 +37,7 @@ signoff: views release-views
 	$(MAKE) release-checks || status=1; \
 	$(MAKE) release-xcheck || status=1; \
 	$(MAKE) release-depths || status=1; \
+	$(MAKE) release-paths || status=1; \
 	exit $$status
 
 # Release 1.0 as it was signed off, from the committed sources.
