@@ -13,9 +13,11 @@ Gather engine specification.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout, and each file below can also be made on its
-own by its path. The views are not kept in the repository. Paths are relative to the checkout, with
-``final/`` standing for ``build/gather_engine/final/``.
+The hand-off is release 1.1, the release 1.0 layout with the ECO that adds STATUS.idle, the new ID
+and the spare cells. ``make`` builds every view of it from a clean checkout, and each file below can
+also be made on its own by its path. The views are not kept in the repository. Paths are relative to
+the checkout, with ``final/`` standing for ``build/release-1.1/final/``. The same rules write release
+1.0's views, the ECO's base, to ``build/gather_engine/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -26,30 +28,34 @@ own by its path. The views are not kept in the repository. Paths are relative to
      - make target
    * - routed database
      - ``final/gather_engine.def``, and the router's own database
-       ``build/gather_engine/orfs/results/asap7/gather_engine/eco/6_final.odb``
-     - ``final`` (or ``eco`` for the database alone)
+       ``build/gather_engine/orfs/results/asap7/gather_engine/patch_eco/6_final.odb``
+     - ``release-final`` (or ``release-eco`` for the database alone)
    * - GDS
      - ``final/gather_engine.gds``, merged with the kit's cells and memories, with the L drawn as its
        outline on layer 235/0
-     - ``final``
+     - ``release-final``
    * - abstract
      - ``final/gather_engine.lef``
-     - ``views``
+     - ``release-views``
    * - timing models
      - ``final/gather_engine.slow.lib`` (SS, 0.63 V, 100 C) and ``final/gather_engine.fast.lib`` (FF)
-     - ``views``
+     - ``release-views``
    * - netlist
      - ``final/gather_engine.v``, with the scan chains stitched
-     - ``final``
+     - ``release-final``
    * - scan chain list
      - ``final/scan_chains.tsv``
-     - ``final``
+     - ``release-final``
+   * - spare cell list
+     - ``final/spares.tsv``, each spare and tie cell with its group, cell, the unit it was placed for
+       and its place in um
+     - ``release-final``
    * - parasitics
      - ``final/gather_engine.slow.spef`` and ``final/gather_engine.fast.spef``
-     - ``final``
+     - ``release-final``
    * - constraints
      - ``final/gather_engine.func.sdc`` and ``final/gather_engine.shift.sdc``
-     - ``views``
+     - ``release-views``
 
 The platform has one set of extraction rules, so both SPEF files hold the same parasitics. Each timing
 model is written in a session that loads its corner alone, from the functional constraints without
@@ -322,6 +328,54 @@ shifted data.
 
 In ``scan_mode`` the reset ports drive their domains directly, past the synchronizers. ``scan_en`` also
 opens every clock gate.
+
+Spare cells
+-----------
+
+Release 1.1 carries 605 spare cells, about 1% of the standard cells, for later metal-only changes. They
+stand in 55 groups, each with its own tie cell, and every group holds the same mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - cell
+     - per group
+     - use
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - inversion, and the select of a mux built from the AO22
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - buffering or delay
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - logic
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - logic
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - complex gates
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - two-input mux with one inverter, since the kit has no mux cell
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - a register, without scan
+
+Every input of a group, the flop's clock and data included, is tied low by the group's
+``TIELOx1_ASAP7_75t_R``, and every output is left open. The spare flops' clocks are therefore off the
+clock tree, and a change that uses one must connect its clock pin to a leaf of the mclk, fclk or rclk
+tree. The spares are marked do-not-touch in the database, so repair leaves them alone.
+
+25 groups sit on a 7 by 7 grid over the square, where a point falls neither in the notch nor on a
+memory. Ten more stand 20 um around the cell centroid of each control unit, the register file,
+dispatch and the miss queue, where small functional changes are likeliest. Each group was then moved
+to the least crowded spot within 10 um of its point, to keep it off dense wiring.
+``final/spares.tsv`` gives every spare's group, cell, the unit it was placed for (``grid`` or the
+unit's instance name) and its lower-left corner in um. ``make check-views`` holds the list to the
+DEF.
 
 Clock offsets
 -------------
