@@ -221,6 +221,40 @@ Second review
      - The base is aligned to the element size when the context is queued.
      - test=contexts, eight lists of both sizes whose bases end in every byte offset from 0 to 7
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional change made on the routed release 1.0 database. Its row follows the form
+of the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A host cannot tell that the engine has finished. The counters say nothing about beats still in
+       the reorder buffer or in the index FIFO, and ID does not tell release 1.0 from a changed block.
+     - Moderate
+     - STATUS.idle (bit 6), the AND of terms that release 1.0's registers already hold, formed in
+       dispatch, and ID revision 2 (Gather engine interface, section STATUS.idle). No register is
+       added. idle sees an output beat leave when the drain reads it, so up to three beats held by
+       ``fab_out_ready`` are not seen. Seeing them would take a new synchronizer.
+     - every testbench run through its status model, which judges each STATUS read; the index and
+       last-beat sweeps in test=smoke, the directed reads in test=contexts and test=window, and the
+       reset rounds of test=mreset, test=freset and test=resets_min. Ten broken RTL copies failed a run
+       in the simulator: the 1.0 RTL, idle on bit 7, five copies each without one or two of idle's
+       terms, idle also gated by INDEX_COUNT = 0, a flush without its table clear, and idle held at 0
+       after a flush. A copy without the FIFO-empty term alone passes, since the beat register covers
+       all but one mclk cycle. The limits of these checks are the pending rows
+       bench-idle-bounds and bench-idle-resets. The hash-stage and core terms are implied by the
+       window term outside a flush, and idle is held at 0 during one, so leaving either out changes
+       no output and no test can catch it.
+
 Cases from the protocol models
 ------------------------------
 
