@@ -18,10 +18,13 @@ PATCH_RESULTS    = $(ORFS_WORK)/results/asap7/$(TOP)/patch
 RELEASE_RESULTS  = $(ORFS_WORK)/results/asap7/$(TOP)/patch_eco
 RELEASE_ODB      = $(RELEASE_RESULTS)/6_final.odb
 BASE_DEF        := $(FINAL_DIR)/$(TOP).def
+BASE_ODB         = $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.odb
 BASE_DIGEST     := eco/base.md5
 
-# Make in the release's own source copy, or on its final folder, must not remake the
-# release databases, which only the rules here build.
+# A second make writes the final folder of the release with the rules of tools.mk. The
+# release databases are up to date by then, and -o keeps that make from rebuilding them
+# on a date alone. Its own sub-makes do not inherit -o, so the release's ECO digest is
+# kept as that make's rules expect (TIMING ECO below).
 RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_ODB) -o $(RELEASE_RESULTS)/6_1_fill.odb \
   FINAL_DIR=$(RELEASE_FINAL) FINAL_ODB=$(RELEASE_ODB) ECO_RESULTS=$(RELEASE_RESULTS) CHECKS_OUT=$(RELEASE_DIR)/checks
 
@@ -68,7 +71,7 @@ $(PATCH_DIR)/cones.tsv: $(RELEASE_SYNTH) eco/cones.py eco/registers.txt
 $(PATCH_DIR)/inputs.md5: $(PATCH_DIR)/cones.tsv always
 	$(call write_digest,$(PATCH_DIR)/cones.tsv eco/patch.tcl eco/spares.tcl)
 
-$(PATCH_RESULTS)/6_1_fill.odb: $(FINAL_ODB) $(PATCH_DIR)/inputs.md5
+$(PATCH_RESULTS)/6_1_fill.odb: $(BASE_ODB) $(PATCH_DIR)/inputs.md5
 	rm -rf $(PATCH_RESULTS) && mkdir -p $(PATCH_RESULTS)
 	$(ORFS) FLOW_VARIANT=patch run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl ECO_SOURCE=../eco/6_final \
 	  PATCH_CONES=$(abspath $(PATCH_DIR))/cones.tsv PATCH_REPORT=$(abspath $(PATCH_DIR))/patch.rpt PATCH_PREFIX=eco11 \
@@ -79,8 +82,16 @@ $(PATCH_RESULTS)/6_1_fill.odb: $(FINAL_ODB) $(PATCH_DIR)/inputs.md5
 patch: $(PATCH_RESULTS)/6_1_fill.odb
 
 # TIMING ECO
-$(RELEASE_RESULTS)/6_1_fill.odb: $(PATCH_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco.md5
-	rm -rf $(RELEASE_RESULTS) $(RELEASE_FINAL) && mkdir -p $(RELEASE_RESULTS)
+# The digest is written as tools.mk writes the base's, because the second make below
+# reaches this folder through that rule. The folder itself is never removed, so that
+# the digest keeps its date and the second make finds the ECO up to date.
+$(RELEASE_RESULTS)/eco.md5: always
+	@mkdir -p $(dir $@)
+	@{ md5sum flow/eco.tcl flow/modes.tcl; echo "hold margin $(ECO_HOLD_MARGIN), setup margin $(ECO_SETUP_MARGIN)"; } > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE_RESULTS)/6_1_fill.odb: $(PATCH_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/eco.md5
+	rm -rf $(RELEASE_FINAL) && rm -f $(RELEASE_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=patch_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=../patch/6_1_fill \
 	  ECO_REPORT=$(RELEASE_RESULTS)/eco.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  > $(RELEASE_RESULTS)/eco.log 2>&1 || { tail -20 $(RELEASE_RESULTS)/eco.log; exit 1; }
