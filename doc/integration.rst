@@ -103,7 +103,7 @@ one scan clock reaches all three trees together. Port registers stay within 30 p
 mean. The timing models carry each tree's delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on its clock pin.
 
-.. list-table:: Clock arrivals of signoff-3 (ps)
+.. list-table:: Clock arrivals of signoff-4, release 1.1 (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -120,21 +120,27 @@ on its clock pin.
      - 136.9
      - 140.9
    * - farthest port register from the mean, SS
-     - 5.6
-     - 1.7
+     - 5.7
+     - 1.8
      - 0.8
    * - flops, SS with derate, lowest to highest
-     - 242.2 to 258.3
-     - 254.7 to 260.2
-     - 260.6 to 262.4
+     - 242.2 to 258.4
+     - 254.6 to 260.2
+     - 260.7 to 262.4
    * - memory clock pins, SS with derate
-     - 172.4 to 200.8
+     - 172.5 to 200.9
      - 260.6 to 264.6
      -
 
 The first three rows come from sign-off's clock check. The last two come from the clock check of
-``make checks``, which reads late arrivals with the constraints' derates, so they lie above the
-sign-off means. Their latest sink, at 258.3 ps, is within the 350 ps.
+``make release-checks``, which reads late arrivals with the constraints' derates, so they lie above
+the sign-off means. Their latest sink, at 258.4 ps, is within the 350 ps. Release 1.0 (signoff-3)
+read the same to within 0.1 ps.
+
+Sign-off's clock check also gives the slew at the clock pins. In signoff-4 the worst is 33.4 ps at
+TT, at ``g_pair[1].u_chain_walker.g_line[1].stored[157]``, against its limit of 60 ps, with none of
+the 13,198 clock pins over it in either mode. The spare flops' clock pins are tied low and carry no
+clock.
 
 Resets
 ------

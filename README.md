@@ -7,53 +7,88 @@ returns the elements densely packed and in index order. It is one flat ASAP7 blo
 memory clock (mclk), with a 1.2 GHz fabric clock (fclk) and a 100 MHz register clock (rclk), ten
 SRAM macros, and an L-shaped outline around the controller's command scheduler.
 
-![Routed layout](runs/final_layout.png)
+![Routed layout of release 1.1](runs/final_layout.png)
 
-The block is **signed off**: run signoff-3, a clean build of commit 93eeba4 by `make signoff`, gave
-SIGNOFF PASS, and the project's own checks, the four-state reset check and the runs at three
-miss-queue depths passed in the same run.
+Release 1.1 is **signed off**: run signoff-4, a clean build of commit f650655 by `make signoff`, gave
+SIGNOFF PASS with the layout, pins, outline, placement and clock tree frozen against release 1.0,
+and the project's own checks, the four-state reset check and the runs at three miss-queue depths
+passed in the same run. Release 1.0 (commit 93eeba4, run signoff-3) is the base it was built on.
+
+## Release 1.1
+
+Release 1.1 adds a read-only bit, `STATUS[6]` `idle`, that is 1 when the engine holds no accepted
+work and is not flushing, and changes `ID` to `32'h5347_0002`. A host could only infer an idle engine
+from the counters, which say nothing about beats still in the reorder buffer (Gather engine
+interface, section STATUS.idle). idle is formed from registers that release 1.0 already has, so the
+change needs no new register and no new crossing.
+
+The change was made as an ECO on release 1.0's routed database, not by a new layout. The RTL and
+testbench change is `eco/release-1.1.patch`, which make applies to a copy of the sources. The
+patched RTL is synthesized, and `eco/patch.tcl` copies the new netlist's cones of the three changed
+read-data registers into the routed base, removes the 18 gates that the change leaves dead, places
+the new cells in free sites beside their loads with every release 1.0 cell locked, and routes the
+nets that changed, where the router also moved some neighbouring wires. The same step spreads 605 spare cells in 55 tied groups over the L, about 1%
+of the standard cells, for later metal-only changes (Gather engine integration notes, section Spare
+cells). The timing ECO of release 1.0 then runs on the result unchanged. `runs/eco-1.1.rst` records
+what the patch did and how each clock's worst paths moved.
+
+| figure | release 1.0 (signoff-3, 93eeba4) | release 1.1 (signoff-4, f650655) |
+|---|---|---|
+| setup slack, func SS / TT / FF | +44.2 / +175.0 / +222.8 ps | +44.2 / +175.0 / +222.7 ps |
+| hold slack, func SS / TT / FF | +17.0 / +14.8 / +6.7 ps | +17.1 / +14.9 / +6.8 ps |
+| hold slack, shift SS / TT / FF | +17.0 / +10.9 / +3.7 ps | +17.1 / +10.8 / +3.3 ps |
+| static drop, VDD / VSS | 1.80% / 1.82% | 1.80% / 1.82% |
+| hold buffers, share of standard-cell area | 1.87% (2,123) | 1.85% (the same 2,123) |
+| SLVT cells | 2.05% | 2.06% |
+| cells placed, standard-cell area | 58,582, 9,312.0 um2 | 59,431 (867 added, 18 removed), 9,396.5 um2 |
+| utilization of the L, routed | 55.1% | 55.4% |
+| power at the workload, TT | 95.1 mW | 95.2 mW |
+| clock slew at the clock pins, TT | 33.4 ps | 33.4 ps |
+| sustained elements per 1000 cycles | 656 | 697 |
+| coverage, lines / branches | 99.1% / 99.0% | 99.1% / 99.0% |
+| mutants caught, all / control | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 |
+
+Timing figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
+The worst setup path at SS is still release 1.0's, from a bank pipeline to a chain walker, at
++44.2 ps. The new idle path, from a walker's busy flag to the register file's read data, reads
++45.0 ps. Shift-mode hold at FF, the thinnest margin in both releases, went from +3.7 to +3.3 ps on
+the same register port input. The sustained rate moved because the testbench's random lists changed
+with its new reads, not because the design did.
 
 ## Targets and results
 
-All figures come from run signoff-3: a clean checkout of commit 93eeba4, built and checked by
-`make signoff` (record in `runs/signoff-3.rst`). Timing figures rest on the memories'
-typical-only views with a 10% derate, so they are estimates.
+The limits are the specification's (`signoff/gather_engine.limits.toml`); the figures are release
+1.1's, from signoff-4.
 
 | target (specification) | limit | measured |
 |---|---|---|
-| setup, func mode, SS / TT / FF | no negative slack | +44.2 / +175.0 / +222.8 ps |
-| hold, func mode, SS / TT / FF | no negative slack | +17.0 / +14.8 / +6.7 ps |
-| hold, shift mode, SS / TT / FF | no negative slack | +17.0 / +10.9 / +3.7 ps |
+| setup, func mode, SS / TT / FF | no negative slack | +44.2 / +175.0 / +222.7 ps |
+| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps |
+| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps |
 | port budgets (memory 400/400, fabric 420/380, register 5000/4500 ps) | met from the mean clock arrival | met (sdc and slack checks pass in both modes) |
-| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.3 ps at the flops, 172.4 to 200.8 ps at the memories |
+| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories |
 | skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group |
-| clock offsets, achieved against intent at SS | within 25 ps | -18.6 to +9.8 ps at all 18 memory clock pins (table in `doc/offsets.rst`) |
-| hold buffers, share of standard-cell area | under 8% | 1.87% (2,123 buffers, 174.1 um2) |
-| SLVT cells | at most 28% | 2.05% (1,199 of 58,582 cells) |
+| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins (table in `doc/offsets.rst`) |
+| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) |
+| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) |
 | static IR drop per rail | at most 3% | 1.80% VDD, 1.82% VSS (12.6 and 12.7 mV, at the reorder memories) |
 | routing layers | M1 to M7 | M1 to M7, routing check passes |
 | router violations, DRC beyond a stock block, LVS | none | 0, 0, clean |
 | die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) |
-| starting utilization of the L | 52% | 51.9% at the floorplan, 55.1% routed |
-| cells | about 50,000 placed | 51,282 after synthesis, 58,582 placed (`MISS_DEPTH` 16) |
+| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed |
+| cells | about 50,000 placed | 51,239 after synthesis of the 1.1 RTL, 59,431 placed (`MISS_DEPTH` 16), of which 660 are spare and tie cells |
 | peak indices in, per 1000 mclk cycles | at least 2000 | 2000 |
 | peak elements out, per 1000 mclk cycles | at least 2000 | 2000 |
-| sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 656 (short of the plan) |
+| sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 697 (short of the plan) |
 | coverage, lines / branches | at least 90% | 99.1% / 99.0% |
 | mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 |
-| power at the workload, TT | reported | 95.1 mW, of which 76.0 mW is the memories' stated power |
-
-The size is given as measured. Synthesis settings alone move the count by a large share, and
-`MISS_DEPTH` is already 16, the smallest accepted depth, so nothing was cut or padded to reach the
-first estimate. The sustained rate is short of the plan's near one element per cycle because walks
-and appends share the single waiter port of each pair, and the bank queues are short of room in most
-cycles (specification, section Throughput).
+| power at the workload, TT | reported | 95.2 mW, of which 76.0 mW is the memories' stated power |
 
 ## Documents
 
 - `doc/specification.rst`: the design, with its floorplan, clocking, sizes and margins
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
-- `doc/integration.rst`: the hand-off views and the chip team's duties
+- `doc/integration.rst`: the hand-off views, the spare cells and the chip team's duties
 - `doc/offsets.rst`: every intended clock offset with its measured arrival and its cost (generated)
 - `doc/design_review.rst`: review findings, their fixes and the runs that cover them
 - `doc/models.rst`: the protocol models of the bank pipeline and the message flow
@@ -65,18 +100,26 @@ The project needs the `signoff` command (version 1.6d), whose whole run is the s
 team's own synthesis, layout, simulation and equivalence tools, listed with their versions and
 steps in `tools/README.rst`. It also uses OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform (`FLOW_HOME`), Yosys, Verilator, KLayout with its Python module (`PYTHON_EXE`), Python 3
-with NumPy and, for `make model` only, the Debian package rumur.
+with NumPy, `patch` and, for `make model` only, the Debian package rumur.
 
 ## Building
 
+Each release is built from a clean checkout. Release 1.0 is the committed sources as they are:
+`make final` builds its routed database under `build/gather_engine/final/`, and at commit 93eeba4
+`make signoff` signs it off, as in signoff-3. In later commits the same sources stay release 1.0
+and serve as the base stage of release 1.1, whose DEF `make base-check` holds to signoff-3's
+digest (`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`.
+
 | command | what it does |
 |---|---|
-| `make` | synthesis, layout to GDS, the ECO stage and the hand-off views (GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes) under `build/gather_engine/final/` |
-| `make signoff` | the above, then the whole sign-off run, the project's own checks (`make checks`, including the views), the four-state reset check (`make xcheck`) and the testbench at miss-queue depths 16, 32 and 40 (`make depths`); fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
-| `make eco` | the ECO stage alone, on the routed database |
-| `make offset-table RUN=NAME` | writes `doc/offsets.rst` from the final database |
+| `make` | release 1.0's database and views, then release 1.1: the patched sources, their synthesis, the patch, the timing ECO and the hand-off views (GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes, spare list) under `build/release-1.1/final/` |
+| `make signoff` | the above, then the base digest check, the whole sign-off run of release 1.1 (`signoff/gather_engine_eco.toml`), the project's own checks on its layout (`make release-checks`, including the views), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on its sources, and the worst-path comparison with the base; fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
+| `make signoff-1.0` | the release 1.0 sign-off run of `signoff/gather_engine.toml` with its own checks, on the base |
+| `make patch`, `make release-eco` | the functional patch alone, or with the timing ECO after it |
+| `make release-paths` | the worst paths of each clock and mode, base against release 1.1 |
+| `make release-offset-table RUN=NAME` | writes `doc/offsets.rst` from the release 1.1 database |
 | `make model` | the two protocol models (outside CI) |
-| `make bench` | the testbench's twelve runs through sign-off |
+| `make bench` | the testbench's twelve runs on the release 1.1 sources through sign-off |
 | `bash .ci/run` | the landing checks; this is the test command |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes,
@@ -84,45 +127,57 @@ not their dates.
 
 ## Landing checks
 
-`.ci/run` runs sign-off on the RTL (lock, design, bench, coverage and mutants), the flow through
-global placement with its checks for unconstrained endpoints, constraints that match nothing,
-illegal macros and open supply pins, the equivalence proof of the placed netlist against the RTL,
-the early sign-off run on the placed DEF, and the floorplan and scan target check with its expected
-failure on a broken copy. It ends with a line `ci: N passed, N failed`. At commit 93eeba4 it gave
-5 passed, 0 failed.
+`.ci/run` runs sign-off on the release 1.1 RTL (lock, design, bench, coverage and mutants), proves
+the release 1.1 synthesis equal to its RTL and draws the patch cones from it, and on the base runs
+the flow through global placement with its checks for unconstrained endpoints, constraints that match
+nothing, illegal macros and open supply pins, the equivalence proof of the placed netlist against the
+RTL, the early sign-off run on the placed DEF, and the floorplan and scan target check with its
+expected failure on a broken copy. It ends with a line `ci: N passed, N failed`. At commit b59e589, whose release rules and sources match f650655 in all that CI runs, it gave 6 passed, 0 failed in 26 minutes on a loaded machine.
 
 ## Status
 
-Closed, each in signoff-3: setup and hold in both modes at every corner, the port budgets, the
-layout checks (placement, grid, memories, routing, DRC, LVS, power, static drop, clocks), the
-crossings, equivalence, gate-level simulation, the bench with its throughput goals, coverage and
-mutants, and the project's own checks: insertion, skew, offsets, hold-buffer share, SLVT share,
-utilization of the L, scan shift through all eight chains, the hand-off views
-(nothing of the block in the notch, timing models against the routed layout, stand-alone
-constraints), the four-state reset check (`make xcheck`) and the testbench at miss-queue depths 16,
-32 and 40 (`make depths`). The clock-path slew check reports not applicable, because neither
-mode's constraints set a clock-path limit.
+Closed in signoff-4: setup and hold in both modes at every corner, the port budgets, the layout checks
+(placement, grid, memories, routing, DRC, LVS, power, static drop, clocks), the frozen checks against
+the rebuilt release 1.0 (ports, pins, pin order, outline, placement, clock tree), the crossings,
+equivalence of the layout with the release 1.1 netlist and RTL, gate-level simulation, the bench with
+its throughput goals, coverage and mutants, and the project's own checks: insertion, skew, offsets,
+hold-buffer share, SLVT share, utilization of the L, scan shift through all eight chains, the
+hand-off views (nothing of the block in the notch, timing models against the routed layout,
+stand-alone constraints, the spare list), the four-state reset check and the testbench at miss-queue
+depths 16, 32 and 40.
 
-RTL freeze was declared at commit 96cb74d. One change followed it: commit 7d4b81f made the miss
-queue send the oldest entry of a newly opened DRAM group next, as the specification's grouping rule
-requires, where it had sent entry 0 in the cycle after a group change. The testbench's group-order
-rounds in `test=missfull` failed on the queue before it and pass after it. Bench, coverage, mutants
-and equivalence were run again on that RTL.
+The frozen placement and clock-tree checks name their exceptions: the 18 gates of release 1.0's
+read-data cones that the patch leaves dead, and the 55 spare flops, whose clock pins are tied low
+and which the clock-tree check counts as added sinks.
+
+RTL freeze was declared at commit 96cb74d. Two changes followed it. Commit 7d4b81f, in release 1.0,
+made the miss queue send the oldest entry of a newly opened DRAM group next, as the specification's
+grouping rule requires; the testbench's group-order rounds in `test=missfull` failed on the queue
+before it and pass after it. The release 1.1 change is STATUS.idle and ID revision 2 (above), in
+`eco/release-1.1.patch`, because a host had no exact way to see the engine finished. Bench, coverage,
+mutants and equivalence were run again on each.
 
 Open items and weaknesses stand in `signoff/pending`, each with its reason. They are all testbench
-limits (rows `bench-*`). Beyond them:
+limits (rows `bench-*`), two of them new with the idle checks. Beyond them:
 
-- The sustained rate of 656 elements per 1000 cycles is short of the plan (above).
+- idle sees an output beat leave when the drain reads it, so while `fab_out_ready` holds them back up
+  to three beats can still wait with idle at 1. Seeing them would take a new synchronizer, which an
+  ECO without new registers cannot add. The interface says so.
+- The sustained rate is short of the plan's near one element per cycle, because walks and appends
+  share the single waiter port of each pair (specification, section Throughput).
 - The four mutants that survive change no output. The design review gives the argument for each.
-- The placed size is 58,582 cells against the first estimate of 50,000.
+- The placed size is 59,431 cells against the first estimate of 50,000, at the smallest accepted
+  `MISS_DEPTH`.
+- 1,591 endpoints of release 1.0 lost more than 5 ps in release 1.1 by the project's own timing of
+  both layouts, most of them behind a register whose output the new cones read. `runs/eco-1.1.rst`
+  puts each down to its cause, and the least slack left among them is +27.0 ps.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 93eeba4. It contains the RTL and testbench, the constraints of both modes,
-the synthesis, scan, floorplan, grid, placement, clock, routing and ECO scripts, the sign-off
-configuration, and the documents above. `make` builds the routed database, GDS, LEF, Liberty for
-each corner, the netlist with its scan chains, SPEF for each corner and the SDC of both modes from
-that commit. Its clean `make signoff` is run signoff-3 (`runs/signoff-3.rst`, `runs/signoff.csv`),
-which gave SIGNOFF PASS with every own check passing, and the figures in the table above are that
-run's. The listed misses are the testbench limits in `signoff/pending` and the sustained rate, both
-under Status.
+Release 1.0 is commit 93eeba4, signed off by run signoff-3 (`runs/signoff-3.rst`).
+
+Release 1.1 is commit f650655. It contains release 1.0's sources unchanged, the release patch and
+the ECO scripts in `eco/`, the release rules in `tools/release.mk`, and the sign-off configuration
+`signoff/gather_engine_eco.toml` with its frozen table. Its clean `make signoff` is run signoff-4
+(`runs/signoff-4.rst`, `runs/signoff.csv`), which gave SIGNOFF PASS with every own check passing, and
+the release 1.1 figures above are that run's.
