@@ -12,9 +12,10 @@ bench runs of signoff-3, a clean build of commit 93eeba4, whose RTL is unchanged
 assertions in the RTL are compiled into every testbench run and stop the run when they fire. A finding
 that rests on a layout run names the run, and its run record where one exists.
 
-Sign-off's coverage and mutation checks pass. The last mutation run, on RTL 7d4b81f, caught 29 of 30
-mutants over all modules, where 26 are needed, and 17 of 20 in the control logic. The four survivors
-change no output, as the last table shows.
+Sign-off's coverage and mutation checks pass. The mutation runs on RTL 7d4b81f (signoff-3) and on the
+release 1.1 RTL (signoff-4) each caught 29 of 30 mutants over all modules, where 26 are needed, and
+17 of 20 in the control logic. The four survivors are the same in both and change no output, as the
+last table shows.
 
 First review
 ------------

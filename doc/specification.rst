@@ -439,13 +439,15 @@ of both sizes, with returns in random order after 20 to 150 cycles and no back-p
 
 .. list-table:: Workload figures, per 1,000 mclk cycles
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - figure
      - RTL c3c2574
      - RTL 3fd3a6a
      - RTL 7d4b81f (signoff-3)
+     - release 1.1 (signoff-4)
    * - ``peak_indices_per_kcycle``
+     - 2,000
      - 2,000
      - 2,000
      - 2,000
@@ -453,13 +455,18 @@ of both sizes, with returns in random order after 20 to 150 cycles and no back-p
      - 2,000
      - 2,000
      - 2,000
+     - 2,000
    * - ``sustained_elements_per_kcycle``
      - 645
      - 649
      - 656
+     - 697
 
 Each column comes from sign-off's bench runs of that RTL, in which all twelve testbench runs passed.
-The RTL of signoff-3 is unchanged since 7d4b81f, and its sustained phase took 16,176 mclk cycles. Both
+The RTL of signoff-3 is unchanged since 7d4b81f, and its sustained phase took 16,176 mclk cycles.
+Release 1.1 changes no path of the data, but its testbench reads STATUS between the lists, which
+changes the random lists that each seed draws. Its sustained phase took 15,157 cycles, so its rate
+is not a change of the design. Both
 peaks reach the planned two per cycle. The sustained rate, 0.66 elements per cycle in signoff-3, falls
 well short of the one element per cycle that the plan expected. We traced the sustained phase of the
 workload run on RTL 3fd3a6a (seed 1, 16,359 mclk cycles) with counters bound into the bank pipelines,
@@ -1335,3 +1342,34 @@ and 40 all passed. Sign-off's figures are read with extracted parasitics and 5% 
 The worst setup path at SS runs from ``g_bank[0].u_bank_pipeline.chain_valid`` to
 ``g_pair[0].u_chain_walker.remaining[6]``, and the worst hold path at FF from ``reg_wdata[26]`` to
 ``u_register_port.held_wdata[26]`` in shift mode.
+
+Release 1.1 is a functional ECO on the routed database of signoff-3 (Engine idle status). signoff-4,
+a clean build of commit f650655, rebuilt that database from the committed sources, found its DEF
+equal to signoff-3's, copied the new netlist's cones of ``access_rdata`` bits 0, 1 and 6 into it with
+every cell of release 1.0 in place, added the spare cells, and ran the timing ECO, which found
+nothing to mend. Sign-off then gave SIGNOFF PASS with the frozen checks passing.
+
+.. list-table:: Routed figures of signoff-4, release 1.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - cells after the patch
+     - 59,431: 867 added (164 copied gates, 43 taps, 605 spare cells and 55 ties), 18 removed
+   * - worst setup slack, func SS / TT / FF
+     - +44.2 / +175.0 / +222.7 ps
+   * - worst hold slack, func SS / TT / FF
+     - +17.1 / +14.9 / +6.8 ps
+   * - worst hold slack, shift SS / TT / FF
+     - +17.1 / +10.8 / +3.3 ps
+   * - hold buffers, SLVT cells
+     - 1.85% of standard-cell area, 2.06% of cells
+   * - static drop, VDD / VSS
+     - 1.80% / 1.82%
+   * - power at the workload
+     - 95.2 mW, of which 76.0 mW is the memories'
+
+The worst setup path at SS is release 1.0's, unchanged, and the new idle path from
+``g_pair[0].u_chain_walker.line_busy[1]`` to ``u_register_file.access_rdata[6]`` follows at +45.0 ps.
+``runs/eco-1.1.rst`` gives what the patch did and how every clock's worst paths moved.
