@@ -132,7 +132,9 @@ the release 1.1 synthesis equal to its RTL and draws the patch cones from it, an
 the flow through global placement with its checks for unconstrained endpoints, constraints that match
 nothing, illegal macros and open supply pins, the equivalence proof of the placed netlist against the
 RTL, the early sign-off run on the placed DEF, and the floorplan and scan target check with its
-expected failure on a broken copy. It ends with a line `ci: N passed, N failed`. At commit b59e589, whose release rules and sources match f650655 in all that CI runs, it gave 6 passed, 0 failed in 26 minutes on a loaded machine.
+expected failure on a broken copy. It ends with a line `ci: N passed, N failed`. At commit f8d41b1 it gave 6 passed, 0 failed in 25 minutes, above the 20 minutes that CI aims
+at: the RTL step alone took 22 minutes, most of it the simulator's build of the larger testbench for
+the bench, coverage and mutant runs.
 
 ## Status
 
