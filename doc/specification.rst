@@ -1373,3 +1373,57 @@ nothing to mend. Sign-off then gave SIGNOFF PASS with the frozen checks passing.
 The worst setup path at SS is release 1.0's, unchanged, and the new idle path from
 ``g_pair[0].u_chain_walker.line_busy[1]`` to ``u_register_file.access_rdata[6]`` follows at +45.0 ps.
 ``runs/eco-1.1.rst`` gives what the patch did and how every clock's worst paths moved.
+
+Speed grade DDR5-8800
+---------------------
+
+The derivative ``gather_engine_8800`` serves DDR5-8800 channels. It is the release 1.1 function in the
+same L, with the same pins, macros, offset groups and scan chains, at a faster memory clock. mclk
+runs at a quarter of the DDR5-8800 clock, 1,100 MHz, while fclk, rclk and the scan clock keep their
+periods. The controller keeps its 40% share of the memory clock's period on each side of the memory
+ports, and the memories' power for the static drop scales with their clock. Every other target is the
+DDR5-8000 part's. The grade's targets are these, and its limits file holds them for sign-off.
+
+.. list-table:: Targets of the speed grade
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - DDR5-8000 part
+     - DDR5-8800 grade
+   * - mclk
+     - 1,000 MHz (1.0 ns)
+     - 1,100 MHz (0.909 ns)
+   * - fclk, rclk, scan clock
+     - 1,200 / 100 / 100 MHz
+     - unchanged
+   * - setup uncertainty of mclk, fclk, rclk; hold uncertainty
+     - 30, 25, 300 ps; 8 ps
+     - unchanged
+   * - ``mem_*`` input and output delay
+     - 400 / 400 ps
+     - 364 / 364 ps
+   * - ``fab_*`` and ``reg_*`` input and output delay
+     - 420 / 380 ps, 5.0 / 4.5 ns
+     - unchanged
+   * - memory power for the static drop, two-port / single-port
+     - 2.5 / 2.0 mW
+     - 2.75 / 2.2 mW
+   * - outline, pins, routing layers, static drop, hold-buffer share, SLVT share, insertion, skew,
+       offsets
+     - as in the sections above
+     - unchanged; ports, pins, pin order and outline as in release 1.1
+   * - peak indices and elements per 1,000 mclk cycles
+     - 2,000 / 2,000
+     - 2,000 / 2,000, per 1,000 cycles of the faster mclk
+
+Each single-cycle loop keeps 909 - 30 - 240 - 55 = 584 ps at SS, or 556 ps for logic and wire after
+the 5% derate, 87 ps less than at 1.0 GHz (section Single-cycle loops). The memory ports keep
+909 - 364 - 30 = 515 ps inside, 55 ps less than the 570 ps of section Budgets, and the fabric and
+register ports keep theirs. Both loops stay at one cycle and the cycle behaviour at the ports does not
+change.
+
+The peak goals now rest on a fabric only 9% faster than mclk. An index beat carries two indices, so
+the index port offers 2.4 indices per ns against the 2.2 per ns that dispatch takes at its peak, and the
+output port passes one 16-byte beat per fclk cycle against at most one beat per mclk cycle from the
+drain.
