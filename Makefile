@@ -20,6 +20,7 @@ include tools/views.mk
 include tools/xcheck.mk
 include tools/depths.mk
 include tools/release.mk
+include tools/idle.mk
 
 model:
 	$(MAKE) -C model all

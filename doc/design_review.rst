@@ -247,11 +247,12 @@ of the tables above.
        ``fab_out_ready`` are not seen. Seeing them would take a new synchronizer.
      - every testbench run through its status model, which judges each STATUS read; the index and
        last-beat sweeps in test=smoke, the directed reads in test=contexts and test=window, and the
-       reset rounds of test=mreset, test=freset and test=resets_min. Ten broken RTL copies failed a run
-       in the simulator: the 1.0 RTL, idle on bit 7, five copies each without one or two of idle's
-       terms, idle also gated by INDEX_COUNT = 0, a flush without its table clear, and idle held at 0
-       after a flush. A copy without the FIFO-empty term alone passes, since the beat register covers
-       all but one mclk cycle. The limits of these checks are the pending rows
+       reset rounds of test=mreset, test=freset and test=resets_min. Ten broken RTL copies fail a run
+       in the simulator (``make idle-copies``, one patch each in tests/cases): the 1.0 RTL, idle on
+       bit 7, five copies each without one or two of idle's terms, idle also gated by INDEX_COUNT = 0,
+       a flush without its table clear, and idle held at 0 after a flush in traffic. A copy without
+       the FIFO-empty term alone passes, since the beat register covers all but one mclk cycle, and
+       the target lists it as a known miss. The limits of these checks are the pending rows
        bench-idle-bounds and bench-idle-resets. The hash-stage and core terms are implied by the
        window term outside a flush, and idle is held at 0 during one, so leaving either out changes
        no output and no test can catch it.

@@ -118,6 +118,7 @@ digest (`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`.
 | `make patch`, `make release-eco` | the functional patch alone, or with the timing ECO after it |
 | `make release-paths` | the worst paths of each clock and mode, base against release 1.1 |
 | `make release-offset-table RUN=NAME` | writes `doc/offsets.rst` from the release 1.1 database |
+| `make idle-copies` | the testbench's twelve runs in the simulator on each broken copy of the release 1.1 RTL in `tests/cases` and on the unbroken one, with each copy's first failing run; `PERIOD_NS`, `FCLK_PERIOD_NS` and `RCLK_PERIOD_NS` set the clock periods of every run |
 | `make model` | the two protocol models (outside CI) |
 | `make bench` | the testbench's twelve runs on the release 1.1 sources through sign-off |
 | `bash .ci/run` | the landing checks; this is the test command |
