@@ -65,5 +65,17 @@ ci-floorplan: check-floorplan check-floorplan-bad
 
 ci-release: release-equiv $(PATCH_DIR)/cones.tsv
 
+# SPARE GROUPS
+# A picture of release 1.1's spare groups over the L, written beside its spare list.
+SPARE_PICTURE := $(RELEASE_FINAL)/spares.png
+
+.PHONY: spare-picture
+
+spare-picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(RELEASE_FINAL)/spares.tsv $(RELEASE_FINAL)/$(TOP).def eco/spare_picture.py
+	$(KLAYOUT_PYTHON) eco/spare_picture.py --def $(RELEASE_FINAL)/$(TOP).def --list $(RELEASE_FINAL)/spares.tsv \
+	  --lef $(KIT_LEFS) --output $@ || { rm -f $@; exit 1; }
+
 clean:
 	rm -rf $(BUILD)/*

@@ -383,6 +383,10 @@ to the least crowded spot within 10 um of its point, to keep it off dense wiring
 unit's instance name) and its lower-left corner in um. ``make check-views`` holds the list to the
 DEF.
 
+The picture ``runs/spare_groups.png`` shows every group by its number over the L, coloured by the unit
+it was placed for, and was drawn by ``make spare-picture``, which writes it beside the list as
+``final/spares.png``, from a build of commit f650655, the sources of signoff-4.
+
 Clock offsets
 -------------
 

@@ -112,7 +112,7 @@ digest (`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`.
 
 | command | what it does |
 |---|---|
-| `make` | release 1.0's database and views, then release 1.1: the patched sources, their synthesis, the patch, the timing ECO and the hand-off views (GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes, spare list) under `build/release-1.1/final/` |
+| `make` | release 1.0's database and views, then release 1.1: the patched sources, their synthesis, the patch, the timing ECO and the hand-off views (GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes, spare list and its picture) under `build/release-1.1/final/` |
 | `make signoff` | the above, then the base digest check, the whole sign-off run of release 1.1 (`signoff/gather_engine_eco.toml`), the project's own checks on its layout (`make release-checks`, including the views), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on its sources, and the worst-path comparison with the base; fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
 | `make signoff-1.0` | the release 1.0 sign-off run of `signoff/gather_engine.toml` with its own checks, on the base |
 | `make patch`, `make release-eco` | the functional patch alone, or with the timing ECO after it |
