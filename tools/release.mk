@@ -111,6 +111,7 @@ release-final: $(RELEASE_ODB)
 
 release-views: release-final
 	$(RELEASE_MAKE) views
+	$(MAKE) --no-print-directory spare-picture
 
 # The measured offset table of doc/offsets.rst, from the 1.1 database, for the run named by RUN.
 release-offset-table: release-final
