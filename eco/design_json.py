@@ -3,7 +3,8 @@
 
 With --limits, the clocks take the periods of that limits file, and every bench run is
 given the period of each clock after the first as +PORT_period_ns (sign-off adds the
-first clock's as +period_ns).
+first clock's as +period_ns). --flow-config and --sdc give a derivative's layout settings
+and constraints in place of the design's.
 """
 import argparse
 import json
@@ -13,6 +14,8 @@ import tomllib
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
 parser.add_argument("--limits", help="limits file whose functional clocks set the periods")
+parser.add_argument("--flow-config", help="layout settings of a derivative, in place of the design's")
+parser.add_argument("--sdc", nargs="+", help="constraints of a derivative, in place of the design's")
 args = parser.parse_args()
 
 folder = args.folder.rstrip("/")
@@ -44,6 +47,12 @@ if args.limits:
         clock["target_ns"] = periods[clock["port"]]
     settings = " ".join(f"+{clock['port']}_period_ns={clock['period_ns']}" for clock in design["clocks"][1:])
     bench["plusargs"] = [f"{entry} {settings}" for entry in bench["plusargs"]]
+
+# LAYOUT
+if args.flow_config:
+    design["flow"]["config"] = args.flow_config
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 
 json.dump(design, sys.stdout, indent=2)
 sys.stdout.write("\n")
