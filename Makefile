@@ -21,6 +21,7 @@ include tools/xcheck.mk
 include tools/depths.mk
 include tools/release.mk
 include tools/idle.mk
+include tools/grade.mk
 
 model:
 	$(MAKE) -C model all

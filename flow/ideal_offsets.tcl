@@ -1,0 +1,21 @@
+# IDEAL CLOCK OFFSETS
+# Until a tree is built, each memory clock pin of an offset group takes its group's
+# intended offset as ideal latency, against 0 at the flops, so that the paths into
+# and out of the groups are timed as the tree will clock them.
+set offset_pins 0
+set stream [open $::env(PROJECT_DIR)/flow/clock_offsets.csv]
+foreach line [lrange [split [read $stream] \n] 1 end] {
+  if {$line eq ""} continue
+  lassign [split $line ,] group pattern pin offset
+  set pattern [string map [list "\[" "\\\[" "\]" "\\\]"] $pattern]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![[$inst getMaster] isBlock] || ![string match $pattern $name]} continue
+    if {[$inst findITerm $pin] eq "NULL"} continue
+    set_clock_latency $offset [get_pins "[$inst getName]/$pin"]
+    incr offset_pins
+  }
+}
+close $stream
+if {$offset_pins != 18} { utl::error FLW 762 "$offset_pins memory clock pins match the offset table, not 18" }
+utl::info FLW 763 "$offset_pins memory clock pins take their intended offsets as ideal latency"
