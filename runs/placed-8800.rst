@@ -3,7 +3,7 @@ placed-8800: the DDR5-8800 grade through global routing
 
 The DDR5-8800 grade, ``gather_engine_8800``, is the release 1.1 RTL with mclk at 909 ps and
 364 ps memory port budgets, in release 1.0's L with its pins, memory places and scan. Run
-placed-8800 at commit d988810 took it through synthesis, floorplan, global placement, scan
+placed-8800 at commit 82aa853 took it through synthesis, floorplan, global placement, scan
 stitching, placement repair and global routing, to see how far it is from closure. No clock
 tree was built, so the clocks are ideal, and each memory clock pin of an offset group takes its
 group's intended offset from ``flow/clock_offsets.csv`` (-60 ps for both arms and the reorder
@@ -23,7 +23,9 @@ Settings
   density 0.64, timing- and routability-driven placement, layers M2 to M7.
 - Global routing: the placed database, clocks routed as single nets on M4 to M7, no repair.
 - ``make grade-synth grade-floorplan grade-place grade-route grade-timing grade-repair
-  grade-checks grade-checks-bad grade-picture grade-early``, about 4 minutes in all.
+  grade-checks grade-checks-bad grade-picture grade-early``, about 4 minutes in all. A second
+  build of commit fde7b96 from release 1.0's and 1.1's databases gave every DEF, timing,
+  class and repair table of this record byte for byte.
 
 The floorplan and the routed database have release 1.0's die, all 2,119 rows, all 873 pins and
 all ten memory places exactly (``checks/same_floorplan.py`` against the release 1.0 DEF, seen
