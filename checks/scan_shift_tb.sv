@@ -5,7 +5,6 @@ module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam int EXTRA_BITS = 256;  // compared bits beyond the longest chain's fill
-  localparam time HALF_PERIOD = 5ns;  // scan clock at 100 MHz
 
   logic scan_clock = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -33,6 +32,7 @@ module scan_shift_tb;
   int first_mismatch [CHAINS];
   int report;
   string report_path;
+  real scan_period_ns = 10.0;  // 100 MHz unless +scan_period_ns gives another
 
   // CHAINS FROM THE NETLIST TRACE
   initial begin
@@ -41,6 +41,7 @@ module scan_shift_tb;
     logic [31:0] lfsr [CHAINS];
 
     if (!$value$plusargs("report=%s", report_path)) report_path = "/dev/stdout";
+    void'($value$plusargs("scan_period_ns=%f", scan_period_ns));
     report = $fopen(report_path, "a");
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
@@ -63,8 +64,8 @@ module scan_shift_tb;
         pattern[c].push_back(lfsr[c][0]);
         scan_in[c] = lfsr[c][0];
       end
-      #HALF_PERIOD scan_clock = 1'b1;
-      #HALF_PERIOD scan_clock = 1'b0;
+      #(scan_period_ns / 2.0) scan_clock = 1'b1;
+      #(scan_period_ns / 2.0) scan_clock = 1'b0;
       for (int c = 0; c < CHAINS; c++) begin
         if (m >= length[c] - 1) begin
           compared[c]++;

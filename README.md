@@ -23,12 +23,15 @@ interface, section STATUS.idle). idle is formed from registers that release 1.0 
 change needs no new register and no new crossing.
 
 The change was made as an ECO on release 1.0's routed database, not by a new layout. The RTL and
-testbench change is `eco/release-1.1.patch`, which make applies to a copy of the sources. The
-patched RTL is synthesized, and `eco/patch.tcl` copies the new netlist's cones of the three changed
-read-data registers into the routed base, removes the 18 gates that the change leaves dead, places
-the new cells in free sites beside their loads with every release 1.0 cell locked, and routes the
-nets that changed, where the router also moved some neighbouring wires. The same step spreads 605 spare cells in 55 tied groups over the L, about 1%
-of the standard cells, for later metal-only changes (Gather engine integration notes, section Spare
+testbench change is `eco/release-1.1.patch`, which make applies to a copy of the sources. A second
+testbench patch, `eco/bench-periods.patch`, follows it, so that every run takes the period of each
+clock from its settings and derives its bounds from them. At the nominal periods every run's log is
+unchanged (`runs/bench-periods.rst`). The patched RTL is synthesized, and `eco/patch.tcl` copies the
+new netlist's cones of the three changed read-data registers into the routed base, removes the 18
+gates that the change leaves dead, places the new cells in free sites beside their loads with every
+release 1.0 cell locked, and routes the nets that changed, where the router also moved some
+neighbouring wires. The same step spreads 605 spare cells in 55 tied groups over the L, about 1% of
+the standard cells, for later metal-only changes (Gather engine integration notes, section Spare
 cells). The timing ECO of release 1.0 then runs on the result unchanged. `runs/eco-1.1.rst` records
 what the patch did and how each clock's worst paths moved.
 
