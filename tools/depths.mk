@@ -10,7 +10,10 @@ DEPTHS_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('
 DEPTHS_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 DEPTHS_INC   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['inc']))")
 DEPTHS_ARGS  := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
-DEPTHS_CLOCK := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+DEPTHS_DESIGN_PERIODS := $(shell python3 -c "import json; periods = {clock['port']: clock['period_ns'] for clock in json.load(open('design.json'))['clocks']}; print(periods['mclk'], periods['fclk'], periods['rclk'])")
+DEPTHS_MCLK_NS ?= $(word 1,$(DEPTHS_DESIGN_PERIODS))
+DEPTHS_FCLK_NS ?= $(word 2,$(DEPTHS_DESIGN_PERIODS))
+DEPTHS_RCLK_NS ?= $(word 3,$(DEPTHS_DESIGN_PERIODS))
 DEPTHS_RUNS  ?= $(patsubst +test=%,%,$(DEPTHS_ARGS))
 DEPTHS_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
                   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
@@ -23,6 +26,8 @@ DEPTHS_SIM = timeout 900 $(POPPY) sim --top gather_engine_tb --top depth_overrid
 
 # A run passes when its log shows the depth built, the run's own name and BENCH PASS as its
 # last line, and the simulator exits 0. Every run goes ahead, and the table is judged at the end.
+# A testbench that does not take the clock periods runs at its own, so a run at periods other
+# than the design file's must also print them.
 depths:
 	test -n "$(strip $(DEPTHS))" && test -n "$(strip $(DEPTHS_RUNS))"
 	test -z "$(filter-out +test=%,$(DEPTHS_ARGS))" || { echo "bench run not given as +test=NAME: $(filter-out +test=%,$(DEPTHS_ARGS))"; exit 1; }
@@ -46,14 +51,17 @@ depths:
 
 $(DEPTHS_DIR)/%.result:
 	start=$$(date +%s%N); \
-	$(DEPTHS_SIM) -f $(DEPTHS_DIR)/files.f $(DEPTHS_DIR)/$(*D)/depth_override.sv +test=$(*F) +period_ns=$(DEPTHS_CLOCK) \
-	  > $(DEPTHS_DIR)/$*.log 2>&1; \
+	$(DEPTHS_SIM) -f $(DEPTHS_DIR)/files.f $(DEPTHS_DIR)/$(*D)/depth_override.sv +test=$(*F) +period_ns=$(DEPTHS_MCLK_NS) \
+	  +fclk_period_ns=$(DEPTHS_FCLK_NS) +rclk_period_ns=$(DEPTHS_RCLK_NS) > $(DEPTHS_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	log=$(DEPTHS_DIR)/$*.log; \
 	last=$$(tail -1 $$log); \
+	periods=$$(printf 'periods mclk %.4f fclk %.4f rclk %.4f ns' $(DEPTHS_MCLK_NS) $(DEPTHS_FCLK_NS) $(DEPTHS_RCLK_NS)); \
 	if ! grep -qx "DEPTHS miss queue depth $(*D)" $$log; then verdict="FAIL depth $(*D) not built, exit $$status: $$last"; \
 	elif ! grep -q "^test $(*F) seed " $$log; then verdict="FAIL run $(*F) missing from its log"; \
+	elif [ "$(DEPTHS_MCLK_NS) $(DEPTHS_FCLK_NS) $(DEPTHS_RCLK_NS)" != "$(DEPTHS_DESIGN_PERIODS)" ] && \
+	     ! grep -qx "$$periods" $$log; then verdict="FAIL not run at $$periods"; \
 	elif grep -q "^BENCH FAIL" $$log; then verdict="FAIL $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 12-)"; \
 	elif [ "$$last" != "BENCH PASS" ]; then verdict="FAIL last line not parsed: $$last"; \
 	elif [ $$status -ne 0 ]; then verdict="FAIL simulator exit $$status"; \

@@ -1,14 +1,15 @@
 # RELEASE 1.1
 # Release 1.0's routed database, built by the rules above from the committed sources,
 # is the base. The 1.1 RTL and testbench are eco/release-1.1.patch, applied to a copy
-# of the sources. The copied cones of the changed registers and the spare cells go
-# into the base by eco/patch.tcl in flow variant patch, the timing ECO of
-# flow/eco.tcl follows in variant patch_eco, and the hand-off views of 1.1 are
-# written from that by the rules above, pointed at build/release-1.1/final.
+# of the sources, and eco/bench-periods.patch follows it, so that the testbench runs at
+# the clock periods that each run is given. The copied cones of the changed registers
+# and the spare cells go into the base by eco/patch.tcl in flow variant patch, the
+# timing ECO of flow/eco.tcl follows in variant patch_eco, and the hand-off views of
+# 1.1 are written from that by the rules above, pointed at build/release-1.1/final.
 RELEASE         := release-1.1
 RELEASE_DIR     := $(BUILD)/$(RELEASE)
 RELEASE_SRC     := $(RELEASE_DIR)/src
-RELEASE_PATCH   := eco/$(RELEASE).patch
+RELEASE_PATCHES := eco/$(RELEASE).patch eco/bench-periods.patch
 RELEASE_FOLDERS := rtl tb tests macros model tools checks flow constraints signoff
 RELEASE_RTL     := $(addprefix $(RELEASE_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 RELEASE_SYNTH   := $(RELEASE_DIR)/synth/$(TOP).v
@@ -34,14 +35,14 @@ RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_ODB) -o $(RELEASE_RESUL
 # SOURCES
 $(RELEASE_DIR)/inputs.md5: always
 	@mkdir -p $(dir $@)
-	@{ find $(RELEASE_FOLDERS) -type f | LC_ALL=C sort | xargs md5sum; md5sum Makefile design.json $(RELEASE_PATCH); } > $@.new; \
+	@{ find $(RELEASE_FOLDERS) -type f | LC_ALL=C sort | xargs md5sum; md5sum Makefile design.json eco/design_json.py $(RELEASE_PATCHES); } > $@.new; \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # signoff reads paths from the project's root, so the release's design file names the copy.
 $(RELEASE_DIR)/design.json: $(RELEASE_DIR)/inputs.md5
 	rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)
 	cp -r Makefile design.json $(RELEASE_FOLDERS) $(RELEASE_SRC)/
-	patch -d $(RELEASE_SRC) -p1 --no-backup-if-mismatch -s < $(RELEASE_PATCH)
+	for file in $(RELEASE_PATCHES); do patch -d $(RELEASE_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
 	python3 eco/design_json.py $(RELEASE_SRC) < $(RELEASE_SRC)/design.json > $@
 
 release-src: $(RELEASE_DIR)/design.json
