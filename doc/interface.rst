@@ -200,7 +200,10 @@ an all-allocate run is held (section Throughput).
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to each other and have a 50% duty cycle.
+The three clocks are asynchronous to each other and have a 50% duty cycle. We write T_m, T_f and T_r
+for the periods of ``mclk``, ``fclk`` and ``rclk``. Every bound below that depends on them is given at
+the nominal periods of this table and as a formula in T_m, T_f and T_r, which also holds at other
+periods. A figure at the nominal periods is rounded to 10 ps in the direction in which it still holds.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +348,7 @@ edge r0 at which the port takes the request:
   to be low and then raises ``reg_req`` at an rclk edge always meets the second condition, so r0 is
   then the rclk edge after the one at which it raised ``reg_req``.
 * R is the sixth or seventh mclk edge after r0. The request synchronizer decides which, so the host
-  must accept both. R therefore lies more than 5.0 ns and at most 7.0 ns after r0.
+  must accept both. R therefore lies more than 5 T_m (5.0 ns) and at most 7 T_m (7.0 ns) after r0.
 * A read returns the state in the mclk cycle that ends at R, which is the state left by the mclk edge
   before R. All fields of one register come from that cycle. A write takes effect at R, so every
   later access sees it.
@@ -441,8 +444,8 @@ STATUS.idle
 idle is formed in the mclk domain and sees the fabric side only through two synchronizers: the index
 FIFO write pointer, which shows that an index beat has been stored, and the drained position of the
 reorder buffer, which shows that the drain has read an output beat. The bounds are given for the
-access edge R and the request edge r0 of the STATUS read (section Register port), at the nominal clock
-periods. A read between the two columns may show either value.
+access edge R and the request edge r0 of the STATUS read (section Register port), first at the nominal
+clock periods. A read between the two columns may show either value.
 
 .. list-table::
    :header-rows: 1
@@ -466,21 +469,46 @@ periods. A read between the two columns may show either value.
      - none, R up to t + 4.0 ns may show either value
      - R later than t + 4.0 ns (flushing = 1, idle = 0)
 
+In the clock periods the same bounds are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event at time t
+     - reads that do not show it yet
+     - reads that show it
+   * - index beat stored
+     - R earlier than t + T_f + 3 T_m
+     - R later than t + T_f + 4 T_m, or t + 5 T_m where that is later
+   * - last output beat, no context queued and no index beat after it
+     - R earlier than t + 3 T_m - 2 T_f
+     - R later than t + 4 T_m - 2 T_f, or t + 3 T_m where that is later
+   * - ``frst_n`` asserted
+     - none
+     - R later than t + 4 T_m
+
 The bounds follow from the synchronizers and the drain pipeline:
 
 * An index beat first passes the input register of the port, so the write pointer moves one fclk
-  cycle after the transfer (t + 0.83 ns). The mclk side takes it after one edge that may be lost to
+  cycle after the transfer, at t + T_f. The mclk side takes it after one edge that may be lost to
   metastability, two synchronizer stages and one more register, so at the third or fourth mclk edge
-  after t + 0.83 ns. That edge is later than t + 2.83 ns and no later than t + 4.83 ns. A read shows
-  the beat when R is a later mclk edge, which every R later than t + 5.0 ns is, because mclk edges
-  are 1.0 ns apart.
-* The drain reads a beat out of the reorder buffer at least two fclk cycles (1.67 ns) before the beat
-  can be transferred, because it passes the read stage and the output skid buffer. The drained
-  position reaches the mclk side through the same three stages, at the third or fourth mclk edge after
-  the read, so no later than t + 2.33 ns. If ``fab_out_ready`` has never held a beat back, the skid
-  buffer never holds more than one beat and every beat is transferred exactly two fclk cycles after
-  its read. The mclk side then sees the read of the last beat no earlier than the third mclk edge
-  after it, which is later than t + 0.33 ns.
+  after t + T_f. That edge is later than t + T_f + 2 T_m and no later than t + T_f + 4 T_m (2.83 and
+  4.83 ns). A read shows the beat when R is a later mclk edge, which every R later than
+  t + T_f + 4 T_m is, and no R earlier than t + T_f + 3 T_m is. The table takes 5 T_m where that is
+  later (5.0 ns at the nominal periods), because every R is more than 5 T_m after its r0, so every
+  r0 at or after t gives a read that shows the beat.
+* The drain reads a beat out of the reorder buffer at least two fclk cycles (2 T_f, 1.67 ns) before
+  the beat can be transferred, because it passes the read stage and the output skid buffer. The
+  drained position reaches the mclk side through the same three stages, at the third or fourth mclk
+  edge after the read, so no later than t + 4 T_m - 2 T_f (2.33 ns). The table takes 3 T_m where that
+  is later (3.0 ns), which every r0 later than t - 2 T_m gives. If ``fab_out_ready`` has never held a
+  beat back, the skid buffer never holds more than one beat and every beat is transferred exactly two
+  fclk cycles after its read. The mclk side then sees the read of the last beat no earlier than the
+  third mclk edge after it, which is later than t + 2 T_m - 2 T_f (0.33 ns), so no R earlier than
+  t + 3 T_m - 2 T_f (1.33 ns) shows it.
+* The core sees ``frst_n`` within 3 mclk cycles (section frst_n alone), and the bound after ``frst_n``
+  is one mclk cycle more, 4 T_m.
 * From the edge at which the mclk side sees a stored index beat or a queued context, idle stays 0
   until the drain has read the last output beat of the lists taken. It does not return to 1 while the
   beat moves from the FIFO through dispatch and the core to the reorder buffer.
@@ -492,7 +520,8 @@ The bounds follow from the synchronizers and the drain pipeline:
 Around the resets:
 
 * ``frst_n``: the fabric side resets the drained position, which can cross in a mixed state before the
-  core starts to flush, so reads whose R is no later than t + 4.0 ns may show idle at either value.
+  core starts to flush, so reads whose R is no later than t + 4 T_m (4.0 ns) may show idle at either
+  value.
   Later reads show flushing = 1 and idle = 0 until the flush ends. The first read that shows
   flushing = 0 shows idle = 1, unless the host has queued a context or sent an index beat since the
   flush ended.
@@ -662,8 +691,8 @@ ports run as before, and the beats they pass are ordinary beats. When the fabric
 While ``mrst_n`` is asserted, ``mem_req_valid`` and ``mem_rsp_ready`` are low. The rclk side of the
 register port learns of the core reset only through the acknowledge synchronizer, so an access that
 the core finished just before the reset can still be acknowledged. ``reg_ack`` can therefore rise up
-to 21 ns after ``mrst_n`` falls (two rclk cycles and one mclk cycle, at most the third rclk edge after
-the fall), and it then carries the read data from before the reset. Later in the reset ``reg_ack``
+to 2 T_r + T_m (21 ns) after ``mrst_n`` falls, at most at the third rclk edge after the fall, and it
+then carries the read data from before the reset. Later in the reset ``reg_ack``
 does not rise, and an access in flight stays pending until the core leaves reset. A ``reg_ack`` that
 is already high stays high until the host lowers ``reg_req``.
 
@@ -741,21 +770,22 @@ passes a level within three cycles of its clock: one edge that may be lost to me
 edge for each stage. The own domain takes its synchronous reset at its first clock edge after
 assertion.
 
-* ``mrst_n``: the reorder beat count is cleared at the first mclk edge (1.0 ns) and then crosses three
-  fclk stages (4 x 0.833 = 3.33 ns), so it is settled at zero 4.33 ns after assertion. The mclk
-  reset state reaches the fabric side earlier, through two stages (2.5 ns), and keeps drain reads and
-  skid loads stopped until the count has settled. The other pointers return to zero during the table
-  clear and need no length.
+* ``mrst_n``: the reorder beat count is cleared at the first mclk edge (T_m) and then crosses three
+  fclk stages (4 T_f), so it is settled at zero T_m + 4 T_f after assertion (1.0 + 3.33 = 4.33 ns).
+  The mclk reset state reaches the fabric side earlier, through two stages (3 T_f, 2.5 ns), and keeps
+  drain reads and skid loads stopped until the count has settled. The other pointers return to zero
+  during the table clear and need no length.
 * ``frst_n``: the mclk core must see the fabric reset (3 mclk cycles), close the index port at its next
   edge (1 mclk cycle), and that closed state must reach the fabric side through two fclk stages
   (3 fclk cycles), so the index port cannot reopen on the core's state from before the reset:
-  4.0 + 2.5 = 6.5 ns.
+  4 T_m + 3 T_f (4.0 + 2.5 = 6.5 ns).
 * ``rrst_n``: the mclk end must see the register reset (3 mclk cycles) and clear its acknowledge at
   its next edge (1 mclk cycle), and that must reach the rclk side through two stages (3 rclk cycles),
   so a request in the first rclk cycle after release is never answered by an old acknowledge:
-  4 + 30 = 34 ns. The rclk side itself needs one rclk edge.
+  4 T_m + 3 T_r (4 + 30 = 34 ns). The rclk side itself needs one rclk edge.
 
-The lengths are rounded up to whole cycles of the slowest clock in each derivation.
+Each sum is rounded up to whole cycles of the slowest clock in it. With T_s the longer of the two
+periods in a sum, the minimum is ceil(sum / T_s) x T_s.
 
 .. list-table::
    :header-rows: 1
@@ -772,21 +802,21 @@ The lengths are rounded up to whole cycles of the slowest clock in each derivati
      - 5
      - 6.0
      - 0.5
-     - 1 mclk + 4 fclk = 4.33 ns
+     - T_m + 4 T_f = 4.33 ns
    * - ``frst_n``
      - 7.0 ns
      - 7
      - 8.4
      - 0.7
-     - 4 mclk + 3 fclk = 6.5 ns
+     - 4 T_m + 3 T_f = 6.5 ns
    * - ``rrst_n``
      - 40 ns
      - 40
      - 48
      - 4
-     - 4 mclk + 3 rclk = 34 ns
+     - 4 T_m + 3 T_r = 34 ns
 
-Asserted together, the three resets need 40 ns, the longest of the three.
+Asserted together, the three resets need 40 ns at the nominal periods, the longest of the three.
 
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
