@@ -9,7 +9,7 @@
 RELEASE         := release-1.1
 RELEASE_DIR     := $(BUILD)/$(RELEASE)
 RELEASE_SRC     := $(RELEASE_DIR)/src
-RELEASE_PATCHES := eco/$(RELEASE).patch eco/bench-periods.patch
+RELEASE_PATCHES := eco/$(RELEASE).patch eco/bench-periods.patch eco/bench-compile.patch
 RELEASE_FOLDERS := rtl tb tests macros model tools checks flow constraints signoff
 RELEASE_RTL     := $(addprefix $(RELEASE_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 RELEASE_SYNTH   := $(RELEASE_DIR)/synth/$(TOP).v
