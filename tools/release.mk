@@ -35,8 +35,8 @@ RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_ODB) -o $(RELEASE_RESUL
 # SOURCES
 $(RELEASE_DIR)/inputs.md5: always
 	@mkdir -p $(dir $@)
-	@{ find $(RELEASE_FOLDERS) -type f | LC_ALL=C sort | xargs md5sum; md5sum Makefile design.json eco/design_json.py $(RELEASE_PATCHES); } > $@.new; \
-	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ find $(RELEASE_FOLDERS) -type f | LC_ALL=C sort | xargs md5sum; md5sum Makefile design.json eco/design_json.py $(RELEASE_PATCHES); } > $@.$$$$$$$$.new; \
+	  if cmp -s $@.$$$$$$$$.new $@; then rm $@.$$$$$$$$.new; else mv $@.$$$$$$$$.new $@; fi
 
 # signoff reads paths from the project's root, so the release's design file names the copy.
 $(RELEASE_DIR)/design.json: $(RELEASE_DIR)/inputs.md5
@@ -88,8 +88,8 @@ patch: $(PATCH_RESULTS)/6_1_fill.odb
 # the digest keeps its date and the second make finds the ECO up to date.
 $(RELEASE_RESULTS)/eco.md5: always
 	@mkdir -p $(dir $@)
-	@{ md5sum flow/eco.tcl flow/modes.tcl; echo "hold margin $(ECO_HOLD_MARGIN), setup margin $(ECO_SETUP_MARGIN)"; } > $@.new; \
-	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum flow/eco.tcl flow/modes.tcl; echo "hold margin $(ECO_HOLD_MARGIN), setup margin $(ECO_SETUP_MARGIN)"; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(RELEASE_RESULTS)/6_1_fill.odb: $(PATCH_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/eco.md5
 	rm -rf $(RELEASE_FINAL) && rm -f $(RELEASE_RESULTS)/6_*

@@ -18,8 +18,10 @@ FAST_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
 # CONTENT DIGESTS
 # A stage is redone when the content of its inputs changes, not their dates. Each
 # stage's inputs have a digest file, which is written again only when it differs.
+# Each make writes its copy under a name of its own first, because the landing
+# checks run two makes in one tree and a shared temporary file could be cut short.
 .PHONY: always
-write_digest = @mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+write_digest = @mkdir -p $(dir $@); md5sum $(1) > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # SYNTHESIS
 SYNTH_DIR     := $(DESIGN_DIR)/synth
@@ -171,8 +173,8 @@ FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/eco.md5: always
 	@mkdir -p $(dir $@)
-	@{ md5sum flow/eco.tcl flow/modes.tcl; echo "hold margin $(ECO_HOLD_MARGIN), setup margin $(ECO_SETUP_MARGIN)"; } > $@.new; \
-	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum flow/eco.tcl flow/modes.tcl; echo "hold margin $(ECO_HOLD_MARGIN), setup margin $(ECO_SETUP_MARGIN)"; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/eco.md5
 	mkdir -p $(ECO_RESULTS)
