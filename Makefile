@@ -52,15 +52,19 @@ signoff-1.0: views
 	exit $$status
 
 # LANDING CHECKS
+# Sign-off takes every core of the machine unless it is told otherwise, so each run
+# gets a fixed count. .ci/run gives the RTL step its share beside the flow steps.
+CI_RTL_CORES ?= 12
+
 ci-rtl: release-src
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
+	signoff run $(RELEASE_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
 
 ci-place: place place-checks
 
 ci-equiv: equiv-placed
 
 ci-early: $(DESIGN_DIR)/placed/$(TOP).def
-	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/ci-early
+	signoff run $(CONFIG) -j $(NUM_CORES) --early $< --out $(BUILD)/signoff/ci-early
 
 ci-floorplan: check-floorplan check-floorplan-bad
 
