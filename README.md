@@ -131,14 +131,30 @@ not their dates.
 
 ## Landing checks
 
-`.ci/run` runs sign-off on the release 1.1 RTL (lock, design, bench, coverage and mutants), proves
-the release 1.1 synthesis equal to its RTL and draws the patch cones from it, and on the base runs
-the flow through global placement with its checks for unconstrained endpoints, constraints that match
-nothing, illegal macros and open supply pins, the equivalence proof of the placed netlist against the
-RTL, the early sign-off run on the placed DEF, and the floorplan and scan target check with its
-expected failure on a broken copy. It ends with a line `ci: N passed, N failed`. At commit f8d41b1 it gave 6 passed, 0 failed in 25 minutes, above the 20 minutes that CI aims
-at: the RTL step alone took 22 minutes, most of it the simulator's build of the larger testbench for
-the bench, coverage and mutant runs.
+`.ci/run` is the test command. It makes the release 1.1 sources once and then runs two sides at
+the same time, so that the run takes about as long as its longest step:
+
+- the RTL step, sign-off on the release 1.1 RTL (lock, design, bench, coverage and mutants) with 12
+  cores;
+- the flow steps, one after another at the flow's 8 threads: the release 1.1 synthesis with its
+  equivalence proof and the patch cones, and on the base the flow through global placement with its
+  checks for unconstrained endpoints, constraints that match nothing, illegal macros and open supply
+  pins, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the
+  placed DEF, and the floorplan and scan target check with its expected failure on a broken copy.
+
+Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
+run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
+step fails. At commit ecbca5d, on a fresh clone with an empty HOME while other jobs ran beside it
+(one-minute load average 1.6 to 10.3, 5.7 on average), it gave 7 passed, 0 failed in 22 minutes
+(1,330 s). At commit 1ab468f, whose steps ran one after another, the same kind of run took 26
+minutes (1,573 s). Both are above the 20 minutes that CI aims at.
+
+The RTL step takes 22 minutes of that, and the flow steps end after 4. Almost all of the RTL step
+is the simulator's three builds of the testbench (bench, coverage, mutants), which run side by side
+and take 18 to 20 minutes each, because the compiler spends them optimizing one function of about
+45 MB, the testbench's main process. The runs take seconds, and the mutants' proofs and runs take
+about 4 minutes after their build. A compiler cache does not help, because the design is compiled
+into the testbench's own class, so the three builds never compile the same input.
 
 ## Status
 
