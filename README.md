@@ -146,12 +146,14 @@ Each step prints its verdict and time, the RTL step also the time of each simula
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
 step fails. At commit ecbca5d, on a fresh clone with an empty HOME while other jobs ran beside it
 (one-minute load average 1.6 to 10.3, 5.7 on average), it gave 7 passed, 0 failed in 22 minutes
-(1,330 s). At commit 1ab468f, whose steps ran one after another, the same kind of run took 26
-minutes (1,573 s). Both are above the 20 minutes that CI aims at.
+(1,330 s). A second run, at commit 40e9439 with the same script and load 1.5 to 10.6, took 24
+minutes (1,428 s), its three builds each a minute slower. At commit 1ab468f, whose steps ran one
+after another, the same kind of run took 26 minutes (1,573 s). All three are above the 20 minutes
+that CI aims at.
 
 The RTL step takes 22 minutes of that, and the flow steps end after 4. Almost all of the RTL step
 is the simulator's three builds of the testbench (bench, coverage, mutants), which run side by side
-and take 18 to 20 minutes each, because the compiler spends them optimizing one function of about
+and take 18 to 21 minutes each, because the compiler spends them optimizing one function of about
 45 MB, the testbench's main process. The runs take seconds, and the mutants' proofs and runs take
 about 4 minutes after their build. A compiler cache does not help, because the design is compiled
 into the testbench's own class, so the three builds never compile the same input.
