@@ -35,8 +35,8 @@ RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_ODB) -o $(RELEASE_RESUL
 # SOURCES
 $(RELEASE_DIR)/inputs.md5: always
 	@mkdir -p $(dir $@)
-	@{ find $(RELEASE_FOLDERS) -type f | LC_ALL=C sort | xargs md5sum; md5sum Makefile design.json eco/design_json.py $(RELEASE_PATCHES); } > $@.$$$$$$$$.new; \
-	  if cmp -s $@.$$$$$$$$.new $@; then rm $@.$$$$$$$$.new; else mv $@.$$$$$$$$.new $@; fi
+	@{ find $(RELEASE_FOLDERS) -type f | LC_ALL=C sort | xargs md5sum; md5sum Makefile design.json eco/design_json.py $(RELEASE_PATCHES); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # signoff reads paths from the project's root, so the release's design file names the copy.
 $(RELEASE_DIR)/design.json: $(RELEASE_DIR)/inputs.md5
