@@ -9,7 +9,7 @@ CONFIG     := signoff/$(TOP).toml
 RELEASE_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: all model bench signoff signoff-1.0 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release clean
+.PHONY: all model bench signoff signoff-1.0 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-grade clean
 
 all: views release-views
 
@@ -69,6 +69,8 @@ ci-early: $(DESIGN_DIR)/placed/$(TOP).def
 ci-floorplan: check-floorplan check-floorplan-bad
 
 ci-release: release-equiv $(PATCH_DIR)/cones.tsv
+
+ci-grade: grade-synth
 
 # SPARE GROUPS
 # A picture of release 1.1's spare groups over the L, written beside its spare list.
