@@ -89,15 +89,18 @@ idle-copies: $(RELEASE_DIR)/design.json
 	test $$(awk 'NR > 1' $(IDLE_DIR)/summary.txt | wc -l) -eq $$(( $$(wc -l < $(IDLE_DIR)/list.txt) + 1 ))
 
 # A run counts as failed only on the testbench's own verdict. A run that is missing from its log,
-# at another mclk period, cut off or otherwise unparsed is an error, and fails the target.
+# at other clock periods, cut off or otherwise unparsed is an error, and fails the target.
 $(IDLE_DIR)/%.result:
 	log=$(IDLE_DIR)/$*.log; \
 	$(IDLE_SIM) -f $(IDLE_DIR)/$(*D)/files.f +test=$(*F) \
 	  +period_ns=$(PERIOD_NS) +fclk_period_ns=$(FCLK_PERIOD_NS) +rclk_period_ns=$(RCLK_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; \
 	last=$$(tail -1 $$log); \
+	periods=$$(printf 'periods mclk %.4f fclk %.4f rclk %.4f ns' $(PERIOD_NS) $(FCLK_PERIOD_NS) $(RCLK_PERIOD_NS)); \
 	if ! grep -q "^test $(*F) seed [0-9]* period $$(printf '%.4f' $(PERIOD_NS)) ns$$" $$log; then \
 	  result="ERROR run $(*F) at $(PERIOD_NS) ns missing from its log, exit $$status: $$last"; \
+	elif ! grep -qx "$$periods" $$log; then \
+	  result="ERROR run $(*F) not at $$periods, exit $$status: $$last"; \
 	elif [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then result=PASS; \
 	elif [ "$${last#BENCH FAIL }" != "$$last" ]; then result="FAIL $${last#BENCH FAIL }"; \
 	else result="ERROR exit $$status: $$last"; fi; \
