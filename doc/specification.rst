@@ -1427,3 +1427,16 @@ The peak goals now rest on a fabric only 9% faster than mclk. An index beat carr
 the index port offers 2.4 indices per ns against the 2.2 per ns that dispatch takes at its peak, and the
 output port passes one 16-byte beat per fclk cycle against at most one beat per mclk cycle from the
 drain.
+
+The testbench takes each clock's period from the settings of its run (Gather engine interface,
+section Clocks and resets, gives every bound as a formula in the periods). In run bench-8800 at the
+grade's periods every testbench run, the four-state check and the depth runs passed, and both peaks
+stayed at 2,000 per 1,000 mclk cycles with the index port pushing back. The simulator rounds each
+half period to 1 ps, so mclk ran at 0.910 ns.
+
+Run placed-8800 synthesized the release 1.1 RTL at 0.909 ns (50,132 cells) and placed it in release
+1.0's floorplan with ideal clocks and the intended offsets. No setup endpoint failed at SS after
+placement (mclk +36.1 ps) or global routing (+42.0 ps). With each endpoint's own change from
+placement to routing in release 1.0 added, five bank-loop endpoints into the south arm's tables
+would miss by up to 27.3 ps, so the bank loop is the class to close first, by placement and the
+arm's offset. Sizing and Vt alone gained 77 ps at placement for an SLVT share of 8.2%.

@@ -13,6 +13,9 @@ Release 1.1 is **signed off**: run signoff-4, a clean build of commit f650655 by
 SIGNOFF PASS with the layout, pins, outline, placement and clock tree frozen against release 1.0,
 and the project's own checks, the four-state reset check and the runs at three miss-queue depths
 passed in the same run. Release 1.0 (commit 93eeba4, run signoff-3) is the base it was built on.
+A faster derivative for DDR5-8800 channels, `gather_engine_8800`, has its configuration and has
+been probed through global routing, but has no layout or sign-off yet (section DDR5-8800 speed
+grade).
 
 ## Release 1.1
 
@@ -23,10 +26,12 @@ interface, section STATUS.idle). idle is formed from registers that release 1.0 
 change needs no new register and no new crossing.
 
 The change was made as an ECO on release 1.0's routed database, not by a new layout. The RTL and
-testbench change is `eco/release-1.1.patch`, which make applies to a copy of the sources. A second
-testbench patch, `eco/bench-periods.patch`, follows it, so that every run takes the period of each
-clock from its settings and derives its bounds from them. At the nominal periods every run's log is
-unchanged (`runs/bench-periods.rst`). The patched RTL is synthesized, and `eco/patch.tcl` copies the
+testbench change is `eco/release-1.1.patch`, which make applies to a copy of the sources. Two
+later testbench patches follow it. `eco/bench-periods.patch` gives every clock a period setting of
+its own and derives every bound of the testbench from the periods of the run, and
+`eco/bench-compile.patch` lets the simulator flatten the testbench, which cuts each of its builds
+from about 18 minutes to 2. At the nominal periods every run's log is unchanged by either
+(`runs/bench-periods.rst`, and section Landing checks). The patched RTL is synthesized, and `eco/patch.tcl` copies the
 new netlist's cones of the three changed read-data registers into the routed base, removes the 18
 gates that the change leaves dead, places the new cells in free sites beside their loads with every
 release 1.0 cell locked, and routes the nets that changed, where the router also moved some
@@ -57,6 +62,35 @@ The worst setup path at SS is still release 1.0's, from a bank pipeline to a cha
 +45.0 ps. Shift-mode hold at FF, the thinnest margin in both releases, went from +3.7 to +3.3 ps on
 the same register port input. The sustained rate moved because the testbench's random lists changed
 with its new reads, not because the design did.
+
+## DDR5-8800 speed grade
+
+`gather_engine_8800` is the release 1.1 function for DDR5-8800 channels: mclk at 1,100 MHz
+(0.909 ns), fclk and rclk unchanged, 364 ps of each memory port period left to the controller, in
+release 1.0's L with the same pins, memories, offset groups and scan (specification, section Speed
+grade DDR5-8800). Its limits are `signoff/gather_engine_8800.limits.toml`, its configuration
+`signoff/gather_engine_8800.toml`, with the design file written from those limits by make, and its
+functional constraints `constraints/gather_engine_8800.func.sdc`. Shift mode keeps the part's
+constraints. So far the grade has been probed, not built. Nothing of it is past global routing, and
+it is not signed off.
+
+- Testbench (run bench-8800, commit dad8848, `runs/bench-8800.rst`): at mclk 0.909 ns, fclk
+  0.8333 ns and rclk 10 ns all twelve runs pass, as do the four-state check at four seeds, the
+  depth runs at 16, 32 and 40 and the broken idle copies. Both peaks stay at 2000 per 1,000 mclk
+  cycles, with the index port pushing back, so the fabric's 9% margin over mclk is enough when it
+  offers a beat every cycle. The sustained rate reads 706 on other random lists, and moves by one
+  in a thousand on the depth runs' identical lists.
+- Placement (run placed-8800, commit 82aa853, `runs/placed-8800.rst`): synthesis at 0.909 ns gives
+  50,132 cells, and the placed grade meets setup with ideal clocks and the intended offsets
+  (mclk +36.1 ps placed, +42.0 ps after global routing, no failing endpoint). Carried forward by
+  each endpoint's own change from placement to routing in release 1.0, five bank-loop endpoints
+  into the south arm's tables would miss by up to 27.3 ps. Sizing and Vt alone gained 77 ps at
+  placement for 8.2% SLVT and half as much leakage again. The closure plan, in order: a placement
+  region for each bank at its table and a grade offset table, then tree and routing, then sizing
+  and Vt for the bank-to-walker hand-off; no class needs RTL on this evidence.
+
+Releases 1.0 and 1.1 stand as before. Their sources, layout scripts and constraints are unchanged,
+and they are built and signed off by the same commands.
 
 ## Targets and results
 
@@ -122,6 +156,8 @@ digest (`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`.
 | `make release-paths` | the worst paths of each clock and mode, base against release 1.1 |
 | `make release-offset-table RUN=NAME` | writes `doc/offsets.rst` from the release 1.1 database |
 | `make idle-copies` | the testbench's twelve runs in the simulator on each broken copy of the release 1.1 RTL in `tests/cases` and on the unbroken one, with each copy's first failing run; `PERIOD_NS`, `FCLK_PERIOD_NS` and `RCLK_PERIOD_NS` set the clock periods of every run |
+| `make grade-synth grade-floorplan grade-place grade-route` | the DDR5-8800 grade: its design file, synthesis at 0.909 ns, release 1.0's floorplan, placement and global routing under `build/gather_engine_8800/` |
+| `make grade-timing grade-repair grade-checks grade-picture grade-early` | the grade's timing with ideal clocks and its endpoint classes, the trial repair by sizing and Vt, the floorplan check against release 1.0, the placed picture and early sign-off |
 | `make model` | the two protocol models (outside CI) |
 | `make bench` | the testbench's twelve runs on the release 1.1 sources through sign-off |
 | `bash .ci/run` | the landing checks; this is the test command |
@@ -132,7 +168,7 @@ not their dates.
 ## Landing checks
 
 `.ci/run` is the test command. It makes the release 1.1 sources once and then runs two sides at
-the same time, so that the run takes about as long as its longest step:
+the same time:
 
 - the RTL step, sign-off on the release 1.1 RTL (lock, design, bench, coverage and mutants) with 12
   cores;
@@ -140,23 +176,22 @@ the same time, so that the run takes about as long as its longest step:
   equivalence proof and the patch cones, and on the base the flow through global placement with its
   checks for unconstrained endpoints, constraints that match nothing, illegal macros and open supply
   pins, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the
-  placed DEF, and the floorplan and scan target check with its expected failure on a broken copy.
+  placed DEF, the floorplan and scan target check with its expected failure on a broken copy, and
+  the DDR5-8800 grade's synthesis.
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit ecbca5d, on a fresh clone with an empty HOME while other jobs ran beside it
-(one-minute load average 1.6 to 10.3, 5.7 on average), it gave 7 passed, 0 failed in 22 minutes
-(1,330 s). A second run, at commit 40e9439 with the same script and load 1.5 to 10.6, took 24
-minutes (1,428 s), its three builds each a minute slower. At commit 1ab468f, whose steps ran one
-after another, the same kind of run took 26 minutes (1,573 s). All three are above the 20 minutes
-that CI aims at.
+step fails. At commit c0269fc, on a fresh clone with an empty HOME and a one-minute load average
+of 1.2 at the start, it gave 8 passed, 0 failed in 345 s. The RTL step took 344 s: three simulator
+builds of about 2 minutes side by side, then coverage and about 4 minutes of mutant proofs and runs.
+The flow steps ended after 257 s.
 
-The RTL step takes 22 minutes of that, and the flow steps end after 4. Almost all of the RTL step
-is the simulator's three builds of the testbench (bench, coverage, mutants), which run side by side
-and take 18 to 21 minutes each, because the compiler spends them optimizing one function of about
-45 MB, the testbench's main process. The runs take seconds, and the mutants' proofs and runs take
-about 4 minutes after their build. A compiler cache does not help, because the design is compiled
-into the testbench's own class, so the three builds never compile the same input.
+Before commits d99f93c and c508db1 each of the three builds took 18 to 21 minutes and CI took 22 to 26 minutes.
+The compiler spent them optimizing the testbench's main process, one function of about 45 MB.
+Sign-off compiles such a process without optimization only when the simulator has flattened the
+testbench into its top class, and three forked register accesses that referred to their task's own
+variables kept it from doing so. `eco/bench-compile.patch` gives those accesses testbench variables
+instead, and every run log stayed the same.
 
 ## Status
 
@@ -182,7 +217,7 @@ before it and pass after it. The release 1.1 change is STATUS.idle and ID revisi
 mutants and equivalence were run again on each.
 
 Open items and weaknesses stand in `signoff/pending`, each with its reason. They are all testbench
-limits (rows `bench-*`), two of them new with the idle checks. Beyond them:
+limits (rows `bench-*`). Beyond them:
 
 - idle sees an output beat leave when the drain reads it, so while `fab_out_ready` holds them back up
   to three beats can still wait with idle at 1. Seeing them would take a new synchronizer, which an
@@ -192,6 +227,10 @@ limits (rows `bench-*`), two of them new with the idle checks. Beyond them:
 - The four mutants that survive change no output. The design review gives the argument for each.
 - The placed size is 59,431 cells against the first estimate of 50,000, at the smallest accepted
   `MISS_DEPTH`.
+- The DDR5-8800 grade's figures come from placement and global routing with ideal clocks and the
+  intended offsets. Its projected misses carry release 1.0's change from placement to routing over
+  endpoint by endpoint, which is a guide only, and its frozen checks against release 1.1 can run
+  only once it has a routed DEF (`runs/placed-8800.rst`).
 - 1,591 endpoints of release 1.0 lost more than 5 ps in release 1.1 by the project's own timing of
   both layouts, most of them behind a register whose output the new cones read. `runs/eco-1.1.rst`
   puts each down to its cause, and the least slack left among them is +27.0 ps.
