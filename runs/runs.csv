@@ -15,3 +15,4 @@ ir-1c,99b03ac,detailed route and GDS (partial sign-off: grid ir; placement densi
 signoff-3,93eeba4,sign-off (GDS; clean build; SIGNOFF PASS),+44.2 (sign-off worst setup; func SS),0,+79.9 (func SS),0,+6.7 func FF; +3.7 shift FF,not read,0,58582,9312,55.1
 signoff-4,f650655 (release 1.1 patch),sign-off (GDS; clean build; SIGNOFF PASS; functional ECO on release 1.0 with frozen checks),+44.2 (sign-off worst setup; func SS),0,+79.9 (func SS),0,+6.8 func FF; +3.3 shift FF,not read,0,59431,9397,55.4
 placed-8800,82aa853 (release 1.1 RTL; DDR5-8800 grade at 909 ps),global route (ideal clocks with the intended offsets; no tree),+42.0 (global route; +36.1 placed),0,+68.3 (global route; +47.1 placed),0,+6.2 func FF (ideal clocks; unrepaired),172 edges over adjusted capacity (200 tracks) with free tracks; clocks routed as single nets,not routed,55051,9019,53.8
+signoff-5,c0269fc (release 1.1 patch; testbench patches for clock periods and compile time),sign-off (GDS; clean build; SIGNOFF PASS; release 1.0 and 1.1 DEFs equal to signoff-4's),+44.2 (sign-off worst setup; func SS),0,+79.9 (func SS),0,+6.8 func FF; +3.3 shift FF,not read,0,59431,9397,55.4

@@ -243,4 +243,7 @@ Release 1.1 is commit f650655. It contains release 1.0's sources unchanged, the 
 the ECO scripts in `eco/`, the release rules in `tools/release.mk`, and the sign-off configuration
 `signoff/gather_engine_eco.toml` with its frozen table. Its clean `make signoff` is run signoff-4
 (`runs/signoff-4.rst`, `runs/signoff.csv`), which gave SIGNOFF PASS with every own check passing, and
-the release 1.1 figures above are that run's.
+the release 1.1 figures above are that run's. Later commits add the testbench patches and the DDR5-8800 grade. Run
+signoff-5 (`runs/signoff-5.rst`), a clean `make signoff` of commit c0269fc, rebuilt both releases'
+DEFs with the same digests as signoff-4, gave SIGNOFF PASS with the same 19 figures, and passed every
+own check.
