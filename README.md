@@ -184,7 +184,9 @@ run ends with a table of step times and the line `ci: N passed, N failed in N s`
 step fails. At commit c0269fc, on a fresh clone with an empty HOME and a one-minute load average
 of 1.2 at the start, it gave 8 passed, 0 failed in 345 s. The RTL step took 344 s: three simulator
 builds of about 2 minutes side by side, then coverage and about 4 minutes of mutant proofs and runs.
-The flow steps ended after 257 s.
+The flow steps ended after 257 s. Run again at commit d144dac, on a fresh clone with an empty HOME
+on a 15-core machine with no other job running, it gave 8 passed, 0 failed in 280 s: the RTL step
+took 280 s with simulator builds of 69 to 76 s, and the flow steps ended after 198 s.
 
 Before commits d99f93c and c508db1 each of the three builds took 18 to 21 minutes and CI took 22 to 26 minutes.
 The compiler spent them optimizing the testbench's main process, one function of about 45 MB.
