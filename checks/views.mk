@@ -119,9 +119,9 @@ sdc_mode   = $(basename $(1))
 sdc_corner = $(subst .,,$(suffix $(1)))
 sdc_env    = LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_$(call sdc_corner,$(1)))" DEF=$(DEF) SPEF=$(SPEF_FOR_$(call sdc_corner,$(1)))
 
-$(VIEWS_OUT)/sdc_times.%.tsv: $(DEF) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc checks/sdc_ports.tcl
+$(VIEWS_OUT)/sdc_times.%.tsv: $(DEF) $(SDC_FUNC) $(SDC_SHIFT) checks/sdc_ports.tcl
 	@mkdir -p $(VIEWS_OUT)
-	$(call run_check,sdc_reference_$*,$(call sdc_env,$*) SDC=constraints/$(TOP).$(call sdc_mode,$*).sdc TIMES=$@.part \
+	$(call run_check,sdc_reference_$*,$(call sdc_env,$*) SDC=$(if $(filter func,$(call sdc_mode,$*)),$(SDC_FUNC),$(SDC_SHIFT)) TIMES=$@.part \
 	  $(RUN_OPENROAD) checks/sdc_ports.tcl)
 	@mv $@.part $@
 

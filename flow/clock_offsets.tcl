@@ -48,7 +48,7 @@ proc group_arrivals {pins} {
 # OFFSET GROUPS
 # Every memory clock pin that a row of the offset table names joins that row's group.
 set groups {}
-set stream [open $::env(PROJECT_DIR)/flow/clock_offsets.csv]
+set stream [open $::env(OFFSET_TABLE)]
 foreach line [split [read $stream] \n] {
   if {$line eq "" || [string match #* $line] || [string match group,* $line]} continue
   lassign [split $line ,] group pattern pin offset

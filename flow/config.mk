@@ -6,6 +6,12 @@ export DESIGN_NICKNAME = gather_engine
 export PLATFORM        = asap7
 export SDC_FILE        = $(PROJECT_DIR)/constraints/gather_engine.func.sdc
 
+# The flow drops SDC_FILE after synthesis, so the hooks read the constraints of both
+# modes and the offset table by names of their own.
+export FUNC_SDC     = $(PROJECT_DIR)/constraints/gather_engine.func.sdc
+export SHIFT_SDC    = $(PROJECT_DIR)/constraints/gather_engine.shift.sdc
+export OFFSET_TABLE = $(PROJECT_DIR)/flow/clock_offsets.csv
+
 # LIBRARIES
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC

@@ -1,10 +1,21 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # The DDR5-8800 grade: the release 1.1 netlist with mclk at 909 ps, in release 1.0's L.
-export SDC_FILE = $(PROJECT_DIR)/constraints/gather_engine_8800.func.sdc
+export SDC_FILE     = $(PROJECT_DIR)/constraints/gather_engine_8800.func.sdc
+export FUNC_SDC     = $(PROJECT_DIR)/constraints/gather_engine_8800.func.sdc
+export OFFSET_TABLE = $(PROJECT_DIR)/flow/clock_offsets_8800.csv
 
 # FLOORPLAN
 # The L, pins and memory places are frozen to release 1.0's, whose L is 173.34 um.
 export DIE_AREA  = 0 0 173.34 173.34
 export CORE_AREA = 0 0 173.34 173.34
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_8800.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bank_regions.tcl
+
+# SPARE CELLS
+export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+
+# TIMING AT GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_timing.tcl

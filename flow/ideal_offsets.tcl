@@ -3,7 +3,7 @@
 # intended offset as ideal latency, against 0 at the flops, so that the paths into
 # and out of the groups are timed as the tree will clock them.
 set offset_pins 0
-set stream [open $::env(PROJECT_DIR)/flow/clock_offsets.csv]
+set stream [open $::env(OFFSET_TABLE)]
 foreach line [lrange [split [read $stream] \n] 1 end] {
   if {$line eq ""} continue
   lassign [split $line ,] group pattern pin offset

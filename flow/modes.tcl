@@ -3,7 +3,7 @@
 # gets a scene at each corner of its own, and the functional mode stays the mode of
 # commands and of the saved constraints.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(PROJECT_DIR)/constraints/gather_engine.func.sdc
+read_sdc -mode func $::env(FUNC_SDC)
 
 set slow_libs {}
 set fast_libs {}
@@ -15,5 +15,5 @@ foreach lib [get_libs *] {
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
-read_sdc -mode shift $::env(PROJECT_DIR)/constraints/gather_engine.shift.sdc
+read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode func

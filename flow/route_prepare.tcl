@@ -27,3 +27,7 @@ detailed_placement
 # MODES
 # Repair after global routing keeps shift-mode hold as well.
 source $::env(PROJECT_DIR)/flow/modes.tcl
+
+# SPARE CELLS
+# A part whose flow places its own spares names the script here.
+if {[info exists ::env(SPARE_CELLS_TCL)]} { source $::env(SPARE_CELLS_TCL) }
