@@ -5,6 +5,16 @@ EQCHECK  ?= eqcheck
 OPENROAD ?= openroad
 
 DESIGN_DIR    := $(BUILD)/$(TOP)
+
+# A part's layout: its flow settings and variant, its constraints and offset table.
+# The DDR5-8800 grade runs these rules again with its own (tools/grade.mk).
+FLOW_CONFIG    ?= flow/config.mk
+LAYOUT_VARIANT ?= base
+ECO_VARIANT    ?= eco
+FLOORPLAN_HOOK ?= flow/floorplan.tcl
+SDC_FUNC       ?= constraints/$(TOP).func.sdc
+SDC_SHIFT      ?= constraints/$(TOP).shift.sdc
+OFFSETS        ?= flow/clock_offsets.csv
 RTL_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ASAP7_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -13,7 +23,7 @@ FAST_LIBS     := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
                  $(ASAP7_LIBS)/fakeregfile_128x64.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
 
 .PHONY: synth equiv equiv-placed floorplan place placed-def placed-timing layout-picture check-floorplan check-floorplan-bad \
-        place-checks place-checks-bad cts route eco final views final-picture
+        place-checks place-checks-bad cts grt route eco final views final-picture
 
 # CONTENT DIGESTS
 # A stage is redone when the content of its inputs changes, not their dates. Each
@@ -60,9 +70,9 @@ equiv-placed: $(DESIGN_DIR)/placed/$(TOP).v
 # LAYOUT
 # The layout flow takes the netlist above in place of its own synthesis.
 ORFS_WORK    = $(abspath $(DESIGN_DIR))/orfs
-ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+  WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(if $(filter-out base,$(LAYOUT_VARIANT)),FLOW_VARIANT=$(LAYOUT_VARIANT)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*' \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_hook.tcl \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -72,11 +82,11 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_synth.*
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/$(TOP).func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(SDC_FUNC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # A changed hook restarts the flow at its own stage.
 $(ORFS_RESULTS)/floorplan.md5: always
-	$(call write_digest,flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl)
+	$(call write_digest,$(sort flow/config.mk $(FLOW_CONFIG)) $(FLOORPLAN_HOOK) flow/notch.tcl $(FLOORPLAN_EXTRA) flow/pins.tcl flow/scan_swap.tcl)
 
 $(ORFS_RESULTS)/floorplan.stamp: $(ORFS_RESULTS)/floorplan.md5 $(ORFS_RESULTS)/1_2_yosys.v
 	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
@@ -97,15 +107,15 @@ $(ORFS_RESULTS)/grid.stamp: $(ORFS_RESULTS)/grid.md5 $(ORFS_RESULTS)/macros.stam
 	touch $@
 
 $(ORFS_RESULTS)/place.md5: always
-	$(call write_digest,flow/scan_stitch.tcl)
+	$(call write_digest,flow/scan_stitch.tcl $(PLACE_EXTRA))
 
 $(ORFS_RESULTS)/place.stamp: $(ORFS_RESULTS)/place.md5 $(ORFS_RESULTS)/grid.stamp
 	rm -f $(ORFS_RESULTS)/3_3_* $(ORFS_RESULTS)/3_4_* $(ORFS_RESULTS)/3_5_* $(ORFS_RESULTS)/3_place.*
 	touch $@
 
 $(ORFS_RESULTS)/cts.md5: always
-	$(call write_digest,flow/clock_prepare.tcl flow/clock_offsets.tcl flow/clock_offsets.csv flow/modes.tcl \
-	  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc)
+	$(call write_digest,flow/clock_prepare.tcl flow/clock_offsets.tcl $(OFFSETS) flow/modes.tcl \
+	  $(SDC_FUNC) $(SDC_SHIFT))
 
 $(ORFS_RESULTS)/cts.stamp: $(ORFS_RESULTS)/cts.md5 $(ORFS_RESULTS)/place.stamp
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
@@ -139,11 +149,14 @@ cts: $(ORFS_RESULTS)/cts.stamp
 	$(ORFS) cts
 
 $(ORFS_RESULTS)/route.md5: always
-	$(call write_digest,flow/route_prepare.tcl tools/route_hook.tcl)
+	$(call write_digest,flow/route_prepare.tcl tools/route_hook.tcl $(ROUTE_EXTRA))
 
 $(ORFS_RESULTS)/route.stamp: $(ORFS_RESULTS)/route.md5 $(ORFS_RESULTS)/cts.stamp
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	touch $@
+
+grt: $(ORFS_RESULTS)/route.stamp
+	$(ORFS) grt
 
 route: $(ORFS_RESULTS)/route.stamp
 	$(ORFS) route
@@ -166,7 +179,7 @@ layout-picture: $(DESIGN_DIR)/placed/$(TOP).def
 # that it added, resized or moved, with the slack before and after. The hold margin
 # covers the 2 ps by which the router's extraction read hold better than sign-off
 # on the same layout.
-ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/eco
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 3
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
@@ -179,13 +192,13 @@ $(ECO_RESULTS)/eco.md5: always
 $(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/eco.md5
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=../base/6_final \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=../$(LAYOUT_VARIANT)/6_final \
 	  ECO_REPORT=$(ECO_RESULTS)/eco.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  > $(ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
 	cat $(ECO_RESULTS)/eco.rpt | cut -c1-200
 
 $(FINAL_ODB): $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 eco: $(FINAL_ODB)
@@ -235,7 +248,7 @@ $(FINAL_DIR)/scan_chains.tsv: $(FINAL_ODB)
 views: final $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).slow.lib $(FINAL_DIR)/$(TOP).fast.lib \
        $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc
 
-$(FINAL_DIR)/view.sdc: constraints/$(TOP).func.sdc
+$(FINAL_DIR)/view.sdc: $(SDC_FUNC)
 	grep -v "^set_driving_cell" $< > $@
 
 # The picture keeps 16 colours, which holds it near 70 KB.
@@ -252,7 +265,7 @@ PLACE_CHECKS = LIBERTY="$(SLOW_LIBS)" $(LAYPNR) -exit -no_init flow/place_checks
 
 place-checks: $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(PLACE_CHECKS_DIR)
-	ODB=$< SDC=constraints/$(TOP).func.sdc REPORT=$(PLACE_CHECKS_DIR)/place_checks.rpt \
+	ODB=$< SDC=$(SDC_FUNC) REPORT=$(PLACE_CHECKS_DIR)/place_checks.rpt \
 	  $(PLACE_CHECKS) > $(PLACE_CHECKS_DIR)/place_checks.log 2>&1; status=$$?; \
 	  cat $(PLACE_CHECKS_DIR)/place_checks.rpt || tail -20 $(PLACE_CHECKS_DIR)/place_checks.log; exit $$status
 

@@ -8,7 +8,7 @@ $(FINAL_DIR)/timing_view.md5: always
 	$(call write_digest,flow/timing_view.tcl tools/timing_view_setup.tcl)
 
 $(FINAL_DIR)/hand_off_sdc.md5: always
-	$(call write_digest,flow/hand_off_sdc.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc)
+	$(call write_digest,flow/hand_off_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT))
 
 # ABSTRACT
 $(FINAL_DIR)/$(TOP).lef: $(FINAL_ODB) $(FINAL_DIR)/abstract.md5
@@ -37,6 +37,6 @@ $(FINAL_DIR)/$(TOP).fast.lib: $(FINAL_DIR)/$(TOP).slow.spef $(FINAL_DIR)/view.sd
 $(FINAL_DIR)/$(TOP).%.sdc: $(FINAL_DIR)/hand_off_sdc.md5 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).slow.spef
 	mkdir -p $(dir $@)
 	LEFS="$(KIT_LEFS)" LIBERTY_SLOW="$(LIBERTY_SLOW)" LIBERTY_FAST="$(LIBERTY_FAST)" DEF=$(FINAL_DIR)/$(TOP).def \
-	  SPEF_SLOW=$(FINAL_DIR)/$(TOP).slow.spef SPEF_FAST=$(FINAL_DIR)/$(TOP).fast.spef SDC=constraints/$(TOP).$*.sdc \
+	  SPEF_SLOW=$(FINAL_DIR)/$(TOP).slow.spef SPEF_FAST=$(FINAL_DIR)/$(TOP).fast.spef SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) \
 	  SDC_OUT=$@ $(OPENROAD) -exit -no_init -no_splash flow/hand_off_sdc.tcl > $(FINAL_DIR)/hand_off_sdc_$*.log 2>&1 \
 	  || { tail -5 $(FINAL_DIR)/hand_off_sdc_$*.log; exit 1; }
