@@ -22,6 +22,7 @@ include tools/depths.mk
 include tools/release.mk
 include tools/idle.mk
 include tools/grade.mk
+include tools/fabric.mk
 
 model:
 	$(MAKE) -C model all
