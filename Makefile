@@ -9,9 +9,10 @@ CONFIG     := signoff/$(TOP).toml
 RELEASE_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: all model bench signoff signoff-1.0 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-grade clean
+.PHONY: all model bench signoff signoff-1.0 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-grade \
+        ci-grade-place ci-grade-early ci-grade-floorplan clean
 
-all: views release-views
+all: views release-views grade-views
 
 include tools/tools.mk
 include checks/checks.mk
@@ -23,6 +24,7 @@ include tools/release.mk
 include tools/idle.mk
 include tools/grade.mk
 include tools/fabric.mk
+include checks/grade_paths.mk
 
 model:
 	$(MAKE) -C model all
@@ -31,9 +33,12 @@ bench: release-src
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# Release 1.1 is signed off on its ECO layout, whose base must equal release 1.0. Every
-# step runs, and the target fails at the end if any of them failed.
-signoff: views release-views
+# Release 1.1 is signed off on its ECO layout, whose base must equal release 1.0, and the
+# DDR5-8800 grade on its own layout. Every step runs, and the target fails at the end if
+# any of them failed.
+GRADE_CONFIG := signoff/$(TOP)_8800.toml
+
+signoff: views release-views grade-views
 	status=0; \
 	$(MAKE) base-check || status=1; \
 	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
@@ -41,6 +46,8 @@ signoff: views release-views
 	$(MAKE) release-xcheck || status=1; \
 	$(MAKE) release-depths || status=1; \
 	$(MAKE) release-paths || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_8800 || status=1; \
+	$(MAKE) grade-signoff-checks || status=1; \
 	exit $$status
 
 # Release 1.0 as it was signed off, from the committed sources.
@@ -72,6 +79,13 @@ ci-floorplan: check-floorplan check-floorplan-bad
 ci-release: release-equiv $(PATCH_DIR)/cones.tsv
 
 ci-grade: grade-synth
+
+ci-grade-place: grade-place
+	$(MAKE) --no-print-directory grade-place-checks
+
+ci-grade-early: grade-early
+
+ci-grade-floorplan: grade-floorplan-checks
 
 # SPARE GROUPS
 # A picture of release 1.1's spare groups over the L, written beside its spare list.

@@ -12,7 +12,8 @@ export CORE_AREA = 0 0 173.34 173.34
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_8800.tcl
 
 # PLACEMENT
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bank_regions.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/bank_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stitch_8800.tcl
 
 # SPARE CELLS
 export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl

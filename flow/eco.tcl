@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE).sdc
 source $::env(PROJECT_DIR)/flow/modes.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -88,11 +89,18 @@ puts $report "endpoints under the hold margin of $hold_margin ps: [dict size $ho
 puts $report "left without a buffer for want of setup slack: [llength $skipped] $skipped"
 
 # SETUP, SLEW AND CAPACITANCE
-# Repair estimates the wires of the nets that it changes from the placement.
+# Repair estimates the wires of the nets that it changes from the placement. Sign-off
+# reads slew and capacitance on the nets that case analysis holds constant too, such as
+# the scan enable's tree, so the test controls are left free while the limits are counted
+# and repaired.
 set setup_ends [concat {*}[lmap scene $scenes { failing_ends $scene max $setup_margin }]]
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report "setup endpoints under the margin of $setup_margin ps: [llength $setup_ends]"
+puts $report "slew and capacitance violations with the test controls free: $limits"
 if {$limits} { repair_design }
+set_case_analysis 0 $test_controls
 if {[llength $setup_ends]} { repair_timing -setup -setup_margin $setup_margin -skip_pin_swap }
 
 # PLACEMENT

@@ -59,8 +59,10 @@ stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement"
 
 # POWER
+# The grade's runs carry the fabric and register clock periods among their settings, so
+# the workload is named with them.
 [power]
-workload = "test=workload"
+workload = "test=workload,fclk_period_ns=0.8333,rclk_period_ns=10.0"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 

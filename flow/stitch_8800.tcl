@@ -1,0 +1,2 @@
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/test_controls.tcl
