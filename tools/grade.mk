@@ -41,7 +41,8 @@ GRADE_OFFSETS := flow/clock_offsets_8800.csv
 GRADE_FINAL   := $(GRADE_DIR)/final
 GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_SYNTH) DESIGN_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_8800.mk \
   LAYOUT_VARIANT=8800 ECO_VARIANT=8800_eco FLOORPLAN_HOOK=flow/floorplan_8800.tcl \
-  FLOORPLAN_EXTRA="flow/ideal_offsets.tcl $(GRADE_OFFSETS)" PLACE_EXTRA=flow/bank_regions.tcl \
+  FLOORPLAN_EXTRA="flow/ideal_offsets.tcl $(GRADE_OFFSETS)" \
+  PLACE_EXTRA="flow/bank_regions.tcl flow/stitch_8800.tcl flow/test_controls.tcl" \
   ROUTE_EXTRA="flow/spare_cells.tcl eco/spares.tcl flow/route_timing.tcl flow/stage_timing.tcl" \
   SDC_FUNC=$(GRADE_SDC) OFFSETS=$(GRADE_OFFSETS) CHECKS_OUT=$(GRADE_DIR)/checks
 GRADE_WORK    = $(abspath $(GRADE_DIR))/orfs
@@ -82,7 +83,7 @@ GRADE_SETUP_BOUND ?= 150
 GRADE_HOLD_BOUND  ?= 150
 GRADE_TIMING_DIR  := $(GRADE_DIR)/timing
 
-grade-timing: grade-place grade-grt
+grade-timing: grade-floorplan grade-place grade-grt
 	mkdir -p $(GRADE_TIMING_DIR)/placed
 	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ideal_timing.tcl STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc \
 	  PARASITICS=placement SETUP_BOUND=$(GRADE_SETUP_BOUND) HOLD_BOUND=$(GRADE_HOLD_BOUND) \
@@ -138,10 +139,14 @@ grade-final-picture: grade-final
 	convert $(GRADE_FINAL)/layout.png -colors 16 PNG8:runs/final_8800.png
 
 # CHECKS
-# The grade's floorplan and global route against release 1.0's routed DEF, and the
-# endpoint classes of each stage. Each check is seen to fail on a broken copy.
+# The grade's floorplan and global route against release 1.0's routed DEF, each bank's
+# registers near their table, and the endpoint classes of each stage. Each check is seen
+# to fail on a broken copy. A bank's strip reaches 30 um west of its table and a row
+# beyond it, so the centre of its registers lies within about 45 um of the table's corner.
+BANK_DISTANCE_UM ?= 45
 grade-checks: grade-timing
 	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/floorplan/$(TOP).def
+	python3 checks/unit_places.py $(GRADE_DIR)/placed/$(TOP).def --limit $(BANK_DISTANCE_UM)
 	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/global_route/$(TOP).def
 	for stage in placed global_route; do \
 	  python3 checks/setup_classes.py $(GRADE_TIMING_DIR)/$$stage/setup_paths.tsv --below 60 --offsets $(GRADE_OFFSETS) \
@@ -150,10 +155,14 @@ grade-checks: grade-timing
 	  column -t -s '	' $(GRADE_TIMING_DIR)/$$stage/classes.txt | cut -c1-160; \
 	done
 
-# Expected to fail: a memory turned and a pin moved; a path line cut short; an
-# endpoint of an unknown clock group.
+# Expected to fail: a memory turned and a pin moved; bank 2's cells where the probe
+# without regions placed them; a path line cut short; an endpoint of an unknown clock group.
 grade-checks-bad: grade-timing
 	mkdir -p $(GRADE_DIR)/bad
+	sed -E '/^ *- g_bank\\\[2\\\]\.u_bank_pipeline\.[^u]/s/\( -?[0-9]+ -?[0-9]+ \)/( 64000 87000 )/' \
+	  $(GRADE_DIR)/placed/$(TOP).def > $(GRADE_DIR)/bad/bank_away.def
+	! python3 checks/unit_places.py $(GRADE_DIR)/bad/bank_away.def --limit $(BANK_DISTANCE_UM) > $(GRADE_DIR)/bad/bank_away.log
+	grep -q "^bank 2 .*FAIL" $(GRADE_DIR)/bad/bank_away.log
 	python3 checks/break_floorplan.py $(GRADE_DIR)/floorplan/$(TOP).def $(GRADE_DIR)/bad/floorplan.def
 	! python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/bad/floorplan.def > $(GRADE_DIR)/bad/floorplan.log
 	grep "^FAIL" $(GRADE_DIR)/bad/floorplan.log
@@ -167,3 +176,79 @@ grade-checks-bad: grade-timing
 	! python3 checks/setup_classes.py $(GRADE_DIR)/bad/group.tsv --below 150 2> $(GRADE_DIR)/bad/group.log
 	grep -q "^FAIL  no class for" $(GRADE_DIR)/bad/group.log
 	cat $(GRADE_DIR)/bad/*.log
+
+# LANDING CHECKS OF THE GRADE
+# The placed grade must have every endpoint timed, no constraint that names nothing, legal
+# memories and every supply pin on its net, and hold to the floorplan and scan targets and
+# to release 1.0's floorplan.
+.PHONY: grade-place-checks grade-floorplan-checks
+
+grade-place-checks: grade-place
+	$(GRADE_MAKE) place-checks
+
+# The landing checks hold the floorplan to release 1.0's placed DEF, which they build.
+FLOORPLAN_REFERENCE ?= $(BASE_DEF)
+
+grade-floorplan-checks: grade-floorplan grade-place
+	$(GRADE_MAKE) check-floorplan
+	python3 checks/same_floorplan.py $(FLOORPLAN_REFERENCE) $(GRADE_DIR)/floorplan/$(TOP).def
+	python3 checks/unit_places.py $(GRADE_DIR)/placed/$(TOP).def --limit $(BANK_DISTANCE_UM)
+
+# OWN CHECKS OF THE GRADE
+# The layout checks of checks.mk on the grade's final database, its frozen floorplan and
+# the constraints that its stages saved, and the testbench's own runs at the grade's periods:
+# the four-state check, the depth runs, the broken idle copies and the fabric margin.
+GRADE_PERIODS = $$(python3 -c "import json, sys; clocks = {clock['port']: clock['period_ns'] \
+  for clock in json.load(open(sys.argv[1]))['clocks']}; print(clocks['$(1)'])" $(GRADE_DIR)/design.json)
+GRADE_RUNS_DIR = $(abspath $(GRADE_DIR))/bench
+
+.PHONY: grade-signoff-checks grade-layout-checks grade-final-floorplan grade-xcheck grade-depths grade-idle \
+        grade-offset-table grade-spare-picture
+
+grade-layout-checks: grade-views
+	$(GRADE_MAKE) checks
+
+grade-final-floorplan: grade-final
+	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_FINAL)/$(TOP).def
+
+grade-xcheck: $(GRADE_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(RELEASE_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
+	  XCHECK_MCLK_NS=$(call GRADE_PERIODS,mclk) XCHECK_FCLK_NS=$(call GRADE_PERIODS,fclk) XCHECK_RCLK_NS=$(call GRADE_PERIODS,rclk)
+
+grade-depths: $(GRADE_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(RELEASE_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
+	  DEPTHS_MCLK_NS=$(call GRADE_PERIODS,mclk) DEPTHS_FCLK_NS=$(call GRADE_PERIODS,fclk) DEPTHS_RCLK_NS=$(call GRADE_PERIODS,rclk)
+
+grade-idle: $(GRADE_DIR)/design.json
+	$(MAKE) --no-print-directory idle-copies IDLE_DIR=$(GRADE_DIR)/idle \
+	  PERIOD_NS=$(call GRADE_PERIODS,mclk) FCLK_PERIOD_NS=$(call GRADE_PERIODS,fclk) RCLK_PERIOD_NS=$(call GRADE_PERIODS,rclk)
+
+GRADE_OWN_CHECKS = grade-layout-checks grade-final-floorplan grade-stage-sdc grade-xcheck grade-depths grade-idle \
+  fabric-margin grade-paths
+
+grade-signoff-checks:
+	@status=0; for check in $(GRADE_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# The measured offset table of the grade, doc/offsets_8800.rst, for the run named by RUN.
+grade-offset-table: grade-final
+	$(GRADE_MAKE) offset-table RUN=$(RUN) OFFSET_DOC=doc/offsets_8800.rst
+
+GRADE_SPARE_PICTURE := $(GRADE_FINAL)/spares.png
+
+grade-spare-picture: grade-final
+	$(KLAYOUT_PYTHON) eco/spare_picture.py --def $(GRADE_FINAL)/$(TOP).def --list $(GRADE_FINAL)/spares.tsv \
+	  --lef $(KIT_LEFS) --output $(GRADE_SPARE_PICTURE) || { rm -f $(GRADE_SPARE_PICTURE); exit 1; }
+	cp $(GRADE_SPARE_PICTURE) runs/spare_groups_8800.png
+
+# COST OF THE VT CHANGES
+# Standard-cell leakage at SS of the final grade, and again with every cell whose Vt the
+# flow changed put back at its synthesized Vt.
+.PHONY: grade-vt-cost
+
+grade-vt-cost: grade-final
+	mkdir -p $(GRADE_DIR)/power
+	$(GRADE_ORFS) FLOW_VARIANT=8800_eco run RUN_SCRIPT=$(CURDIR)/flow/vt_cost.tcl RUN_LOG_NAME_STEM=vt_cost \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc SYNTH_NETLIST=$(abspath $(GRADE_SYNTH)) \
+	  VT_REPORT=$(abspath $(GRADE_DIR))/power/vt_cost.txt > $(GRADE_DIR)/power/vt_cost.log 2>&1 \
+	  || { tail -20 $(GRADE_DIR)/power/vt_cost.log; exit 1; }
+	cat $(GRADE_DIR)/power/vt_cost.txt
