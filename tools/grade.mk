@@ -21,6 +21,8 @@ $(GRADE_DIR)/design.json: $(RELEASE_DIR)/design.json $(GRADE_LIMITS) eco/design_
 
 # SYNTHESIS
 # The release RTL with the part's synthesis script and the grade's constraints.
+# The grade's own layout make has the same netlist as its synthesis target, and takes it as done.
+ifneq ($(DESIGN_DIR),$(GRADE_DIR))
 $(GRADE_DIR)/synth/inputs.md5: $(RELEASE_DIR)/design.json always
 	$(call write_digest,$(RELEASE_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
 
@@ -29,6 +31,7 @@ $(GRADE_SYNTH): $(GRADE_DIR)/synth/inputs.md5
 	GRADE_SDC=$(GRADE_SDC) $(GATESYN) tools/synth_8800.tcl $(TOP) $(MISS_DEPTH) $(dir $@) $(NUM_CORES) $(RELEASE_RTL) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042" $(dir $@)synth.log
+endif
 
 grade-synth: $(GRADE_SYNTH) $(GRADE_DIR)/design.json
 
