@@ -21,7 +21,7 @@ $(GRADE_DIR)/design.json: $(RELEASE_DIR)/design.json $(GRADE_LIMITS) eco/design_
 
 # SYNTHESIS
 # The release RTL with the part's synthesis script and the grade's constraints.
-# The grade's own layout make has the same netlist as its synthesis target, and takes it as done.
+# The grade's own layout make, and the makes that it starts, take the netlist as given.
 ifneq ($(DESIGN_DIR),$(GRADE_DIR))
 $(GRADE_DIR)/synth/inputs.md5: $(RELEASE_DIR)/design.json always
 	$(call write_digest,$(RELEASE_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
@@ -37,12 +37,13 @@ grade-synth: $(GRADE_SYNTH) $(GRADE_DIR)/design.json
 
 # LAYOUT
 # The rules of tools.mk run again in a make of their own, pointed at the grade's folder,
-# flow settings and variant, constraints and offset table. -o keeps that make from
-# synthesizing the release 1.0 RTL in place of the grade's netlist. Every stage after
-# synthesis reads the grade's constraints and offset table through flow/config_8800.mk.
+# flow settings and variant, constraints and offset table. Its variant keeps that make,
+# and every make that it starts, from synthesizing the release 1.0 RTL in place of the
+# grade's netlist (tools.mk, SYNTHESIS). Every stage after synthesis reads the grade's
+# constraints and offset table through flow/config_8800.mk.
 GRADE_OFFSETS := flow/clock_offsets_8800.csv
 GRADE_FINAL   := $(GRADE_DIR)/final
-GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_SYNTH) DESIGN_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_8800.mk \
+GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_8800.mk \
   LAYOUT_VARIANT=8800 ECO_VARIANT=8800_eco FLOORPLAN_HOOK=flow/floorplan_8800.tcl \
   FLOORPLAN_EXTRA="flow/ideal_offsets.tcl $(GRADE_OFFSETS)" \
   PLACE_EXTRA="flow/bank_regions.tcl flow/stitch_8800.tcl flow/test_controls.tcl" \
@@ -70,7 +71,7 @@ grade-cts: $(GRADE_SYNTH)
 grade-grt: $(GRADE_SYNTH)
 	$(GRADE_MAKE) grt
 
-grade-final: $(GRADE_SYNTH)
+grade-final: $(GRADE_SYNTH) $(GRADE_DIR)/design.json
 	$(GRADE_MAKE) final
 	cp $(GRADE_RESULTS)/spares.tsv $(GRADE_FINAL)/spares.tsv
 

@@ -39,6 +39,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
+# Only the part's own layout synthesizes. The grade's layout make, and every make that its
+# checks start, take the grade's netlist as given, since options such as -o do not reach a
+# make started by another.
+ifeq ($(LAYOUT_VARIANT),base)
 $(SYNTH_DIR)/inputs.md5: always
 	$(call write_digest,$(RTL_FILES) constraints/$(TOP).func.sdc tools/synth.tcl)
 
@@ -47,6 +51,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	$(GATESYN) tools/synth.tcl $(TOP) $(MISS_DEPTH) $(SYNTH_DIR) $(NUM_CORES) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042" $(SYNTH_DIR)/synth.log
+endif
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs
