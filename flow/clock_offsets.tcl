@@ -147,10 +147,13 @@ foreach pass {1 2 3} {
     $input disconnect
     $input connect [lindex $best 1]
 
-    # A smaller buffer comes later where the tap alone cannot reach the intent.
+    # A smaller buffer comes later where the tap alone cannot reach the intent. A part
+    # may allow larger ones than release 1.0's (OFFSET_BUFFER_SIZES).
     set buffer_inst [$block findInst [dict get $buffers $group]]
     set best_master [$buffer_inst getMaster]
-    foreach size {12 10 8 6f 5 4f 4 3} {
+    set sizes {12 10 8 6f 5 4f 4 3}
+    if {[info exists ::env(OFFSET_BUFFER_SIZES)]} { set sizes $::env(OFFSET_BUFFER_SIZES) }
+    foreach size $sizes {
       $buffer_inst swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
       estimate_parasitics -placement
       set arrivals [group_arrivals $pins]

@@ -20,3 +20,9 @@ export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
 
 # TIMING AT GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_timing.tcl
+
+# CLOCK TREE
+# The south arm's five clock pins spread over 25 to 30 ps, and with release 1.0's largest
+# offset buffer its arrivals came out up to 29 ps late of their intent once routed, against
+# the 25 ps allowed. The grade's offset buffers may also be BUFx16f and BUFx24.
+export OFFSET_BUFFER_SIZES = 24 16f 12 10 8 6f 5 4f 4 3
