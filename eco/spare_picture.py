@@ -293,6 +293,11 @@ def main():
         width = (window[2] - window[0]) * INSET_MAGNIFICATION
         height = (window[3] - window[1]) * INSET_MAGNIFICATION
         inset = (inset_x, inset_top - height, inset_x + width, inset_top)
+        if inset[2] > die[2] and inset_x > die[0]:
+            # A further row of insets starts below the lowest one so far.
+            inset_x = die[0]
+            inset_top = inset_bottom - round(10 * units)
+            inset = (inset_x, inset_top - height, inset_x + width, inset_top)
         if inset[2] > die[2]:
             fail("the insets do not fit below the L")
         clipped = layout.clip(plan.cell_index(), db.Box(*window))
