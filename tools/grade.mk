@@ -235,7 +235,8 @@ grade-signoff-checks:
 
 # The measured offset table of the grade, doc/offsets_8800.rst, for the run named by RUN.
 grade-offset-table: grade-final
-	$(GRADE_MAKE) offset-table RUN=$(RUN) OFFSET_DOC=doc/offsets_8800.rst
+	$(GRADE_MAKE) offset-table RUN=$(RUN) OFFSET_DOC=doc/offsets_8800.rst OFFSET_TARGET=grade-offset-table \
+	  OFFSET_TITLE="Measured clock offsets of the DDR5-8800 grade"
 
 GRADE_SPARE_PICTURE := $(GRADE_FINAL)/spares.png
 

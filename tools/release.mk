@@ -172,3 +172,16 @@ base-check-bad: $(BASE_DEF)
 	mkdir -p $(RELEASE_DIR)/bad/gather_engine/final
 	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 54\1 /' $(BASE_DEF) > $(RELEASE_DIR)/bad/gather_engine/final/$(TOP).def
 	! { grep -v "^#" $(BASE_DIGEST) | sed 's|  |  $(RELEASE_DIR)/bad/|' | md5sum -c; }
+
+# COST OF THE VT CHANGES
+# Standard-cell leakage at SS of release 1.1, and again with every cell whose Vt the flow
+# changed put back at its synthesized Vt, as tools/grade.mk does for the grade.
+.PHONY: release-vt-cost
+
+release-vt-cost: $(RELEASE_ODB)
+	mkdir -p $(RELEASE_DIR)/power
+	$(ORFS) FLOW_VARIANT=patch_eco run RUN_SCRIPT=$(CURDIR)/flow/vt_cost.tcl RUN_LOG_NAME_STEM=vt_cost \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc SYNTH_NETLIST=$(abspath $(RELEASE_SYNTH)) \
+	  VT_REPORT=$(abspath $(RELEASE_DIR))/power/vt_cost.txt > $(RELEASE_DIR)/power/vt_cost.log 2>&1 \
+	  || { tail -20 $(RELEASE_DIR)/power/vt_cost.log; exit 1; }
+	cat $(RELEASE_DIR)/power/vt_cost.txt
