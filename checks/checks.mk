@@ -130,7 +130,10 @@ $(CHECKS_OUT)/offset_costs_ff.tsv: $(COST_INPUTS) $(SPEF_FAST)
 OFFSET_TABLE_INPUTS = $(CHECKS_OUT)/clock_sinks.tsv $(CHECKS_OUT)/offset_costs_ss.tsv $(CHECKS_OUT)/offset_costs_ff.tsv
 OFFSET_TABLE = $(RUN_PYTHON) checks/offset_table.py --sinks $(CHECKS_OUT)/clock_sinks.tsv \
   --setup $(CHECKS_OUT)/offset_costs_ss.tsv --hold $(CHECKS_OUT)/offset_costs_ff.tsv --clocks mclk fclk rclk \
-  --arrival-tolerance $(ARRIVAL_TOLERANCE_PS) --run '$(RUN)' --commit '$(RUN_COMMIT)' --target offset-table
+  --arrival-tolerance $(ARRIVAL_TOLERANCE_PS) --run '$(RUN)' --commit '$(RUN_COMMIT)' --target $(OFFSET_TARGET) \
+  --title '$(OFFSET_TITLE)'
+OFFSET_TARGET ?= offset-table
+OFFSET_TITLE  ?= Measured clock offsets
 
 .PHONY: offset-table offset-table-bad
 BAD_CHECKS += offset-table-bad
