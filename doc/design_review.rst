@@ -257,6 +257,73 @@ of the tables above.
        window term outside a flush, and idle is held at 0 during one, so leaving either out changes
        no output and no test can catch it.
 
+DDR5-8800 grade
+---------------
+
+A reading of the grade's plan, its probe (run placed-8800) and its flow settings against the
+budgets found four faults before the grade was laid out. The specification's section Speed grade
+DDR5-8800 carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The grade's flow settings changed only the constraints file, the die and the floorplan hook.
+       The tree and pre-route hooks and the timing ECO read the part's functional constraints by
+       name, and the offset scripts the part's offset table, so every repair after the tree would
+       have aimed at mclk 1,000 ps and 400 ps memory budgets, leaving paths up to 91 ps short at
+       sign-off.
+     - Severe
+     - Every hook reads the functional and shift constraints and the offset table through the flow
+       settings (``FUNC_SDC``, ``SHIFT_SDC``, ``OFFSET_TABLE``), which the grade sets to its own
+       files. Release 1.0 rebuilds with the same hooks to its recorded DEF digest.
+     - ``make grade-stage-sdc`` holds the constraints saved at the grade's tree and global-route
+       stages to mclk at 909 ps and 364 ps on every memory port, and ``make grade-stage-sdc-bad``
+       sees the same check fail on the part's saved tree constraints. Run layout-8800.
+   * - G2
+     - An arm's offset only moves setup slack between the paths into and out of its memories, whose
+       sum is fixed. Taken from release 1.1's figures less 91 ps, the probe's planned move of the
+       south arm to about -40 ps would have left -3.1 ps into and -9.8 ps out of its memories. The
+       plan also named ``u_bank_dispatch.flush_active`` as the west arm's worst input, which a bank
+       region does not shorten.
+     - Moderate
+     - The grade's offsets are chosen on its own routed database so that each arm's worst setup into
+       and out of its memories are about equal. At -60 ps the west arm read +58.5 ps into and +55.1
+       ps out, so it stays, and the south arm read +38.1 and +56.5 ps, so it moved to -50 ps
+       (``flow/clock_offsets_8800.csv``). In the grade's layout no path from ``flush_active`` comes
+       within 150 ps of failing at global route, so it needs neither placement of its drivers nor
+       duplication.
+     - The grade's measured offset table with its worst slack into and out of each group at SS
+       (Measured clock offsets of the DDR5-8800 grade), written by the release run. Run
+       layout-8800.
+   * - G3
+     - The probe's five projected misses (worst -27.3 ps) were called paths into the south arm's
+       tables. They end on the D pins of bank 3's ``current`` registers and start at the flop
+       ``current[0]``, not at a table, after 180 um of wire from (90.8, 67.1) to (36.1, 63.8) um. The
+       projection paired them with release 1.0's paths from ``current[53]`` (56 um), whose -71 ps
+       change from placement to routing they took. An arm offset does not move them, and the paths
+       that the table launches into the same registers had +106.6 ps at placement.
+     - Moderate
+     - The specification now describes them as flop-to-flop paths inside bank 3. The bank regions
+       hold bank 3's registers at its table, which shortens exactly this wire.
+     - Their own line in the grade's routed timing (run layout-8800, section Bank 3's current
+       registers), and ``checks/unit_places.py`` on the placed grade.
+   * - G4
+     - The probe gave the memory clock pins the intended SS offset as ideal latency at FF too, while
+       release 1.1's tree gives about 60% of each offset at FF (-42.0 against -69.8 ps in the west
+       arm). Its memory-input hold figures were 24 ps too kind.
+     - Minor
+     - Run placed-8800's record carries the figures with the FF share (west arm +44.9, south arm
+       +53.9, reorder writes +30.8 ps, none failing), and the grade's hold is judged after the tree.
+     - The probe rebuilt at its commit with 0.6 of each offset at FF (run placed-8800, section Hold
+       at FF), and sign-off's hold at FF on the routed grade.
+
 Cases from the protocol models
 ------------------------------
 

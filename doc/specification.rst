@@ -1437,6 +1437,28 @@ half period to 1 ps, so mclk ran at 0.910 ns.
 Run placed-8800 synthesized the release 1.1 RTL at 0.909 ns (50,132 cells) and placed it in release
 1.0's floorplan with ideal clocks and the intended offsets. No setup endpoint failed at SS after
 placement (mclk +36.1 ps) or global routing (+42.0 ps). With each endpoint's own change from
-placement to routing in release 1.0 added, five bank-loop endpoints into the south arm's tables
-would miss by up to 27.3 ps, so the bank loop is the class to close first, by placement and the
-arm's offset. Sizing and Vt alone gained 77 ps at placement for an SLVT share of 8.2%.
+placement to routing in release 1.0 added, five endpoints of the bank loop would miss by up to
+27.3 ps. These are flop-to-flop paths inside bank 3, from ``current[0]`` to five other ``current``
+registers over 180 um of wire, because the placer drew bank 3 far west of its table. They do not
+touch a table, so no arm offset moves them, and the bank regions of the layout shorten them.
+Sizing and Vt alone gained 77 ps at placement for an SLVT share of 8.2%.
+
+The grade's layout (run layout-8800) keeps release 1.0's floorplan and flow and adds four things
+of its own.
+
+- Each bank's 832 cells are held by an inclusive region in a 30 um strip along the west edge of its
+  table, where the table's pins are, so that the centre of each bank's registers lies within 40 um
+  of its table's corner (about 134 um for banks 2 and 3 in the probe).
+- The offset table is the grade's own. At -60 ps on the grade's routed database the west arm read
+  +58.5 ps of setup into its memories and +55.1 ps out of them, and the south arm +38.1 and +56.5
+  ps, so the south arm runs at -50 ps. Its five clock pins spread over about 30 ps, so its buffer
+  may be a BUFx16f, which release 1.0's tap script did not offer.
+- The scan_mode net to the three reset synchronizers runs on one BUFx12 that repair keeps, and the
+  timing ECO repairs slew and capacitance with ``scan_en`` and ``scan_mode`` free of case analysis,
+  because sign-off reads their slew.
+- M2 and M3 are kept out of the 0.2 um strip inside the notch's south edge from 32 nm on, where the
+  router had run signal wires up to 0.17 um into the notch.
+
+No RTL change was needed, and both single-cycle loops stay at one cycle. The paths that decide the
+grade's timing and the measured offsets are in the release record (run signoff-6) and in Measured
+clock offsets of the DDR5-8800 grade.

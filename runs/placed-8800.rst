@@ -225,6 +225,13 @@ Cause and cure, class by class:
   endpoints lost 28.8 ps at the median and 74.9 ps at worst to routing, so this class is the
   one at risk: the five projected misses are bank 3's ``current`` registers, whose own paths
   lost about 71 ps each in release 1.0 (``current[39]`` went from +127.0 to +55.0 ps).
+  A later reading of the same tables corrected this. The five end on the D pins of
+  ``current[36]`` to ``current[39]`` and ``current[45]`` and start at the flop ``current[0]``,
+  after 180 um of wire from (90.8, 67.1) to (36.1, 63.8) um, while release 1.0's paths to the same
+  registers start at ``current[53]`` and run 56 um. The projection paired them by endpoint and so
+  gave them another path's loss. They are flop-to-flop paths inside bank 3, which no arm offset
+  moves, and the paths that bank 3's table launches into the same registers had +106.6 ps at
+  placement and +128.6 ps at global route.
 - Across the L. The bank-to-walker hand-off of head and count runs through a ripple of six RVT
   OR gates and an XOR (about 300 ps) in 12 um. It is logic, not distance, so sizing and Vt
   close it; the trial repair below gained 77 ps on the whole clock. The architecture's worry
@@ -251,47 +258,61 @@ Hold at FF
    * - endpoints
      - count
      - failing
-     - worst
+     - worst, SS offset at FF
+     - worst, FF share of the offset
      - worst without the offset
    * - memory port inputs
      - 527
      - 0
+     - +20.4
      - +20.4
      - 
    * - memory port outputs
      - 45
      - 0
      - +56.2
+     - +56.2
      - 
    * - west arm memory inputs (offset -60)
      - 151
      - 0
      - +68.9
+     - +44.9
      - +8.9
    * - south arm memory inputs (offset -60)
      - 111
      - 0
      - +77.9
+     - +53.9
      - +17.9
    * - reorder write inputs (offset -60)
      - 381
      - 0
      - +54.8
+     - +30.8
      - -5.2
    * - reorder read inputs (fclk, offset 0)
      - 32
      - 0
+     - +6.2
      - +6.2
      - 
    * - registers
      - 26,014
      - 0
      - +12.0
+     - +12.0
      - 
 
-With ideal clocks the offsets hold every memory input above +54 ps, so the arms can give up
-about 20 ps of offset for setup. The figures carry no tree skew, which the 8 ps hold
-uncertainty stands in for.
+The first run gave each memory clock pin its group's intended SS offset (-60 ps) at FF as well,
+while release 1.1's tree gives about 60% of each offset at FF (-42.0 against -69.8 ps in the west
+arm). Those figures were 24 ps too kind. The column with the FF share comes from the probe rebuilt
+at its commit, byte for byte as above, and timed again at global route with every memory clock pin
+at 0.6 of its offset. The timer takes one latency for all corners, so that run's hold table is
+used and its setup table is not. With the FF share no memory input fails hold either, and the
+arms still keep +45 ps, so they can give up some offset for setup. The south arm's planned move to
+-40 ps would leave it about +42 ps (worked out, not run). The figures carry no tree skew, which the
+8 ps hold uncertainty stands in for. The grade's hold is judged after its tree (run layout-8800).
 
 Trial repair
 ------------

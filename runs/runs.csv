@@ -16,3 +16,6 @@ signoff-3,93eeba4,sign-off (GDS; clean build; SIGNOFF PASS),+44.2 (sign-off wors
 signoff-4,f650655 (release 1.1 patch),sign-off (GDS; clean build; SIGNOFF PASS; functional ECO on release 1.0 with frozen checks),+44.2 (sign-off worst setup; func SS),0,+79.9 (func SS),0,+6.8 func FF; +3.3 shift FF,not read,0,59431,9397,55.4
 placed-8800,82aa853 (release 1.1 RTL; DDR5-8800 grade at 909 ps),global route (ideal clocks with the intended offsets; no tree),+42.0 (global route; +36.1 placed),0,+68.3 (global route; +47.1 placed),0,+6.2 func FF (ideal clocks; unrepaired),172 edges over adjusted capacity (200 tracks) with free tracks; clocks routed as single nets,not routed,55051,9019,53.8
 signoff-5,c0269fc (release 1.1 patch; testbench patches for clock periods and compile time),sign-off (GDS; clean build; SIGNOFF PASS; release 1.0 and 1.1 DEFs equal to signoff-4's),+44.2 (sign-off worst setup; func SS),0,+79.9 (func SS),0,+6.8 func FF; +3.3 shift FF,not read,0,59431,9397,55.4
+layout-8800,4d2cc8a (release 1.1 RTL; DDR5-8800 grade at 909 ps; run 8800-f),sign-off (GDS; whole run without --record: 29 passed; own clock offset check failed at the south arm),+35.4 (sign-off worst setup; func SS),0,not split by clock,0,+6.7 (sign-off worst hold),not read,0,not read,9540,not read
+signoff-6,be04952 (release 1.1 patch),sign-off (GDS; clean build; SIGNOFF PASS; release 1.0 and 1.1 DEFs equal to signoff-4's),+44.2 (sign-off worst setup; func SS),0,+79.9 (func SS),0,+6.8 func FF; +3.3 shift FF,not read,0,59431,9397,55.4
+signoff-6,be04952 (release 1.1 RTL; DDR5-8800 grade at 909 ps),sign-off (GDS; clean build; SIGNOFF PASS; own checks: slow timing model and shift-mode path comparison failed),+27.1 (sign-off worst mclk path; func SS),0,+26.2 (func SS; fabric port path),0,+4.6 func FF; +4.6 shift FF,965 edges over adjusted capacity (1100 tracks) with free tracks at global route,0,59850,9526,56.0

@@ -13,9 +13,13 @@ Release 1.1 is **signed off**: run signoff-4, a clean build of commit f650655 by
 SIGNOFF PASS with the layout, pins, outline, placement and clock tree frozen against release 1.0,
 and the project's own checks, the four-state reset check and the runs at three miss-queue depths
 passed in the same run. Release 1.0 (commit 93eeba4, run signoff-3) is the base it was built on.
-A faster derivative for DDR5-8800 channels, `gather_engine_8800`, has its configuration and has
-been probed through global routing, but has no layout or sign-off yet (section DDR5-8800 speed
-grade).
+
+Release 1.2 adds `gather_engine_8800`, the release 1.1 function for DDR5-8800 channels with mclk at
+0.909 ns, laid out in the same L with the same pins. Run signoff-6, a clean build of commit be04952
+by `make signoff`, gave SIGNOFF PASS for it and for release 1.1, whose DEFs kept their digests. Two
+of the grade's own checks miss, its slow timing model by 1.24 ps against 1 ps on two output arcs
+and the comparison of own timing with sign-off's in shift mode (section Release 1.2), so release
+1.2 is not fully signed off.
 
 ## Release 1.1
 
@@ -63,63 +67,79 @@ The worst setup path at SS is still release 1.0's, from a bank pipeline to a cha
 the same register port input. The sustained rate moved because the testbench's random lists changed
 with its new reads, not because the design did.
 
-## DDR5-8800 speed grade
+## Release 1.2: the DDR5-8800 grade
+
+![Routed layout of the DDR5-8800 grade](runs/final_8800.png)
 
 `gather_engine_8800` is the release 1.1 function for DDR5-8800 channels: mclk at 1,100 MHz
 (0.909 ns), fclk and rclk unchanged, 364 ps of each memory port period left to the controller, in
 release 1.0's L with the same pins, memories, offset groups and scan (specification, section Speed
 grade DDR5-8800). Its limits are `signoff/gather_engine_8800.limits.toml`, its configuration
-`signoff/gather_engine_8800.toml`, with the design file written from those limits by make, and its
-functional constraints `constraints/gather_engine_8800.func.sdc`. Shift mode keeps the part's
-constraints. So far the grade has been probed, not built. Nothing of it is past global routing, and
-it is not signed off.
+`signoff/gather_engine_8800.toml`, and its functional constraints
+`constraints/gather_engine_8800.func.sdc`. Shift mode keeps the part's constraints. The RTL is
+release 1.1's, unchanged.
 
-- Testbench (run bench-8800, commit dad8848, `runs/bench-8800.rst`): at mclk 0.909 ns, fclk
-  0.8333 ns and rclk 10 ns all twelve runs pass, as do the four-state check at four seeds, the
-  depth runs at 16, 32 and 40 and the broken idle copies. Both peaks stay at 2000 per 1,000 mclk
-  cycles, with the index port pushing back, so the fabric's 9% margin over mclk is enough when it
-  offers a beat every cycle. The sustained rate reads 706 on other random lists, and moves by one
-  in a thousand on the depth runs' identical lists.
-- Placement (run placed-8800, commit 82aa853, `runs/placed-8800.rst`): synthesis at 0.909 ns gives
-  50,132 cells, and the placed grade meets setup with ideal clocks and the intended offsets
-  (mclk +36.1 ps placed, +42.0 ps after global routing, no failing endpoint). Carried forward by
-  each endpoint's own change from placement to routing in release 1.0, five bank-loop endpoints
-  into the south arm's tables would miss by up to 27.3 ps. Sizing and Vt alone gained 77 ps at
-  placement for 8.2% SLVT and half as much leakage again. The closure plan, in order: a placement
-  region for each bank at its table and a grade offset table, then tree and routing, then sizing
-  and Vt for the bank-to-walker hand-off; no class needs RTL on this evidence.
+The grade runs release 1.0's layout scripts with its own settings (`flow/config_8800.mk`). Every
+stage reads its constraints and offset table (`flow/clock_offsets_8800.csv`), and
+`make grade-stage-sdc` shows mclk at 909 ps and 364 ps memory budgets in the constraints that its
+tree and global-route stages saved. Release 1.0's floorplan script and the grade's share the notch,
+row and keep-out steps (`flow/notch.tcl`), and release 1.0 and 1.1 still rebuild to their DEF
+digests. Beyond release 1.0's flow the grade has a placement region for each bank beside its
+table, an offset table chosen on its own routed database (south arm at -50 ps, with buffers up to
+BUFx16f), a kept BUFx12 on the scan_mode net, a timing ECO that also repairs slew on the nets that
+case analysis holds constant, and a keep-out along the notch's south edge. The runs that led there
+are in `runs/layout-8800.rst`. No RTL change was needed.
 
-Releases 1.0 and 1.1 stand as before. Their sources, layout scripts and constraints are unchanged,
-and they are built and signed off by the same commands.
+Run signoff-6 (`runs/signoff-6.rst`) is a clean build of be04952 by `make signoff`. Sign-off gave
+SIGNOFF PASS for the grade, with its ports, pins, pin order and outline frozen against release 1.1,
+and for release 1.1 as before. Its figures are in the table below. Two of the grade's own checks
+failed in the same run, and `make signoff` exited with an error:
+
+- The slow timing model gives the clock-to-output arcs of `mem_req_valid` and `mem_rsp_ready` up
+  to 1.24 ps earlier than the timing session of the routed layout, against the check's 1 ps.
+  Three attempts missed it (row grade-liberty-arcs in `signoff/pending`), and the integration
+  notes ask the chip to leave that much at those two outputs.
+- The comparison of the own worst paths with sign-off's fails in shift mode, where the open timer
+  of the own timing leaves every register behind a clock gate untimed (row grade-paths-shift).
+
+Release 1.2 is therefore not fully signed off. Every other own check of the grade passed.
+
+The testbench is locked and unchanged. At the grade's periods it passes every run, the four-state
+check and the depth runs, and the broken idle copies do as listed (runs bench-8800 and signoff-6).
+With a fabric that idles 5% of fclk cycles on each stream both peaks stay at 2000 per 1,000 mclk
+cycles (run fabric-margin).
 
 ## Targets and results
 
-The limits are the specification's (`signoff/gather_engine.limits.toml`); the figures are release
-1.1's, from signoff-4.
+The limits are the specification's (`signoff/gather_engine.limits.toml` and
+`signoff/gather_engine_8800.limits.toml`). Both columns come from run signoff-6, whose release 1.1
+figures equal signoff-4's.
 
-| target (specification) | limit | measured |
-|---|---|---|
-| setup, func mode, SS / TT / FF | no negative slack | +44.2 / +175.0 / +222.7 ps |
-| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps |
-| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps |
-| port budgets (memory 400/400, fabric 420/380, register 5000/4500 ps) | met from the mean clock arrival | met (sdc and slack checks pass in both modes) |
-| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories |
-| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group |
-| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins (table in `doc/offsets.rst`) |
-| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) |
-| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) |
-| static IR drop per rail | at most 3% | 1.80% VDD, 1.82% VSS (12.6 and 12.7 mV, at the reorder memories) |
-| routing layers | M1 to M7 | M1 to M7, routing check passes |
-| router violations, DRC beyond a stock block, LVS | none | 0, 0, clean |
-| die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) |
-| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed |
-| cells | about 50,000 placed | 51,239 after synthesis of the 1.1 RTL, 59,431 placed (`MISS_DEPTH` 16), of which 660 are spare and tie cells |
-| peak indices in, per 1000 mclk cycles | at least 2000 | 2000 |
-| peak elements out, per 1000 mclk cycles | at least 2000 | 2000 |
-| sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 697 (short of the plan) |
-| coverage, lines / branches | at least 90% | 99.1% / 99.0% |
-| mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 |
-| power at the workload, TT | reported | 95.2 mW, of which 76.0 mW is the memories' stated power |
+| target (specification) | limit | release 1.1 | DDR5-8800 grade |
+|---|---|---|---|
+| mclk period | 1.0 ns, grade 0.909 ns | 1.0 ns | 0.909 ns |
+| setup, func mode, SS / TT / FF | no negative slack | +44.2 / +175.0 / +222.7 ps | +26.2 / +139.5 / +200.4 ps |
+| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps | +21.6 / +15.3 / +4.6 ps |
+| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps | +21.6 / +15.3 / +4.6 ps |
+| port budgets: memory, fabric, register (ps) | 400/400 (grade 364/364), 420/380, 5000/4500 from the mean clock arrival | met (sdc and slack checks pass in both modes) | met |
+| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories | 244.0 to 309.1 ps at the flops, 187.1 to 223.0 ps at the memories |
+| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group | 65.1 ps (mclk flops), 25.3 ps at most in an offset group |
+| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins (`doc/offsets.rst`) | -14.1 to +11.9 ps (`doc/offsets_8800.rst`) |
+| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) | 2.74% (3,202 buffers, 261.4 um2) |
+| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) | 2.05% (1,226 of 59,850 cells) |
+| static IR drop per rail | at most 3% | 1.80% VDD, 1.82% VSS (2.5 and 2.0 mW a memory) | 1.91% VDD, 1.93% VSS (2.75 and 2.2 mW a memory) |
+| routing layers | M1 to M7 | M1 to M7, routing check passes | the same |
+| router violations, DRC beyond a stock block, LVS | none | 0, 0, clean | 0, 0, clean |
+| die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) | the same L, frozen |
+| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed | 56.0% routed |
+| cells | about 50,000 placed | 51,239 after synthesis of the 1.1 RTL, 59,431 placed (`MISS_DEPTH` 16), of which 660 are spare and tie cells | 50,132 after synthesis at 0.909 ns, 59,850 placed, of which 660 are spare and tie cells |
+| peak indices in, per 1000 mclk cycles | at least 2000 | 2000 | 2000 |
+| peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | 2000 |
+| sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 697 (short of the plan) | 706 (short of the plan) |
+| coverage, lines / branches | at least 90% | 99.1% / 99.0% | 99.1% / 99.0% (the same RTL and testbench) |
+| mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 |
+| power at the workload, TT | reported | 95.2 mW, of which 76.0 mW is the memories' stated power | 103.3 mW |
+| standard-cell leakage, SS | reported | 0.219 mW (`make release-vt-cost` on signoff-6's database) | 0.235 mW (`make grade-vt-cost`) |
 
 ## Documents
 
@@ -149,15 +169,17 @@ digest (`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`.
 
 | command | what it does |
 |---|---|
-| `make` | release 1.0's database and views, then release 1.1: the patched sources, their synthesis, the patch, the timing ECO and the hand-off views (GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes, spare list and its picture) under `build/release-1.1/final/` |
-| `make signoff` | the above, then the base digest check, the whole sign-off run of release 1.1 (`signoff/gather_engine_eco.toml`), the project's own checks on its layout (`make release-checks`, including the views), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on its sources, and the worst-path comparison with the base; fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
+| `make` | release 1.0's database and views, then release 1.1: the patched sources, their synthesis, the patch, the timing ECO and the hand-off views (GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes, spare list and its picture) under `build/release-1.1/final/`, then the DDR5-8800 grade's layout and views under `build/gather_engine_8800/final/` |
+| `make signoff` | the above, then the base digest check, the whole sign-off run of release 1.1 (`signoff/gather_engine_eco.toml`), the project's own checks on its layout (`make release-checks`, including the views), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on its sources, the worst-path comparison with the base, then the whole sign-off run of the DDR5-8800 grade (`signoff/gather_engine_8800.toml`) and its own checks (`make grade-signoff-checks`); fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
 | `make signoff-1.0` | the release 1.0 sign-off run of `signoff/gather_engine.toml` with its own checks, on the base |
 | `make patch`, `make release-eco` | the functional patch alone, or with the timing ECO after it |
 | `make release-paths` | the worst paths of each clock and mode, base against release 1.1 |
 | `make release-offset-table RUN=NAME` | writes `doc/offsets.rst` from the release 1.1 database |
 | `make idle-copies` | the testbench's twelve runs in the simulator on each broken copy of the release 1.1 RTL in `tests/cases` and on the unbroken one, with each copy's first failing run; `PERIOD_NS`, `FCLK_PERIOD_NS` and `RCLK_PERIOD_NS` set the clock periods of every run |
-| `make grade-synth grade-floorplan grade-place grade-route` | the DDR5-8800 grade: its design file, synthesis at 0.909 ns, release 1.0's floorplan, placement and global routing under `build/gather_engine_8800/` |
-| `make grade-timing grade-repair grade-checks grade-picture grade-early` | the grade's timing with ideal clocks and its endpoint classes, the trial repair by sizing and Vt, the floorplan check against release 1.0, the placed picture and early sign-off |
+| `make grade-final`, `make grade-views` | the DDR5-8800 grade (release 1.2): its design file, synthesis at 0.909 ns, release 1.0's floorplan with the bank regions, placement, scan, trees, spares, routing, timing ECO, GDS and the hand-off views under `build/gather_engine_8800/final/` |
+| `make grade-signoff-checks` | the grade's own checks: the layout checks of release 1.0 with the grade's constraints and offset table, its floorplan against release 1.0, the constraints saved by its stages, the four-state check, depth runs and broken idle copies at its periods, the fabric margin run and the worst-path comparison with sign-off |
+| `make grade-timing grade-checks grade-repair grade-vt-cost grade-early` | the grade's endpoint tables at placement and global route with their classes and the bank places, the trial repair by sizing and Vt, the leakage cost of the final layout's Vt changes, and early sign-off on the placed DEF |
+| `make grade-offset-table RUN=NAME`, `make grade-final-picture grade-spare-picture` | writes `doc/offsets_8800.rst` from the grade's database, and its pictures |
 | `make model` | the two protocol models (outside CI) |
 | `make bench` | the testbench's twelve runs on the release 1.1 sources through sign-off |
 | `bash .ci/run` | the landing checks; this is the test command |
@@ -218,8 +240,12 @@ before it and pass after it. The release 1.1 change is STATUS.idle and ID revisi
 `eco/release-1.1.patch`, because a host had no exact way to see the engine finished. Bench, coverage,
 mutants and equivalence were run again on each.
 
-Open items and weaknesses stand in `signoff/pending`, each with its reason. They are all testbench
-limits (rows `bench-*`). Beyond them:
+In signoff-6 the DDR5-8800 grade closed the same sign-off checks, with its ports, pins, pin order
+and outline frozen against release 1.1, and every own check but two: its slow timing model and the
+shift-mode comparison of own timing with sign-off's (section Release 1.2).
+
+Open items and weaknesses stand in `signoff/pending`, each with its reason: the testbench limits
+(rows `bench-*`) and the grade's two own misses (rows `grade-*`). Beyond them:
 
 - idle sees an output beat leave when the drain reads it, so while `fab_out_ready` holds them back up
   to three beats can still wait with idle at 1. Seeing them would take a new synchronizer, which an
@@ -229,10 +255,15 @@ limits (rows `bench-*`). Beyond them:
 - The four mutants that survive change no output. The design review gives the argument for each.
 - The placed size is 59,431 cells against the first estimate of 50,000, at the smallest accepted
   `MISS_DEPTH`.
-- The DDR5-8800 grade's figures come from placement and global routing with ideal clocks and the
-  intended offsets. Its projected misses carry release 1.0's change from placement to routing over
-  endpoint by endpoint, which is a guide only, and its frozen checks against release 1.1 can run
-  only once it has a routed DEF (`runs/placed-8800.rst`).
+- In the grade walker 0 lies beside the return stage, far from its waiter memory in the west arm.
+  Its paths meet timing (+36.3 ps at global route), but a later change of the walker may need a
+  region (`runs/layout-8800.rst`).
+- The grade's own worst-path comparison judges 4 of sign-off's 11 listed worst paths. The others are
+  port paths, which own timing counts from another reference, or paths that the own table does not
+  hold. On the paths judged own timing read from 4.3 ps below sign-off to 0.3 ps above it.
+- The grade's make rules run release 1.0's layout rules in a second make. A fault of that scheme,
+  mended in commit 4d2cc8a, let the makes of the grade's checks lay out the release 1.0 netlist in
+  the grade's folder, and spoiled two of the development runs (`runs/layout-8800.rst`).
 - 1,591 endpoints of release 1.0 lost more than 5 ps in release 1.1 by the project's own timing of
   both layouts, most of them behind a register whose output the new cones read. `runs/eco-1.1.rst`
   puts each down to its cause, and the least slack left among them is +27.0 ps.
@@ -240,6 +271,13 @@ limits (rows `bench-*`). Beyond them:
 ## Releases
 
 Release 1.0 is commit 93eeba4, signed off by run signoff-3 (`runs/signoff-3.rst`).
+
+Release 1.2 is commit be04952: release 1.1 as before, and the DDR5-8800 grade with its layout
+scripts, configuration, checks and make rules (`tools/grade.mk`). Its clean `make signoff` is run
+signoff-6 (`runs/signoff-6.rst`), which gave SIGNOFF PASS for release 1.1 and the grade and passed
+every own check but the grade's two listed misses, so the grade is not fully signed off. The grade's
+figures above are that run's. The commits after be04952 change documents, run records, the
+offset table's title, the spare picture's inset rows and the Vt cost rule only.
 
 Release 1.1 is commit f650655. It contains release 1.0's sources unchanged, the release patch and
 the ECO scripts in `eco/`, the release rules in `tools/release.mk`, and the sign-off configuration
