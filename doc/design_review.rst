@@ -300,8 +300,9 @@ DDR5-8800 carries the fixes.
        within 150 ps of failing at global route, so it needs neither placement of its drivers nor
        duplication.
      - The grade's measured offset table with its worst slack into and out of each group at SS
-       (Measured clock offsets of the DDR5-8800 grade), written by the release run. Run
-       layout-8800.
+       (Measured clock offsets of the DDR5-8800 grade), from the release run's database: west arm
+       +58.3 and +58.7 ps, south arm +55.9 and +25.4 ps, the south arm's balance lost on the final
+       database (run signoff-6). Run layout-8800.
    * - G3
      - The probe's five projected misses (worst -27.3 ps) were called paths into the south arm's
        tables. They end on the D pins of bank 3's ``current`` registers and start at the flop

@@ -109,6 +109,14 @@ port input ``reg_wdata[26]``. In the grade the port inputs have more (+6.9 ps at
 ``fab_idx_data[62]``), and the chain hops come closest to the margin that the ECO keeps (3 ps),
 because their data path is a single wire that hold repair can only pad with buffers.
 
+The offsets on this database: the west arm reads +58.3 ps of setup into its memories and +58.7
+ps out of them, balanced as intended, while the south arm reads +55.9 ps into and +25.4 ps out.
+Its worst path out starts at bank 2's table, the latest of its five pins (-38 ps against -50),
+and ends at bank 2's ``current[41]``. The south arm's -50 ps was chosen on run 8800-a's database,
+where its sides read +38.1 and +56.5 ps at -60 ps. Moving it about 15 ps later would leave about
++40 ps on each side. Neither side limits the grade, whose worst paths are +26.2 ps (fclk) and
++27.1 ps (mclk) elsewhere, so the table was left as signed off.
+
 G3's registers: bank 3's ``current`` registers read +43.2 ps at worst in the own routed timing (a
 path from ``current[13]``), and the five that the probe projected to miss read +56.3 to +88.1 ps.
 

@@ -255,6 +255,9 @@ Open items and weaknesses stand in `signoff/pending`, each with its reason: the 
 - The four mutants that survive change no output. The design review gives the argument for each.
 - The placed size is 59,431 cells against the first estimate of 50,000, at the smallest accepted
   `MISS_DEPTH`.
+- The grade's south arm reads +55.9 ps of setup into its memories and +25.4 ps out of them in
+  signoff-6, against the about equal sides that its offset was chosen for on an earlier database;
+  about 15 ps later would even them (`runs/signoff-6.rst`). Neither side limits the grade.
 - In the grade walker 0 lies beside the return stage, far from its waiter memory in the west arm.
   Its paths meet timing (+36.3 ps at global route), but a later change of the walker may need a
   region (`runs/layout-8800.rst`).
