@@ -199,7 +199,9 @@ the same time:
   checks for unconstrained endpoints, constraints that match nothing, illegal macros and open supply
   pins, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the
   placed DEF, the floorplan and scan target check with its expected failure on a broken copy, and
-  the DDR5-8800 grade's synthesis.
+  for the DDR5-8800 grade its synthesis, its flow through global placement with the same placement
+  checks, the early sign-off run on its placed DEF, and its floorplan, scan and bank targets, with
+  its floorplan held to release 1.0's placed DEF.
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
@@ -208,7 +210,10 @@ of 1.2 at the start, it gave 8 passed, 0 failed in 345 s. The RTL step took 344 
 builds of about 2 minutes side by side, then coverage and about 4 minutes of mutant proofs and runs.
 The flow steps ended after 257 s. Run again at commit d144dac, on a fresh clone with an empty HOME
 on a 15-core machine with no other job running, it gave 8 passed, 0 failed in 280 s: the RTL step
-took 280 s with simulator builds of 69 to 76 s, and the flow steps ended after 198 s.
+took 280 s with simulator builds of 69 to 76 s, and the flow steps ended after 198 s. With the
+grade's flow steps, at commit daab843 on a fresh clone with an empty HOME and no other job
+running, it gave 11 passed, 0 failed in 335 s: the RTL step took 271 s with simulator builds of 61
+to 70 s, and the flow steps ended after 334 s, of which the grade's took 159 s.
 
 Before commits d99f93c and c508db1 each of the three builds took 18 to 21 minutes and CI took 22 to 26 minutes.
 The compiler spent them optimizing the testbench's main process, one function of about 45 MB.
