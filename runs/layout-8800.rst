@@ -1,5 +1,5 @@
-layout-8800: the DDR5-8800 grade from placement to a clean sign-off layout
-========================================================================
+layout-8800: laying out and closing the DDR5-8800 grade
+=======================================================
 
 The DDR5-8800 grade, ``gather_engine_8800``, is the release 1.1 RTL at mclk 909 ps with 364 ps memory
 port budgets, laid out in release 1.0's L with the same pins, memory places and scan. These runs took

@@ -146,7 +146,8 @@ figures equal signoff-4's.
 - `doc/specification.rst`: the design, with its floorplan, clocking, sizes and margins
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/integration.rst`: the hand-off views, the spare cells and the chip team's duties
-- `doc/offsets.rst`: every intended clock offset with its measured arrival and its cost (generated)
+- `doc/offsets.rst`, `doc/offsets_8800.rst`: every intended clock offset of release 1.1 and of the
+  DDR5-8800 grade with its measured arrival and its cost (generated)
 - `doc/design_review.rst`: review findings, their fixes and the runs that cover them
 - `doc/models.rst`: the protocol models of the bank pipeline and the message flow
 - `runs/`: the table of runs and a record of each run that decided something
