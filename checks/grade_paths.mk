@@ -33,7 +33,7 @@ $(GRADE_PATHS_DIR)/%.tsv: $(GRADE_PATHS_DEF) $(GRADE_PATHS_SPEF_SS) $(GRADE_PATH
   eco/worst_paths.tcl checks/timing_design.tcl
 	@mkdir -p $(dir $@)
 	sha256sum $(GRADE_PATHS_DEF) $(GRADE_PATHS_SPEF_$(call grade_paths_corner,$*)) > $(GRADE_PATHS_DIR)/$*.sha256
-	REPORT=$(GRADE_PATHS_DIR)/$*.rpt PATHS=$@.part CORNER=$(call grade_paths_corner,$*) PROJECT_DIR=$(CURDIR) \
+	REPORT=$(GRADE_PATHS_DIR)/$*.rpt PATHS=$@.part CORNER=$(call grade_paths_corner,$*) PROJECT_DIR=$(CURDIR) FREE_CLOCK_GATES=1 \
 	  BOUND=$(call grade_paths_bound,$(call grade_paths_mode,$*),$(call grade_paths_corner,$*)) \
 	  DEF=$(GRADE_PATHS_DEF) SPEF=$(GRADE_PATHS_SPEF_$(call grade_paths_corner,$*)) \
 	  SDC=$(call grade_paths_sdc,$(call grade_paths_mode,$*)) LEFS="$(KIT_LEFS)" \

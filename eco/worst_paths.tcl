@@ -6,6 +6,16 @@ source $::env(PROJECT_DIR)/checks/timing_design.tcl
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# CLOCK GATES
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, as
+# shift mode holds it, and so leaves every register behind the gate untimed. Where the
+# make rule asks for it, the test enables are held at 0 instead, which lets the clock by.
+if {[info exists ::env(FREE_CLOCK_GATES)]} {
+  set enables [lmap gate [get_cells -quiet -filter "ref_name =~ ICG*" *] { get_pins [get_full_name $gate]/SE }]
+  if {[llength $enables]} { set_case_analysis 0 $enables }
+  puts $report "clock gates whose test enable is held at 0: [llength $enables]"
+}
+
 # Times are in the constraints' unit, ps.
 set delay [dict get {SS max FF min} $::env(CORNER)]
 set bound $::env(BOUND)
