@@ -146,8 +146,11 @@ path there ends at ``g_pair[0].u_chain_walker.g_line[1].stored[407]``, which is 
 clock gate. The shift constraints hold the gate's test enable at 1, and the open timer that the own
 timing uses then passes no clock edge through it, so the own shift-mode table leaves every register
 behind a clock gate untimed and has no such endpoint. Sign-off times them. The comparison is right
-to fail, since own shift-mode timing cannot be held against sign-off's there. It stays open as row
-grade-paths-shift.
+to fail, since own shift-mode timing could not be held against sign-off's there. After the run,
+commit 83c87af holds every clock gate's test enable at 0 in the own timing, which lets the clock
+by. ``make grade-paths`` on this run's database and sign-off reports then judged 5 of 11 worst paths
+with no failure, and the shift-mode hold path into ``stored[407]`` read +4.6 ps in both. make
+signoff was not run again with the change, so row grade-paths-shift stays, with that figure.
 
 Not run
 -------

@@ -17,9 +17,9 @@ passed in the same run. Release 1.0 (commit 93eeba4, run signoff-3) is the base 
 Release 1.2 adds `gather_engine_8800`, the release 1.1 function for DDR5-8800 channels with mclk at
 0.909 ns, laid out in the same L with the same pins. Run signoff-6, a clean build of commit be04952
 by `make signoff`, gave SIGNOFF PASS for it and for release 1.1, whose DEFs kept their digests. Two
-of the grade's own checks miss, its slow timing model by 1.24 ps against 1 ps on two output arcs
-and the comparison of own timing with sign-off's in shift mode (section Release 1.2), so release
-1.2 is not fully signed off.
+of the grade's own checks missed in that run: its slow timing model, by 1.24 ps against 1 ps on
+two output arcs, which stays open, and the comparison of own timing with sign-off's in shift
+mode, mended after the run (section Release 1.2). Release 1.2 is therefore not fully signed off.
 
 ## Release 1.1
 
@@ -99,8 +99,10 @@ failed in the same run, and `make signoff` exited with an error:
   to 1.24 ps earlier than the timing session of the routed layout, against the check's 1 ps.
   Three attempts missed it (row grade-liberty-arcs in `signoff/pending`), and the integration
   notes ask the chip to leave that much at those two outputs.
-- The comparison of the own worst paths with sign-off's fails in shift mode, where the open timer
-  of the own timing leaves every register behind a clock gate untimed (row grade-paths-shift).
+- The comparison of the own worst paths with sign-off's failed in shift mode, where the open timer
+  of the own timing left every register behind a clock gate untimed. Commit 83c87af holds the
+  gates' test enables at 0 in the own timing, and the comparison then passed on signoff-6's
+  database and reports, but `make signoff` was not run again with it (row grade-paths-shift).
 
 Release 1.2 is therefore not fully signed off. Every other own check of the grade passed.
 
@@ -248,7 +250,8 @@ mutants and equivalence were run again on each.
 
 In signoff-6 the DDR5-8800 grade closed the same sign-off checks, with its ports, pins, pin order
 and outline frozen against release 1.1, and every own check but two: its slow timing model and the
-shift-mode comparison of own timing with sign-off's (section Release 1.2).
+shift-mode comparison of own timing with sign-off's, of which the second was mended after the run
+(section Release 1.2).
 
 Open items and weaknesses stand in `signoff/pending`, each with its reason: the testbench limits
 (rows `bench-*`) and the grade's two own misses (rows `grade-*`). Beyond them:
@@ -267,7 +270,7 @@ Open items and weaknesses stand in `signoff/pending`, each with its reason: the 
 - In the grade walker 0 lies beside the return stage, far from its waiter memory in the west arm.
   Its paths meet timing (+36.3 ps at global route), but a later change of the walker may need a
   region (`runs/layout-8800.rst`).
-- The grade's own worst-path comparison judges 4 of sign-off's 11 listed worst paths. The others are
+- The grade's own worst-path comparison judges 5 of sign-off's 11 listed worst paths. The others are
   port paths, which own timing counts from another reference, or paths that the own table does not
   hold. On the paths judged own timing read from 4.3 ps below sign-off to 0.3 ps above it.
 - The grade's make rules run release 1.0's layout rules in a second make. A fault of that scheme,
@@ -286,7 +289,8 @@ scripts, configuration, checks and make rules (`tools/grade.mk`). Its clean `mak
 signoff-6 (`runs/signoff-6.rst`), which gave SIGNOFF PASS for release 1.1 and the grade and passed
 every own check but the grade's two listed misses, so the grade is not fully signed off. The grade's
 figures above are that run's. The commits after be04952 change documents, run records, the
-offset table's title, the spare picture's inset rows and the Vt cost rule only.
+offset table's title, the spare picture's inset rows, the Vt cost rule and the own timing's clock
+gates in the grade's worst-path comparison only.
 
 Release 1.1 is commit f650655. It contains release 1.0's sources unchanged, the release patch and
 the ECO scripts in `eco/`, the release rules in `tools/release.mk`, and the sign-off configuration
