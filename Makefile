@@ -21,6 +21,7 @@ include tools/views.mk
 include tools/xcheck.mk
 include tools/depths.mk
 include tools/release.mk
+include tools/release13.mk
 include tools/idle.mk
 include tools/grade.mk
 include tools/fabric.mk
