@@ -9,10 +9,10 @@ CONFIG     := signoff/$(TOP).toml
 RELEASE_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: all model bench signoff signoff-1.0 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-grade \
+.PHONY: all model bench signoff signoff-1.0 signoff-1.1 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-release11 ci-grade \
         ci-grade-place ci-grade-early ci-grade-floorplan clean
 
-all: views release-views grade-views
+all: views release-views metal13-views grade-views
 
 include tools/tools.mk
 include checks/checks.mk
@@ -30,25 +30,41 @@ include checks/grade_paths.mk
 model:
 	$(MAKE) -C model all
 
-bench: release-src
-	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+bench: release13-src
+	signoff run $(RELEASE13_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# Release 1.1 is signed off on its ECO layout, whose base must equal release 1.0, and the
-# DDR5-8800 grade on its own layout. Every step runs, and the target fails at the end if
-# any of them failed.
-GRADE_CONFIG := signoff/$(TOP)_8800.toml
+# Release 1.3 is signed off on its metal-only change of release 1.1's routed database,
+# whose DEF must keep release 1.1's digest, as release 1.0's keeps its own, and the
+# DDR5-8800 grade on its own layout of the 1.3 RTL. Every step runs, and the target
+# fails at the end if any of them failed.
+GRADE_CONFIG     := signoff/$(TOP)_8800.toml
+RELEASE13_CONFIG := signoff/$(TOP)_13.toml
 
-signoff: views release-views grade-views
+signoff: views release-views metal13-views grade-views
 	status=0; \
 	$(MAKE) base-check || status=1; \
-	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) release11-check || status=1; \
+	signoff run $(RELEASE13_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) metal13-checks || status=1; \
+	$(MAKE) release13-xcheck || status=1; \
+	$(MAKE) release13-depths || status=1; \
+	$(MAKE) miss-held-copies || status=1; \
+	$(MAKE) metal13-paths || status=1; \
+	$(MAKE) metal13-masks || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_8800 || status=1; \
+	$(MAKE) grade-signoff-checks || status=1; \
+	exit $$status
+
+# Release 1.1 as it was signed off, on its ECO layout.
+signoff-1.1: views release-views
+	status=0; \
+	$(MAKE) base-check || status=1; \
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)-1.1 || status=1; \
 	$(MAKE) release-checks || status=1; \
 	$(MAKE) release-xcheck || status=1; \
 	$(MAKE) release-depths || status=1; \
 	$(MAKE) release-paths || status=1; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_8800 || status=1; \
-	$(MAKE) grade-signoff-checks || status=1; \
 	exit $$status
 
 # Release 1.0 as it was signed off, from the committed sources.
@@ -65,8 +81,8 @@ signoff-1.0: views
 # gets a fixed count. .ci/run gives the RTL step its share beside the flow steps.
 CI_RTL_CORES ?= 12
 
-ci-rtl: release-src
-	signoff run $(RELEASE_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
+ci-rtl: release13-src
+	signoff run $(RELEASE13_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
 
 ci-place: place place-checks
 
@@ -77,7 +93,9 @@ ci-early: $(DESIGN_DIR)/placed/$(TOP).def
 
 ci-floorplan: check-floorplan check-floorplan-bad
 
-ci-release: release-equiv $(PATCH_DIR)/cones.tsv
+ci-release: release13-equiv
+
+ci-release11: release11-check
 
 ci-grade: grade-synth
 
