@@ -58,12 +58,38 @@ diff -ru a/tb/gather_bench_pkg.sv b/tb/gather_bench_pkg.sv
 diff -ru a/tb/gather_engine_tb.sv b/tb/gather_engine_tb.sv
 --- a/tb/gather_engine_tb.sv
 +++ b/tb/gather_engine_tb.sv
-@@ -1557,9 +1557,114 @@
-       end
-       group_order_round(pattern);
-     end
-+
+@@ -1461,8 +1461,13 @@
+     logic [31:0]   status;
+     logic [31:0]   index;
+     longint        start;
++    int            first_list;
+     bit            stall_tags [logic [8:0]];
+ 
++    // The held round comes first, so that it still runs when an earlier wait for idle would end
++    // the run on an error.
 +    miss_held_round();
++
+     // Every index a new line on a tag of its own, so every probe allocates and pushes a miss and
+     // none collides.
+     controller.stall_every = 700;
+@@ -1470,6 +1475,7 @@
+     controller.latency_min = 10;
+     controller.latency_max = 40;
+     indices.pause = 1'b1;
++    first_list = scoreboard.lists_added;
+     for (int n = 0; n < 6; n++) begin
+       list_context = make_context({$urandom(), $urandom()}, n % 2);
+       list_indices.delete();
+@@ -1487,7 +1493,7 @@
+     // start with no context, and a context that arrived late in the stall would reopen it into
+     // queues that the held misses had never filled. The four lists carry 256 indices, more than the
+     // engine can hold behind its miss queue at any accepted depth.
+-    while (next_context_list < 4 || pushing) begin
++    while (next_context_list < first_list + 4 || pushing) begin
+       @(posedge rclk);
+     end
+     read_status(status);
+@@ -1560,6 +1566,109 @@
      check_counters("missfull");
    endtask
  
