@@ -22,6 +22,7 @@ include tools/xcheck.mk
 include tools/depths.mk
 include tools/release.mk
 include tools/release13.mk
+include tools/release13_bench.mk
 include tools/metal13.mk
 include tools/idle.mk
 include tools/grade.mk
