@@ -195,7 +195,8 @@ budgets are in the integration notes, section Port timing.
 
 The port list of the top module ``gather_engine`` follows the order of this table. Its one parameter is
 ``MISS_DEPTH`` (default 16), which changes nothing that is seen at the ports but the point at which
-an all-allocate run is held (section Throughput).
+an all-allocate run is held (section Throughput) and the line that sets STATUS.miss_held (section
+STATUS.miss_held).
 
 Clocks and resets
 -----------------
@@ -371,7 +372,8 @@ ignored.
    * - 0x00
      - ID
      - RO
-     - 32'h5347_0002 from release 1.1 (revision 2 in bits 15:0, release 1.0 reads 32'h5347_0001)
+     - 32'h5347_0003 from release 1.3 (revision 3 in bits 15:0; release 1.1 reads 32'h5347_0002 and
+       release 1.0 32'h5347_0001)
    * - 0x08
      - CTX_BASE_LO
      - RW
@@ -389,7 +391,7 @@ ignored.
      - STATUS
      - RO, [5:4] W1C
      - [2:0] contexts queued (0 to 4), [3] flushing, [4] aborted (sticky), [5] ctx_overflow (sticky),
-       [6] idle (from release 1.1)
+       [6] idle (from release 1.1), [7] miss_held (from release 1.3, live)
    * - 0x20
      - INDEX_COUNT
      - RO
@@ -437,6 +439,9 @@ STATUS bits:
   hash stage, the bank and replay queues, pending lines with their queued or outstanding requests,
   returns not yet walked and walks in progress) all keep idle at 0. idle is 0 whenever flushing is 1.
   Section STATUS.idle gives when a read sees it change.
+* miss_held (from release 1.3) is 1 while the miss queue holds the banks' allocations. It is read-only
+  and live, not sticky, and a read returns the miss queue's hold flag at its access edge R. A read that
+  shows idle = 1 shows miss_held = 0. Section STATUS.miss_held gives the point at which it is set.
 
 STATUS.idle
 ~~~~~~~~~~~
@@ -532,6 +537,44 @@ Around the resets:
   still owed at the output port or a list that is being dropped at the index port, so it can read 1
   before they are done. A beat that the index port drops is never stored.
 * ``rrst_n`` does not affect idle.
+
+STATUS.miss_held
+~~~~~~~~~~~~~~~~
+
+The miss queue holds every bank's allocations while fewer than four of its ``MISS_DEPTH`` entries are
+free (Gather engine specification, section Miss queue). A held allocation waits in its bank, so the
+bank stops, and appends to lines already pending in the other banks go on. miss_held shows this flag.
+
+While ``mem_req_ready`` is low, the first two lines that the engine allocates leave the queue for the
+port register and the request register behind it, and the following lines stay in the entries. When
+the host starts from an empty queue and sends lines that each allocate, one at a time and each after
+the one before has reached the queue, line ``MISS_DEPTH`` - 1 fills ``MISS_DEPTH`` - 3 entries. Its allocation sets miss_held, and
+the allocation of line ``MISS_DEPTH`` is the first to be held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``MISS_DEPTH``
+     - line whose allocation sets miss_held
+     - first line whose allocation is held
+   * - 16 (built)
+     - 15
+     - 16
+   * - 32
+     - 31
+     - 32
+   * - 40
+     - 39
+     - 40
+
+In traffic the controller takes requests while lines allocate, so the point at which miss_held rises
+depends on both rates. A run in which both lanes allocate sets it after about ``MISS_DEPTH`` - 3
+cycles (section Throughput), and a STATUS read taken in such traffic can show it. Once
+``mem_req_ready`` is high again the queue sends one request per cycle, and miss_held reads 0 from the
+cycle after no more than ``MISS_DEPTH`` - 4 entries are in use.
+
+Like every write, a write to ID or to STATUS returns ``reg_rdata`` = 0, also while miss_held is 1.
 
 Context queue
 -------------

@@ -427,6 +427,24 @@ The window term sees the drained position, which moves when the drain reads a be
 is transferred. The read stage and the two-entry skid buffer on the fabric side can hold up to three
 beats that idle does not see, and seeing them would take a new synchronizer.
 
+Miss queue hold status
+----------------------
+
+From release 1.3 STATUS[7] (miss_held) reads the miss queue's hold flag ``u_miss_queue.miss_hold`` at
+the access edge, and ID reads 32'h5347_0003 (Gather engine interface, sections Register map and
+STATUS.miss_held). The flag is the register that already holds the banks' allocations, so the change
+adds no register and no crossing. The bit is live, not sticky. A sticky bit would need a flop, and the
+spare flops of a metal-only change have no scan input and no reset. The register file takes the flag
+as an input and places it in the STATUS item of its read mux. The read data register loads only on an
+access and loads 0 on a write, so both new terms sit behind that enable and that zero, as synthesis of
+the patched RTL builds them.
+
+While ``mem_req_ready`` is low, the port register and the request register behind it take the first
+two lines, and the entries hold the lines after them. Lines allocated one at a time therefore set the
+flag with line ``MISS_DEPTH`` - 1, which leaves ``MISS_DEPTH`` - 3 entries in use, and the allocation
+of line ``MISS_DEPTH`` is the first to be held. The held round that opens the testbench's
+``test=missfull`` measured lines 15, 31 and 39 at depths 16, 32 and 40 (run bench-1.3).
+
 Throughput
 ----------
 
