@@ -122,4 +122,5 @@ metal13-masks: $(METAL13_FINAL)/masks.txt
 
 $(METAL13_FINAL)/masks.txt: $(RELEASE_FINAL)/$(TOP).gds $(METAL13_FINAL)/$(TOP).gds eco/masks_1.3.py
 	$(KLAYOUT_PYTHON) eco/masks_1.3.py --before $(RELEASE_FINAL)/$(TOP).gds --after $(METAL13_FINAL)/$(TOP).gds \
+	  --layer-properties $(KIT_DIR)/KLayout/asap7.lyp \
 	  --output $@.part && mv $@.part $@
