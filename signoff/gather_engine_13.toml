@@ -12,7 +12,10 @@ gds = "build/release-1.3/final/gather_engine.gds"
 [frozen]
 start = "build/release-1.1/final/gather_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M8", "M9"]
+# The change is routed on M2 to M4 (make metal13), so every layer above M4 is held:
+# M8 and M9 carry the grid, and M5 to M7 and the vias from V4 up carry release 1.1's
+# signal wiring.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # MODES
 [[mode]]
