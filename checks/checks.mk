@@ -200,7 +200,8 @@ SCAN_MODELS = checks/scan_cells.v $(foreach group,AO INVBUF OA SIMPLE,$(KIT_VERI
 define scan_shift
 	@mkdir -p $(3)
 	$(call run_check,$(1)_chains,$(RUN_PYTHON) checks/scan_chains.py --netlist $(2) --top $(TOP) \
-	  --chains $(SCAN_CHAIN_COUNT) --chain-file $(CHAINS) --plusargs $(3)/plusargs)
+	  --chains $(SCAN_CHAIN_COUNT) --chain-file $(CHAINS) --plusargs $(3)/plusargs \
+	  $(if $(wildcard $(VIEW_SPARES)),--spares $(VIEW_SPARES)))
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(2) > $(3)/netlist.v
 	@echo "== $(1)_build"
 	@timeout $(CHECK_TIMEOUT) $(VERILATOR) --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \

@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--chain-file")
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--spares", help="spare list whose scan flops stay off the chains with SI and SE tied")
     arguments = parser.parse_args()
 
     report = open(os.environ["REPORT"], "w") if "REPORT" in os.environ else sys.stdout
@@ -190,8 +191,30 @@ def main():
         item(f"chain {index}: {len(flops)} flops from {flops[0] if flops else '-'} to {flops[-1] if flops else '-'}, "
              f"{'inverting' if parity else 'not inverting'}", bool(flops))
 
+    # SPARE SCAN FLOPS
+    # A spare scan flop stays off the chains until a metal-only change uses it, with its
+    # scan input and enable on the tie of its group.
+    spares = set()
+    if arguments.spares:
+        try:
+            with open(arguments.spares) as handle:
+                rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+            if not rows or rows[0][:3] != ["group", "instance", "cell"]:
+                raise Unreadable(f"{arguments.spares} has no spare header")
+            listed = {plain(row[1]) for row in rows[1:]}
+        except (OSError, IndexError, Unreadable) as error:
+            item(f"cannot read the spare list: {error}", False)
+            listed = set()
+        spares = listed & scan_flops
+        ties = {nets.find(pins.get("L", "")) for name, (master, pins) in instances.items()
+                if name in listed and master.startswith("TIELO")}
+        loose = sorted(name for name in spares
+                       if not {nets.find(instances[name][1].get(pin, "")) for pin in ("SI", "SE")} <= ties)
+        item(f"spare scan flops off the chains: {len(spares)}, SI and SE on a spare tie"
+             + (f" ({len(loose)} not: {' '.join(loose[:4])})" if loose else ""), not loose)
+
     # FLOPS OUTSIDE THE CHAINS
-    outside = sorted(scan_flops - chained)
+    outside = sorted(scan_flops - chained - spares)
     item(f"scan flops on no chain: {len(outside)}" + "".join(f", {name}" for name in outside[:5]), not outside)
     others = sorted(name for name, (master, _) in instances.items()
                     if SEQUENTIAL.match(master) and not SCAN_FLOP.match(master))
