@@ -1,6 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# The DDR5-8800 grade: the release 1.1 netlist with mclk at 909 ps, in release 1.0's L.
+# The DDR5-8800 grade: the release 1.3 netlist with mclk at 909 ps, in release 1.0's L.
 export SDC_FILE     = $(PROJECT_DIR)/constraints/gather_engine_8800.func.sdc
 export FUNC_SDC     = $(PROJECT_DIR)/constraints/gather_engine_8800.func.sdc
 export OFFSET_TABLE = $(PROJECT_DIR)/flow/clock_offsets_8800.csv
@@ -12,11 +12,15 @@ export CORE_AREA = 0 0 173.34 173.34
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_8800.tcl
 
 # PLACEMENT
+# A bank's strip holds its cells at 60%, under the placer's target density of 64%
+# (PLACE_DENSITY), so that the placer keeps them there with the repair that follows.
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/bank_regions.tcl
+export BANK_REGION_FILL      = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stitch_8800.tcl
 
 # SPARE CELLS
 export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+export SPARE_FLOP      = SDFHx1_ASAP7_75t_R
 
 # TIMING AT GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_timing.tcl
