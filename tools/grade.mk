@@ -1,5 +1,5 @@
 # DDR5-8800 SPEED GRADE
-# gather_engine_8800 is the release 1.1 RTL at a 909 ps memory clock, laid out in
+# gather_engine_8800 is the release 1.3 RTL at a 909 ps memory clock, laid out in
 # release 1.0's L with its pins and memories. Its flow runs in a build folder and
 # flow variant of its own, through global routing with ideal clocks.
 GRADE         := $(TOP)_8800
@@ -12,23 +12,24 @@ GRADE_SYNTH   := $(GRADE_DIR)/synth/$(TOP).v
         grade-checks grade-checks-bad
 
 # DESIGN FILE
-# The design file of the release sources, with the grade's clock periods, layout
-# settings and constraints.
-$(GRADE_DIR)/design.json: $(RELEASE_DIR)/design.json $(GRADE_LIMITS) eco/design_json.py
+# The design file of the release 1.3 sources, with the grade's clock periods, layout
+# settings and constraints. Release 1.2 took release 1.1's sources and builds at its own
+# commit.
+$(GRADE_DIR)/design.json: $(RELEASE13_DIR)/design.json $(GRADE_LIMITS) eco/design_json.py
 	mkdir -p $(dir $@)
-	python3 eco/design_json.py $(RELEASE_SRC) --limits $(GRADE_LIMITS) --flow-config flow/config_8800.mk \
-	  --sdc $(GRADE_SDC) < $(RELEASE_SRC)/design.json > $@
+	python3 eco/design_json.py $(RELEASE13_SRC) --limits $(GRADE_LIMITS) --flow-config flow/config_8800.mk \
+	  --sdc $(GRADE_SDC) < $(RELEASE13_SRC)/design.json > $@
 
 # SYNTHESIS
-# The release RTL with the part's synthesis script and the grade's constraints.
+# The release 1.3 RTL with the part's synthesis script and the grade's constraints.
 # The grade's own layout make, and the makes that it starts, take the netlist as given.
 ifneq ($(DESIGN_DIR),$(GRADE_DIR))
-$(GRADE_DIR)/synth/inputs.md5: $(RELEASE_DIR)/design.json always
-	$(call write_digest,$(RELEASE_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
+$(GRADE_DIR)/synth/inputs.md5: $(RELEASE13_DIR)/design.json always
+	$(call write_digest,$(RELEASE13_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
 
 $(GRADE_SYNTH): $(GRADE_DIR)/synth/inputs.md5
 	mkdir -p $(dir $@)
-	GRADE_SDC=$(GRADE_SDC) $(GATESYN) tools/synth_8800.tcl $(TOP) $(MISS_DEPTH) $(dir $@) $(NUM_CORES) $(RELEASE_RTL) \
+	GRADE_SDC=$(GRADE_SDC) $(GATESYN) tools/synth_8800.tcl $(TOP) $(MISS_DEPTH) $(dir $@) $(NUM_CORES) $(RELEASE13_RTL) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042" $(dir $@)synth.log
 endif
@@ -145,9 +146,9 @@ grade-final-picture: grade-final
 # CHECKS
 # The grade's floorplan and global route against release 1.0's routed DEF, each bank's
 # registers near their table, and the endpoint classes of each stage. Each check is seen
-# to fail on a broken copy. A bank's strip reaches 30 um west of its table and a row
-# beyond it, so the centre of its registers lies within about 45 um of the table's corner.
-BANK_DISTANCE_UM ?= 45
+# to fail on a broken copy. A bank's strip runs the height of its table and about 13 um
+# west of it, so the centre of its registers lies about 25 um from the table's corner.
+BANK_DISTANCE_UM ?= 35
 grade-checks: grade-timing
 	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/floorplan/$(TOP).def
 	python3 checks/unit_places.py $(GRADE_DIR)/placed/$(TOP).def --limit $(BANK_DISTANCE_UM)
@@ -180,6 +181,25 @@ grade-checks-bad: grade-timing
 	! python3 checks/setup_classes.py $(GRADE_DIR)/bad/group.tsv --below 150 2> $(GRADE_DIR)/bad/group.log
 	grep -q "^FAIL  no class for" $(GRADE_DIR)/bad/group.log
 	cat $(GRADE_DIR)/bad/*.log
+
+# BANK REGION FILL
+# Each bank's strip in the placed and the final grade: its own cells, every other cell and
+# the fill. The detailed placer leaves no other cell in a strip.
+.PHONY: grade-region-fill grade-spare-scan-bad
+
+grade-region-fill: grade-place grade-final
+	for stage in placed final; do \
+	  python3 flow/region_fill.py $(GRADE_DIR)/$$stage/$(TOP).def --lef $(KIT_LEFS) > $(GRADE_DIR)/$$stage/region_fill.tsv || exit 1; \
+	  column -t -s '	' $(GRADE_DIR)/$$stage/region_fill.tsv; \
+	done
+
+# Expected to fail: a spare scan flop whose enable is moved from its tie to scan_en.
+grade-spare-scan-bad: grade-final
+	mkdir -p $(GRADE_DIR)/bad
+	sed '/ spare_0_flop_0 (/,/;/s/\.SE(spare_0_low)/.SE(scan_en)/' $(GRADE_FINAL)/$(TOP).v > $(GRADE_DIR)/bad/spare_scan.v
+	! REPORT=$(GRADE_DIR)/bad/spare_scan.rpt python3 checks/scan_chains.py --netlist $(GRADE_DIR)/bad/spare_scan.v --top $(TOP) \
+	  --chains $(SCAN_CHAIN_COUNT) --plusargs $(GRADE_DIR)/bad/spare_scan.plusargs --spares $(GRADE_FINAL)/spares.tsv
+	grep "^spare scan flops off the chains: .*(1 not: spare_0_flop_0).*FAIL" $(GRADE_DIR)/bad/spare_scan.rpt
 
 # LANDING CHECKS OF THE GRADE
 # The placed grade must have every endpoint timed, no constraint that names nothing, legal
@@ -216,13 +236,16 @@ grade-final-floorplan: grade-final
 	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_FINAL)/$(TOP).def
 
 grade-xcheck: $(GRADE_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(RELEASE_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
+	$(MAKE) --no-print-directory -C $(RELEASE13_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
 	  XCHECK_MCLK_NS=$(call GRADE_PERIODS,mclk) XCHECK_FCLK_NS=$(call GRADE_PERIODS,fclk) XCHECK_RCLK_NS=$(call GRADE_PERIODS,rclk)
 
 grade-depths: $(GRADE_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(RELEASE_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
+	$(MAKE) --no-print-directory -C $(RELEASE13_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
 	  DEPTHS_MCLK_NS=$(call GRADE_PERIODS,mclk) DEPTHS_FCLK_NS=$(call GRADE_PERIODS,fclk) DEPTHS_RCLK_NS=$(call GRADE_PERIODS,rclk)
 
+# The broken idle copies are patches of release 1.1's RTL, and three of them (idle_bit_7,
+# idle_index_count, idle_release_1_0) do not apply to release 1.3's register file, so the
+# grade's idle run keeps release 1.1's sources.
 grade-idle: $(GRADE_DIR)/design.json
 	$(MAKE) --no-print-directory idle-copies IDLE_DIR=$(GRADE_DIR)/idle \
 	  PERIOD_NS=$(call GRADE_PERIODS,mclk) FCLK_PERIOD_NS=$(call GRADE_PERIODS,fclk) RCLK_PERIOD_NS=$(call GRADE_PERIODS,rclk)
