@@ -25,7 +25,7 @@ METAL13_MAKE = $(MAKE) --no-print-directory -o $(METAL13_ODB) -o $(METAL13_RESUL
   FINAL_DIR=$(METAL13_FINAL) FINAL_ODB=$(METAL13_ODB) ECO_RESULTS=$(METAL13_RESULTS) CHECKS_OUT=$(RELEASE13_DIR)/checks
 
 .PHONY: release11-check release11-check-bad metal13 metal13-final metal13-views metal13-checks metal13-paths \
-        metal13-masks metal13-picture
+        metal13-masks metal13-picture metal13-terms metal13-terms-bad
 
 # RELEASE 1.1 DIGEST
 # The start of the change must be release 1.1 as signed off in signoff-4. The rule
@@ -124,3 +124,61 @@ $(METAL13_FINAL)/masks.txt: $(RELEASE_FINAL)/$(TOP).gds $(METAL13_FINAL)/$(TOP).
 	$(KLAYOUT_PYTHON) eco/masks_1.3.py --before $(RELEASE_FINAL)/$(TOP).gds --after $(METAL13_FINAL)/$(TOP).gds \
 	  --layer-properties $(KIT_DIR)/KLayout/asap7.lyp \
 	  --output $@.part && mv $@.part $@
+
+# WORST PATHS AGAINST RELEASE 1.1
+# The rules of release-paths, with release 1.1 as the base: each mode and corner of
+# both layouts in an OpenROAD session of its own, with sign-off's 5% variation.
+PATHS13_DIR   := $(RELEASE13_DIR)/paths
+PATHS13_CASES := $(foreach design,base release,$(foreach mode,func shift,$(foreach corner,SS FF,$(design).$(mode).$(corner))))
+paths13_def    = $(if $(filter base,$(1)),$(METAL13_START),$(METAL13_FINAL)/$(TOP).def)
+paths13_spef   = $(if $(filter base,$(1)),$(RELEASE_FINAL),$(METAL13_FINAL))/$(TOP).$(if $(filter SS,$(2)),slow,fast).spef
+
+$(PATHS13_DIR)/%.tsv: $(METAL13_FINAL)/$(TOP).def eco/worst_paths.tcl
+	@mkdir -p $(dir $@)
+	REPORT=$(PATHS13_DIR)/$*.rpt PATHS=$@.part CORNER=$(call part,3,$*) PROJECT_DIR=$(CURDIR) \
+	  BOUND=$(call paths_bound,$(call part,2,$*),$(call part,3,$*)) \
+	  DEF=$(call paths13_def,$(call part,1,$*)) SPEF=$(call paths13_spef,$(call part,1,$*),$(call part,3,$*)) \
+	  SDC=constraints/$(TOP).$(call part,2,$*).sdc LEFS="$(KIT_LEFS)" \
+	  LIBERTY="$(if $(filter SS,$(call part,3,$*)),$(LIBERTY_SLOW),$(LIBERTY_FAST))" \
+	  $(OPENROAD) -exit -no_init -no_splash eco/worst_paths.tcl > $(PATHS13_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(PATHS13_DIR)/$*.log; exit 1; }
+	mv $@.part $@
+
+# The paths of the change: miss_hold into the four banks (one pin of its tree each) and
+# into the new branch, the two changed read-data bits, and shift-mode hold at the
+# register port. The comparison script names its base release 1.0, which here is 1.1.
+CHANGE13_CASES := $(foreach design,base release,$(design).func.SS $(design).func.FF $(design).shift.FF)
+MISS_HOLD_PINS := _076725_/B2 _080589_/A2 _078192_/A2 _071558_/B2
+
+$(PATHS13_DIR)/change.%.tsv: $(METAL13_FINAL)/$(TOP).def eco/change_paths_1.3.tcl
+	@mkdir -p $(dir $@)
+	REPORT=$(PATHS13_DIR)/change.$*.rpt PATHS=$@.part CORNER=$(call part,3,$*) MODE=$(call part,2,$*) PROJECT_DIR=$(CURDIR) \
+	  DEF=$(call paths13_def,$(call part,1,$*)) SPEF=$(call paths13_spef,$(call part,1,$*),$(call part,3,$*)) \
+	  SDC=constraints/$(TOP).$(call part,2,$*).sdc LEFS="$(KIT_LEFS)" BANK_PINS="$(MISS_HOLD_PINS)" \
+	  BRANCH_CELL=spare_$(METAL13_BRANCH_GROUP)_buf_0 SHIFT_PORTS="reg_wdata[26]" \
+	  LIBERTY="$(if $(filter SS,$(call part,3,$*)),$(LIBERTY_SLOW),$(LIBERTY_FAST))" \
+	  $(OPENROAD) -exit -no_init -no_splash eco/change_paths_1.3.tcl > $(PATHS13_DIR)/change.$*.log 2>&1 \
+	  || { tail -5 $(PATHS13_DIR)/change.$*.log; exit 1; }
+	mv $@.part $@
+
+metal13-paths: $(addprefix $(PATHS13_DIR)/,$(addsuffix .tsv,$(PATHS13_CASES) $(addprefix change.,$(CHANGE13_CASES))))
+	python3 eco/compare_paths.py --folder $(PATHS13_DIR) --loss 5 --base-spef $(RELEASE_FINAL)/$(TOP).slow.spef \
+	  --release-spef $(METAL13_FINAL)/$(TOP).slow.spef --release-def $(METAL13_FINAL)/$(TOP).def --prefix spare_ \
+	  --output $(PATHS13_DIR)/compare.txt
+	sed -i 's/^endpoints of release 1.0 /endpoints of release 1.1 /' $(PATHS13_DIR)/compare.txt
+	python3 eco/change_table_1.3.py --folder $(PATHS13_DIR) --output $(PATHS13_DIR)/change.txt
+	cat $(PATHS13_DIR)/compare.txt $(PATHS13_DIR)/change.txt
+
+# OLD READ-DATA TERMS
+# Release 1.1's D logic of the two bits, evaluated on reads of ID (bit 0) and STATUS
+# (bit 7) with every other input random: it must give 0, so that ORing the new terms in
+# gives the 1.3 register map. The net _032305_ is high on a read access.
+TERMS13 = python3 eco/terms_1.3.py --netlist $(RELEASE_FINAL)/$(TOP).v --liberty $(LIBERTY_SLOW) --read _032305_
+
+metal13-terms: $(METAL13_START)
+	$(TERMS13) --bit 0 --word 0
+	$(TERMS13) --bit 7 --word 5
+
+# Expected to fail: bit 1 of ID is 1.
+metal13-terms-bad: $(METAL13_START)
+	! $(TERMS13) --bit 1 --word 0
