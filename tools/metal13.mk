@@ -13,10 +13,12 @@ METAL13_RESULTS    = $(ORFS_WORK)/results/asap7/$(TOP)/$(METAL13_VARIANT)
 METAL13_ODB        = $(METAL13_RESULTS)/6_final.odb
 RELEASE11_DIGEST  := eco/release-1.1.md5
 
-# Spare groups 25 to 34 surround the register file. Group 32 lies nearest the read-data
-# register and the release 1.1 nets that the terms read; group 35 holds the buffer
-# beside miss_hold's last tree inverter.
-METAL13_TERM_GROUP   ?= 32
+# Spare groups 25 to 34 surround the register file. Group 29 lies 20 um above the
+# read-data register, and group 35 holds the buffer beside miss_hold's last tree
+# inverter. Group 32, on the bottom row, is nearer, but the branch to it ran along the
+# south edge beside the register port and took 0.6 ps from shift-mode hold there, the
+# smallest hold margin of the part.
+METAL13_TERM_GROUP   ?= 29
 METAL13_BRANCH_GROUP ?= 35
 METAL13_TOP_LAYER    ?= M4
 METAL13_HOLD_UM      ?= 10
@@ -25,7 +27,7 @@ METAL13_MAKE = $(MAKE) --no-print-directory -o $(METAL13_ODB) -o $(METAL13_RESUL
   FINAL_DIR=$(METAL13_FINAL) FINAL_ODB=$(METAL13_ODB) ECO_RESULTS=$(METAL13_RESULTS) CHECKS_OUT=$(RELEASE13_DIR)/checks
 
 .PHONY: release11-check release11-check-bad metal13 metal13-final metal13-views metal13-checks metal13-paths \
-        metal13-masks metal13-picture metal13-terms metal13-terms-bad
+        metal13-masks metal13-picture metal13-terms metal13-terms-bad metal13-spare-list metal13-spare-list-bad
 
 # RELEASE 1.1 DIGEST
 # The start of the change must be release 1.1 as signed off in signoff-4. The rule
@@ -112,8 +114,27 @@ runs/spares_1.3.png: $(METAL13_FINAL)/spares.tsv $(METAL13_FINAL)/$(TOP).def eco
 	  --lef $(KIT_LEFS) --output $@ || { rm -f $@; exit 1; }
 
 # OWN CHECKS OF RELEASE 1.3
+# The spare list check of release 1.1 holds every spare to its tie, which a used spare
+# cannot be, so release 1.3's list, with the function of each spare, is held to the DEF
+# by eco/spare_check_1.3.py in its place.
+METAL13_VIEW_CHECKS = check-lef-outline check-gds-notch check-liberty-arcs check-sdc-standalone
+SPARE_CHECK13 = $(PYTHON) eco/spare_check_1.3.py --def $(METAL13_FINAL)/$(TOP).def --lef $(KIT_LEFS)
+
 metal13-checks: metal13-views
-	$(METAL13_MAKE) checks
+	status=0; \
+	$(METAL13_MAKE) checks VIEW_CHECKS="$(METAL13_VIEW_CHECKS)" || status=1; \
+	$(MAKE) --no-print-directory metal13-spare-list CHECKS_OUT=$(RELEASE13_DIR)/checks || status=1; \
+	exit $$status
+
+metal13-spare-list: $(METAL13_FINAL)/spares.tsv
+	$(call run_check,spare_list_1.3,$(SPARE_CHECK13) --list $<)
+
+# Expected to fail: a copy of the list that calls one used spare unused.
+metal13-spare-list-bad: $(METAL13_FINAL)/spares.tsv
+	mkdir -p $(CHECKS_OUT)/bad
+	awk 'BEGIN { FS = OFS = "\t" } $$2 == "spare_$(METAL13_TERM_GROUP)_aoi_0" { $$7 = "unused" } { print }' $< \
+	  > $(CHECKS_OUT)/bad/spares_1.3.tsv
+	$(call expect_failure,spare_list_1.3_bad,$(SPARE_CHECK13) --list $(CHECKS_OUT)/bad/spares_1.3.tsv,^every unused spare on its tie.*FAIL)
 
 # MASKS
 # Every layer and datatype of release 1.1's GDS against release 1.3's.
@@ -155,7 +176,7 @@ $(PATHS13_DIR)/change.%.tsv: $(METAL13_FINAL)/$(TOP).def eco/change_paths_1.3.tc
 	REPORT=$(PATHS13_DIR)/change.$*.rpt PATHS=$@.part CORNER=$(call part,3,$*) MODE=$(call part,2,$*) PROJECT_DIR=$(CURDIR) \
 	  DEF=$(call paths13_def,$(call part,1,$*)) SPEF=$(call paths13_spef,$(call part,1,$*),$(call part,3,$*)) \
 	  SDC=constraints/$(TOP).$(call part,2,$*).sdc LEFS="$(KIT_LEFS)" BANK_PINS="$(MISS_HOLD_PINS)" \
-	  BRANCH_CELL=spare_$(METAL13_BRANCH_GROUP)_buf_0 SHIFT_PORTS="reg_wdata[26]" \
+	  BRANCH_CELL=spare_$(METAL13_BRANCH_GROUP)_buf_0 SHIFT_PORTS="reg_wdata[26] reg_wdata[*]" \
 	  LIBERTY="$(if $(filter SS,$(call part,3,$*)),$(LIBERTY_SLOW),$(LIBERTY_FAST))" \
 	  $(OPENROAD) -exit -no_init -no_splash eco/change_paths_1.3.tcl > $(PATHS13_DIR)/change.$*.log 2>&1 \
 	  || { tail -5 $(PATHS13_DIR)/change.$*.log; exit 1; }
