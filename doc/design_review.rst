@@ -294,15 +294,15 @@ DDR5-8800 carries the fixes.
        region does not shorten.
      - Moderate
      - The grade's offsets are chosen on its own routed database so that each arm's worst setup into
-       and out of its memories are about equal. At -60 ps the west arm read +58.5 ps into and +55.1
-       ps out, so it stays, and the south arm read +38.1 and +56.5 ps, so it moved to -50 ps
-       (``flow/clock_offsets_8800.csv``). In the grade's layout no path from ``flush_active`` comes
-       within 150 ps of failing at global route, so it needs neither placement of its drivers nor
-       duplication.
+       and out of its memories are about equal. In release 1.3's layout three routed runs took the
+       west arm from -60 to -48 ps and the south arm from -50 to -23 ps
+       (``flow/clock_offsets_8800.csv``). No path from ``flush_active`` into a table comes within
+       150 ps of failing at global route. Its worst path, +73.9 ps, ends in a reorder write queue,
+       so it needs neither placement of its drivers nor duplication.
      - The grade's measured offset table with its worst slack into and out of each group at SS
-       (Measured clock offsets of the DDR5-8800 grade), from the release run's database: west arm
-       +58.3 and +58.7 ps, south arm +55.9 and +25.4 ps, the south arm's balance lost on the final
-       database (run signoff-6). Run layout-8800.
+       (Measured clock offsets of the DDR5-8800 grade): west arm +71.6 and +78.0 ps, south arm +65.1
+       and +70.5 ps on run g13-c's database. Release 1.2's release run read +55.9 and +25.4 ps in the
+       south arm (run signoff-6). Run layout-8800-1.3.
    * - G3
      - The probe's five projected misses (worst -27.3 ps) were called paths into the south arm's
        tables. They end on the D pins of bank 3's ``current`` registers and start at the flop
