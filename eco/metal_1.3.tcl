@@ -106,11 +106,44 @@ foreach {inst_name pin net_name} $edits {
 }
 
 # NETS OF THE CHANGE
-# Routed anew: the nets that lose a pin (the two terms, the tie nets) and the new
-# nets. The nets that only gain a pin keep their wiring, and the router adds a stub
-# from their driver to the new pins.
+# Routed anew: the nets that lose a pin (the two terms, the tie nets), the new nets, and
+# the nets that gain a pin and have no wiring above the change's top layer. A net with
+# wiring above it keeps its wiring, and the router adds a stub from its driver to the
+# new pin. A stub's first wires can lie on the net's own wires at the driver, which
+# OpenROAD's extraction reads as a loop and cuts (seen on _032305_, which sign-off then
+# found without full parasitics), so stubs are kept to the nets that need them.
+set top_layer $::env(TOP_LAYER)
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+proc wiring_level {net} {
+  set level 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set iterator [odb::dbWireShapeItr]
+  set item [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $item]} {
+    if {[$item isVia]} {
+      set via [$item getTechVia]
+      if {$via eq "NULL"} { set via [$item getVia] }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$item getTechLayer]
+    }
+    set level [expr {max($level, [$layer getRoutingLevel])}]
+  }
+  return $level
+}
+
 set lose_pin [list eco11_net_10 _032376_ spare_${group}_low spare_${branch_group}_low]
-set gain_pin {_032305_ eco11_net_49 _025905_ _032306_ net2604}
+set gain_pin {}
+foreach net_name {_032305_ eco11_net_49 _025905_ _032306_ net2604} {
+  if {[wiring_level [find_net $net_name]] > $top_level} {
+    lappend gain_pin $net_name
+  } else {
+    lappend lose_pin $net_name
+  }
+}
 set new_nets {}
 foreach {inst_name pin net_name} $edits {
   if {[string match eco13_* $net_name] && [lsearch $new_nets $net_name] < 0} { lappend new_nets $net_name }
@@ -145,7 +178,7 @@ foreach net_name [concat $lose_pin $gain_pin $new_nets] {
   puts $out "$net_name\t[expr {[lsearch $gain_pin $net_name] >= 0 ? "stub" : "routed"}]\t[join $pins " "]"
 }
 close $out
-puts $report "patched [expr {[llength $edits] / 3}] pins: [llength $new_nets] new nets, [llength $lose_pin] nets losing a pin, [llength $gain_pin] gaining one"
+puts $report "patched [expr {[llength $edits] / 3}] pins: [llength $new_nets] new nets, [llength $lose_pin] nets routed again, [llength $gain_pin] kept with a stub ([join $gain_pin " "])"
 
 # SCRATCH SESSION
 # Only the nets of the change stay ordinary nets. Every other net is made special,
@@ -258,7 +291,6 @@ foreach net_name $lose_pin {
   set wire [[find_net $net_name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer
 global_route -verbose
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $::env(METAL_DRC) -verbose 1
