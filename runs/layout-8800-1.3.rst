@@ -86,7 +86,8 @@ shows release 1.2's empty strips beside its tables. ``runs/placed_8800.png`` and
 Global routing reports more congested edges than before, along the strips' new west edges at
 x = 140 um. The router's last pass left 2,403 tracks over the adjusted capacity on 1,663 edges, all
 with free tracks (1,100 on 965 in release 1.2, along the old edges at x = 123 um). Detailed routing
-and the ECO ended with no violation, and DRC was not run here.
+and the ECO ended with no violation, and sign-off's placement, routing and DRC checks passed
+(the DRC deck on 65 of the die's 324 windows, as sign-off draws them).
 
 mclk flop skew
 --------------
@@ -269,7 +270,8 @@ On g13-c:
 
 - ``signoff run signoff/gather_engine_8800.toml --only timing,frozen,equiv,rtl,structure -j 6``:
   12 passed (structure, frozen, equiv, electrical, parasitics, slack, corners, rtl, constrained,
-  clocks, exceptions, sdc), SIGNOFF PARTIAL.
+  clocks, exceptions, sdc), SIGNOFF PARTIAL. ``--only placement,routing,drc -j 4 --out
+  build/signoff/g13-c-layout``: 3 passed.
 - ``make grade-signoff-checks`` without grade-paths (run below with this run's reports): the final
   floorplan, stage constraints, four-state check (4 seeds), depth runs (36 of 36), idle copies (all
   as listed) and fabric margin passed. The layout checks failed on the abstract, because another
@@ -287,7 +289,7 @@ On g13-c:
 Not run
 -------
 
-- Sign-off's power, IR, placement, macros, grid, routing, antenna, DRC, LVS, bench, coverage,
-  mutants, gatesim and crossings were not run on g13-c. The release run does the whole sign-off.
+- Sign-off's power, IR, macros, grid, antenna, LVS, bench, coverage, mutants, gatesim and crossings
+  were not run on g13-c. The release run does the whole sign-off.
 - The idle copies and the fabric margin ran release 1.1's RTL (above).
 - The walk loop and bank loop figures are from global route. Routed figures per class were not read.
