@@ -19,8 +19,8 @@ Sources
 ``RELEASE13_DIR``, ``RELEASE13_SRC`` and ``RELEASE13_RTL``. Synthesis gives 49,901 cells (50,142
 for release 1.2's RTL, both by the synthesis log's own count). The broken idle copies stay on
 release 1.1's sources, because three of their patches (``idle_bit_7``, ``idle_index_count``,
-``idle_release_1_0``) do not apply to release 1.3's register file, and ``make fabric-margin``, whose
-rules are not the grade's, also runs release 1.1's testbench.
+``idle_release_1_0``) do not apply to release 1.3's register file. ``make fabric-margin`` runs release
+1.3's sources since commit 1a7977b, and passed there at seeds 1 to 4 (peaks 2000 to 2125).
 
 Release 1.2 still builds at its own commit. In a clone checked out at be04952, ``make grade-synth``
 wrote a netlist identical to signoff-6's (MD5 0c3e1ad847e3855b2cd19bccb8bb2cd1) in 17 s. Its
@@ -281,7 +281,8 @@ On g13-c:
   and the shift-mode hold at FF reads +8.4 ps in sign-off and +8.9 ps in own timing. Row grade-paths-shift
   no longer fails on this database.
 - The slow and fast timing models are within 1.0 ps of the timing session on every arc (0 outside),
-  so row grade-liberty-arcs no longer fails either. Both rows stay until the release run confirms them.
+  so row grade-liberty-arcs no longer fails either. Both rows have left the pending list, and the
+  release run checks both again.
 - ``ci-grade``, ``ci-grade-place``, ``ci-grade-floorplan``, ``ci-grade-early`` (5 passed, PARTIAL) and
   ``grade-checks-bad`` passed. Release 1.0's DEF keeps digest 395d9f5a2ac61f763908287cb75b5be4
   (``make base-check``), and release 1.1's keeps 0a11cfd92a682b5ddfed7ad5a15499db.
@@ -291,5 +292,5 @@ Not run
 
 - Sign-off's power, IR, macros, grid, antenna, LVS, bench, coverage, mutants, gatesim and crossings
   were not run on g13-c. The release run does the whole sign-off.
-- The idle copies and the fabric margin ran release 1.1's RTL (above).
+- The idle copies ran release 1.1's RTL (above), and the fabric margin in this run did too.
 - The walk loop and bank loop figures are from global route. Routed figures per class were not read.
