@@ -32,8 +32,12 @@ METAL13_MAKE = $(MAKE) --no-print-directory -o $(METAL13_ODB) -o $(METAL13_RESUL
 # RELEASE 1.1 DIGEST
 # The start of the change must be release 1.1 as signed off in signoff-4. The rule
 # builds its DEF only where it is missing, so that a date alone never rebuilds it.
+# The makes that write release 1.1's final folder keep the rule of tools.mk, which this one
+# would otherwise replace and call again without end.
+ifneq ($(FINAL_DIR),$(RELEASE_FINAL))
 $(METAL13_START):
 	$(MAKE) --no-print-directory release-final
+endif
 
 release11-check: $(METAL13_START)
 	grep -v "^#" $(RELEASE11_DIGEST) | sed 's|  |  $(BUILD)/|' | md5sum -c
