@@ -77,13 +77,21 @@ def main():
         if len(driver) != 1:
             sys.exit(f'the stub of {name} does not start at one of its pins')
         new_pins = [pin for pin in stub_connections if pin not in connections]
+        # A stub may start with the very via that the net already has on its driver's pin.
+        # Two cuts in one place are a short to the rule checker, so the copy is left out.
+        kept = set(re.findall(r'(?:ROUTED|NEW) ([^\n]*?)\s*(?=NEW|$)', routing))
+        stub_paths = re.findall(r'(?:ROUTED|NEW) ([^\n]*?)\s*(?=NEW|$)', stub_routing)
+        unique = [path for path in stub_paths if path not in kept]
+        if not unique:
+            sys.exit(f'the stub of {name} adds no wiring')
+        stub_routing = '\n      '.join('NEW ' + path for path in unique)
         head = start_entry[:start_entry.index('+ ')].rstrip()
         tail = start_entry[start_entry.index('+ '):].rstrip().rstrip(';').rstrip()
         tail = tail[:tail.index('+ ROUTED')] if '+ ROUTED' in tail else tail
-        entry = (head + ' ' + ' '.join(new_pins) + ' ' + tail.rstrip() + '\n      ' + routing + '\n      '
-                 + stub_routing.replace('+ ROUTED', 'NEW', 1) + ' ;')
+        entry = head + ' ' + ' '.join(new_pins) + ' ' + tail.rstrip() + '\n      ' + routing + '\n      ' + stub_routing + ' ;'
         replaced[escaped] = entry
-        report.append(f'{name}\tstub added\t{len(new_pins)} new pins, wiring kept')
+        report.append(f'{name}\tstub added\t{len(new_pins)} new pins, wiring kept, '
+                      f'{len(stub_paths) - len(unique)} of the stub\'s {len(stub_paths)} paths already there')
 
     output = []
     skip_until = -1
