@@ -325,6 +325,67 @@ DDR5-8800 carries the fixes.
      - The probe rebuilt at its commit with 0.6 of each offset at FF (run placed-8800, section Hold
        at FF), and sign-off's hold at FF on the routed grade.
 
+Release 1.3
+-----------
+
+A reading of the release 1.3 plan against the register file, the register port and the miss queue
+RTL, release 1.1's patch, spare list and ECO record found four faults before the change was made.
+The specification's register map and the metal-only stage carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``access_rdata`` loads only on an access and loads 0 on a write, and its D pins carry that
+       enable and that zero. Terms ORed at the D pins would set bit 0 whenever ``access_word`` is
+       0, its value after reset and after every ID access, so a write to ID would return 1 and a
+       clearing write to STATUS would return 0x80 while the queue is held. An RTL written as the
+       spares build it would make equivalence prove the mistake.
+     - Severe
+     - The RTL states the register map (``ID_VALUE`` and bit 7 in STATUS's read item). The spares
+       build both terms behind the access enable and the write zero, and equivalence holds the
+       layout to the RTL.
+     - The held round of ``+test=missfull`` writes ID and writes 1 to STATUS[5:4] while
+       ``miss_held`` is 1, and both must return 0. The broken copy ``miss_held_id_write`` fails it
+       (``make miss-held-copies``, run bench-1.3). Sign-off's equiv and rtl checks of the final
+       layout against the 1.3 RTL (run eco-1.3).
+   * - M2
+     - ``miss_hold`` decides every bank's hold (into the table write, the waiter write and the queue
+       pop). A new wire from its flop to the register-file spares would load those paths, as long
+       loads on flop outputs cost seven setup paths in release 1.1 before buffer taps fixed them.
+     - Moderate
+     - The new branch is taken from the output of ``miss_hold``'s tree inverter nearest the
+       register file (``rebuffer2604``) through a spare BUFx2 4.9 um from it, so the flop's own
+       output net keeps its loads.
+     - ``make metal13-paths``: ``miss_hold``'s paths into the four banks at SS and FF, before and
+       after the change. Banks 0 and 1 are unchanged, and banks 2 and 3 lose 3.9 and 4.0 ps of
+       setup with +132 ps or more left (run eco-1.3).
+   * - M3
+     - Release 1.1's STATUS check fails any read with bits 31:7 set, and traffic that allocates on
+       both lanes holds the queue within about 13 cycles, so existing reads could meet bit 7 set.
+       The planned round kept ``mem_req_ready`` low to its end, so a bit stuck at 1 would pass.
+     - Moderate
+     - The unused-bit check narrows to 31:8, bit 7 must read 0 in every read that shows idle, and
+       the round raises ``mem_req_ready`` at its end and must then read 0.
+     - The held round at miss-queue depths 16, 32 and 40 (``make release13-depths``, 36 of 36
+       runs, hold points 15, 31 and 39), and the stuck-at-1 copy ``miss_held_stuck`` failing every
+       run (run bench-1.3).
+   * - M4
+     - Make held only release 1.0's DEF to its digest. Release 1.1's stood only in run records,
+       and its spare list is also read by the grade's layout, so giving the grade scan spares there
+       would rebuild release 1.1 with other spares while ``frozen`` still passed.
+     - Moderate
+     - Release 1.1's DEF digest is committed and checked by make before the metal change. The grade
+       has a spare mix of its own, and no script that release 1.1's layout reads changes.
+     - ``make release11-check``, and ``make release11-check-bad`` failing on a release 1.1 DEF with
+       one spare given another master or moved.
+
 Cases from the protocol models
 ------------------------------
 
