@@ -13,11 +13,14 @@ Gather engine specification.
 Hand-off views
 --------------
 
-The hand-off is release 1.1, the release 1.0 layout with the ECO that adds STATUS.idle, the new ID
-and the spare cells. ``make`` builds every view of it from a clean checkout, and each file below can
-also be made on its own by its path. The views are not kept in the repository. Paths are relative to
-the checkout, with ``final/`` standing for ``build/release-1.1/final/``. The same rules write release
-1.0's views, the ECO's base, to ``build/gather_engine/final/``.
+The hand-off is release 1.3, release 1.1's layout with the metal-only change that adds
+STATUS.miss_held and ID revision 3. Its base layers, clock tree, ports and pins are those of release
+1.1, and only M2 to M4 and the vias V1 to V3 differ (``final/masks.txt``, section Spare cells below).
+``make`` builds every view of it from a clean checkout, and each file below can also be made on its
+own by its path. The views are not kept in the repository. Paths are relative to the checkout, with
+``final/`` standing for ``build/release-1.3/final/``. The same rules write release 1.1's views, the
+change's base, to ``build/release-1.1/final/`` (targets ``release-final`` and ``release-views``),
+and release 1.0's to ``build/gather_engine/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,38 +31,41 @@ the checkout, with ``final/`` standing for ``build/release-1.1/final/``. The sam
      - make target
    * - routed database
      - ``final/gather_engine.def``, and the router's own database
-       ``build/gather_engine/orfs/results/asap7/gather_engine/patch_eco/6_final.odb``
-     - ``release-final`` (or ``release-eco`` for the database alone)
+       ``build/gather_engine/orfs/results/asap7/gather_engine/metal13/6_final.odb``
+     - ``metal13-final`` (or ``metal13`` for the database alone)
    * - GDS
      - ``final/gather_engine.gds``, merged with the kit's cells and memories, with the L drawn as its
        outline on layer 235/0
-     - ``release-final``
+     - ``metal13-final``
    * - abstract
      - ``final/gather_engine.lef``
-     - ``release-views``
+     - ``metal13-views``
    * - timing models
      - ``final/gather_engine.slow.lib`` (SS, 0.63 V, 100 C) and ``final/gather_engine.fast.lib`` (FF)
-     - ``release-views``
+     - ``metal13-views``
    * - netlist
      - ``final/gather_engine.v``, with the scan chains stitched
-     - ``release-final``
+     - ``metal13-final``
    * - scan chain list
      - ``final/scan_chains.tsv``
-     - ``release-final``
+     - ``metal13-final``
    * - spare cell list
-     - ``final/spares.tsv``, each spare and tie cell with its group, cell, the unit it was placed for
-       and its place in um
-     - ``release-final``
+     - ``final/spares.tsv``, each spare and tie cell with its group, cell, the unit it was placed for,
+       its place in um and its function (``unused`` or what the change made of it)
+     - ``metal13-final``
    * - parasitics
      - ``final/gather_engine.slow.spef`` and ``final/gather_engine.fast.spef``
-     - ``release-final``
+     - ``metal13-final``
    * - constraints
      - ``final/gather_engine.func.sdc`` and ``final/gather_engine.shift.sdc``
-     - ``release-views``
+     - ``metal13-views``
+   * - changed masks
+     - ``final/masks.txt``, every layer and datatype of the GDS against release 1.1's
+     - ``metal13-masks``
 
-The DDR5-8800 grade, ``gather_engine_8800``, is handed off as a block of the same name
-``gather_engine`` with the same ports, pins, pin order and outline, built by ``make grade-views`` to
-``build/gather_engine_8800/final/`` with the same file names: routed DEF and GDS, abstract, timing
+The DDR5-8800 grade, ``gather_engine_8800``, has release 1.3's function in a layout of its own. It is
+handed off as a block of the same name ``gather_engine`` with the same ports, pins, pin order and
+outline, built by ``make grade-views`` to ``build/gather_engine_8800/final/`` with the same file names: routed DEF and GDS, abstract, timing
 models per corner, netlist with its chains and the chain list, SPEF per corner, constraints for both
 modes (the functional ones at mclk 909 ps and 364 ps memory budgets) and the spare list of its own
 660 spare and tie cells. The router's database is
@@ -398,6 +404,34 @@ DEF.
 The picture ``runs/spare_groups.png`` shows every group by its number over the L, coloured by the unit
 it was placed for, and was drawn by ``make spare-picture``, which writes it beside the list as
 ``final/spares.png``, from a build of commit f650655, the sources of signoff-4.
+
+Release 1.3 used six spares, all named with their new function in ``final/spares.tsv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - spare
+     - cell
+     - function
+   * - ``spare_29_aoi_0``, ``spare_29_inv_0``
+     - AOI21, INV
+     - bit 0 of the read data, set on a read of ID (word 0)
+   * - ``spare_29_nand_0``, ``spare_29_oai_0``, ``spare_29_inv_1``
+     - NAND2, OAI21, INV
+     - bit 7 of the read data, set on a read of STATUS while the miss queue holds
+   * - ``spare_35_buf_0``
+     - BUFx2
+     - branch of ``miss_hold`` from its tree inverter nearest the register file
+
+Both terms enter the read-data register's existing D gates behind its access enable and write zero.
+Group 29 stands 20 um above the read-data register. The picture ``runs/spares_1.3.png`` shows the
+used spares over the L.
+
+The DDR5-8800 grade has a spare mix of its own. Its flop in each group is ``SDFHx1_ASAP7_75t_R``, with
+D, SI, SE and the clock on the group's tie, so that a later metal-only change that needs a register
+keeps full scan by stitching it into a chain. The spares are placed after the clock tree, so the tree
+builder never sees them, and a change that uses one must connect its clock to a leaf of the tree.
 
 Clock offsets
 -------------

@@ -548,8 +548,8 @@ bank stops, and appends to lines already pending in the other banks go on. miss_
 While ``mem_req_ready`` is low, the first two lines that the engine allocates leave the queue for the
 port register and the request register behind it, and the following lines stay in the entries. When
 the host starts from an empty queue and sends lines that each allocate, one at a time and each after
-the one before has reached the queue, line ``MISS_DEPTH`` - 1 fills ``MISS_DEPTH`` - 3 entries. Its allocation sets miss_held, and
-the allocation of line ``MISS_DEPTH`` is the first to be held.
+the one before has reached the queue, line ``MISS_DEPTH`` - 1 fills ``MISS_DEPTH`` - 3 entries. Its
+allocation sets miss_held, and the allocation of line ``MISS_DEPTH`` is the first to be held.
 
 .. list-table::
    :header-rows: 1
