@@ -12,7 +12,7 @@ SIGNOFF_ARGS ?= -j 4
 .PHONY: all model bench signoff signoff-1.0 signoff-1.1 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-release11 ci-grade \
         ci-grade-place ci-grade-early ci-grade-floorplan clean
 
-all: views release-views metal13-views grade-views
+all: views release-views release13-synth metal13-views grade-views
 
 include tools/tools.mk
 include checks/checks.mk
@@ -43,7 +43,7 @@ bench: release13-src
 GRADE_CONFIG     := signoff/$(TOP)_8800.toml
 RELEASE13_CONFIG := signoff/$(TOP)_13.toml
 
-signoff: views release-views metal13-views grade-views
+signoff: views release-views release13-synth metal13-views grade-views
 	status=0; \
 	$(MAKE) base-check || status=1; \
 	$(MAKE) release11-check || status=1; \
