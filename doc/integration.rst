@@ -65,15 +65,14 @@ and release 1.0's to ``build/gather_engine/final/``.
 
 The DDR5-8800 grade, ``gather_engine_8800``, has release 1.3's function in a layout of its own. It is
 handed off as a block of the same name ``gather_engine`` with the same ports, pins, pin order and
-outline, built by ``make grade-views`` to ``build/gather_engine_8800/final/`` with the same file names: routed DEF and GDS, abstract, timing
-models per corner, netlist with its chains and the chain list, SPEF per corner, constraints for both
+outline, built by ``make grade-views`` to ``build/gather_engine_8800/final/`` with the same file
+names: routed DEF and GDS, abstract, timing models per corner, netlist with its chains and the chain list, SPEF per corner, constraints for both
 modes (the functional ones at mclk 909 ps and 364 ps memory budgets) and the spare list of its own
 660 spare and tie cells. The router's database is
 ``build/gather_engine_8800/orfs/results/asap7/gather_engine/8800_eco/6_final.odb``. Its measured
-offsets are in Measured clock offsets of the DDR5-8800 grade. Its slow and fast models read
-``mem_req_valid`` and ``mem_rsp_ready`` up to 2.5 ps earlier than sign-off's timer does on the
-routed layout (run signoff-6), so a chip that times the grade from the models should leave that
-much at those two outputs.
+offsets are in Measured clock offsets of the DDR5-8800 grade. In run signoff-7 its slow and fast
+models are within 1.0 ps of the timing session of the routed layout on every arc (largest gap 0.59
+ps), and the 2.5 ps of release 1.2 at ``mem_req_valid`` and ``mem_rsp_ready`` is gone.
 
 The platform has one set of extraction rules, so both SPEF files hold the same parasitics. Each timing
 model is written in a session that loads its corner alone, from the functional constraints without

@@ -13,27 +13,27 @@ gather_engine,exceptions,18
 gather_engine,hold_slack_ns,0.003283
 gather_engine,max_delays_ns,0.833
 gather_engine,period_ns,1
-gather_engine,power_mw,95.2023
-gather_engine,setup_slack_ns,0.044218
-gather_engine,synth_cells,51239
+gather_engine,power_mw,95.2026
+gather_engine,setup_slack_ns,0.042356
+gather_engine,synth_cells,51177
 gather_engine,timed_endpoints,55046
-gather_engine,wire_length_um,419167
+gather_engine,wire_length_um,419390
 gather_engine_8800,bench_cycles,14640
 gather_engine_8800,bench_peak_elements_per_kcycle,2000
 gather_engine_8800,bench_peak_indices_per_kcycle,2000
 gather_engine_8800,bench_power_end_ns,14438
 gather_engine_8800,bench_power_start_ns,1115
 gather_engine_8800,bench_sustained_elements_per_kcycle,706
-gather_engine_8800,cell_area_um2,9526.44
+gather_engine_8800,cell_area_um2,9466.07
 gather_engine_8800,core_area_um2,30046.8
 gather_engine_8800,die_area_um2,30046.8
 gather_engine_8800,excepted_endpoints,398
 gather_engine_8800,exceptions,18
-gather_engine_8800,hold_slack_ns,0.004624
+gather_engine_8800,hold_slack_ns,0.008447
 gather_engine_8800,max_delays_ns,0.833
 gather_engine_8800,period_ns,0.909
-gather_engine_8800,power_mw,103.349
-gather_engine_8800,setup_slack_ns,0.026198
-gather_engine_8800,synth_cells,50132
+gather_engine_8800,power_mw,102.957
+gather_engine_8800,setup_slack_ns,0.051639
+gather_engine_8800,synth_cells,49891
 gather_engine_8800,timed_endpoints,55046
-gather_engine_8800,wire_length_um,509459
+gather_engine_8800,wire_length_um,483459

@@ -7,19 +7,78 @@ returns the elements densely packed and in index order. It is one flat ASAP7 blo
 memory clock (mclk), with a 1.2 GHz fabric clock (fclk) and a 100 MHz register clock (rclk), ten
 SRAM macros, and an L-shaped outline around the controller's command scheduler.
 
-![Routed layout of release 1.1](runs/final_layout.png)
+![Routed layout of release 1.1, the base of release 1.3's metal-only change](runs/final_layout.png)
 
-Release 1.1 is **signed off**: run signoff-4, a clean build of commit f650655 by `make signoff`, gave
-SIGNOFF PASS with the layout, pins, outline, placement and clock tree frozen against release 1.0,
-and the project's own checks, the four-state reset check and the runs at three miss-queue depths
-passed in the same run. Release 1.0 (commit 93eeba4, run signoff-3) is the base it was built on.
+Release 1.3 is **signed off**: run signoff-7, a clean build of commit 4154f00 by `make signoff`, gave
+SIGNOFF PASS for the part, whose metal-only change keeps release 1.1's base layers, clock tree,
+ports, pins and outline and every layer from V4 up (sign-off's frozen check), and SIGNOFF PASS for
+the revised DDR5-8800 grade, and every own check of both passed in the same run
+(`runs/signoff-7.rst`). The DEFs of releases 1.0 and 1.1 kept their digests in that run. Release 1.1
+(commit f650655, run signoff-4) is the part's base, and release 1.0 (93eeba4, signoff-3) is release
+1.1's. Release 1.2 (be04952, signoff-6) laid out the grade first and missed two of its own checks,
+which pass on the revised grade.
 
-Release 1.2 adds `gather_engine_8800`, the release 1.1 function for DDR5-8800 channels with mclk at
-0.909 ns, laid out in the same L with the same pins. Run signoff-6, a clean build of commit be04952
-by `make signoff`, gave SIGNOFF PASS for it and for release 1.1, whose DEFs kept their digests. Two
-of the grade's own checks missed in that run: its slow timing model, by 1.24 ps against 1 ps on
-two output arcs, which stays open, and the comparison of own timing with sign-off's in shift
-mode, mended after the run (section Release 1.2). Release 1.2 is therefore not fully signed off.
+## Release 1.3
+
+Release 1.3 adds a read-only bit, `STATUS[7]` `miss_held`, which is 1 while the miss queue holds the
+banks' allocations, and changes `ID` to `32'h5347_0003`. The bit is the miss queue's hold register
+read live at the access edge. With `mem_req_ready` held low it first reads 1 after the 15th, 31st or
+39th unsent line is allocated at miss-queue depths 16, 32 and 40 (Gather engine interface, section
+STATUS.miss_held). A host could not see that point before. The RTL and testbench change is
+`eco/release-1.3.patch`, applied after release 1.1's three patches to a copy of the sources. The
+testbench's STATUS check of unused bits narrows from 31:7 to 31:8, bit 7 must read 0 in every read
+that shows idle, and `test=missfull` opens with a held round that finds the hold point, writes ID
+and STATUS while the bit is 1 and sees both return 0, and sees the bit clear once the queue drains
+(`runs/bench-1.3.rst`).
+
+The part takes the change as a metal-only change of release 1.1's routed database, whose base
+layers are treated as taped out. `make release11-check` first holds release 1.1's DEF to signoff-4's
+digest. Six spare cells then build the two terms: five in the register file's group 29 and a BUFx2
+in group 35 that branches `miss_hold` from its tree inverter nearest the register file, so that the
+flop's own output net gains no load. Both terms enter the read-data register's existing D gates
+behind its access enable and write zero, as synthesis of the 1.3 RTL builds them, and equivalence
+holds the layout to that RTL. No cell was added, removed, resized or moved. The change is routed on
+M2 to M4 in a session that holds every other net near it as fixed wiring, and its wiring is spliced
+into release 1.1's DEF. The masks that change, read from the two GDS files, are M2, M3, M4 and the
+vias V1, V2 and V3. Sign-off's frozen check holds ports, pins, pin order, outline, base layers and
+the clock tree to release 1.1, and every layer from V4 to M9 with V9 and the pad layer
+(`runs/eco-1.3.rst`, picture `runs/spares_1.3.png`).
+
+![Used spares of release 1.3](runs/spares_1.3.png)
+
+The DDR5-8800 grade takes the same patch and was laid out again from synthesis, in the same L with
+the same pins, memory places and offset groups (`runs/layout-8800-1.3.rst`). Its bank regions are
+sized to 60% fill from each bank's cell area, where release 1.2's strips stood at 26% and the placer
+kept every other cell out of them. That also took walker 1's clock branch root back from the edge of
+bank 2's strip, which had made its 512 stored-line flops late, and the grade's mclk flop skew fell
+from 65.1 to 27.9 ps. Its spare flops are scan flops (SDFHx1) with D, SI, SE and clock tied, in a
+spare mix of its own. The offsets were chosen again on its routed database (west arm -48 ps, south
+arm -23 ps), so that each arm's worst setup into and out of its memories are within 6.4 ps of each
+other.
+
+![Routed layout of the DDR5-8800 grade in release 1.3](runs/final_8800.png)
+
+| figure | release 1.1 (signoff-4, f650655) | release 1.3 (signoff-7) |
+|---|---|---|
+| setup slack, func SS / TT / FF | +44.2 / +175.0 / +222.7 ps | +42.4 / +175.0 / +222.7 ps |
+| hold slack, func SS / TT / FF | +17.1 / +14.9 / +6.8 ps | +17.1 / +14.9 / +6.8 ps |
+| hold slack, shift SS / TT / FF | +17.1 / +10.8 / +3.3 ps | +17.1 / +10.8 / +3.3 ps |
+| cells placed, standard-cell area | 59,431, 9,396.5 um2 | the same; 0 added, removed, resized or moved, 15 nets rerouted, 6 spares used |
+| static drop, worst rail | 1.82% | 1.82% |
+| mclk insertion at the flops, skew | 242.2 to 258.4 ps, 16.2 ps | the same |
+| offsets achieved against intent, SS | -18.7 to +9.7 ps | -18.7 to +9.7 ps |
+| hold buffers, SLVT cells | 1.85%, 2.06% | 1.85%, 2.06% |
+| power at the workload, TT | 95.2 mW | 95.2 mW |
+| cells after synthesis of the RTL | 51,239 | 51,177 (reference of the change, not laid out) |
+| coverage, lines / branches; mutants, all / control | 99.1% / 99.0%; 29 of 30 / 17 of 20 | the same |
+| sustained elements per 1000 cycles | 697 | 697 |
+
+The worst setup path at SS is now the read-data path into `access_rdata[6]`, which carries none of
+the changed nets and lost 1.9 ps, by our reading of the parasitics' totals to coupling with the new
+wires. `miss_hold`'s paths into banks 0 and 1 are unchanged and those into banks 2 and 3 lost 3.9
+and 4.0 ps, with +132 ps or more left. The new bits' paths have +272.3 and +294.3 ps. Shift-mode
+hold at FF near the register port stays at +3.3 ps, because the terms were placed in group 29 above
+the register rather than in group 32 on the south edge, whose branch took 0.6 ps there.
 
 ## Release 1.1
 
@@ -69,7 +128,7 @@ with its new reads, not because the design did.
 
 ## Release 1.2: the DDR5-8800 grade
 
-![Routed layout of the DDR5-8800 grade](runs/final_8800.png)
+![Routed layout of the DDR5-8800 grade in release 1.2](runs/final_8800-1.2.png)
 
 `gather_engine_8800` is the release 1.1 function for DDR5-8800 channels: mclk at 1,100 MHz
 (0.909 ns), fclk and rclk unchanged, 364 ps of each memory port period left to the controller, in
@@ -97,12 +156,13 @@ failed in the same run, and `make signoff` exited with an error:
 
 - The slow timing model gives the clock-to-output arcs of `mem_req_valid` and `mem_rsp_ready` up
   to 1.24 ps earlier than the timing session of the routed layout, against the check's 1 ps.
-  Three attempts missed it (row grade-liberty-arcs in `signoff/pending`), and the integration
-  notes ask the chip to leave that much at those two outputs.
+  Three attempts missed it (row grade-liberty-arcs in `signoff/pending`, closed by the revised
+  grade of release 1.3).
 - The comparison of the own worst paths with sign-off's failed in shift mode, where the open timer
   of the own timing left every register behind a clock gate untimed. Commit 83c87af holds the
   gates' test enables at 0 in the own timing, and the comparison then passed on signoff-6's
-  database and reports, but `make signoff` was not run again with it (row grade-paths-shift).
+  database and reports, but `make signoff` was not run again with it (row grade-paths-shift,
+  closed by release 1.3's run).
 
 Release 1.2 is therefore not fully signed off. Every other own check of the grade passed.
 
@@ -114,34 +174,33 @@ cycles (run fabric-margin).
 ## Targets and results
 
 The limits are the specification's (`signoff/gather_engine.limits.toml` and
-`signoff/gather_engine_8800.limits.toml`). Both columns come from run signoff-6, whose release 1.1
-figures equal signoff-4's.
+`signoff/gather_engine_8800.limits.toml`). Both columns come from run signoff-7.
 
-| target (specification) | limit | release 1.1 | DDR5-8800 grade |
+| target (specification) | limit | release 1.3 | DDR5-8800 grade |
 |---|---|---|---|
 | mclk period | 1.0 ns, grade 0.909 ns | 1.0 ns | 0.909 ns |
-| setup, func mode, SS / TT / FF | no negative slack | +44.2 / +175.0 / +222.7 ps | +26.2 / +139.5 / +200.4 ps |
-| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps | +21.6 / +15.3 / +4.6 ps |
-| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps | +21.6 / +15.3 / +4.6 ps |
+| setup, func mode, SS / TT / FF | no negative slack | +42.4 / +175.0 / +222.7 ps | +51.6 / +161.8 / +217.5 ps |
+| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps | +25.1 / +16.7 / +8.4 ps |
+| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps | +25.1 / +16.7 / +8.4 ps |
 | port budgets: memory, fabric, register (ps) | 400/400 (grade 364/364), 420/380, 5000/4500 from the mean clock arrival | met (sdc and slack checks pass in both modes) | met |
-| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories | 244.0 to 309.1 ps at the flops, 187.1 to 223.0 ps at the memories |
-| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group | 65.1 ps (mclk flops), 25.3 ps at most in an offset group |
-| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins (`doc/offsets.rst`) | -14.1 to +11.9 ps (`doc/offsets_8800.rst`) |
-| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) | 2.74% (3,202 buffers, 261.4 um2) |
-| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) | 2.05% (1,226 of 59,850 cells) |
-| static IR drop per rail | at most 3% | 1.80% VDD, 1.82% VSS (2.5 and 2.0 mW a memory) | 1.91% VDD, 1.93% VSS (2.75 and 2.2 mW a memory) |
-| routing layers | M1 to M7 | M1 to M7, routing check passes | the same |
+| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories | 246.6 to 274.5 ps at the flops, 203.7 to 238.5 ps at the memories |
+| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group | 27.9 ps (mclk flops), 20.7 ps at most in an offset group |
+| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins (`doc/offsets.rst`) | -12.7 to +12.6 ps (`doc/offsets_8800.rst`) |
+| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) | 2.36% (2,793 buffers, 223.6 um2) |
+| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) | 2.37% (1,406 of 59,308 cells) |
+| static IR drop, worst rail | at most 3% | 1.82% (2.5 and 2.0 mW a memory) | 1.93% (2.75 and 2.2 mW a memory) |
+| routing layers | M1 to M7 | M1 to M7, routing check passes; the change uses M2 to M4 | the same |
 | router violations, DRC beyond a stock block, LVS | none | 0, 0, clean | 0, 0, clean |
 | die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) | the same L, frozen |
-| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed | 56.0% routed |
-| cells | about 50,000 placed | 51,239 after synthesis of the 1.1 RTL, 59,431 placed (`MISS_DEPTH` 16), of which 660 are spare and tie cells | 50,132 after synthesis at 0.909 ns, 59,850 placed, of which 660 are spare and tie cells |
+| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed | 55.7% routed |
+| cells | about 50,000 placed | 59,431 placed (`MISS_DEPTH` 16), as release 1.1, of which 660 are spare and tie cells and 6 spares are in use; 51,177 after synthesis of the 1.3 RTL, the change's reference | 49,891 after synthesis at 0.909 ns, 59,308 placed, of which 660 are spare and tie cells |
 | peak indices in, per 1000 mclk cycles | at least 2000 | 2000 | 2000 |
 | peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | 2000 |
 | sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 697 (short of the plan) | 706 (short of the plan) |
 | coverage, lines / branches | at least 90% | 99.1% / 99.0% | 99.1% / 99.0% (the same RTL and testbench) |
 | mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 |
-| power at the workload, TT | reported | 95.2 mW, of which 76.0 mW is the memories' stated power | 103.3 mW |
-| standard-cell leakage, SS | reported | 0.219 mW (`make release-vt-cost` on signoff-6's database) | 0.235 mW (`make grade-vt-cost`) |
+| power at the workload, TT | reported | 95.2 mW, of which 76.0 mW is the memories' stated power | 103.0 mW |
+| standard-cell leakage, SS | reported | 0.219 mW, as release 1.1, whose cells it keeps (`make release-vt-cost` on signoff-6's database) | 0.254 mW (`make grade-vt-cost`, on the working tree's database, whose DEF equals signoff-7's; 0.235 mW in release 1.2) |
 
 ## Documents
 
@@ -167,24 +226,35 @@ with NumPy, `patch` and, for `make model` only, the Debian package rumur.
 Each release is built from a clean checkout. Release 1.0 is the committed sources as they are:
 `make final` builds its routed database under `build/gather_engine/final/`, and at commit 93eeba4
 `make signoff` signs it off, as in signoff-3. In later commits the same sources stay release 1.0
-and serve as the base stage of release 1.1, whose DEF `make base-check` holds to signoff-3's
-digest (`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`.
+and serve as the base of release 1.1, whose DEF `make base-check` holds to signoff-3's digest
+(`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`, and `make release11-check`
+holds its DEF to signoff-4's digest (`eco/release-1.1.md5`). Release 1.3's part is built on that
+under `build/release-1.3/`, and the DDR5-8800 grade of release 1.3 under
+`build/gather_engine_8800/`. Release 1.2 builds at its own commit: in a clone checked out at
+be04952, `make signoff` builds and signs off release 1.1 and release 1.2's grade as in signoff-6.
+There `make grade-synth` gave signoff-6's grade netlist again (run layout-8800-1.3), and the rest of
+that build was not repeated.
 
 | command | what it does |
 |---|---|
-| `make` | release 1.0's database and views, then release 1.1: the patched sources, their synthesis, the patch, the timing ECO and the hand-off views (GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes, spare list and its picture) under `build/release-1.1/final/`, then the DDR5-8800 grade's layout and views under `build/gather_engine_8800/final/` |
-| `make signoff` | the above, then the base digest check, the whole sign-off run of release 1.1 (`signoff/gather_engine_eco.toml`), the project's own checks on its layout (`make release-checks`, including the views), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on its sources, the worst-path comparison with the base, then the whole sign-off run of the DDR5-8800 grade (`signoff/gather_engine_8800.toml`) and its own checks (`make grade-signoff-checks`); fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
+| `make` | release 1.0's database and views, release 1.1's (the patched sources, their synthesis, the patch, the timing ECO and the hand-off views under `build/release-1.1/final/`), release 1.3's metal-only change and its views under `build/release-1.3/final/`, then the DDR5-8800 grade's layout and views under `build/gather_engine_8800/final/`. The views are the GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes and the spare list with its picture |
+| `make signoff` | the above, then the digest checks of releases 1.0 and 1.1, the whole sign-off run of release 1.3's part (`signoff/gather_engine_13.toml`), its own checks on the layout (`make metal13-checks`, including the views and the spare list), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on the 1.3 sources with the hold point of each depth, the broken copies of the held round, the worst paths against release 1.1 and the mask report, then the whole sign-off run of the DDR5-8800 grade (`signoff/gather_engine_8800.toml`) and its own checks (`make grade-signoff-checks`); fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
+| `make signoff-1.1` | release 1.1's sign-off run of `signoff/gather_engine_eco.toml` with its own checks, as in signoff-4 to signoff-6 |
 | `make signoff-1.0` | the release 1.0 sign-off run of `signoff/gather_engine.toml` with its own checks, on the base |
-| `make patch`, `make release-eco` | the functional patch alone, or with the timing ECO after it |
+| `make release13-src`, `make release13-synth` | the 1.3 source copy and its synthesis, the reference of the metal-only change |
+| `make metal13`, `make metal13-final`, `make metal13-views` | the metal-only change on release 1.1's database, its final folder and its views |
+| `make metal13-paths`, `make metal13-masks`, `make metal13-terms` | the worst paths of each clock and mode with `miss_hold`'s bank paths and the new read-data paths, release 1.1 against 1.3; the masks that differ between the two GDS files; release 1.1's read-data terms on reads of ID and STATUS |
+| `make release13-depths`, `make release13-xcheck`, `make miss-held-copies` | the testbench at three miss-queue depths with each depth's hold point, the four-state check, and every run on each broken copy of the held round in `tests/cases/miss_held_copies.txt` |
+| `make patch`, `make release-eco` | release 1.1's functional patch alone, or with the timing ECO after it |
 | `make release-paths` | the worst paths of each clock and mode, base against release 1.1 |
 | `make release-offset-table RUN=NAME` | writes `doc/offsets.rst` from the release 1.1 database |
-| `make idle-copies` | the testbench's twelve runs in the simulator on each broken copy of the release 1.1 RTL in `tests/cases` and on the unbroken one, with each copy's first failing run; `PERIOD_NS`, `FCLK_PERIOD_NS` and `RCLK_PERIOD_NS` set the clock periods of every run |
-| `make grade-final`, `make grade-views` | the DDR5-8800 grade (release 1.2): its design file, synthesis at 0.909 ns, release 1.0's floorplan with the bank regions, placement, scan, trees, spares, routing, timing ECO, GDS and the hand-off views under `build/gather_engine_8800/final/` |
+| `make idle-copies` | the testbench's twelve runs in the simulator on each broken copy of the release 1.1 RTL in `tests/cases/idle_copies.txt` and on the unbroken one; `PERIOD_NS`, `FCLK_PERIOD_NS` and `RCLK_PERIOD_NS` set the clock periods of every run |
+| `make grade-final`, `make grade-views` | the DDR5-8800 grade: its design file, synthesis of the 1.3 RTL at 0.909 ns, release 1.0's floorplan with the bank regions, placement, scan, trees, spares, routing, timing ECO, GDS and the hand-off views under `build/gather_engine_8800/final/` |
 | `make grade-signoff-checks` | the grade's own checks: the layout checks of release 1.0 with the grade's constraints and offset table, its floorplan against release 1.0, the constraints saved by its stages, the four-state check, depth runs and broken idle copies at its periods, the fabric margin run and the worst-path comparison with sign-off |
-| `make grade-timing grade-checks grade-repair grade-vt-cost grade-early` | the grade's endpoint tables at placement and global route with their classes and the bank places, the trial repair by sizing and Vt, the leakage cost of the final layout's Vt changes, and early sign-off on the placed DEF |
+| `make grade-timing grade-checks grade-repair grade-vt-cost grade-early grade-region-fill` | the grade's endpoint tables at placement and global route with their classes and the bank places, the trial repair by sizing and Vt, the leakage cost of the final layout's Vt changes, early sign-off on the placed DEF, and the cells and fill of each bank strip |
 | `make grade-offset-table RUN=NAME`, `make grade-final-picture grade-spare-picture` | writes `doc/offsets_8800.rst` from the grade's database, and its pictures |
 | `make model` | the two protocol models (outside CI) |
-| `make bench` | the testbench's twelve runs on the release 1.1 sources through sign-off |
+| `make bench` | the testbench's twelve runs on the release 1.3 sources through sign-off |
 | `bash .ci/run` | the landing checks; this is the test command |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of its inputs changes,
@@ -192,31 +262,28 @@ not their dates.
 
 ## Landing checks
 
-`.ci/run` is the test command. It makes the release 1.1 sources once and then runs two sides at
-the same time:
+`.ci/run` is the test command. It makes the release 1.1 and 1.3 sources once and then runs two
+sides at the same time:
 
-- the RTL step, sign-off on the release 1.1 RTL (lock, design, bench, coverage and mutants) with 12
+- the RTL step, sign-off on the release 1.3 RTL (lock, design, bench, coverage and mutants) with 12
   cores;
-- the flow steps, one after another at the flow's 8 threads: the release 1.1 synthesis with its
-  equivalence proof and the patch cones, and on the base the flow through global placement with its
-  checks for unconstrained endpoints, constraints that match nothing, illegal macros and open supply
-  pins, the equivalence proof of the placed netlist against the RTL, the early sign-off run on the
-  placed DEF, the floorplan and scan target check with its expected failure on a broken copy, and
-  for the DDR5-8800 grade its synthesis, its flow through global placement with the same placement
-  checks, the early sign-off run on its placed DEF, and its floorplan, scan and bank targets, with
-  its floorplan held to release 1.0's placed DEF.
+- the flow steps, one after another at the flow's 8 threads: the release 1.3 synthesis with its
+  equivalence proof; on the base the flow through global placement with its checks for
+  unconstrained endpoints, constraints that match nothing, illegal macros and open supply pins, the
+  equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed DEF,
+  and the floorplan and scan target check with its expected failure on a broken copy; release 1.1's
+  DEF rebuilt from release 1.0 through its patch and timing ECO and held to its digest; and for the
+  DDR5-8800 grade the synthesis of the 1.3 RTL, its flow through global placement with the same
+  placement checks, the early sign-off run on its placed DEF, and its floorplan, scan and bank
+  targets, with its floorplan held to release 1.0's placed DEF.
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit c0269fc, on a fresh clone with an empty HOME and a one-minute load average
-of 1.2 at the start, it gave 8 passed, 0 failed in 345 s. The RTL step took 344 s: three simulator
-builds of about 2 minutes side by side, then coverage and about 4 minutes of mutant proofs and runs.
-The flow steps ended after 257 s. Run again at commit d144dac, on a fresh clone with an empty HOME
-on a 15-core machine with no other job running, it gave 8 passed, 0 failed in 280 s: the RTL step
-took 280 s with simulator builds of 69 to 76 s, and the flow steps ended after 198 s. With the
-grade's flow steps, at commit daab843 on a fresh clone with an empty HOME and no other job
-running, it gave 11 passed, 0 failed in 335 s: the RTL step took 271 s with simulator builds of 61
-to 70 s, and the flow steps ended after 334 s, of which the grade's took 159 s.
+step fails. At commit 3edbd67, on a fresh clone with an empty HOME, it gave 12 passed, 0 failed in
+611 s: the RTL step took 336 s, and the flow steps ended after 610 s, of which the release 1.1
+rebuild took 172 s. The metal-only change itself, the layouts past global placement and the whole
+sign-off runs are left to `make signoff`. Earlier figures: 8 passed in 280 to 345 s at commits
+c0269fc and d144dac, and 11 passed in 335 s at daab843 with the grade's flow steps.
 
 Before commits d99f93c and c508db1 each of the three builds took 18 to 21 minutes and CI took 22 to 26 minutes.
 The compiler spent them optimizing the testbench's main process, one function of about 45 MB.
@@ -227,52 +294,61 @@ instead, and every run log stayed the same.
 
 ## Status
 
-Closed in signoff-4: setup and hold in both modes at every corner, the port budgets, the layout checks
-(placement, grid, memories, routing, DRC, LVS, power, static drop, clocks), the frozen checks against
-the rebuilt release 1.0 (ports, pins, pin order, outline, placement, clock tree), the crossings,
-equivalence of the layout with the release 1.1 netlist and RTL, gate-level simulation, the bench with
-its throughput goals, coverage and mutants, and the project's own checks: insertion, skew, offsets,
+Closed in signoff-7 for release 1.3's part: setup and hold in both modes at every corner, the port
+budgets, the layout checks (placement, grid, memories, routing, DRC, LVS, power, static drop,
+clocks), the frozen checks against release 1.1 (ports, pins, pin order, outline, base layers, clock
+tree, and the layers V4 to M9, V9 and Pad), the crossings, equivalence of the layout with the 1.3
+netlist and RTL, gate-level simulation, the bench with its throughput goals, coverage and mutants,
+and the project's own checks: the digests of releases 1.0 and 1.1, insertion, skew, offsets,
 hold-buffer share, SLVT share, utilization of the L, scan shift through all eight chains, the
 hand-off views (nothing of the block in the notch, timing models against the routed layout,
-stand-alone constraints, the spare list), the four-state reset check and the testbench at miss-queue
-depths 16, 32 and 40.
+stand-alone constraints, the spare list with its used spares), the four-state reset check, the
+testbench at miss-queue depths 16, 32 and 40 with the hold point of each, the broken copies of the
+held round, and the worst paths and changed masks against release 1.1. The masks that the change
+touched are M2, M3, M4, V1, V2 and V3.
 
-The frozen placement and clock-tree checks name their exceptions: the 18 gates of release 1.0's
-read-data cones that the patch leaves dead, and the 55 spare flops, whose clock pins are tied low
-and which the clock-tree check counts as added sinks.
+Closed in signoff-7 for the DDR5-8800 grade: the same sign-off checks, with its ports, pins, pin
+order and outline frozen against release 1.1, and its own checks: the layout checks with its
+constraints and offset table, both timing models within 1.0 ps of the timing session on every arc,
+its floorplan against release 1.0, the constraints of its tree and global-route stages, the
+four-state check, depth runs, broken idle copies and fabric margin at its periods, and its worst
+paths against sign-off's in both modes. Both own checks that missed in release 1.2 pass.
 
-RTL freeze was declared at commit 96cb74d. Two changes followed it. Commit 7d4b81f, in release 1.0,
+RTL freeze was declared at commit 96cb74d. Three changes followed it. Commit 7d4b81f, in release 1.0,
 made the miss queue send the oldest entry of a newly opened DRAM group next, as the specification's
 grouping rule requires; the testbench's group-order rounds in `test=missfull` failed on the queue
-before it and pass after it. The release 1.1 change is STATUS.idle and ID revision 2 (above), in
-`eco/release-1.1.patch`, because a host had no exact way to see the engine finished. Bench, coverage,
-mutants and equivalence were run again on each.
-
-In signoff-6 the DDR5-8800 grade closed the same sign-off checks, with its ports, pins, pin order
-and outline frozen against release 1.1, and every own check but two: its slow timing model and the
-shift-mode comparison of own timing with sign-off's, of which the second was mended after the run
-(section Release 1.2).
+before it and pass after it. The release 1.1 change is STATUS.idle and ID revision 2, in
+`eco/release-1.1.patch`, and the release 1.3 change is STATUS.miss_held and ID revision 3, in
+`eco/release-1.3.patch`. Bench, coverage, mutants and equivalence were run again on each.
 
 Open items and weaknesses stand in `signoff/pending`, each with its reason: the testbench limits
-(rows `bench-*`) and the grade's two own misses (rows `grade-*`). Beyond them:
+(rows `bench-*`) and the grade's idle copies, which still run on the release 1.1 RTL (row
+`grade-idle-copies`). Beyond them:
 
 - idle sees an output beat leave when the drain reads it, so while `fab_out_ready` holds them back up
   to three beats can still wait with idle at 1. Seeing them would take a new synchronizer, which an
   ECO without new registers cannot add. The interface says so.
+- miss_held is live, not sticky, because the spare flops of release 1.1 have no scan input and no
+  reset, and a flop outside the chains would break full scan. The grade's spares are scan flops.
+- The sign-off bench checks miss_held against the first held allocation of its own run, and only
+  the depth runs, in the simulator at one seed, hold the line that sets it to 15, 31 and 39.
 - The sustained rate is short of the plan's near one element per cycle, because walks and appends
   share the single waiter port of each pair (specification, section Throughput).
 - The four mutants that survive change no output. The design review gives the argument for each.
+  None of the drawn mutants falls in the new logic of release 1.3, so its broken copies stand in
+  there.
 - The placed size is 59,431 cells against the first estimate of 50,000, at the smallest accepted
   `MISS_DEPTH`.
-- The grade's south arm reads +55.9 ps of setup into its memories and +25.4 ps out of them in
-  signoff-6, against the about equal sides that its offset was chosen for on an earlier database;
-  about 15 ps later would even them (`runs/signoff-6.rst`). Neither side limits the grade.
-- In the grade walker 0 lies beside the return stage, far from its waiter memory in the west arm.
-  Its paths meet timing (+36.3 ps at global route), but a later change of the walker may need a
-  region (`runs/layout-8800.rst`).
-- The grade's own worst-path comparison judges 5 of sign-off's 11 listed worst paths. The others are
+- Release 1.3's worst setup path lost 1.9 ps to coupling with the new wires, by the parasitics'
+  totals and not wire by wire (`runs/eco-1.3.rst`).
+- Sign-off's drc samples 65 of the die's 324 windows, and nothing made sure that the windows of the
+  change were among them.
+- The grade's global routing found 2,403 tracks of overflow on 1,663 edges along the narrower bank
+  strips, all on edges with free tracks, and detailed routing and DRC are clean
+  (`runs/layout-8800-1.3.rst`).
+- The grade's own worst-path comparison judges 5 of sign-off's 12 listed worst paths. The others are
   port paths, which own timing counts from another reference, or paths that the own table does not
-  hold. On the paths judged own timing read from 4.3 ps below sign-off to 0.3 ps above it.
+  hold, and no path of shift mode at SS is compared.
 - The grade's make rules run release 1.0's layout rules in a second make. A fault of that scheme,
   mended in commit 4d2cc8a, let the makes of the grade's checks lay out the release 1.0 netlist in
   the grade's folder, and spoiled two of the development runs (`runs/layout-8800.rst`).
@@ -282,14 +358,21 @@ Open items and weaknesses stand in `signoff/pending`, each with its reason: the 
 
 ## Releases
 
+Release 1.3 is commit 4154f00: release 1.1's layout with the metal-only change of
+`eco/release-1.3.patch` (`tools/metal13.mk`, `eco/metal_1.3.tcl`, `eco/splice_1.3.py`), its
+sign-off configuration `signoff/gather_engine_13.toml`, and the DDR5-8800 grade laid out again from
+the same RTL. Its clean `make signoff` is run signoff-7 (`runs/signoff-7.rst`, `runs/signoff.csv`),
+which gave SIGNOFF PASS for both with every own check passing, and the figures above are that
+run's. `make signoff-1.1` and `make signoff-1.0` keep the earlier releases' sign-offs.
+
 Release 1.0 is commit 93eeba4, signed off by run signoff-3 (`runs/signoff-3.rst`).
 
 Release 1.2 is commit be04952: release 1.1 as before, and the DDR5-8800 grade with its layout
 scripts, configuration, checks and make rules (`tools/grade.mk`). Its clean `make signoff` is run
 signoff-6 (`runs/signoff-6.rst`), which gave SIGNOFF PASS for release 1.1 and the grade and passed
-every own check but the grade's two listed misses, so the grade is not fully signed off. The grade's
-figures above are that run's. The commits after be04952 change documents, run records, the
-offset table's title, the spare picture's inset rows, the Vt cost rule and the own timing's clock
+every own check but the grade's two listed misses, so that grade is not fully signed off. Its figures
+are in section Release 1.2. It builds at its own commit (section Building). The commits after
+be04952 and before release 1.3 change documents, run records, the offset table's title, the spare picture's inset rows, the Vt cost rule and the own timing's clock
 gates in the grade's worst-path comparison only.
 
 Release 1.1 is commit f650655. It contains release 1.0's sources unchanged, the release patch and
