@@ -279,9 +279,9 @@ sides at the same time:
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit 3edbd67, on a fresh clone with an empty HOME, it gave 12 passed, 0 failed in
-611 s: the RTL step took 336 s, and the flow steps ended after 610 s, of which the release 1.1
-rebuild took 172 s. The metal-only change itself, the layouts past global placement and the whole
+step fails. At commit 01192b3, which adds only records to signoff-7's commit, on a fresh clone with
+an empty HOME, it gave 12 passed, 0 failed in 570 s: the RTL step took 310 s, and the flow steps
+ended after 569 s, of which the release 1.1 rebuild took 165 s (611 s at commit 3edbd67). The metal-only change itself, the layouts past global placement and the whole
 sign-off runs are left to `make signoff`. Earlier figures: 8 passed in 280 to 345 s at commits
 c0269fc and d144dac, and 11 passed in 335 s at daab843 with the grade's flow steps.
 
