@@ -85,8 +85,17 @@ min = 2000
 figure = "bench_peak_elements_per_kcycle"
 min = 2000
 
+# Sustained rate over the workload's random phase: power is not bought with throughput
+# (706 in the grade's release 1.3 layout).
 [[goal]]
 figure = "bench_sustained_elements_per_kcycle"
+min = 700
+
+# POWER
+# The controller's power plan gives the gather engine 80 mW at the workload, typical corner.
+[[goal]]
+figure = "power_mw"
+max = 80
 
 # OUTLINE
 # The DDR5-8000 part's L: a 173.34 um square box with its north-east quarter left to
