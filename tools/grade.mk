@@ -1,5 +1,5 @@
 # DDR5-8800 SPEED GRADE
-# gather_engine_8800 is the release 1.3 RTL at a 909 ps memory clock, laid out in
+# gather_engine_8800 is the release 1.4 RTL at a 909 ps memory clock, laid out in
 # release 1.0's L with its pins and memories. Its flow runs in a build folder and
 # flow variant of its own, through global routing with ideal clocks.
 GRADE         := $(TOP)_8800
@@ -12,24 +12,24 @@ GRADE_SYNTH   := $(GRADE_DIR)/synth/$(TOP).v
         grade-checks grade-checks-bad
 
 # DESIGN FILE
-# The design file of the release 1.3 sources, with the grade's clock periods, layout
-# settings and constraints. Release 1.2 took release 1.1's sources and builds at its own
-# commit.
-$(GRADE_DIR)/design.json: $(RELEASE13_DIR)/design.json $(GRADE_LIMITS) eco/design_json.py
+# The design file of the release 1.4 sources, with the grade's clock periods, layout
+# settings and constraints. Release 1.2 took release 1.1's sources and release 1.3's grade
+# took release 1.3's; both build at their own commits.
+$(GRADE_DIR)/design.json: $(RELEASE14_DIR)/design.json $(GRADE_LIMITS) eco/design_json.py
 	mkdir -p $(dir $@)
-	python3 eco/design_json.py $(RELEASE13_SRC) --limits $(GRADE_LIMITS) --flow-config flow/config_8800.mk \
-	  --sdc $(GRADE_SDC) < $(RELEASE13_SRC)/design.json > $@
+	python3 eco/design_json.py $(RELEASE14_SRC) --limits $(GRADE_LIMITS) --flow-config flow/config_8800.mk \
+	  --sdc $(GRADE_SDC) < $(RELEASE14_SRC)/design.json > $@
 
 # SYNTHESIS
-# The release 1.3 RTL with the part's synthesis script and the grade's constraints.
+# The release 1.4 RTL with the part's synthesis script and the grade's constraints.
 # The grade's own layout make, and the makes that it starts, take the netlist as given.
 ifneq ($(DESIGN_DIR),$(GRADE_DIR))
-$(GRADE_DIR)/synth/inputs.md5: $(RELEASE13_DIR)/design.json always
-	$(call write_digest,$(RELEASE13_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
+$(GRADE_DIR)/synth/inputs.md5: $(RELEASE14_DIR)/design.json always
+	$(call write_digest,$(RELEASE14_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
 
 $(GRADE_SYNTH): $(GRADE_DIR)/synth/inputs.md5
 	mkdir -p $(dir $@)
-	GRADE_SDC=$(GRADE_SDC) $(GATESYN) tools/synth_8800.tcl $(TOP) $(MISS_DEPTH) $(dir $@) $(NUM_CORES) $(RELEASE13_RTL) \
+	GRADE_SDC=$(GRADE_SDC) $(GATESYN) tools/synth_8800.tcl $(TOP) $(MISS_DEPTH) $(dir $@) $(NUM_CORES) $(RELEASE14_RTL) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042" $(dir $@)synth.log
 endif
@@ -236,11 +236,11 @@ grade-final-floorplan: grade-final
 	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_FINAL)/$(TOP).def
 
 grade-xcheck: $(GRADE_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(RELEASE13_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
+	$(MAKE) --no-print-directory -C $(RELEASE14_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
 	  XCHECK_MCLK_NS=$(call GRADE_PERIODS,mclk) XCHECK_FCLK_NS=$(call GRADE_PERIODS,fclk) XCHECK_RCLK_NS=$(call GRADE_PERIODS,rclk)
 
 grade-depths: $(GRADE_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(RELEASE13_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
+	$(MAKE) --no-print-directory -C $(RELEASE14_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
 	  DEPTHS_MCLK_NS=$(call GRADE_PERIODS,mclk) DEPTHS_FCLK_NS=$(call GRADE_PERIODS,fclk) DEPTHS_RCLK_NS=$(call GRADE_PERIODS,rclk)
 
 # The broken idle copies are patches of release 1.1's RTL, and three of them (idle_bit_7,
