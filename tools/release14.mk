@@ -22,3 +22,22 @@ $(RELEASE14_DIR)/design.json: $(RELEASE14_DIR)/inputs.md5
 	python3 eco/design_json.py $(RELEASE14_SRC) < $(RELEASE14_SRC)/design.json > $@
 
 release14-src: $(RELEASE14_DIR)/design.json
+
+# RELEASE 1.3 DIGEST
+# The part stays release 1.3: its metal-only layout must keep the DEF of signoff-7.
+RELEASE13_DIGEST := eco/release-1.3.md5
+
+.PHONY: release13-check release13-check-bad
+
+release13-check: metal13-final
+	grep -v "^#" $(RELEASE13_DIGEST) | sed 's|  |  $(BUILD)/|' | md5sum -c
+
+# Expected to fail: a copy of the DEF with one used spare moved by one site.
+release13-check-bad: metal13-final
+	mkdir -p $(RELEASE14_DIR)/bad/release-1.3/final
+	awk '/^ *- spare_29_nand_0 / { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1) } { print }' $(METAL13_FINAL)/$(TOP).def \
+	  > $(RELEASE14_DIR)/bad/release-1.3/final/$(TOP).def
+	! cmp -s $(METAL13_FINAL)/$(TOP).def $(RELEASE14_DIR)/bad/release-1.3/final/$(TOP).def
+	if grep -v "^#" $(RELEASE13_DIGEST) | sed "s|  |  $(RELEASE14_DIR)/bad/|" | md5sum -c; then \
+	  echo "the digest check passed a copy with a moved spare"; exit 1; fi
