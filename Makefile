@@ -84,8 +84,13 @@ signoff-1.0: views
 # gets a fixed count. .ci/run gives the RTL step its share beside the flow steps.
 CI_RTL_CORES ?= 12
 
-ci-rtl: release13-src
-	signoff run $(RELEASE13_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl
+ci-rtl: release13-src release14-src $(GRADE_DIR)/design.json
+	status=0; \
+	signoff run $(RELEASE13_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/part \
+	  || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/grade \
+	  || status=1; \
+	exit $$status
 
 ci-place: place place-checks
 
