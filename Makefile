@@ -29,6 +29,7 @@ include tools/idle.mk
 include tools/grade.mk
 include tools/fabric.mk
 include checks/grade_paths.mk
+include checks/power.mk
 
 model:
 	$(MAKE) -C model all
