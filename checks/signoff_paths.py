@@ -19,6 +19,9 @@ TYPE = re.compile(r"^Path Type: (\S+)$")
 PIN = re.compile(r"\s[\^v] (\S+)(?: \(([^)]*)\))?$")
 ARRIVAL = re.compile(r"^\s+-?\d+\.\d+\s+data arrival time$")
 SLACK = re.compile(r"^\s+(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)$")
+EXTERNAL = re.compile(r"^\s+-?\d+\.\d+\s+-?\d+\.\d+\s+(?:[\^v] )?(input|output) external delay$")
+PORT_CLOCK = re.compile(r"^(input|output) port clocked by (\S+)$")
+OWN_REFERENCE = re.compile(r"^port budgets of (\S+) count from (\S+)$")
 TOOL_MESSAGE = re.compile(r"^\[(WARNING|INFO) ")
 
 
@@ -68,6 +71,7 @@ def parse_report(report, path_type):
             match = START.match(line)
             if match:
                 path = {"line": number, "start": match.group(1), "start_text": match.group(2)}
+                last_pin = None
             elif line.strip() and not TOOL_MESSAGE.match(line):
                 raise InputError(f"{report}:{number}: unparsed line outside a path: {line.strip()[:80]}")
             continue
@@ -100,6 +104,16 @@ def parse_report(report, path_type):
             if not match:
                 raise InputError(f"{report}:{number - 1}: no endpoint pin before the arrival time")
             path["pin"], path["pin_text"] = match.group(1), match.group(2) or ""
+            last_pin = None
+
+        # A port budget counts from the last clock pin above its external delay, or from
+        # the clock edge where the clock path names no pin.
+        match = PIN.search(line)
+        if match:
+            last_pin = match.group(1)
+        match = EXTERNAL.match(line)
+        if match:
+            path.setdefault("references", {})[match.group(1)] = last_pin
         match = SLACK.match(line)
         if match:
             path["slack_ps"] = float(match.group(1)) * 1000.0
@@ -128,16 +142,30 @@ def is_port(path):
                for text in (path.get("start_text"), path.get("end_text")))
 
 
+def port_budgets(path):
+    """{input or output: (clock, reference pin or None)} of a port path."""
+    budgets = {}
+    for text in (path.get("start_text"), path.get("end_text")):
+        match = PORT_CLOCK.match(text or "")
+        if match:
+            budgets[match.group(1)] = (match.group(2), path.get("references", {}).get(match.group(1)))
+    return budgets
+
+
 # OWN TABLES
 def read_own(folder, mode, corner):
     table = os.path.join(folder, f"{mode}.{corner}.tsv")
     summary = os.path.join(folder, f"{mode}.{corner}.rpt")
     lines = read_lines(summary)
     bound = None
+    references = {}
     for line in lines:
         match = re.match(r"^\d+ endpoints within (\S+) ps at " + corner + r", ", line)
         if match:
             bound = float(match.group(1))
+        match = OWN_REFERENCE.match(line)
+        if match:
+            references.setdefault(match.group(1), set()).add(match.group(2))
     if bound is None:
         raise InputError(f"{summary}: no line with the count of endpoints, so the own timing did not finish")
 
@@ -156,10 +184,10 @@ def read_own(folder, mode, corner):
                     slack = float(row[1])
                 except ValueError:
                     raise InputError(f"{table}:{number}: slack {row[1]!r} is not a number")
-                rows[row[0]] = {"slack_ps": slack, "start": row[2], "clock": row[3]}
+                rows.setdefault(row[0], []).append({"slack_ps": slack, "start": row[2], "clock": row[3]})
     except (OSError, UnicodeDecodeError) as error:
         raise InputError(f"cannot read {table}: {error}")
-    return table, rows, bound, lines
+    return table, rows, bound, lines, references
 
 
 def start_instance(name):
@@ -201,6 +229,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="sign-off output folder")
 parser.add_argument("--own", required=True, help="folder of the own endpoint tables")
 parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--def-name", help="the DEF as sign-off's configuration names it, if the own run read it elsewhere")
 parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE, once for each mode")
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps that own slack may read above sign-off's")
 args = parser.parse_args()
@@ -208,6 +237,7 @@ args = parser.parse_args()
 failures = []
 rows = []
 notes = []
+cases = []
 sdcs = dict(item.split("=", 1) for item in args.sdc)
 
 
@@ -232,12 +262,13 @@ for mode, corner, check in CASES:
     report = os.path.join(args.signoff, "timing", mode, corner, f"{check}.rpt")
     try:
         groups = by_group(parse_report(report, PATH_TYPES[check]))
-        table, own, bound, summary = read_own(args.own, mode, corner)
+        table, own, bound, summary, own_references = read_own(args.own, mode, corner)
         digests, timed = own_digest(args.own, mode, corner, args.def_file)
-        if record and timed != signoff_digest(record, inputs, args.def_file):
+        if record and timed != signoff_digest(record, inputs, args.def_name or args.def_file):
             fail(f"{label}: the DEF in {digests} is not the one that sign-off read in {args.signoff}")
     except InputError as error:
         fail(f"{label}: {error}")
+        cases.append((label, 0, None))
         continue
     for name in (args.def_file, sdcs.get(mode)):
         if name and not any(name in line for line in summary):
@@ -247,40 +278,61 @@ for mode, corner, check in CASES:
     for group, listed in sorted(groups.items()):
         chosen = [(listed[0], "")]
         if is_port(listed[0]):
-            chosen = [(listed[0], "port path, left out")]
             registers = [path for path in listed if not is_port(path)]
             if registers:
                 chosen.append((registers[0], "worst between registers"))
-            else:
-                notes.append(f"{label} {group}: the {len(listed)} paths that sign-off lists are all port paths, "
-                             f"so none of this group is compared")
 
         for path, note in chosen:
             row = {"mode": mode, "corner": corner, "check": check, "group": group, "endpoint": path["pin"],
-                   "signoff": path["slack_ps"], "own": None, "note": note}
+                   "start": path["start"], "signoff": path["slack_ps"], "own": None, "note": note}
             rows.append(row)
-            mine = own.get(path["pin"])
-            if mine is not None:
-                row["own"] = mine["slack_ps"]
-            if note.startswith("port"):
+            where = f"{label} {group}"
+
+            # Port budgets
+            for side, (clock, reference) in sorted(port_budgets(path).items()):
+                mine = own_references.get(clock, set())
+                row["note"] = f"{side} port" if not row["note"] else "port to port"
+                if reference is None and mine:
+                    fail(f"{where}: own timing counts {clock}'s port budgets from {', '.join(sorted(mine))}, "
+                         f"sign-off's {side} path from {path['start']} from the clock edge")
+                elif reference is not None and not mine:
+                    fail(f"{where}: own timing counts {clock}'s port budgets from the clock edge, "
+                         f"sign-off's {side} path from {path['start']} from {reference}")
+                elif reference is not None and reference not in mine:
+                    notes.append(f"{where}: sign-off counts the {side} budget of {clock} from {reference}, "
+                                 f"own timing from {', '.join(sorted(mine))}")
+
+            candidates = own.get(path["pin"], [])
+            if not candidates:
+                row["left_out"] = f"the endpoint is not in {table} (bound {bound:g} ps)"
+                fail(f"{where}: endpoint {path['pin']} is not in {table} (bound {bound:g} ps)")
                 continue
-            if mine is None:
-                row["note"] = "missing"
-                fail(f"{label} {group}: endpoint {path['pin']} is not in {table} (bound {bound:g} ps)")
+            same = [mine for mine in candidates if start_instance(mine["start"]) == path["start"]]
+            if not same:
+                # The table holds only the worst path of each group at the endpoint. Own slack of
+                # sign-off's path is at least the least of those, so that one can still fail it.
+                worst = min(candidates, key=lambda mine: mine["slack_ps"])
+                row["own"] = worst["slack_ps"]
+                difference = worst["slack_ps"] - path["slack_ps"]
+                if difference > args.tolerance:
+                    row["judged"] = True
+                    judged += 1
+                    fail(f"{where}: {path['pin']} own worst slack {worst['slack_ps']:.1f} ps, from {worst['start']}, "
+                         f"reads {difference:.1f} ps above sign-off's {path['slack_ps']:.1f} ps from {path['start']} "
+                         f"(tolerance {args.tolerance:g} ps)")
+                else:
+                    row["left_out"] = (f"own timing lists the endpoint's worst path from {worst['start']}, "
+                                       f"not sign-off's from {path['start']}")
                 continue
-            if start_instance(mine["start"]) != path["start"]:
-                row["note"] = f"own worst path starts at {mine['start']}, not judged"
-                notes.append(f"{label} {group}: sign-off's path starts at {path['start']}, and the own table holds only "
-                             f"the worst path to each endpoint")
-                continue
+            mine = min(same, key=lambda mine: mine["slack_ps"])
+            row["own"] = mine["slack_ps"]
             row["judged"] = True
             judged += 1
             difference = mine["slack_ps"] - path["slack_ps"]
             if difference > args.tolerance:
-                fail(f"{label} {group}: {path['pin']} own slack {mine['slack_ps']:.1f} ps reads {difference:.1f} ps "
+                fail(f"{where}: {path['pin']} own slack {mine['slack_ps']:.1f} ps reads {difference:.1f} ps "
                      f"above sign-off's {path['slack_ps']:.1f} ps (tolerance {args.tolerance:g} ps)")
-    if not judged:
-        notes.append(f"{label}: no path of this mode and corner is compared")
+    cases.append((label, judged, sum(1 for row in rows if (row["mode"], row["corner"], row["check"]) == (mode, corner, check))))
 
 # TABLE
 heads = ["mode", "corner", "check", "path group", "endpoint", "sign-off ps", "own ps", "difference ps", "note"]
@@ -288,8 +340,9 @@ lines = []
 for row in rows:
     own = "-" if row["own"] is None else f"{row['own']:.1f}"
     difference = "-" if row["own"] is None else f"{row['own'] - row['signoff']:+.1f}"
+    note = row["note"] if row.get("judged") else ", ".join(filter(None, [row["note"], "left out"]))
     lines.append([row["mode"], row["corner"], row["check"], row["group"], row["endpoint"],
-                  f"{row['signoff']:.1f}", own, difference, row["note"]])
+                  f"{row['signoff']:.1f}", own, difference, note])
 widths = [max([len(head)] + [len(line[column]) for line in lines]) for column, head in enumerate(heads)]
 right = {5, 6, 7}
 print()
@@ -300,12 +353,14 @@ for line in [heads] + lines:
 print()
 print("difference: own slack minus sign-off's, so a positive figure is own timing reading optimistic")
 
-if any(row["note"].startswith("port") for row in rows):
-    print("note: port paths are left out. Sign-off starts each port budget at the clock arrival at a reference register "
-          "(the clock path above the external delay in its reports), and own timing reads the constraints before it "
-          "propagates the clocks, so its port budgets start at the clock edge.")
 for note in notes:
     print(f"note: {note}")
+for row in rows:
+    if not row.get("judged"):
+        print(f"left out: {row['mode']} {row['corner']} {row['check']} {row['group']}, {row['start']} to {row['endpoint']}: "
+              f"{row.get('left_out', 'not compared')}")
+for label, judged, listed in cases:
+    print(f"{label}: " + ("not compared, see the failure above" if listed is None else f"{judged} of {listed} listed paths judged"))
 
 judged_rows = [row for row in rows if row.get("judged")]
 print(f"{len(judged_rows)} of {len(rows)} listed paths judged against {args.signoff}, {len(failures)} failures")

@@ -1,6 +1,20 @@
 set report [open $::env(REPORT) w]
 fconfigure $report -buffering line
+
+# PORT BUDGETS
+# With the tree taken as built, the constraints' at_mean_arrival hangs each port budget on
+# the register nearest the clock's mean arrival, as sign-off reads them. Without it, the
+# budgets start at the ideal clock edge.
+if {[info exists ::env(BUDGETS_AT_MEAN)]} {
+  set ::clock_tree_built 1
+}
 source $::env(PROJECT_DIR)/checks/timing_design.tcl
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set comma [string first , $key]
+    puts $report "port budgets of [string range $key 0 $comma-1] count from [string range $key $comma+1 end]"
+  }
+}
 
 # Sign-off's 5% on-chip variation, so that slacks read close to its own.
 set_timing_derate -early 0.95
@@ -44,7 +58,7 @@ set count 0
 foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint -slack_max $bound] {
   set clock [get_property $path endpoint_clock]
-  set clock_name [expr {$clock eq "" ? "none" : [get_name $clock]}]
+  set clock_name [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
   puts $out [join [list [name [get_property $path endpoint]] [format %.1f [get_property $path slack]] \
     [name [get_property $path startpoint]] $clock_name [join [path_nets $path] " "]] "\t"]
   incr count
