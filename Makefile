@@ -28,6 +28,7 @@ include tools/metal13.mk
 include tools/idle.mk
 include tools/grade.mk
 include tools/fabric.mk
+include tools/power14.mk
 include checks/grade_paths.mk
 include checks/power.mk
 
