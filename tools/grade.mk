@@ -226,7 +226,7 @@ GRADE_PERIODS = $$(python3 -c "import json, sys; clocks = {clock['port']: clock[
   for clock in json.load(open(sys.argv[1]))['clocks']}; print(clocks['$(1)'])" $(GRADE_DIR)/design.json)
 GRADE_RUNS_DIR = $(abspath $(GRADE_DIR))/bench
 
-.PHONY: grade-signoff-checks grade-layout-checks grade-final-floorplan grade-xcheck grade-depths grade-idle \
+.PHONY: grade-signoff-checks grade-layout-checks grade-final-floorplan grade-xcheck grade-depths grade-idle grade-idle-bad \
         grade-offset-table grade-spare-picture
 
 grade-layout-checks: grade-views
@@ -243,12 +243,38 @@ grade-depths: $(GRADE_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(RELEASE14_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
 	  DEPTHS_MCLK_NS=$(call GRADE_PERIODS,mclk) DEPTHS_FCLK_NS=$(call GRADE_PERIODS,fclk) DEPTHS_RCLK_NS=$(call GRADE_PERIODS,rclk)
 
-# The broken idle copies are patches of release 1.1's RTL, and three of them (idle_bit_7,
-# idle_index_count, idle_release_1_0) do not apply to release 1.3's register file, so the
-# grade's idle run keeps release 1.1's sources.
-grade-idle: $(GRADE_DIR)/design.json
-	$(MAKE) --no-print-directory idle-copies IDLE_DIR=$(GRADE_DIR)/idle \
+# The broken idle copies run on the grade's sources. Three locked copies (idle_bit_7,
+# idle_index_count, idle_release_1_0) change lines of the register file that release 1.3
+# changed too, so eco/idle_copies_1.3.txt holds their versions for the 1.3 register file.
+GRADE_IDLE_SRC     ?= $(RELEASE13_SRC)
+GRADE_IDLE_SOURCES ?= $(RELEASE13_DIR)/design.json
+GRADE_IDLE_LISTS   ?= tests/cases/idle_copies.txt eco/idle_copies_1.3.txt
+GRADE_IDLE_SKIP    ?= idle_bit_7 idle_index_count idle_release_1_0
+GRADE_IDLE_DIR     ?= $(GRADE_DIR)/idle
+
+grade-idle: $(GRADE_DIR)/design.json $(GRADE_IDLE_SOURCES)
+	$(MAKE) --no-print-directory idle-copies IDLE_DIR=$(GRADE_IDLE_DIR) IDLE_SRC=$(GRADE_IDLE_SRC) \
+	  IDLE_SOURCES=$(GRADE_IDLE_SOURCES) IDLE_REFERENCE=$(notdir $(patsubst %/src,%,$(GRADE_IDLE_SRC))) \
+	  IDLE_LISTS="$(GRADE_IDLE_LISTS)" IDLE_SKIP="$(GRADE_IDLE_SKIP)" \
 	  PERIOD_NS=$(call GRADE_PERIODS,mclk) FCLK_PERIOD_NS=$(call GRADE_PERIODS,fclk) RCLK_PERIOD_NS=$(call GRADE_PERIODS,rclk)
+
+# Expected to fail: the three locked copies that are left out, which do not apply to the grade's
+# register file, and a left-out copy that is in no list.
+GRADE_IDLE_BAD := $(GRADE_DIR)/idle-bad
+
+grade-idle-bad: $(GRADE_DIR)/design.json $(GRADE_IDLE_SOURCES)
+	rm -rf $(GRADE_IDLE_BAD) && mkdir -p $(GRADE_IDLE_BAD)
+	awk 'NR == 1 || index(" $(GRADE_IDLE_SKIP) ", " " $$1 " ")' tests/cases/idle_copies.txt > $(GRADE_IDLE_BAD)/list.txt
+	test $$(wc -l < $(GRADE_IDLE_BAD)/list.txt) -eq $$(( $(words $(GRADE_IDLE_SKIP)) + 1 ))
+	for copy in $(GRADE_IDLE_SKIP); do cp tests/cases/$$copy.patch $(GRADE_IDLE_BAD)/ || exit 1; done
+	! $(MAKE) --no-print-directory grade-idle GRADE_IDLE_LISTS=$(GRADE_IDLE_BAD)/list.txt GRADE_IDLE_SKIP= \
+	  GRADE_IDLE_DIR=$(GRADE_IDLE_BAD)/run > $(GRADE_IDLE_BAD)/run.log 2>&1
+	test $$(grep -cE "^idle_[a-z0-9_]+ +fail +- +0/0 +FAIL +ERROR patch does not apply" $(GRADE_IDLE_BAD)/run/summary.txt) \
+	  -eq $(words $(GRADE_IDLE_SKIP))
+	! $(MAKE) --no-print-directory grade-idle GRADE_IDLE_SKIP="$(GRADE_IDLE_SKIP) idle_bit_9" \
+	  GRADE_IDLE_DIR=$(GRADE_IDLE_BAD)/skip > $(GRADE_IDLE_BAD)/skip.log 2>&1
+	grep -x "idle_bit_9 is in no list" $(GRADE_IDLE_BAD)/skip.log
+	cat $(GRADE_IDLE_BAD)/run/summary.txt
 
 GRADE_OWN_CHECKS = grade-layout-checks grade-final-floorplan grade-stage-sdc grade-xcheck grade-depths grade-idle \
   fabric-margin grade-paths
