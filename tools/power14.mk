@@ -94,3 +94,152 @@ grade-duty-bad: $(GRADE_DIR)/design.json $(RELEASE13_DIR)/design.json
 	! $(MAKE) --no-print-directory grade-duty DUTY_SRC=$(RELEASE13_SRC) DUTY_DIR=$(DUTY_BAD_DIR)/empty \
 	  DUTY_WINDOW="3000 3000.5" > $(DUTY_BAD_DIR)/empty.log 2>&1
 	grep "DUTY no clock edge in the window: 0 mclk" $(DUTY_BAD_DIR)/empty/duty.log
+
+# BROKEN COPIES OF THE GRADE'S RTL
+# Each copy in COPIES_LIST is the RTL of COPIES_SRC with its patch, which lies beside the list,
+# applied. A list row gives the copy, the testbench runs that it must fail (comma-separated, or
+# all) and the reason. Each copy goes through its own runs in poppy at the grade's periods, and
+# the unbroken RTL through every run that a copy names. The target passes when the unbroken RTL
+# passes them all and each copy fails at least one of its runs.
+COPIES_SRC     ?= $(BUILD)/release-1.4/src
+COPIES_SOURCES ?= $(COPIES_SRC)/design.json
+COPIES_LIST    ?= eco/copies_1.4.txt
+COPIES_DIR     ?= $(GRADE_DIR)/copies
+COPIES_JOBS    ?= 1
+COPIES_SIM      = timeout 600 $(POPPY) sim --top gather_engine_tb -nospecify --threads 1 --build-threads 1 --seed 1
+
+.PHONY: grade-copies grade-copies-bad
+
+grade-copies: $(GRADE_DIR)/design.json $(COPIES_SOURCES)
+	rm -rf $(COPIES_DIR)
+	mkdir -p $(COPIES_DIR)/unbroken
+
+	# list, runs and periods
+	test -s $(COPIES_LIST)
+	awk 'NR > 1 && NF' $(COPIES_LIST) > $(COPIES_DIR)/list.txt
+	test -s $(COPIES_DIR)/list.txt
+	! awk 'NF < 3 || $$1 == "unbroken" || $$1 !~ /^[A-Za-z0-9_.]+$$/ || $$2 !~ /^[a-z_]+(,[a-z_]+)*$$/' $(COPIES_DIR)/list.txt | grep .
+	! awk '{print $$1}' $(COPIES_DIR)/list.txt | sort | uniq -d | grep .
+	python3 -c "import json, sys; bench = json.load(open(sys.argv[1]))['bench']; \
+	  print('\n'.join(word[6:] for entry in bench['plusargs'] for word in entry.split() if word.startswith('+test=')))" \
+	  $(COPIES_SRC)/design.json > $(COPIES_DIR)/runs.txt
+	test -s $(COPIES_DIR)/runs.txt
+	while read copy runs reason; do \
+	  if [ $$runs = all ]; then cat $(COPIES_DIR)/runs.txt; else echo $$runs | tr ',' '\n'; fi > $(COPIES_DIR)/$$copy.runs; \
+	  for run in $$(cat $(COPIES_DIR)/$$copy.runs); do \
+	    grep -qx $$run $(COPIES_DIR)/runs.txt || { echo "$$copy: no testbench run $$run"; exit 1; }; \
+	  done; \
+	done < $(COPIES_DIR)/list.txt
+	cat $(COPIES_DIR)/*.runs | sort -u > $(COPIES_DIR)/unbroken.runs
+	python3 -c "import json, sys; clocks = {clock['port']: clock['period_ns'] for clock in json.load(open(sys.argv[1]))['clocks']}; \
+	  print('+period_ns=%s +fclk_period_ns=%s +rclk_period_ns=%s' % (clocks['mclk'], clocks['fclk'], clocks['rclk']))" \
+	  $(GRADE_DIR)/design.json > $(COPIES_DIR)/periods.txt
+	python3 -c "import json, sys; source = sys.argv[1]; design = json.load(open(source + '/design.json')); cells = sys.argv[2:]; \
+	  print('\n'.join([source + '/' + name for name in design['files']] \
+	                  + [source + '/macros/fakeregfile_128x64.sv', source + '/macros/fakeram7_256x32.sv'] + ['-v ' + cell for cell in cells] \
+	                  + [source + '/' + name for name in design['bench']['files']] + ['-I ' + source + '/' + name for name in design['bench']['inc']]))" \
+	  $(COPIES_SRC) $(DUTY_CELLS) > $(COPIES_DIR)/unbroken/files.f
+	grep -q "^$(COPIES_SRC)/rtl/" $(COPIES_DIR)/unbroken/files.f
+
+	# one copy of the RTL for each entry
+	@while read copy runs reason; do \
+	  patch=$(dir $(COPIES_LIST))$$copy.patch; \
+	  mkdir -p $(COPIES_DIR)/$$copy && cp -r $(COPIES_SRC)/rtl $(COPIES_DIR)/$$copy/ || exit 1; \
+	  if [ ! -f $$patch ]; then \
+	    echo "ERROR no patch $$patch" > $(COPIES_DIR)/$$copy/setup.error; \
+	  elif ! patch -d $(COPIES_DIR)/$$copy -p1 --no-backup-if-mismatch -s < $$patch > $(COPIES_DIR)/$$copy/patch.log 2>&1; then \
+	    echo "ERROR patch does not apply: $$(head -1 $(COPIES_DIR)/$$copy/patch.log)" > $(COPIES_DIR)/$$copy/setup.error; \
+	  elif diff -rq $(COPIES_SRC)/rtl $(COPIES_DIR)/$$copy/rtl > /dev/null; then \
+	    echo "ERROR patch changes no RTL file" > $(COPIES_DIR)/$$copy/setup.error; \
+	  fi; \
+	  sed 's|^$(COPIES_SRC)/rtl/|$(COPIES_DIR)/'$$copy'/rtl/|' $(COPIES_DIR)/unbroken/files.f > $(COPIES_DIR)/$$copy/files.f; \
+	done < $(COPIES_DIR)/list.txt
+
+	# runs
+	targets=$$(for copy in unbroken $$(awk '{print $$1}' $(COPIES_DIR)/list.txt); do \
+	  [ -f $(COPIES_DIR)/$$copy/setup.error ] || sed 's|.*|$(COPIES_DIR)/'$$copy'/&.result|' $(COPIES_DIR)/$$copy.runs; \
+	done); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(COPIES_JOBS) $$targets
+
+	# table of copies
+	@{ printf '%-28s %-7s %-7s %s\n' copy failed verdict "failed runs, or the error"; \
+	  for copy in unbroken $$(awk '{print $$1}' $(COPIES_DIR)/list.txt); do \
+	    failed=0; total=0; failed_runs=; error=; \
+	    runs=$$(cat $(COPIES_DIR)/$$copy.runs); \
+	    if [ -f $(COPIES_DIR)/$$copy/setup.error ]; then error=$$(cat $(COPIES_DIR)/$$copy/setup.error); runs=; fi; \
+	    for run in $$runs; do \
+	      total=$$((total + 1)); \
+	      result=$$(cat $(COPIES_DIR)/$$copy/$$run.result 2>/dev/null || echo "ERROR no result"); \
+	      case "$$result" in \
+	        PASS) ;; \
+	        "FAIL "*) failed=$$((failed + 1)); failed_runs="$$failed_runs $$run" ;; \
+	        *) [ -n "$$error" ] || error="$$run: $$result" ;; \
+	      esac; \
+	    done; \
+	    if [ -n "$$error" ]; then verdict=FAIL; message=$$error; \
+	    elif [ $$copy = unbroken ] && [ $$failed -eq 0 ]; then verdict=PASS; message=-; \
+	    elif [ $$copy = unbroken ]; then verdict=FAIL; message="$$failed_runs"; \
+	    elif [ $$failed -gt 0 ]; then verdict=PASS; message="$$failed_runs"; \
+	    else verdict=FAIL; message="passes every run that it must fail"; fi; \
+	    printf '%-28s %-7s %-7s %s\n' $$copy $$failed/$$total $$verdict "$$message" | cut -c 1-200; \
+	  done; } > $(COPIES_DIR)/summary.txt
+	@echo "sources $(COPIES_SRC), list $(COPIES_LIST), clock periods: $$(cat $(COPIES_DIR)/periods.txt)"
+	@cat $(COPIES_DIR)/summary.txt
+	awk 'NR > 1 && $$3 != "PASS" {bad = 1} END {exit bad}' $(COPIES_DIR)/summary.txt
+	test $$(awk 'NR > 1' $(COPIES_DIR)/summary.txt | wc -l) -eq $$(( $$(wc -l < $(COPIES_DIR)/list.txt) + 1 ))
+
+# A run counts as failed only on the testbench's own verdict, which includes the RTL's own
+# assertions. A run that is missing from its log, at other periods or cut off is an error.
+$(COPIES_DIR)/%.result:
+	log=$(COPIES_DIR)/$*.log; \
+	$(COPIES_SIM) -f $(COPIES_DIR)/$(*D)/files.f +test=$(*F) $$(cat $(COPIES_DIR)/periods.txt) > $$log 2>&1; \
+	status=$$?; \
+	last=$$(tail -1 $$log); \
+	periods=$$(awk '{ for (i = 1; i <= NF; i++) { split($$i, word, "="); value[i] = word[2] } \
+	  printf "periods mclk %.4f fclk %.4f rclk %.4f ns", value[1], value[2], value[3] }' $(COPIES_DIR)/periods.txt); \
+	if ! grep -q "^test $(*F) seed [0-9]* period " $$log; then \
+	  result="ERROR run $(*F) missing from its log, exit $$status: $$last"; \
+	elif ! grep -qx "$$periods" $$log; then \
+	  result="ERROR run $(*F) not at $$periods, exit $$status: $$last"; \
+	elif [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then result=PASS; \
+	elif [ "$${last#BENCH FAIL }" != "$$last" ]; then result="FAIL $${last#BENCH FAIL }"; \
+	elif [ $$status -ne 0 ] && grep -qi "^ERROR: .*assert" $$log; then \
+	  result="FAIL $$(grep -i -m 1 "^ERROR: .*assert" $$log | sed 's|^ERROR: $(COPIES_DIR)/||' | cut -c 1-120)"; \
+	else result="ERROR exit $$status: $$last"; fi; \
+	echo "$$result" > $@
+
+# Against release 1.3's sources: a copy whose table write leaves out the return term must fail
+# the returns and workload runs, and a copy with an RTL assertion that fails while the testbench
+# passes must fail smoke, so the target passes. Expected to fail: a copy that changes only
+# a comment, a run that the testbench does not have and a patch that does not apply.
+COPIES_BAD_DIR ?= $(GRADE_DIR)/copies-bad
+
+grade-copies-bad: $(GRADE_DIR)/design.json $(RELEASE13_DIR)/design.json
+	rm -rf $(COPIES_BAD_DIR) && mkdir -p $(COPIES_BAD_DIR)/a/rtl $(COPIES_BAD_DIR)/b/rtl
+	cp $(RELEASE13_SRC)/rtl/bank_pipeline.sv $(COPIES_BAD_DIR)/a/rtl/
+	sed 's/^      table_write = is_return || do_allocate || do_append;$$/      table_write = do_allocate || do_append;/' \
+	  $(RELEASE13_SRC)/rtl/bank_pipeline.sv > $(COPIES_BAD_DIR)/b/rtl/bank_pipeline.sv
+	cd $(COPIES_BAD_DIR) && ! diff -u a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv > write_without_return.patch
+	sed 's/^      assert (!waiter_write || waiter_grant);$$/&\n      assert (!table_write || clearing);/' \
+	  $(RELEASE13_SRC)/rtl/bank_pipeline.sv > $(COPIES_BAD_DIR)/b/rtl/bank_pipeline.sv
+	cd $(COPIES_BAD_DIR) && ! diff -u a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv > assertion_only.patch
+	sed 's|^// Bank pipeline with|// The bank pipeline with|' $(RELEASE13_SRC)/rtl/bank_pipeline.sv > $(COPIES_BAD_DIR)/b/rtl/bank_pipeline.sv
+	cd $(COPIES_BAD_DIR) && ! diff -u a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv > comment_only.patch
+	sed 's/table_write = is_return/table_write = is_returning/' $(COPIES_BAD_DIR)/write_without_return.patch > $(COPIES_BAD_DIR)/stale.patch
+	printf 'copy runs reason\nwrite_without_return returns,workload table write without the return term\n' > $(COPIES_BAD_DIR)/good.txt
+	printf 'assertion_only smoke an assertion that fails at the first table write\n' >> $(COPIES_BAD_DIR)/good.txt
+	$(MAKE) --no-print-directory grade-copies COPIES_SRC=$(RELEASE13_SRC) COPIES_SOURCES=$(RELEASE13_DIR)/design.json \
+	  COPIES_LIST=$(COPIES_BAD_DIR)/good.txt COPIES_DIR=$(COPIES_BAD_DIR)/good
+	grep "ProcAssertFail" $(COPIES_BAD_DIR)/good/assertion_only/smoke.result
+	printf 'copy runs reason\ncomment_only all a comment only\n' > $(COPIES_BAD_DIR)/comment.txt
+	! $(MAKE) --no-print-directory grade-copies COPIES_SRC=$(RELEASE13_SRC) COPIES_SOURCES=$(RELEASE13_DIR)/design.json \
+	  COPIES_LIST=$(COPIES_BAD_DIR)/comment.txt COPIES_DIR=$(COPIES_BAD_DIR)/comment
+	grep -E "^comment_only +0/12 +FAIL +passes every run that it must fail" $(COPIES_BAD_DIR)/comment/summary.txt
+	printf 'copy runs reason\nwrite_without_return returns,flush table write without the return term\n' > $(COPIES_BAD_DIR)/run.txt
+	! $(MAKE) --no-print-directory grade-copies COPIES_SRC=$(RELEASE13_SRC) COPIES_SOURCES=$(RELEASE13_DIR)/design.json \
+	  COPIES_LIST=$(COPIES_BAD_DIR)/run.txt COPIES_DIR=$(COPIES_BAD_DIR)/run > $(COPIES_BAD_DIR)/run.log 2>&1
+	grep -x "write_without_return: no testbench run flush" $(COPIES_BAD_DIR)/run.log
+	printf 'copy runs reason\nstale returns a patch that does not apply\n' > $(COPIES_BAD_DIR)/stale.txt
+	! $(MAKE) --no-print-directory grade-copies COPIES_SRC=$(RELEASE13_SRC) COPIES_SOURCES=$(RELEASE13_DIR)/design.json \
+	  COPIES_LIST=$(COPIES_BAD_DIR)/stale.txt COPIES_DIR=$(COPIES_BAD_DIR)/stale
+	grep -E "^stale +0/0 +FAIL +ERROR patch does not apply" $(COPIES_BAD_DIR)/stale/summary.txt
