@@ -246,8 +246,8 @@ grade-depths: $(GRADE_DIR)/design.json
 # The broken idle copies run on the grade's sources. Three locked copies (idle_bit_7,
 # idle_index_count, idle_release_1_0) change lines of the register file that release 1.3
 # changed too, so eco/idle_copies_1.3.txt holds their versions for the 1.3 register file.
-GRADE_IDLE_SRC     ?= $(RELEASE13_SRC)
-GRADE_IDLE_SOURCES ?= $(RELEASE13_DIR)/design.json
+GRADE_IDLE_SRC     ?= $(RELEASE14_SRC)
+GRADE_IDLE_SOURCES ?= $(RELEASE14_DIR)/design.json
 GRADE_IDLE_LISTS   ?= tests/cases/idle_copies.txt eco/idle_copies_1.3.txt
 GRADE_IDLE_SKIP    ?= idle_bit_7 idle_index_count idle_release_1_0
 GRADE_IDLE_DIR     ?= $(GRADE_DIR)/idle

@@ -18,7 +18,11 @@ DUTY_CELLS   := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7s
                   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 DUTY_SIM      = timeout 900 $(POPPY) sim -nospecify --threads 1 --build-threads 1 --seed $(DUTY_SEED)
 
-.PHONY: grade-duty grade-duty-bad
+.PHONY: grade-duty grade-duty-bad grade-duty-14
+
+# The same counts on release 1.4's sources, with the built gates.
+grade-duty-14: $(RELEASE14_DIR)/design.json
+	$(MAKE) --no-print-directory grade-duty DUTY_SRC=$(RELEASE14_SRC) DUTY_SOURCES=$(RELEASE14_DIR)/design.json DUTY_GATES=1
 
 grade-duty: $(GRADE_DIR)/design.json $(DUTY_SOURCES)
 	rm -rf $(DUTY_DIR)
@@ -101,8 +105,8 @@ grade-duty-bad: $(GRADE_DIR)/design.json $(RELEASE13_DIR)/design.json
 # all) and the reason. Each copy goes through its own runs in poppy at the grade's periods, and
 # the unbroken RTL through every run that a copy names. The target passes when the unbroken RTL
 # passes them all and each copy fails at least one of its runs.
-COPIES_SRC     ?= $(BUILD)/release-1.4/src
-COPIES_SOURCES ?= $(COPIES_SRC)/design.json
+COPIES_SRC     ?= $(RELEASE14_SRC)
+COPIES_SOURCES ?= $(RELEASE14_DIR)/design.json
 COPIES_LIST    ?= eco/copies_1.4.txt
 COPIES_DIR     ?= $(GRADE_DIR)/copies
 COPIES_JOBS    ?= 1
