@@ -1,5 +1,5 @@
 diff --git a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
-index 5aaecae..6934a01 100644
+index 5aaecae..22c007f 100644
 --- a/rtl/bank_pipeline.sv
 +++ b/rtl/bank_pipeline.sv
 @@ -4,6 +4,7 @@ module bank_pipeline #(
@@ -25,13 +25,16 @@ index 5aaecae..6934a01 100644
  
    logic [7:0]        pending_count;
    logic [33:0]       current_line;
-@@ -261,15 +270,51 @@ module bank_pipeline #(
+@@ -260,16 +269,53 @@ module bank_pipeline #(
+   assign read_set_if_other = held_if_other ? next_held.set : next_consumed.set;
    assign read_set          = tag_match ? read_set_if_match : read_set_if_other;
  
-   // The read enable looks only at registers, so it may read for an operation that is then held.
+-  // The read enable looks only at registers, so it may read for an operation that is then held.
 -  assign table_read = !clearing && (return_valid || (|replay_base) || queue_count != 4'd0);
-+  // A probe or replay held for the waiter port is chosen again, and while the table has not been
-+  // written since its row was read, the read data still holds that row and is not read again.
++  // The read enable is formed from registers and the waiter grant, so it may read for an operation
++  // that is then held. A probe or replay held for the waiter port, with no return or other replay
++  // ready, is chosen again and keeps its read data unless the table was written at or after its
++  // last read edge. A write at that edge counts too, because that read returned the old row.
 +  assign current_slot    = current.kind == OP_REPLAY ? 4'b0001 << current.slot : 4'b0000;
 +  assign next_is_current = !return_valid && replay_base == current_slot;
 +  assign keep_read       = is_probe && !waiter_grant && next_is_current && read_kept;
@@ -80,7 +83,7 @@ index 5aaecae..6934a01 100644
      .read_enable  (table_read),
      .read_addr    (read_set),
      .read_data    (read_data)
-@@ -444,6 +489,8 @@ module bank_pipeline #(
+@@ -444,6 +490,8 @@ module bank_pipeline #(
      if (rst_n) begin
        assert (!is_return || data_pending);
        assert (!waiter_write || waiter_grant);
@@ -140,20 +143,25 @@ index fe467fd..06d2c44 100644
        .walk_read        (walk_read[p]),
        .walk_address     (walk_address[p]),
 diff --git a/rtl/reorder_buffer.sv b/rtl/reorder_buffer.sv
-index 0ad848e..d32f0a2 100644
+index 0ad848e..8c32d75 100644
 --- a/rtl/reorder_buffer.sv
 +++ b/rtl/reorder_buffer.sv
-@@ -208,17 +208,49 @@ module reorder_buffer (
+@@ -208,17 +208,54 @@ module reorder_buffer (
    logic [3:0][63:0] read_data;
  
    for (genvar m = 0; m < 4; m++) begin : g_memory
++    logic write_clock_enable;
++    logic read_clock_enable;
 +    logic write_clk;
 +    logic read_clk;
 +
 +    // Write while the memory's queue holds an entry, read on the drain's read.
++    assign write_clock_enable = queue_valid[m][0];
++    assign read_clock_enable  = read_enable[m];
++
 +    memory_clock_gate u_write_gate (
 +      .clk          (mclk),
-+      .enable       (queue_valid[m][0]),
++      .enable       (write_clock_enable),
 +      .test_enable  (scan_en),
 +      .reset_active (~mclk_rst_n),
 +      .gated_clk    (write_clk)
@@ -161,7 +169,7 @@ index 0ad848e..d32f0a2 100644
 +
 +    memory_clock_gate u_read_gate (
 +      .clk          (fclk),
-+      .enable       (read_enable[m]),
++      .enable       (read_clock_enable),
 +      .test_enable  (scan_en),
 +      .reset_active (~fclk_rst_n),
 +      .gated_clk    (read_clk)
@@ -183,13 +191,13 @@ index 0ad848e..d32f0a2 100644
 +
 +    always_ff @(posedge mclk) begin
 +      if (mclk_rst_n) begin
-+        assert (!queue_valid[m][0] || u_write_gate.enable);
++        assert (!queue_valid[m][0] || write_clock_enable);
 +      end
 +    end
 +
 +    always_ff @(posedge fclk) begin
 +      if (fclk_rst_n) begin
-+        assert (!read_enable[m] || u_read_gate.enable);
++        assert (!read_enable[m] || read_clock_enable);
 +      end
 +    end
    end
