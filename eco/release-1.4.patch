@@ -1,5 +1,5 @@
 diff --git a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
-index 5aaecae..22c007f 100644
+index 5aaecae..51a9c94 100644
 --- a/rtl/bank_pipeline.sv
 +++ b/rtl/bank_pipeline.sv
 @@ -4,6 +4,7 @@ module bank_pipeline #(
@@ -25,7 +25,62 @@ index 5aaecae..22c007f 100644
  
    logic [7:0]        pending_count;
    logic [33:0]       current_line;
-@@ -260,16 +269,53 @@ module bank_pipeline #(
+@@ -145,9 +154,40 @@ module bank_pipeline #(
+   assign queue_first  = queue[queue_head];
+   assign queue_second = queue[queue_head + 3'd1];
+ 
++  // Each entry has its own gate, opened by a push into it.
++  for (genvar i = 0; i < 8; i++) begin : g_queue_entry
++    logic   entry_load;
++    logic   entry_clk;
++    probe_t stored;
++
++    assign entry_load = (probe_push[0] && push_slot_0 == 3'(i)) || (probe_push[1] && push_slot_1 == 3'(i));
++
++    clock_gate u_gate (
++      .clk          (clk),
++      .enable       (entry_load),
++      .test_enable  (scan_en),
++      .reset_active (~rst_n),
++      .gated_clk    (entry_clk)
++    );
++
++    always_ff @(posedge entry_clk) begin
++      if (!rst_n) begin
++        stored <= '0;
++      end else if (!core_flush) begin
++        if (probe_push[0] && push_slot_0 == 3'(i)) begin
++          stored <= probe_entry[0];
++        end
++        if (probe_push[1] && push_slot_1 == 3'(i)) begin
++          stored <= probe_entry[1];
++        end
++      end
++    end
++
++    assign queue[i] = stored;
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      queue <= '0;
+       queue_head <= '0;
+       queue_count <= '0;
+       probe_space <= 1'b0;
+@@ -156,12 +196,6 @@ module bank_pipeline #(
+       queue_count <= '0;
+       probe_space <= 1'b1;
+     end else begin
+-      if (probe_push[0]) begin
+-        queue[push_slot_0] <= probe_entry[0];
+-      end
+-      if (probe_push[1]) begin
+-        queue[push_slot_1] <= probe_entry[1];
+-      end
+       queue_head <= queue_head + 3'(queue_pop);
+       queue_count <= queue_count + 4'(push_count) - 4'(queue_pop);
+       // The pop of this cycle is not counted, to keep it off the bank loop.
+@@ -260,16 +294,53 @@ module bank_pipeline #(
    assign read_set_if_other = held_if_other ? next_held.set : next_consumed.set;
    assign read_set          = tag_match ? read_set_if_match : read_set_if_other;
  
@@ -83,7 +138,61 @@ index 5aaecae..22c007f 100644
      .read_enable  (table_read),
      .read_addr    (read_set),
      .read_data    (read_data)
-@@ -444,6 +490,8 @@ module bank_pipeline #(
+@@ -344,9 +415,44 @@ module bank_pipeline #(
+   assign waiter_data    = {9'd0, current.probe.esize, current.probe.pos, current.probe.offset, data.head};
+ 
+   // REPLAY QUEUE UPDATE
++  // Each slot has its own gate, opened while a probe with the waiter port granted could collide
++  // into it. The collision itself comes from the tag compare, too late for a gate enable.
++  for (genvar k = 0; k < 4; k++) begin : g_replay_slot
++    logic   slot_enable;
++    logic   slot_load;
++    logic   slot_clk;
++    probe_t stored;
++
++    assign slot_enable = current.kind == OP_PROBE && is_probe && waiter_grant && replay_free_slot == 2'(k);
++    assign slot_load   = current.kind == OP_PROBE && do_collide && replay_free_slot == 2'(k);
++
++    clock_gate u_gate (
++      .clk          (clk),
++      .enable       (slot_enable),
++      .test_enable  (scan_en),
++      .reset_active (~rst_n),
++      .gated_clk    (slot_clk)
++    );
++
++    always_ff @(posedge slot_clk) begin
++      if (!rst_n) begin
++        stored <= '0;
++      end else if (slot_load) begin
++        stored <= current.probe;
++      end
++    end
++
++    assign replay[k] = stored;
++
++    always_ff @(posedge clk) begin
++      if (rst_n) begin
++        assert (!slot_load || slot_enable);
++      end
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      replay <= '0;
+       replay_valid <= '0;
+       replay_ready <= '0;
+       replay_first_older <= '0;
+@@ -367,7 +473,6 @@ module bank_pipeline #(
+         replay_ready[current.slot] <= 1'b0;
+       end
+       if (current.kind == OP_PROBE && do_collide) begin
+-        replay[replay_free_slot] <= current.probe;
+         replay_valid[replay_free_slot] <= 1'b1;
+         replay_ready[replay_free_slot] <= 1'b0;
+         for (int k = 0; k < 4; k++) begin
+@@ -444,6 +549,8 @@ module bank_pipeline #(
      if (rst_n) begin
        assert (!is_return || data_pending);
        assert (!waiter_write || waiter_grant);
@@ -143,7 +252,7 @@ index fe467fd..06d2c44 100644
        .walk_read        (walk_read[p]),
        .walk_address     (walk_address[p]),
 diff --git a/rtl/reorder_buffer.sv b/rtl/reorder_buffer.sv
-index 0ad848e..8c32d75 100644
+index 0ad848e..f81749f 100644
 --- a/rtl/reorder_buffer.sv
 +++ b/rtl/reorder_buffer.sv
 @@ -208,17 +208,54 @@ module reorder_buffer (
@@ -203,6 +312,122 @@ index 0ad848e..8c32d75 100644
    end
  
    // ==========================================================================
+@@ -273,36 +310,93 @@ module reorder_buffer (
+ 
+   always_ff @(posedge mclk) begin
+     if (!mclk_rst_n || flush) begin
+-      word_done <= '0;
+-      closed <= '0;
+-      head_beat <= 256'b1;
+       complete_ptr <= '0;
+       crossing_gray <= '0;
+     end else begin
+-      for (int b = 0; b < 256; b++) begin
+-        if (advance && head_beat[b]) begin
+-          word_done[4*b +: 4] <= 4'b0000;
+-          closed[b] <= 1'b0;
+-        end else begin
+-          word_done[4*b +: 4] <= word_done[4*b +: 4] | word_set[4*b +: 4];
+-          closed[b] <= closed[b] | closed_set[b];
+-        end
+-      end
+-      if (advance) begin
+-        head_beat <= {head_beat[254:0], head_beat[255]};
+-      end
+       complete_ptr <= complete_ptr_next;
+       crossing_gray <= to_gray(complete_ptr_next);
+     end
+   end
+ 
+-  // The records hold no reset. A core reset would otherwise change a record that the drain can
+-  // still read in the cycles before the fabric side sees that reset, and a beat is never drained
+-  // before dispatch has closed it.
+-  always_ff @(posedge mclk) begin
+-    for (int k = 0; k < 2; k++) begin
+-      if (record_write[k]) begin
+-        records[record_beat[k]] <= {record_last[k], record_words[k]};
++  // Beat groups
++  // Each group of 16 beats has a gate over its completion state and records, opened by a landing
++  // write or record in the group, the head in or just before it, and the flush. The flush must stay
++  // in the enable, or a group shut through it keeps its completion state after reopen.
++  logic [3:0][15:0] landing_group;   // one-hot group of each write queue head
++  logic [1:0][15:0] record_group;    // one-hot group of each record write
++
++  for (genvar m = 0; m < 4; m++) begin : g_landing
++    assign landing_group[m] = queue_valid[m][0] ? 16'd1 << queue_slot[m][0][8:5] : 16'd0;
++  end
++
++  for (genvar k = 0; k < 2; k++) begin : g_record
++    assign record_group[k] = record_write[k] ? 16'd1 << record_beat[k][7:4] : 16'd0;
++  end
++
++  for (genvar g = 0; g < 16; g++) begin : g_group
++    logic             group_enable;
++    logic             group_clk;
++    logic             head_near;     // head in this group or on the last beat before it
++    logic [63:0]      word_done_stored;
++    logic [15:0]      closed_stored;
++    logic [15:0]      head_stored;
++    logic [15:0][3:0] records_stored;
++
++    assign head_near    = (|head_beat[16*g +: 16]) || head_beat[(16*g + 255) % 256];
++    assign group_enable = flush || head_near || landing_group[0][g] || landing_group[1][g]
++                          || landing_group[2][g] || landing_group[3][g] || record_group[0][g]
++                          || record_group[1][g];
++
++    clock_gate u_gate (
++      .clk          (mclk),
++      .enable       (group_enable),
++      .test_enable  (scan_en),
++      .reset_active (~mclk_rst_n),
++      .gated_clk    (group_clk)
++    );
++
++    always_ff @(posedge group_clk) begin
++      if (!mclk_rst_n || flush) begin
++        word_done_stored <= '0;
++        closed_stored <= '0;
++        head_stored <= g == 0 ? 16'd1 : 16'd0;
++      end else begin
++        for (int b = 0; b < 16; b++) begin
++          if (advance && head_beat[16*g+b]) begin
++            word_done_stored[4*b +: 4] <= 4'b0000;
++            closed_stored[b] <= 1'b0;
++          end else begin
++            word_done_stored[4*b +: 4] <= word_done_stored[4*b +: 4] | word_set[64*g+4*b +: 4];
++            closed_stored[b] <= closed_stored[b] | closed_set[16*g+b];
++          end
++        end
++        if (advance) begin
++          head_stored <= {head_beat[16*g+14 : 16*g], head_beat[(16*g + 255) % 256]};
++        end
++      end
++    end
++
++    // The records hold no reset. A core reset would otherwise change a record that the drain can
++    // still read in the cycles before the fabric side sees that reset, and a beat is never drained
++    // before dispatch has closed it.
++    always_ff @(posedge group_clk) begin
++      for (int k = 0; k < 2; k++) begin
++        if (record_write[k] && record_beat[k][7:4] == 4'(g)) begin
++          records_stored[record_beat[k][3:0]] <= {record_last[k], record_words[k]};
++        end
++      end
++    end
++
++    assign word_done[64*g +: 64] = word_done_stored;
++    assign closed[16*g +: 16]    = closed_stored;
++    assign head_beat[16*g +: 16] = head_stored;
++    assign records[16*g +: 16]   = records_stored;
++
++    always_ff @(posedge mclk) begin
++      if (mclk_rst_n) begin
++        assert (!flush || group_enable);
++        assert (!(advance && head_near) || group_enable);
++        assert (!(|word_set[64*g +: 64]) && !(|closed_set[16*g +: 16]) || group_enable);
+       end
+     end
+   end
 diff --git a/rtl/waiter_store.sv b/rtl/waiter_store.sv
 index 944ab54..c2fbc39 100644
 --- a/rtl/waiter_store.sv
