@@ -97,7 +97,7 @@ reason = "FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reorder_buffer.records"]
+from = ["u_reorder_buffer.g_group[*].records_stored"]
 to = ["u_reorder_buffer.read_record"]
 reason = "a beat record is read only behind the synchronized beat count, which passes it after the record is written"
 
