@@ -1,5 +1,5 @@
 diff --git a/rtl/bank_pipeline.sv b/rtl/bank_pipeline.sv
-index 5aaecae..51a9c94 100644
+index 5aaecae..756057a 100644
 --- a/rtl/bank_pipeline.sv
 +++ b/rtl/bank_pipeline.sv
 @@ -4,6 +4,7 @@ module bank_pipeline #(
@@ -25,11 +25,12 @@ index 5aaecae..51a9c94 100644
  
    logic [7:0]        pending_count;
    logic [33:0]       current_line;
-@@ -145,9 +154,40 @@ module bank_pipeline #(
+@@ -145,9 +154,41 @@ module bank_pipeline #(
    assign queue_first  = queue[queue_head];
    assign queue_second = queue[queue_head + 3'd1];
  
-+  // Each entry has its own gate, opened by a push into it.
++  // Each entry has its own gate, opened by a push into it. Dispatch pushes nothing in a flush, and
++  // an entry written then would lie beyond the count that the flush clears, so no flush term is needed.
 +  for (genvar i = 0; i < 8; i++) begin : g_queue_entry
 +    logic   entry_load;
 +    logic   entry_clk;
@@ -48,7 +49,7 @@ index 5aaecae..51a9c94 100644
 +    always_ff @(posedge entry_clk) begin
 +      if (!rst_n) begin
 +        stored <= '0;
-+      end else if (!core_flush) begin
++      end else begin
 +        if (probe_push[0] && push_slot_0 == 3'(i)) begin
 +          stored <= probe_entry[0];
 +        end
@@ -67,7 +68,7 @@ index 5aaecae..51a9c94 100644
        queue_head <= '0;
        queue_count <= '0;
        probe_space <= 1'b0;
-@@ -156,12 +196,6 @@ module bank_pipeline #(
+@@ -156,12 +197,6 @@ module bank_pipeline #(
        queue_count <= '0;
        probe_space <= 1'b1;
      end else begin
@@ -80,7 +81,7 @@ index 5aaecae..51a9c94 100644
        queue_head <= queue_head + 3'(queue_pop);
        queue_count <= queue_count + 4'(push_count) - 4'(queue_pop);
        // The pop of this cycle is not counted, to keep it off the bank loop.
-@@ -260,16 +294,53 @@ module bank_pipeline #(
+@@ -260,16 +295,53 @@ module bank_pipeline #(
    assign read_set_if_other = held_if_other ? next_held.set : next_consumed.set;
    assign read_set          = tag_match ? read_set_if_match : read_set_if_other;
  
@@ -138,7 +139,7 @@ index 5aaecae..51a9c94 100644
      .read_enable  (table_read),
      .read_addr    (read_set),
      .read_data    (read_data)
-@@ -344,9 +415,44 @@ module bank_pipeline #(
+@@ -344,9 +416,44 @@ module bank_pipeline #(
    assign waiter_data    = {9'd0, current.probe.esize, current.probe.pos, current.probe.offset, data.head};
  
    // REPLAY QUEUE UPDATE
@@ -184,7 +185,7 @@ index 5aaecae..51a9c94 100644
        replay_valid <= '0;
        replay_ready <= '0;
        replay_first_older <= '0;
-@@ -367,7 +473,6 @@ module bank_pipeline #(
+@@ -367,7 +474,6 @@ module bank_pipeline #(
          replay_ready[current.slot] <= 1'b0;
        end
        if (current.kind == OP_PROBE && do_collide) begin
@@ -192,7 +193,7 @@ index 5aaecae..51a9c94 100644
          replay_valid[replay_free_slot] <= 1'b1;
          replay_ready[replay_free_slot] <= 1'b0;
          for (int k = 0; k < 4; k++) begin
-@@ -444,6 +549,8 @@ module bank_pipeline #(
+@@ -444,6 +550,8 @@ module bank_pipeline #(
      if (rst_n) begin
        assert (!is_return || data_pending);
        assert (!waiter_write || waiter_grant);
