@@ -157,7 +157,7 @@ grade-duty-bad: $(GRADE_DIR)/design.json $(RELEASE13_DIR)/design.json
 # applied. A list row gives the copy, the testbench runs that it must fail (comma-separated, or
 # all) and the reason. Each copy goes through its own runs in poppy at the grade's periods, and
 # the unbroken RTL through every run that a copy names. The target passes when the unbroken RTL
-# passes them all and each copy fails at least one of its runs.
+# passes them all and each copy fails every one of its runs.
 COPIES_SRC     ?= $(RELEASE14_SRC)
 COPIES_SOURCES ?= $(RELEASE14_DIR)/design.json
 COPIES_LIST    ?= eco/copies_1.4.txt
@@ -221,14 +221,14 @@ grade-copies: $(GRADE_DIR)/design.json $(COPIES_SOURCES)
 	# table of copies
 	@{ printf '%-28s %-7s %-7s %s\n' copy failed verdict "failed runs, or the error"; \
 	  for copy in unbroken $$(awk '{print $$1}' $(COPIES_DIR)/list.txt); do \
-	    failed=0; total=0; failed_runs=; error=; \
+	    failed=0; total=0; failed_runs=; passed_runs=; error=; \
 	    runs=$$(cat $(COPIES_DIR)/$$copy.runs); \
 	    if [ -f $(COPIES_DIR)/$$copy/setup.error ]; then error=$$(cat $(COPIES_DIR)/$$copy/setup.error); runs=; fi; \
 	    for run in $$runs; do \
 	      total=$$((total + 1)); \
 	      result=$$(cat $(COPIES_DIR)/$$copy/$$run.result 2>/dev/null || echo "ERROR no result"); \
 	      case "$$result" in \
-	        PASS) ;; \
+	        PASS) passed_runs="$$passed_runs $$run" ;; \
 	        "FAIL "*) failed=$$((failed + 1)); failed_runs="$$failed_runs $$run" ;; \
 	        *) [ -n "$$error" ] || error="$$run: $$result" ;; \
 	      esac; \
@@ -236,7 +236,8 @@ grade-copies: $(GRADE_DIR)/design.json $(COPIES_SOURCES)
 	    if [ -n "$$error" ]; then verdict=FAIL; message=$$error; \
 	    elif [ $$copy = unbroken ] && [ $$failed -eq 0 ]; then verdict=PASS; message=-; \
 	    elif [ $$copy = unbroken ]; then verdict=FAIL; message="$$failed_runs"; \
-	    elif [ $$failed -gt 0 ]; then verdict=PASS; message="$$failed_runs"; \
+	    elif [ $$failed -eq $$total ]; then verdict=PASS; message="$$failed_runs"; \
+	    elif [ $$failed -gt 0 ]; then verdict=FAIL; message="passes$$passed_runs"; \
 	    else verdict=FAIL; message="passes every run that it must fail"; fi; \
 	    printf '%-28s %-7s %-7s %s\n' $$copy $$failed/$$total $$verdict "$$message" | cut -c 1-200; \
 	  done; } > $(COPIES_DIR)/summary.txt
@@ -268,10 +269,11 @@ $(COPIES_DIR)/%.result:
 # Against release 1.3's sources: a copy whose table write leaves out the return term must fail
 # the returns and workload runs, and a copy with an RTL assertion that fails while the testbench
 # passes must fail smoke, so the target passes. Expected to fail: a copy that changes only
-# a comment, a run that the testbench does not have and a patch that does not apply.
+# a comment, a run that the testbench does not have, a patch that does not apply, and on release
+# 1.4's sources a copy that fails freset but passes smoke, both listed.
 COPIES_BAD_DIR ?= $(GRADE_DIR)/copies-bad
 
-grade-copies-bad: $(GRADE_DIR)/design.json $(RELEASE13_DIR)/design.json
+grade-copies-bad: $(GRADE_DIR)/design.json $(RELEASE13_DIR)/design.json $(RELEASE14_DIR)/design.json
 	rm -rf $(COPIES_BAD_DIR) && mkdir -p $(COPIES_BAD_DIR)/a/rtl $(COPIES_BAD_DIR)/b/rtl
 	cp $(RELEASE13_SRC)/rtl/bank_pipeline.sv $(COPIES_BAD_DIR)/a/rtl/
 	sed 's/^      table_write = is_return || do_allocate || do_append;$$/      table_write = do_allocate || do_append;/' \
@@ -300,6 +302,11 @@ grade-copies-bad: $(GRADE_DIR)/design.json $(RELEASE13_DIR)/design.json
 	! $(MAKE) --no-print-directory grade-copies COPIES_SRC=$(RELEASE13_SRC) COPIES_SOURCES=$(RELEASE13_DIR)/design.json \
 	  COPIES_LIST=$(COPIES_BAD_DIR)/stale.txt COPIES_DIR=$(COPIES_BAD_DIR)/stale
 	grep -E "^stale +0/0 +FAIL +ERROR patch does not apply" $(COPIES_BAD_DIR)/stale/summary.txt
+	cp eco/group_without_flush_assertion_1.4.patch $(COPIES_BAD_DIR)/
+	printf 'copy runs reason\ngroup_without_flush_assertion_1.4 freset,smoke fails freset only\n' > $(COPIES_BAD_DIR)/partial.txt
+	! $(MAKE) --no-print-directory grade-copies COPIES_SRC=$(RELEASE14_SRC) COPIES_SOURCES=$(RELEASE14_DIR)/design.json \
+	  COPIES_LIST=$(COPIES_BAD_DIR)/partial.txt COPIES_DIR=$(COPIES_BAD_DIR)/partial
+	grep -E "^group_without_flush_assertion_1.4 +1/2 +FAIL +passes smoke$$" $(COPIES_BAD_DIR)/partial/summary.txt
 
 # REORDER BUFFER WRAP
 # tests/cases/reorder_wrap_tb.sv drives the reorder buffer of WRAP_SRC alone at the grade's mclk and
