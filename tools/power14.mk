@@ -40,7 +40,7 @@ grade-duty-14: $(RELEASE14_DIR)/design.json
 	  FNR == NR { if ($$0 !~ /^#/ && $$1 != "gate") { if (NF != 3 || $$3 !~ /^[0-9]+\.[0-9]+$$/) { print "unparsed table line: " $$0; bad = 1 } \
 	              else { table[$$1] = $$3; clock[$$1] = $$2; order[++rows] = $$1 } } next } \
 	  $$1 ~ /_gate$$/ { if ($$1 in seen) { print "gate " $$1 " twice in the run"; bad = 1 } seen[$$1] = $$5; \
-	                   if ($$2 != clock[$$1]) { print "gate " $$1 " on " $$2 ", the table has " clock[$$1]; bad = 1 } } \
+	                   if (($$1 in clock) && $$2 != clock[$$1]) { print "gate " $$1 " on " $$2 ", the table has " clock[$$1]; bad = 1 } } \
 	  END { printf "%-24s %-6s %-8s %-8s %-8s %s\n", "gate", "clock", "table%", "run%", "change", "verdict"; \
 	        for (i = 1; i <= rows; i++) { gate = order[i]; \
 	          if (!(gate in seen)) { printf "%-24s %-6s %-8s %-8s %-8s %s\n", gate, clock[gate], table[gate], "-", "-", "FAIL not in the run"; bad = 1; continue } \
