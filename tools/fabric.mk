@@ -1,5 +1,5 @@
 # FABRIC MARGIN
-# The workload run of the release 1.3 testbench at the DDR5-8800 grade's periods, with a fabric
+# The workload run of the release 1.4 sources and testbench at the DDR5-8800 grade's periods, with a fabric
 # that leaves FABRIC_GAP percent of its free fclk cycles without an index beat and raises
 # fab_out_ready in FABRIC_READY percent of fclk cycles. The testbench stays as it is: a second
 # top, tests/cases/fabric_margin.sv, sets the rates of its driver and monitor at time zero and
@@ -31,7 +31,7 @@ FABRIC_ARGS  = +test=workload +period_ns=$(FABRIC_MCLK_NS) +fclk_period_ns=$(FAB
 
 .PHONY: fabric-margin fabric-margin-summary fabric-margin-bad
 
-fabric-margin: $(RELEASE13_DIR)/design.json
+fabric-margin: $(RELEASE14_DIR)/design.json
 	test -n "$(strip $(FABRIC_RUNS))"
 	rm -rf $(FABRIC_DIR)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FABRIC_DIR)/files.f
@@ -39,14 +39,14 @@ fabric-margin: $(RELEASE13_DIR)/design.json
 	  $(addprefix $(FABRIC_DIR)/,$(addsuffix .result,$(FABRIC_RUNS)))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fabric-margin-summary
 
-$(FABRIC_DIR)/files.f: $(RELEASE13_DIR)/design.json
+$(FABRIC_DIR)/files.f: $(RELEASE14_DIR)/design.json
 	mkdir -p $(dir $@)
 	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); cells = sys.argv[4:]; \
 	  print('\n'.join(design['files'] + sys.argv[2:4] + ['-v ' + cell for cell in cells] + design['bench']['files'] \
 	                  + ['-I ' + folder for folder in design['bench']['inc']]))" \
-	  $(RELEASE13_DIR)/design.json $(RELEASE13_SRC)/macros/fakeregfile_128x64.sv $(RELEASE13_SRC)/macros/fakeram7_256x32.sv \
+	  $(RELEASE14_DIR)/design.json $(RELEASE14_SRC)/macros/fakeregfile_128x64.sv $(RELEASE14_SRC)/macros/fakeram7_256x32.sv \
 	  $(FABRIC_CELLS) > $@
-	grep -q "^$(RELEASE13_SRC)/tb/gather_engine_tb.sv$$" $@
+	grep -q "^$(RELEASE14_SRC)/tb/gather_engine_tb.sv$$" $@
 
 # RUNS
 # rate-seedN sets both rates, control-seedN sets neither. The seed goes to the testbench and to
@@ -123,7 +123,7 @@ fabric-margin-summary:
 # with its peak_elements_per_kcycle line taken out.
 FABRIC_BAD_DIR ?= $(FABRIC_DIR)-bad
 
-fabric-margin-bad: $(RELEASE13_DIR)/design.json
+fabric-margin-bad: $(RELEASE14_DIR)/design.json
 	rm -rf $(FABRIC_BAD_DIR) && mkdir -p $(FABRIC_BAD_DIR)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fabric-margin FABRIC_DIR=$(FABRIC_BAD_DIR)/rates \
 	  FABRIC_GAP=50 FABRIC_READY=50 FABRIC_SEEDS=1
