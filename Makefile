@@ -39,10 +39,10 @@ bench: release13-src
 	signoff run $(RELEASE13_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# Release 1.3 is signed off on its metal-only change of release 1.1's routed database,
-# whose DEF must keep release 1.1's digest, as release 1.0's keeps its own, and the
-# DDR5-8800 grade on its own layout of the 1.3 RTL. Every step runs, and the target
-# fails at the end if any of them failed.
+# The part is release 1.3, its metal-only change of release 1.1's routed database: the DEFs
+# of releases 1.0, 1.1 and 1.3 must keep their digests. The DDR5-8800 grade is release 1.4,
+# its own layout of the 1.4 RTL. Every step runs, and the target fails at the end if any of
+# them failed.
 GRADE_CONFIG     := signoff/$(TOP)_8800.toml
 RELEASE13_CONFIG := signoff/$(TOP)_13.toml
 
@@ -50,6 +50,7 @@ signoff: views release-views release13-synth metal13-views grade-views
 	status=0; \
 	$(MAKE) base-check || status=1; \
 	$(MAKE) release11-check || status=1; \
+	$(MAKE) release13-check || status=1; \
 	signoff run $(RELEASE13_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) metal13-checks || status=1; \
 	$(MAKE) release13-xcheck || status=1; \
