@@ -47,6 +47,8 @@ proc group_arrivals {pins} {
 
 # OFFSET GROUPS
 # Every memory clock pin that a row of the offset table names joins that row's group.
+# The group's buffer drives the memory pins, or the clock pins of their gates where
+# the memories have gates, and the arrivals are judged at the memory pins.
 set groups {}
 set stream [open $::env(OFFSET_TABLE)]
 foreach line [split [read $stream] \n] {
@@ -54,32 +56,40 @@ foreach line [split [read $stream] \n] {
   lassign [split $line ,] group pattern pin offset
   set pattern [string map [list "\[" "\\\[" "\]" "\\\]"] $pattern]
   foreach entry $::memory_clock_pins {
-    lassign $entry inst_name pin_name clock_net
+    lassign $entry inst_name pin_name clock_net gate_name
     if {$pin_name ne $pin || ![string match $pattern [string map {\\ {}} $inst_name]]} continue
     if {![dict exists $groups $group]} {
-      dict set groups $group [dict create offset $offset clock $clock_net pins {}]
+      dict set groups $group [dict create offset $offset clock $clock_net pins {} loads {}]
     }
+    set load [expr {$gate_name eq "" ? "$inst_name/$pin_name" : "$gate_name/CLK"}]
     dict set groups $group pins [linsert [dict get $groups $group pins] end "$inst_name/$pin_name"]
+    dict set groups $group loads [linsert [dict get $groups $group loads] end $load]
   }
 }
 close $stream
 
-# A memory pin in no group goes back on its clock unchanged.
+# A memory pin in no group goes back on its clock unchanged, through its gate if it has one.
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name clock_net
+  lassign $entry inst_name pin_name clock_net gate_name
   set grouped 0
   dict for {group data} $groups {
     if {"$inst_name/$pin_name" in [dict get $data pins]} { set grouped 1 }
   }
   if {!$grouped} {
-    [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $clock_net]
+    if {$gate_name eq ""} {
+      [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $clock_net]
+    } else {
+      [[$block findInst $gate_name] findITerm CLK] connect [$block findNet $clock_net]
+    }
     utl::warn FLW 721 "$inst_name/$pin_name is in no offset group and goes back on $clock_net"
   }
 }
 
 # TAPS
-# Each group hangs on a buffer at the centroid of its pins, which is nearest the
+# Each group hangs on a buffer at the centroid of its loads, which is nearest the
 # tables, since their four pins carry most of the load and the wire to them is slow.
+# Behind gates the tap comes earlier by the gate's delay, which the arrivals at the
+# memory pins include.
 # The buffer is tried on the tree's nets that arrive early enough, nearest first,
 # and stays on the one that brings the group closest to its intent. The new
 # branches load the tree, so later passes tune the taps against the nominal arrival
@@ -95,15 +105,16 @@ foreach pass {1 2 3} {
   dict for {group data} $groups {
     set clock [dict get $data clock]
     set pins [dict get $data pins]
+    set loads [dict get $data loads]
     set target [expr {[dict get $nominal $clock] + [dict get $data offset]}]
 
     set x 0
     set y 0
-    foreach pin $pins {
+    foreach pin $loads {
       lassign [split $pin /] inst_name pin_name
       lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] ok pin_x pin_y
-      set x [expr {$x + $pin_x / double([llength $pins])}]
-      set y [expr {$y + $pin_y / double([llength $pins])}]
+      set x [expr {$x + $pin_x / double([llength $loads])}]
+      set y [expr {$y + $pin_y / double([llength $loads])}]
     }
 
     set candidates {}
@@ -123,11 +134,11 @@ foreach pass {1 2 3} {
     }
 
     if {![dict exists $buffers $group]} {
-      foreach pin $pins {
+      foreach pin $loads {
         lassign [split $pin /] inst_name pin_name
         [[$block findInst $inst_name] findITerm $pin_name] connect [lindex $candidates 0 1]
       }
-      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] \
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] \
         -buffer_name ${group}_clock -net_name ${group}_clock \
         -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]]
       dict set buffers $group [get_full_name $buffer]
@@ -215,6 +226,11 @@ foreach clock {fclk rclk} {
 foreach buffer [concat [dict values $buffers] $delay_buffers] {
   set_dont_touch [get_cells $buffer]
   set_dont_touch [get_nets -of_objects [get_pins $buffer/Y]]
+}
+# The memory clock gates, now on their groups' buffers, are kept from repair again.
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name clock_net gate_name
+  if {$gate_name ne ""} { [$block findInst $gate_name] setDoNotTouch 1 }
 }
 
 # CONSTRAINTS ON THE BUILT TREE

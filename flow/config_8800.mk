@@ -14,7 +14,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_8800.tcl
 # PLACEMENT
 # A bank's strip holds its cells at 60%, under the placer's target density of 64%
 # (PLACE_DENSITY), so that the placer keeps them there with the repair that follows.
-export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/bank_regions.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_prepare_8800.tcl
 export BANK_REGION_FILL      = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/stitch_8800.tcl
 
@@ -26,6 +26,11 @@ export SPARE_FLOP      = SDFHx1_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_timing.tcl
 
 # CLOCK TREE
+# Each memory clock pin has a gate (ICGx5) of its own. Into the memory pin's 25 fF with a
+# clock slew of 40 to 80 ps it takes 69 to 80 ps at SS, so before the tree the gates' clock
+# pins are timed 75 ps ahead of their memories' offsets.
+export MEMORY_GATE_DELAY = 75
+
 # The south arm's five clock pins spread over 25 to 30 ps, and with release 1.0's largest
 # offset buffer its arrivals came out up to 29 ps late of their intent once routed, against
 # the 25 ps allowed. The grade's offset buffers may also be BUFx16f and BUFx24.
