@@ -47,7 +47,7 @@ GRADE_FINAL   := $(GRADE_DIR)/final
 GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_8800.mk \
   LAYOUT_VARIANT=8800 ECO_VARIANT=8800_eco FLOORPLAN_HOOK=flow/floorplan_8800.tcl \
   FLOORPLAN_EXTRA="flow/ideal_offsets.tcl $(GRADE_OFFSETS)" \
-  PLACE_EXTRA="flow/bank_regions.tcl flow/stitch_8800.tcl flow/test_controls.tcl" \
+  PLACE_EXTRA="flow/place_prepare_8800.tcl flow/bank_regions.tcl flow/memory_gates.tcl flow/stitch_8800.tcl flow/test_controls.tcl" \
   ROUTE_EXTRA="flow/spare_cells.tcl eco/spares.tcl flow/route_timing.tcl flow/stage_timing.tcl" \
   SDC_FUNC=$(GRADE_SDC) OFFSETS=$(GRADE_OFFSETS) CHECKS_OUT=$(GRADE_DIR)/checks
 GRADE_WORK    = $(abspath $(GRADE_DIR))/orfs
@@ -306,3 +306,62 @@ grade-vt-cost: grade-final
 	  VT_REPORT=$(abspath $(GRADE_DIR))/power/vt_cost.txt > $(GRADE_DIR)/power/vt_cost.log 2>&1 \
 	  || { tail -20 $(GRADE_DIR)/power/vt_cost.log; exit 1; }
 	cat $(GRADE_DIR)/power/vt_cost.txt
+
+# MEMORY CLOCKS
+# Arrivals, offsets and gate delays at the 18 memory clock pins, each table's read-to-write
+# clock skew, the worst enable path of each offset group and both loops' setup slack at SS:
+# on the placed grade with ideal offsets, at global route, and on the final grade. The
+# same report of release 1.3's grade reads its final folder (GRADE_BEFORE) and the offset
+# table of its commit (GRADE_BEFORE_COMMIT).
+.PHONY: grade-memory-clocks grade-memory-clocks-stages grade-memory-clocks-before grade-memory-clocks-bad
+
+GRADE_CLOCKS_DIR := $(GRADE_DIR)/memory_clocks
+MEMORY_CLOCKS = PROJECT_DIR=$(CURDIR) LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_SLOW)" SDC=$(GRADE_SDC) \
+  $(OPENROAD) -exit -no_init -no_splash checks/memory_clocks.tcl
+GRADE_BEFORE        ?= $(BUILD)/grade13/final
+GRADE_BEFORE_COMMIT ?= 4154f00
+
+grade-memory-clocks-stages: grade-place grade-grt
+	rm -rf $(GRADE_CLOCKS_DIR)/placed $(GRADE_CLOCKS_DIR)/global_route
+	mkdir -p $(GRADE_CLOCKS_DIR)/placed $(GRADE_CLOCKS_DIR)/global_route
+	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/memory_clocks_stage.tcl RUN_LOG_NAME_STEM=memory_clocks_placed \
+	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc PARASITICS=placement PATH_CORNER=slow IDEAL_CLOCKS=1 \
+	  REPORT_DIR=$(abspath $(GRADE_CLOCKS_DIR)/placed) > $(GRADE_CLOCKS_DIR)/placed/run.log 2>&1 \
+	  || { tail -20 $(GRADE_CLOCKS_DIR)/placed/run.log; exit 1; }
+	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/memory_clocks_stage.tcl RUN_LOG_NAME_STEM=memory_clocks_grt \
+	  STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc PARASITICS=global_routing PATH_CORNER=slow \
+	  REPORT_DIR=$(abspath $(GRADE_CLOCKS_DIR)/global_route) > $(GRADE_CLOCKS_DIR)/global_route/run.log 2>&1 \
+	  || { tail -20 $(GRADE_CLOCKS_DIR)/global_route/run.log; exit 1; }
+	for stage in placed global_route; do echo $$stage; cat $(GRADE_CLOCKS_DIR)/$$stage/memory_clocks.txt; \
+	  for table in enable_paths loops table_skew; do test ! -f $(GRADE_CLOCKS_DIR)/$$stage/$$table.tsv \
+	    || column -t -s '	' $(GRADE_CLOCKS_DIR)/$$stage/$$table.tsv; done; done
+
+grade-memory-clocks: grade-final
+	mkdir -p $(GRADE_CLOCKS_DIR)/final
+	REPORT_DIR=$(GRADE_CLOCKS_DIR)/final OFFSET_TABLE=$(GRADE_OFFSETS) DEF=$(GRADE_FINAL)/$(TOP).def \
+	  SPEF=$(GRADE_FINAL)/$(TOP).slow.spef $(MEMORY_CLOCKS) > $(GRADE_CLOCKS_DIR)/final/run.log 2>&1 \
+	  || { tail -20 $(GRADE_CLOCKS_DIR)/final/run.log; exit 1; }
+	cat $(GRADE_CLOCKS_DIR)/final/memory_clocks.txt
+	for table in memory_pins enable_paths loops table_skew; do column -t -s '	' $(GRADE_CLOCKS_DIR)/final/$$table.tsv; done
+	grep -q "^PASS" $(GRADE_CLOCKS_DIR)/final/memory_clocks.txt
+
+grade-memory-clocks-before:
+	mkdir -p $(GRADE_CLOCKS_DIR)/before
+	git show $(GRADE_BEFORE_COMMIT):$(GRADE_OFFSETS) > $(GRADE_CLOCKS_DIR)/before/offsets.csv
+	REPORT_DIR=$(GRADE_CLOCKS_DIR)/before OFFSET_TABLE=$(GRADE_CLOCKS_DIR)/before/offsets.csv DEF=$(GRADE_BEFORE)/$(TOP).def \
+	  SPEF=$(GRADE_BEFORE)/$(TOP).slow.spef $(MEMORY_CLOCKS) > $(GRADE_CLOCKS_DIR)/before/run.log 2>&1 \
+	  || { tail -20 $(GRADE_CLOCKS_DIR)/before/run.log; exit 1; }
+	cat $(GRADE_CLOCKS_DIR)/before/memory_clocks.txt
+	for table in memory_pins loops table_skew; do column -t -s '	' $(GRADE_CLOCKS_DIR)/before/$$table.tsv; done
+
+# Expected to fail: the final grade judged against an offset table whose west arm is 40 ps
+# later than it was built for.
+grade-memory-clocks-bad: grade-final
+	mkdir -p $(GRADE_CLOCKS_DIR)/bad
+	awk -F, 'BEGIN { OFS = "," } $$1 == "west_arm" { $$4 += 40 } { print }' $(GRADE_OFFSETS) > $(GRADE_CLOCKS_DIR)/bad/offsets.csv
+	REPORT_DIR=$(GRADE_CLOCKS_DIR)/bad OFFSET_TABLE=$(GRADE_CLOCKS_DIR)/bad/offsets.csv DEF=$(GRADE_FINAL)/$(TOP).def \
+	  SPEF=$(GRADE_FINAL)/$(TOP).slow.spef $(MEMORY_CLOCKS) > $(GRADE_CLOCKS_DIR)/bad/run.log 2>&1 \
+	  || { tail -20 $(GRADE_CLOCKS_DIR)/bad/run.log; exit 1; }
+	! grep -q "^PASS" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
+	grep "^FAIL" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
+	grep -q "^FAIL  g_bank.*off its intent of 8 ps" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
