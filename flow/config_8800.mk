@@ -27,8 +27,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_timing.tcl
 
 # CLOCK TREE
 # Each memory clock pin has a gate (ICGx5) of its own. Into the memory pin's 25 fF with a
-# clock slew of 40 to 80 ps it takes 69 to 80 ps at SS, so before the tree the gates' clock
-# pins are timed 75 ps ahead of their memories' offsets.
+# clock slew of 40 to 80 ps its Liberty gives 69 to 80 ps at SS, so before the tree the gates'
+# clock pins are timed 75 ps ahead of their memories' offsets. Routed, they took 73 to 87 ps.
 export MEMORY_GATE_DELAY = 75
 
 # The south arm's five clock pins spread over 25 to 30 ps, and with release 1.0's largest

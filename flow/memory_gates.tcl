@@ -1,7 +1,7 @@
 # MEMORY CLOCK GATES
 # Each memory clock gate is fixed on the free sites nearest its memory's clock pin,
 # just outside the memory's halo, before global placement. Its output wire then stays
-# a few microns long, so that the gate's delay is the same at every memory, and the
+# a few microns long, so that the gate drives little more than the memory pin, and the
 # placer draws the gate's enable logic to it. The gate and that wire are kept from
 # repair, which must neither size the gate nor buffer the wire.
 set block [ord::get_db_block]
