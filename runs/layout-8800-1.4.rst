@@ -4,10 +4,12 @@ layout-8800-1.4: the DDR5-8800 grade laid out with its memory clock gates
 Release 1.4's first RTL puts a gate (``memory_clock_gate``, an ICGx5) on each of the grade's 18
 memory clock pins. The grade was laid out again from synthesis at 909 ps in release 1.0's L, with
 the same pins, memory places, bank strips and offset groups, and its [frozen] table still holds
-ports, pins, pin order and outline to release 1.1's DEF. Four runs, g14-a to g14-d, each
-``make grade-final`` on 8 threads, took 2 to 4 minutes apiece. The final database is g14-d, built
-from commit 327c171 (DEF MD5 cf50d47b83a80f05313dd7a9dbe93dba), and sign-off ran on it with
-``--out build/signoff/grade14``. Synthesis gives 50,199 cells by its own log.
+ports, pins, pin order and outline to release 1.1's DEF. Four runs, g14-a to g14-d, each from
+the netlist on 8 threads, took 2 to 4 minutes apiece to the final database (g14-c stopped at global
+routing). The final database is g14-d, built from commit 327c171 (DEF MD5
+cf50d47b83a80f05313dd7a9dbe93dba), and sign-off ran on it with ``--out build/signoff/grade14``.
+Built again after two comments of the placement script and the flow settings changed, it gave
+the same digest. Synthesis gives 50,199 cells by its own log.
 
 Clock hooks with gates
 ----------------------
