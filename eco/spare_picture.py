@@ -2,6 +2,7 @@
 """Draw the spare groups of a final DEF over the L, numbered and coloured by what they surround."""
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -23,13 +24,14 @@ INSET_MAGNIFICATION = 6
 
 
 def fail(message):
-    sys.exit(f"spare_picture: {message}")
+    sys.exit(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {message}")
 
 
 def lef_cells(paths):
-    """Size and class of every LEF macro, in microns."""
+    """Size, class and first pin shape centres of every LEF macro, in microns."""
     cells = {}
     name = None
+    pin = None
     for path in paths:
         for line in open(path):
             words = line.split()
@@ -37,22 +39,29 @@ def lef_cells(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                cells[name] = {"size": None, "block": False}
+                cells[name] = {"size": None, "block": False, "pins": {}}
             elif name and words[:2] == ["CLASS", "BLOCK"]:
                 cells[name]["block"] = True
             elif name and words[0] == "SIZE":
                 cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[0] == "RECT" and pin not in cells[name]["pins"]:
+                left, bottom, right, top = (float(value) for value in words[-5:-1])
+                cells[name]["pins"][pin] = ((left + right) / 2, (bottom + top) / 2)
+            elif pin and words[0] == "END" and words[1:] == [pin]:
+                pin = None
             elif name and words[0] == "END" and words[1:] == [name]:
                 name = None
     return cells
 
 
-def read_def(path, cells):
+def read_components(path, cells):
+    """Units, die, notch blockage and every placed component as (name, cell, box, orient)."""
     units = None
     die = None
     notch = None
-    macros = []
-    unit_cells = {unit: [] for unit in UNITS}
+    components = []
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     section = None
     for line in open(path):
@@ -83,13 +92,22 @@ def read_def(path, cells):
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             box = (int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
-            if cells[cell]["block"]:
-                macros.append(box)
-            unit = name.split(".")[0]
-            if unit in unit_cells and "." in name:
-                unit_cells[unit].append(box)
+            components.append((name, cell, box, orient))
     if not units or not die or not notch:
         fail(f"{path} lacks its units, die area or notch blockage")
+    return units, die, notch, components
+
+
+def read_def(path, cells):
+    units, die, notch, components = read_components(path, cells)
+    macros = []
+    unit_cells = {unit: [] for unit in UNITS}
+    for name, cell, box, _orient in components:
+        if cells[cell]["block"]:
+            macros.append(box)
+        unit = name.split(".")[0]
+        if unit in unit_cells and "." in name:
+            unit_cells[unit].append(box)
     if not macros:
         fail(f"{path} has no memory macros")
     for unit, boxes in unit_cells.items():
@@ -161,11 +179,11 @@ def clusters(centers, distance):
     return sorted(found, key=lambda group: min(centers[number][0] for number in group))
 
 
-def place_labels(markers, generator, units, canvas, soft, keep_out):
+def place_labels(markers, generator, units, canvas, soft, keep_out, height_um=LABEL_UM):
     """A label beside each marker, clear of every marker and of the labels placed before it."""
     taken = list(markers.values()) + keep_out
     labels = {}
-    scale = LABEL_UM / digit_height(generator, units)
+    scale = height_um / digit_height(generator, units)
 
     # crowded markers first
     def neighbours(number):
@@ -196,7 +214,7 @@ def place_labels(markers, generator, units, canvas, soft, keep_out):
             if best:
                 break
         if not best:
-            fail(f"no room for the label of group {number}")
+            fail(f"no room for label {number}")
         _cost, box, gap = best
         taken.append(box)
         labels[number] = (text.moved(box[0] - text_box.left, box[1] - text_box.bottom), box, gap)
