@@ -294,6 +294,39 @@ grade-spare-picture: grade-final
 	  --lef $(KIT_LEFS) --output $(GRADE_SPARE_PICTURE) || { rm -f $(GRADE_SPARE_PICTURE); exit 1; }
 	cp $(GRADE_SPARE_PICTURE) runs/spare_groups_8800.png
 
+# MEMORY CLOCK GATES
+# The 18 memory clock gates over the final grade's L, each joined to its memory's clock pin,
+# with the gate list beside the picture. The picture reads the final DEF as it stands and
+# never builds the grade, and GATE_PICTURE_DEF can name a final DEF built elsewhere.
+GATE_PICTURE_DEF ?= $(GRADE_FINAL)/$(TOP).def
+GATE_PICTURE     := $(GRADE_FINAL)/gates.png
+GATE_PICTURE_RUN  = $(KLAYOUT_PYTHON) eco/gate_picture.py --lef $(KIT_LEFS) --title "$(GRADE) final layout"
+GATE_BAD_DIR     := $(GRADE_DIR)/bad/gates
+
+.PHONY: grade-gate-picture grade-gate-picture-bad
+
+grade-gate-picture: $(GATE_PICTURE_DEF)
+	mkdir -p $(GRADE_FINAL)
+	$(GATE_PICTURE_RUN) --def $(GATE_PICTURE_DEF) --output $(GATE_PICTURE) > $(GRADE_FINAL)/gates.tsv 2> $(GRADE_FINAL)/gates.log \
+	  || { cat $(GRADE_FINAL)/gates.log; rm -f $(GATE_PICTURE); exit 1; }
+	column -t -s '	' $(GRADE_FINAL)/gates.tsv
+	cat $(GRADE_FINAL)/gates.log
+	cp $(GATE_PICTURE) runs/gates_8800.png
+
+# Expected to fail: bank 2's table write gate renamed, and bank 2's table read gate with the
+# memory's rclk pin taken off its output net.
+grade-gate-picture-bad: $(GATE_PICTURE_DEF)
+	rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)
+	sed '/g_bank\\\[2\\\]/s/u_table_write_gate\.u_icg/u_table_write_stage.u_icg/' $(GATE_PICTURE_DEF) > $(GATE_BAD_DIR)/renamed.def
+	! $(GATE_PICTURE_RUN) --def $(GATE_BAD_DIR)/renamed.def --output $(GATE_BAD_DIR)/renamed.png > $(GATE_BAD_DIR)/renamed.log 2>&1
+	grep -x "gate_picture: found 17 memory clock gates, not 18: .*" $(GATE_BAD_DIR)/renamed.log
+	sed 's/ ( g_bank\\\[2\\\]\.u_bank_pipeline\.u_table\.u_macro rclk )//' $(GATE_PICTURE_DEF) > $(GATE_BAD_DIR)/cut.def
+	! $(GATE_PICTURE_RUN) --def $(GATE_BAD_DIR)/cut.def --output $(GATE_BAD_DIR)/cut.png > $(GATE_BAD_DIR)/cut.log 2>&1
+	grep -x "gate_picture: gate g_bank\[2\]\.u_bank_pipeline\.u_table_read_gate\.u_icg reaches 0 memory clock pins, not 1: \[\]" \
+	  $(GATE_BAD_DIR)/cut.log
+	test ! -e $(GATE_BAD_DIR)/renamed.png && test ! -e $(GATE_BAD_DIR)/cut.png
+	rm -f $(GATE_BAD_DIR)/*.def
+
 # COST OF THE VT CHANGES
 # Standard-cell leakage at SS of the final grade, and again with every cell whose Vt the
 # flow changed put back at its synthesized Vt.
