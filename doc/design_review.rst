@@ -386,6 +386,63 @@ The specification's register map and the metal-only stage carry the fixes.
      - ``make release11-check``, and ``make release11-check-bad`` failing on a release 1.1 DEF with
        one spare given another master or moved.
 
+Release 1.4
+-----------
+
+A reading of the release 1.4 plan against the bank pipeline, waiter store, chain walker, reorder
+buffer and clock gate RTL, the memory wrappers, the clock preparation and offset hooks, the grade's
+offset table and latest records, and the memory and ICG Liberty found four faults before the power
+RTL was written. The plan's release 1.4 section carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An ICGx1 (``clock_gate``) on a 25 fF memory clock pin gives about 190 ps and 385 ps of slew at
+       SS. The memory pins would arrive at about 390 to 430 ps, over the 350 ps insertion limit and
+       far from their intents, and 5% derate on two such gates in the bank loop costs about 19 ps.
+     - Serious
+     - ``memory_clock_gate``, one ICGx5 on each of the 18 pins; each group tapped earlier by the
+       gate's delay; the gates' derate counted in the loop.
+     - After the tree: insertion, arrivals against intent and each table's read-to-write skew at the
+       18 memory pins (make grade-memory-clocks), sign-off's clocks and electrical checks, and both
+       loops' setup slack at SS against release 1.3's grade (runs/layout-8800-1.4.rst).
+   * - P2
+     - The reorder and waiter gates give about 23 mW, the whole gap, and a probe held for the waiter
+       port reads its row again in every cycle, so both table clocks would run through a walk.
+     - Serious
+     - Table write gate from the clearing, a return, or a probe or replay with the waiter port
+       granted; waiter gate from the walker's claim or a grant; a held probe keeps the data of its
+       last read while the table is not written.
+     - make grade-duty and grade-duty-14: the duty of every memory enable and gate enable in the
+       workload window before and after, and the power of the 18 pins and their gates from
+       sign-off's per-instance table (make grade-power-table; runs/power-1.4.rst).
+   * - P3
+     - A register gate built from load terms stays shut through a flush, so completion state
+       (``word_done``, ``closed``, ``head_beat``) survives ``frst_n`` alone and a beat closed before
+       the flush advances with its old record.
+     - Serious
+     - Every register gate's enable includes each synchronous clear of its registers, or that state
+       stays ungated.
+     - The assertion beside each new register gate that it is open whenever its registers' clear is
+       1, and the broken copies without the flush term (make grade-copies): with the assertion every
+       run fails, without it freset and resets_min fail.
+   * - P4
+     - The clock preparation takes the memory pins off their nets and the offset hook hangs them on
+       the group buffers, which would leave the gates driving nothing; ideal latency on the memory
+       pins alone times every gate enable up to 252 ps late before the tree.
+     - Serious
+     - Groups hang on the gates' clock pins at the intent less the gate's delay; ideal latency on the
+       gates' clock pins; the 25 ps check stays on the memory pins.
+     - Sign-off's equivalence of the final layout with the 1.4 RTL, the offset check, and the worst
+       enable path of each group at placement against routed (make grade-memory-clocks).
+
 Cases from the protocol models
 ------------------------------
 
