@@ -422,7 +422,9 @@ RTL was written. The plan's release 1.4 section carries the fixes.
        last read while the table is not written.
      - make grade-duty and grade-duty-14: the duty of every memory enable and gate enable in the
        workload window before and after, and the power of the 18 pins and their gates from
-       sign-off's per-instance table (make grade-power-table; runs/power-1.4.rst).
+       sign-off's per-instance table (make grade-power-table; runs/power-1.4.rst). The bank
+       pipeline beside release 1.3's on random traffic gives the same outputs and decide data in
+       every cycle, kept reads after a bypass included (make grade-bank-keep).
    * - P3
      - A register gate built from load terms stays shut through a flush, so completion state
        (``word_done``, ``closed``, ``head_beat``) survives ``frst_n`` alone and a beat closed before
