@@ -363,3 +363,101 @@ grade-reorder-wrap-bad: $(RELEASE14_DIR)/design.json
 	cat $(WRAP_BAD_DIR)/run/summary.txt
 	test $$(grep -c "^seed " $(WRAP_BAD_DIR)/run/summary.txt) -eq $(words $(WRAP_SEEDS))
 	test $$(grep -cE "^seed [0-9]+ +FAIL beat 272 \(ring beat 16" $(WRAP_BAD_DIR)/run/summary.txt) -eq $(words $(WRAP_SEEDS))
+
+# HELD PROBE KEEPING ITS READ
+# eco/bank_keep_tb.sv runs release 1.3's bank pipeline (renamed bank_pipeline_13 here) beside release
+# 1.4's on the same random pushes, grants, miss holds, returns, flushes and resets, and compares every
+# output, the decided operation, its data and the table write in each cycle. Each seed fails on a
+# difference, on unknown bits, or when no held probe kept its read or was held again after a bypass.
+KEEP_SRC     ?= $(RELEASE14_SRC)
+KEEP_OLD_SRC ?= $(RELEASE13_SRC)
+KEEP_DIR     ?= $(GRADE_DIR)/bank_keep
+KEEP_SEEDS   ?= 1 2 3 4 5 6 7 8
+KEEP_CYCLES  ?= 250000
+KEEP_GRANT   ?=
+KEEP_BENCH   := eco/bank_keep_tb.sv
+KEEP_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KEEP_SIM      = timeout 300 $(POPPY) sim --top bank_keep_tb -nospecify --threads 1 --build-threads 1
+
+.PHONY: grade-bank-keep grade-bank-keep-bad
+
+grade-bank-keep: $(RELEASE13_DIR)/design.json $(RELEASE14_DIR)/design.json
+	rm -rf $(KEEP_DIR) && mkdir -p $(KEEP_DIR)
+
+	# release 1.3's pipeline under its own name
+	test $$(grep -c "^module bank_pipeline #" $(KEEP_OLD_SRC)/rtl/bank_pipeline.sv) -eq 1
+	sed 's/^module bank_pipeline #/module bank_pipeline_13 #/' $(KEEP_OLD_SRC)/rtl/bank_pipeline.sv > $(KEEP_DIR)/bank_pipeline_13.sv
+	! grep -q "^module bank_pipeline #" $(KEEP_DIR)/bank_pipeline_13.sv
+
+	# file list
+	# Both pipelines take release 1.4's table wrapper and model, which must equal release 1.3's.
+	grep -q "^module memory_clock_gate" $(KEEP_SRC)/rtl/clock_gate.sv
+	cmp $(KEEP_OLD_SRC)/rtl/sram_2p_128x64.sv $(KEEP_SRC)/rtl/sram_2p_128x64.sv
+	cmp $(KEEP_OLD_SRC)/macros/fakeregfile_128x64.sv $(KEEP_SRC)/macros/fakeregfile_128x64.sv
+	printf '%s\n' $(KEEP_SRC)/rtl/clock_gate.sv $(KEEP_SRC)/rtl/sram_2p_128x64.sv $(KEEP_SRC)/macros/fakeregfile_128x64.sv \
+	  "-v $(KEEP_CELLS)" $(KEEP_DIR)/bank_pipeline_13.sv $(KEEP_SRC)/rtl/bank_pipeline.sv $(KEEP_BENCH) > $(KEEP_DIR)/files.f
+	test -f $(KEEP_CELLS)
+
+	# runs
+	status=0; \
+	for seed in $(KEEP_SEEDS); do \
+	  log=$(KEEP_DIR)/seed$$seed.log; \
+	  $(KEEP_SIM) --seed $$seed -f $(KEEP_DIR)/files.f +seed=$$seed +cycles=$(KEEP_CYCLES) \
+	    $(if $(KEEP_GRANT),+grant_percent=$(KEEP_GRANT)) > $$log 2>&1; \
+	  exit_status=$$?; last=$$(tail -1 $$log); \
+	  if ! grep -q "^test bank_keep seed $$seed cycles $(KEEP_CYCLES) " $$log; then result="ERROR seed missing from its log, exit $$exit_status: $$last"; \
+	  elif [ "$$last" = "BENCH PASS" ] && [ $$exit_status -eq 0 ]; then result=PASS; \
+	  elif [ "$${last#BENCH FAIL }" != "$$last" ]; then result="FAIL $${last#BENCH FAIL }"; \
+	  elif [ $$exit_status -ne 0 ] && grep -q "ProcAssertFail" $$log; then \
+	    result="FAIL $$(grep -m 1 "ProcAssertFail" $$log | sed 's|^ERROR: ||' | cut -c 1-160)"; \
+	  else result="ERROR exit $$exit_status: $$last"; fi; \
+	  [ "$$result" = PASS ] || status=1; \
+	  printf 'seed %-3s %s\n' $$seed "$$result" | cut -c 1-220; \
+	  grep "^bank_keep: " $$log; \
+	done > $(KEEP_DIR)/summary.txt; \
+	awk '/^bank_keep: cycles / { seeds++; for (i = 2; i < NF; i += 2) total[$$i] += $$(i + 1) } \
+	  END { printf "total over %d seeds: cycles %d held %d kept %d held_after_bypass %d\n", seeds, \
+	        total["cycles"], total["held"], total["kept"], total["held_after_bypass"] }' \
+	  $(KEEP_DIR)/summary.txt >> $(KEEP_DIR)/summary.txt; \
+	echo "release 1.3 $(KEEP_OLD_SRC), release 1.4 $(KEEP_SRC)"; cat $(KEEP_DIR)/summary.txt; exit $$status
+
+# Expected to fail: release 1.4's pipeline whose read_kept survives a table write, and one that keeps
+# the read when a return or another replay is chosen next. Every seed must fail on a difference. Also
+# both releases without table_ready's reset, where every seed must fail on unknown bits alone, and
+# a waiter port that is always granted, where every seed must fail for want of held cycles.
+KEEP_BAD_DIR     ?= $(GRADE_DIR)/bank_keep-bad
+KEEP_BAD_PATCHES := eco/read_kept_after_write_1.4.patch eco/keep_without_same_operation_1.4.patch
+
+grade-bank-keep-bad: $(RELEASE13_DIR)/design.json $(RELEASE14_DIR)/design.json
+	rm -rf $(KEEP_BAD_DIR) && mkdir -p $(KEEP_BAD_DIR)
+
+	# broken copies of release 1.4's pipeline
+	for patch in $(KEEP_BAD_PATCHES); do \
+	  copy=$(KEEP_BAD_DIR)/$$(basename $$patch .patch); \
+	  mkdir -p $$copy && cp -r $(RELEASE14_SRC)/rtl $(RELEASE14_SRC)/macros $$copy/ || exit 1; \
+	  patch -d $$copy -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	  if $(MAKE) --no-print-directory grade-bank-keep KEEP_SRC=$$copy KEEP_DIR=$$copy/run > $$copy/run.log 2>&1; then \
+	    echo "$$patch: passed"; exit 1; fi; \
+	  echo "$$patch:"; cat $$copy/run/summary.txt; \
+	  test $$(grep -cE "^seed [0-9]+ +FAIL cycle [0-9]+: (outputs|decided operation|decide data|table write) differ" \
+	    $$copy/run/summary.txt) -eq $(words $(KEEP_SEEDS)) || exit 1; \
+	done
+
+	# unknown bits in both releases alike
+	mkdir -p $(KEEP_BAD_DIR)/unknown/old $(KEEP_BAD_DIR)/unknown/new
+	cp -r $(RELEASE13_SRC)/rtl $(RELEASE13_SRC)/macros $(KEEP_BAD_DIR)/unknown/old/
+	cp -r $(RELEASE14_SRC)/rtl $(RELEASE14_SRC)/macros $(KEEP_BAD_DIR)/unknown/new/
+	sed -i '/^      table_ready <= 1.b0;$$/d' $(KEEP_BAD_DIR)/unknown/old/rtl/bank_pipeline.sv $(KEEP_BAD_DIR)/unknown/new/rtl/bank_pipeline.sv
+	test $$(wc -l < $(RELEASE13_SRC)/rtl/bank_pipeline.sv) -eq $$(( $$(wc -l < $(KEEP_BAD_DIR)/unknown/old/rtl/bank_pipeline.sv) + 1 ))
+	test $$(wc -l < $(RELEASE14_SRC)/rtl/bank_pipeline.sv) -eq $$(( $$(wc -l < $(KEEP_BAD_DIR)/unknown/new/rtl/bank_pipeline.sv) + 1 ))
+	! $(MAKE) --no-print-directory grade-bank-keep KEEP_OLD_SRC=$(KEEP_BAD_DIR)/unknown/old KEEP_SRC=$(KEEP_BAD_DIR)/unknown/new \
+	  KEEP_DIR=$(KEEP_BAD_DIR)/unknown/run > $(KEEP_BAD_DIR)/unknown/run.log 2>&1
+	cat $(KEEP_BAD_DIR)/unknown/run/summary.txt
+	test $$(grep -cE "^seed [0-9]+ +FAIL cycle 0: unknown output bits" $(KEEP_BAD_DIR)/unknown/run/summary.txt) -eq $(words $(KEEP_SEEDS))
+	! grep -E "differences [1-9]" $(KEEP_BAD_DIR)/unknown/run/summary.txt
+
+	# waiter port always granted
+	! $(MAKE) --no-print-directory grade-bank-keep KEEP_GRANT=100 KEEP_DIR=$(KEEP_BAD_DIR)/granted/run \
+	  > $(KEEP_BAD_DIR)/granted.log 2>&1
+	cat $(KEEP_BAD_DIR)/granted/run/summary.txt
+	test $$(grep -cE "^seed [0-9]+ +FAIL no held cycle after a bypass$$" $(KEEP_BAD_DIR)/granted/run/summary.txt) -eq $(words $(KEEP_SEEDS))
