@@ -277,7 +277,7 @@ grade-idle-bad: $(GRADE_DIR)/design.json $(GRADE_IDLE_SOURCES)
 	cat $(GRADE_IDLE_BAD)/run/summary.txt
 
 GRADE_OWN_CHECKS = grade-layout-checks grade-final-floorplan grade-stage-sdc grade-xcheck grade-depths grade-idle \
-  fabric-margin grade-paths grade-copies grade-duty-14 grade-reorder-wrap grade-power-table grade-memory-clocks
+  fabric-margin grade-paths grade-copies grade-duty-14 grade-reorder-wrap grade-bank-keep grade-power-table grade-memory-clocks
 
 grade-signoff-checks:
 	@status=0; for check in $(GRADE_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
