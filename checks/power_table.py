@@ -26,9 +26,9 @@ COMBINATIONAL = re.compile(
 
 # INSTANCE NAMES OF THE FLOW
 # Synthesis keeps the hierarchy in the names of registers, memories and instantiated
-# cells, and numbers the rest (_123_). The layout's own insertions are named by the
-# step that made them.
-SYNTHESIZED = re.compile(r"^_\d+_$")
+# cells, and numbers the rest (_123_). Timing repair rebuilds some of that logic as
+# remapN. The layout's own insertions are named by the step that made them.
+SYNTHESIZED = re.compile(r"^(?:_\d+_|remap\d+)$")
 HOLD = re.compile(r"^hold\d+$")
 REPAIR = re.compile(r"^(?:rebuffer|load_slew)\d+$")
 PORT = re.compile(r"^(?:input\d+|output\d+|scan_(?:in_\d+_buffer|out_\d+_port|en_port|en_buffer|mode_driver)\d+)$")
