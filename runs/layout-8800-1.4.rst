@@ -294,6 +294,31 @@ Of the 37.8 mW saved, 38.0 mW is the memories' clock-pin power, and the standard
 ``make grade-layout-checks`` passed on g14-d: mclk flop skew 21.8 ps (27.9 ps in g13-c), the
 offset groups within 2.7 ps, hold buffers 2.02% of standard-cell area and SLVT 2.69% of cells.
 
+The final RTL: runs g14-e and g14-f
+-----------------------------------
+
+Runs g14-a to g14-d laid out the first cut of the power RTL, with the memory clock gates alone.
+The final RTL (commit 71a7c97) adds the register clock gates, and was laid out with the same hooks
+and offsets as run g14-e, in the working tree at a13d6c0's content, whose DEF (MD5
+26fa6fff19349707641a982a9e90e773) sign-off judged in run grade14-final with every check passing but
+``record`` (power 57.685 mW, setup +39.6 ps at SS, hold +8.9 ps at FF). Its offset table read, into
+and out of each arm's memories at SS:
+
+============  ======  ==============  ===============
+run           offset  west arm        south arm
+============  ======  ==============  ===============
+g14-e         -32/-38 +67.3 / +97.4   +54.0 / +93.2
+g14-f         -17/-18 +49.4 / +52.9   +36.1 / +42.5
+============  ======  ==============  ===============
+
+Behind the register gates the queue entries and replay slots, which start the worst paths into the
+tables, are clocked up to 301.6 ps (the mclk flops' skew rose to 42.3 ps), so the paths into the
+arms lost slack. Run g14-f moved each arm later by about half the difference. It evened the two
+sides, but its layout lost 18 to 44 ps on both, beyond what the offset moves, the spread of one
+relayout; the nominal mclk arrival fell from 275.1 to 264.8 ps. The offsets therefore stay at -32 and
+-38 ps, where both sides keep more slack, and the table's reasons say so. The grade was built again
+at those offsets (the DEF came out the same) and is the layout of the release run.
+
 Open
 ----
 
@@ -303,5 +328,7 @@ Open
 * The ideal latency before the tree takes one gate delay (75 ps, SS) at both corners, as the
   offsets do, so placement's hold figures at FF are estimates (-17.4 ps at the reorder read
   addresses before repair, +16.5 ps after the tree).
-* The RTL designer's register gates are not in this netlist. The hooks find memory gates by the
-  driver of each memory clock pin, so they take no list of names.
+* The runs g14-a to g14-d carry the memory gates alone; the final RTL's layout is g14-e. The hooks
+  find memory gates by the driver of each memory clock pin, so they take no list of names.
+* On the final layout the arms are 30.1 (west) and 39.2 ps (south) from even, in favour of the
+  paths out of the memories; the trial that evened them lost slack on both sides (g14-f).
