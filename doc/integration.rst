@@ -441,6 +441,25 @@ table of every intended offset, with its reason, is in Gather engine specificati
 and offsets, and the achieved arrivals in Measured clock offsets. None of these offsets reaches the
 block's ports, so the chip sees only the port budgets above.
 
+DDR5-8800 grade: memory clock gates
+-----------------------------------
+
+From release 1.4 the DDR5-8800 grade, ``gather_engine_8800``, gates every memory clock pin: an ICGx5
+sits about 3 um from each of the 18 pins (each table's read and write clock apart, each waiter
+memory's clock, each reorder memory's write clock on mclk and read clock on fclk). Its test enable is
+``scan_en``, and it is open while its domain is in reset. The offset groups hang on the gates' clock
+pins, so the intents and arrivals of Measured clock offsets of the DDR5-8800 grade stay those of the
+memory pins. The gates change nothing at the ports and the grade's port budgets and views are
+built as before; the part keeps release 1.3's ungated memory clocks.
+
+Two functions of the grade rely on the memory keeping its read data on its outputs across cycles in
+which it does not read: a probe held for the waiter port keeps its table's read data with the table's
+read clock gated, and a stalled walk keeps its next pointer with the waiter memory's clock gated (the
+walk already relied on it with the enable low). The memory model does so; a compiled memory put in
+its place must do the same with its clock stopped, and each table's read and write clocks must stay
+within 10 ps of each other (0.6 ps in the signed-off layout), since the decide stage's same-edge
+bypass depends on it.
+
 Estimates
 ---------
 
