@@ -81,7 +81,7 @@ area, and the placer keeps the banks there:
 The centre of each bank's registers lies 25.3 to 25.8 um from its table's corner (39.9 um at worst in
 release 1.2), and ``make grade-checks`` now judges it against 35 um. ``runs/final_8800-1.2.png``
 shows release 1.2's empty strips beside its tables. ``runs/placed_8800.png`` and
-``runs/final_8800.png`` show g13-c with the strips filled.
+``runs/final_8800-1.3.png`` show g13-c with the strips filled.
 
 Global routing reports more congested edges than before, along the strips' new west edges at
 x = 140 um. The router's last pass left 2,403 tracks over the adjusted capacity on 1,663 edges, all
