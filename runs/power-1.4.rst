@@ -1,5 +1,5 @@
-power-1.4: where the DDR5-8800 grade's power goes, on release 1.3
-===================================================================
+power-1.4: the DDR5-8800 grade's power, release 1.3 against release 1.4
+=======================================================================
 
 Release 1.4 must take the grade from 103.0 mW at the workload (typical corner) to 80 mW or less,
 with the sustained rate kept at 700 elements per 1,000 mclk cycles or more. Before anything is
@@ -314,6 +314,39 @@ held probes reading again 34.09 to 37.19%, table write 24.54 to 25.90% (planned 
 grade-duty-table``, holds the 1.4 gate duties, and ``make grade-duty-14`` fails when a gate's duty
 moves by more than 1.0 point from it: with bank 3's table write gate held open (a power-only
 change that the bench cannot see) it reads 100.00% and fails (``make grade-duty-14-bad``).
+
+After: release 1.4's grade
+--------------------------
+
+Sign-off's power on release 1.4's grade in the release run signoff-8 (its report and per-instance
+table, summed by ``make grade-power-table``), against run power-1.3 (mW, workload, TT):
+
+============================================  ==========  ==========
+kind                                           power-1.3   signoff-8
+============================================  ==========  ==========
+memory clock pins (18)                          54.287      16.283
+memories' other pins and leakage                 1.410       1.419
+stated memory power                             26.400      26.400
+clock tree buffers                               5.590       3.669
+clock gates                                      0.022       0.152
+flops                                           12.453       6.867
+logic                                            1.663       1.773
+hold buffers                                     0.155       0.137
+repair, port and scan buffers                    0.978       0.984
+total (``power_mw``)                           102.957      57.685
+============================================  ==========  ==========
+
+Memory clock pins after, by pin: table read 4 x 1.220 mW (453.4 MHz of edges), table write 4 x
+0.793 (294.9 MHz), waiter memory 2 x 2.339 (869.4 MHz), reorder read 4 x 0.382 (142.1 MHz, fclk),
+reorder write 4 x 0.506 (188.1 MHz). Of the 45.272 mW saved, 38.004 mW (84%) is the memory clock
+pins' and 7.268 mW the rest, nearly all standard cells: the flops behind the new register gates (5.59 mW) and the
+tree branches that no longer toggle (1.92 mW). Standard-cell leakage at SS is 0.336 mW
+(``make grade-vt-cost``; 0.254 mW before), with 2,327 SLVT cells of 60,468 (3.85%; 2.37% before)
+and 3,054 hold buffers, 2.50% of standard-cell area (2.36% before).
+
+The memory model charges each clock edge whatever the memory's enables, so most of the 38.0 mW is
+the model's clock-pin energy. A compiled memory draws far less on a cycle with its enables low; what
+a real gate saves there is the pin's load and the branch beyond it.
 
 What was not checked
 --------------------
