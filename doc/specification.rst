@@ -1480,3 +1480,28 @@ of its own.
 No RTL change was needed, and both single-cycle loops stay at one cycle. The paths that decide the
 grade's timing and the measured offsets are in the release record (run signoff-6) and in Measured
 clock offsets of the DDR5-8800 grade.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the grade is held to 80 mW at the workload at the typical corner, with its sustained
+rate at 700 elements per 1,000 mclk cycles or more. Its RTL differs from the part's in clock gating
+and in one read, and in nothing that a port sees:
+
+* Each of the 18 memory clock pins has its own gate, an ICGx5 sized for the pin, with ``scan_en`` as
+  test enable, open while its domain is in reset. The table's write clock runs on the clearing, a
+  return in the decide stage, or a probe or replay in it with the waiter port granted and no flush;
+  its read clock on the table's read enable; the waiter memory's clock on the walker's claim or a
+  bank's grant; a reorder memory's write clock while its write queue holds an entry, and its read
+  clock on the drain's read of it.
+* A probe or replay held for the waiter port is chosen again with the same set. While the table has
+  not been written at or after its last read edge, the memory's read data still holds that row, so
+  the row is not read again; a write at the read edge itself leaves the bypass in use and the row
+  is read again.
+* The bank queue's entries, the replay slots and the reorder buffer's completion state and records
+  (in groups of 16 beats) are clocked through register gates. A group's gate opens on a flush, on an
+  advance that clears it, and on every write that sets it, so no synchronous clear is lost.
+
+Assertions beside each gate hold the memory's enables inside its gate's, and each register gate open
+whenever its registers load or clear. Each table's read and write clocks are balanced to within
+10 ps, since the same-edge bypass relies on them arriving together.
