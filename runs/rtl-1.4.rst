@@ -94,8 +94,10 @@ Broken copies (``make grade-copies``, ``eco/copies_1.4.txt``, at the grade's per
 Coverage and mutants
 --------------------
 
-See the figures of the grade's sign-off run in the release record. Mutants that survive in the new
-logic and the tests that catch them:
+Sign-off on the grade in the release run signoff-8: lines 99.12% and branches 99.04% (the same five
+misses as release 1.3's grade), mutants 28 of 30 and 16 of 20 (bars 26 of 30 and 14 of 20), one
+below release 1.3's grade on each draw. Survivors 14, 90, 91 and 98 are release 1.1's. The two that
+survive in the new logic, and the tests that catch them:
 
 * a beat-group clear value of ``4'b0100`` in group 1, so that word 2 of beats 16 to 31 reads as done
   once the ring wraps: the locked bench never lets word 2 of such a beat land last after a wrap. The

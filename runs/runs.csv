@@ -25,3 +25,5 @@ signoff-7,4154f00 (release 1.3 RTL; DDR5-8800 grade at 909 ps),sign-off (GDS; cl
 layout-8800-1.4,327c171 (release 1.4 first RTL with 18 memory clock gates; DDR5-8800 grade at 909 ps; run g14-d),sign-off (GDS; whole run; 29 passed; record failed on power 65.16 against 102.96 mW and wire length),+52.2 (sign-off worst mclk path; func SS),0,+78.3 (func SS),0,+8.5 func FF; +8.5 shift FF,2494 tracks over adjusted capacity with free tracks at global route,0,59473,9526,56.0
 g14-e,71a7c97 (release 1.4 RTL with memory and register clock gates; DDR5-8800 grade at 909 ps; offsets -32/-38/-60/+20),sign-off (GDS; whole run grade14-final; 29 passed; record failed on power 57.685 against 102.96 mW),+39.6 (sign-off worst setup; func SS),0,not split by clock,0,+8.9 func FF; +8.9 shift FF,2451 tracks over adjusted capacity with free tracks at global route,0,60468,9596,56.3
 g14-f,71a7c97 (as g14-e with the arms at -17 and -18 ps),final (offset table only; arms read 49.4/52.9 and 36.1/42.5 ps into and out of their memories),+30.6 (flow's final report; all clocks),0,not read,not read,not read,not read,not read,not read,not read,not read
+signoff-8,6ca47b9 (release 1.3 patch; metal-only change of release 1.1),sign-off (GDS; clean build; SIGNOFF PASS; DEF equal to signoff-7's; every own check passed),+42.4 (sign-off worst setup; func SS),0,not split by clock,0,+6.8 func FF; +3.3 shift FF,not read,0,59431,9397,55.4
+signoff-8,6ca47b9 (release 1.4 RTL; DDR5-8800 grade at 909 ps; run g14-e's DEF),sign-off (GDS; clean build; SIGNOFF PASS; power 57.685 mW; every own check passed),+39.6 (sign-off worst setup; func SS; memory port path),0,not split by clock,0,+8.9 func FF; +8.9 shift FF,2451 tracks over adjusted capacity with free tracks at global route,0,60468,9596,56.3

@@ -24,16 +24,16 @@ gather_engine_8800,bench_peak_indices_per_kcycle,2000
 gather_engine_8800,bench_power_end_ns,14438
 gather_engine_8800,bench_power_start_ns,1115
 gather_engine_8800,bench_sustained_elements_per_kcycle,706
-gather_engine_8800,cell_area_um2,9466.07
+gather_engine_8800,cell_area_um2,9595.7
 gather_engine_8800,core_area_um2,30046.8
 gather_engine_8800,die_area_um2,30046.8
 gather_engine_8800,excepted_endpoints,398
 gather_engine_8800,exceptions,18
-gather_engine_8800,hold_slack_ns,0.008447
+gather_engine_8800,hold_slack_ns,0.00894
 gather_engine_8800,max_delays_ns,0.833
 gather_engine_8800,period_ns,0.909
-gather_engine_8800,power_mw,102.957
-gather_engine_8800,setup_slack_ns,0.051639
-gather_engine_8800,synth_cells,49891
-gather_engine_8800,timed_endpoints,55046
-gather_engine_8800,wire_length_um,483459
+gather_engine_8800,power_mw,57.6847
+gather_engine_8800,setup_slack_ns,0.039571
+gather_engine_8800,synth_cells,50504
+gather_engine_8800,timed_endpoints,55226
+gather_engine_8800,wire_length_um,527716
