@@ -9,14 +9,88 @@ SRAM macros, and an L-shaped outline around the controller's command scheduler.
 
 ![Routed layout of release 1.1, the base of release 1.3's metal-only change](runs/final_layout.png)
 
-Release 1.3 is **signed off**: run signoff-7, a clean build of commit 4154f00 by `make signoff`, gave
-SIGNOFF PASS for the part, whose metal-only change keeps release 1.1's base layers, clock tree,
-ports, pins and outline and every layer from V4 up (sign-off's frozen check), and SIGNOFF PASS for
-the revised DDR5-8800 grade, and every own check of both passed in the same run
-(`runs/signoff-7.rst`). The DEFs of releases 1.0 and 1.1 kept their digests in that run. Release 1.1
-(commit f650655, run signoff-4) is the part's base, and release 1.0 (93eeba4, signoff-3) is release
-1.1's. Release 1.2 (be04952, signoff-6) laid out the grade first and missed two of its own checks,
-which pass on the revised grade.
+Release 1.4 is **signed off**: run signoff-8, a clean build of commit 6ca47b9 by `make signoff`,
+gave SIGNOFF PASS for the part, which stays release 1.3 and keeps signoff-7's DEF, and SIGNOFF PASS
+for the DDR5-8800 grade of release 1.4, which draws 57.7 mW at the workload against the 80 mW of the
+controller's power plan with its sustained rate at 706 elements per 1,000 cycles, and every own
+check of both passed in the same run (`runs/signoff-8.rst`). The DEFs of releases 1.0, 1.1 and 1.3
+kept their digests in that run. Release 1.3 (commit 4154f00, run signoff-7) is the part, with its
+metal-only change of release 1.1 (f650655, signoff-4), whose base is release 1.0 (93eeba4,
+signoff-3). Release 1.2 (be04952, signoff-6) laid out the grade first.
+
+## Release 1.4: power recovery of the DDR5-8800 grade
+
+The controller's power plan gives the gather engine 80 mW at the workload at the typical corner.
+Release 1.3's grade drew 103.0 mW there, so release 1.4 changes the grade alone: its locked limits
+now bound `power_mw` at 80 and the sustained rate at 700 elements per 1,000 mclk cycles, so that
+power is not bought with throughput. The part stays release 1.3 and changes in nothing.
+
+Run power-1.3 (`runs/power-1.4.rst`) first measured release 1.3's grade: of its 102.96 mW, the 18
+memory clock pins took 54.29 mW, the memories' stated power 26.4 mW and the standard cells 20.86 mW.
+The memory models charge 1.345 pJ on every clock edge whatever their enables, and no memory clock
+was gated. The power RTL is `eco/release-1.4.patch`, applied after release 1.3's patch for the grade
+only (`runs/rtl-1.4.rst`):
+
+- an ICGx5 on each of the 18 memory clock pins (`memory_clock_gate`), sized for the 25 fF pin, with
+  `scan_en` as test enable, open while its domain is in reset, and an enable from registers or a few
+  gates behind them that covers the memory's own enables: table write on the clearing, a return, or
+  a probe or replay with the waiter port granted; waiter memory on the walker's claim or a grant;
+  reorder write while its queue holds an entry; reorder read on the drain's read;
+- a probe or replay held for the waiter port keeps the data of its last read instead of reading its
+  row again, while the table has not been written since; in the simulator's workload run this takes
+  each table's reads from 65 to 69% of cycles down to 49 to 52%;
+- register clock gates on the bank-queue entries, the replay slots and the reorder buffer's
+  completion state and records, whose enables include every synchronous clear of their registers,
+  taking the flops behind a gate from 34.2% to 70.1%;
+- assertions beside each gate, run in all twelve bench runs.
+
+Every bench log at the grade's periods equals release 1.3's grade (peaks 2000 and 2000, sustained
+706). The clock preparation and offset hooks now take the gates' clock pins off the clock before the
+tree, give them the intent less the gate's 75 ps as ideal latency, and hang each offset group on its
+gates, with every arrival still judged at the 18 memory pins; releases 1.0 and 1.1 take the same
+path as before and keep their DEF digests. The grade was laid out again from synthesis in the same
+L, pins, memory places, bank strips and offset groups, and its offsets chosen again on its routed
+database: west arm -32 ps, south arm -38 ps, reorder writes -60 ps, reorder reads +20 ps
+(`runs/layout-8800-1.4.rst`). On the final layout the arms' worst setup into and out of their
+memories are +67.3 and +97.4 ps (west) and +54.0 and +93.2 ps (south); a trial that moved both arms
+later evened them but lost slack on both sides, so the offsets stayed (runs g14-e and g14-f).
+
+![The DDR5-8800 grade of release 1.4 with its 18 memory clock gates](runs/gates_8800.png)
+
+![Routed layout of the DDR5-8800 grade in release 1.4](runs/final_8800.png)
+
+| figure, DDR5-8800 grade at the workload, TT | release 1.3 (signoff-7) | release 1.4 (signoff-8) |
+|---|---|---|
+| power | 102.96 mW | 57.68 mW |
+| memory clock pins (18) | 54.29 mW | 16.28 mW |
+| memories' stated power | 26.40 mW | 26.40 mW |
+| memories' other pins and leakage | 1.41 mW | 1.42 mW |
+| clock tree buffers | 5.59 mW | 3.67 mW |
+| clock gates | 0.02 mW (35) | 0.15 mW (117) |
+| flops | 12.45 mW | 6.87 mW |
+| logic | 1.66 mW | 1.77 mW |
+| hold buffers | 0.16 mW | 0.14 mW |
+| repair, port and scan buffers | 0.98 mW | 0.98 mW |
+| static drop, worst rail | 1.93% | 1.14% |
+| sustained elements per 1000 cycles | 706 | 706 |
+
+Of the 45.28 mW saved, 38.0 mW is the memory clock pins' (84%) and 7.3 mW the standard cells'.
+The memory model charges every clock edge whatever the memory's enables, where a compiled memory
+draws far less on a cycle with its enables low, so most of that 38.0 mW is the model's clock-pin
+energy; a real gate still saves the pin load, and the tree branch beyond it. The memories' address
+and data buses carry 1.37 mW of Liberty energy that sign-off does not charge, in release 1.3's
+figure as in this one.
+
+Both loops stay one cycle, with each gate's 5% derate now inside them. By the project's own timing
+at SS (`make grade-memory-clocks` and `grade-memory-clocks-before`), the bank loop's worst table to
+table path went from +137.5 to +115.2 ps, table to waiter memory from +194.3 to +171.0 ps, and the
+walk loop's from +370.2 to +421.9 ps. Each gate's enable meets setup at the gate's clock pin, earlier
+than the memory's: the worst enable path of the west arm, south arm, reorder writes and reorder reads
+reads +77.1, +56.6, +281.9 and +234.7 ps at placement with ideal clocks and +93.6, +84.6, +232.5 and
++141.9 ps routed. Each table's read and write clocks, now on two gates, arrive within 0.6 ps of each
+other, which the same-edge bypass needs. The register gates spread the mclk flops' arrivals: skew
+42.3 ps against release 1.3's 27.9, within the 80 ps limit. Standard-cell leakage at SS rose from
+0.254 to 0.336 mW, with 3.85% SLVT cells (2.37%) and a hold-buffer share of 2.50% (2.36%).
 
 ## Release 1.3
 
@@ -56,7 +130,7 @@ spare mix of its own. The offsets were chosen again on its routed database (west
 arm -23 ps), so that each arm's worst setup into and out of its memories are within 6.4 ps of each
 other.
 
-![Routed layout of the DDR5-8800 grade in release 1.3](runs/final_8800.png)
+![Routed layout of the DDR5-8800 grade in release 1.3](runs/final_8800-1.3.png)
 
 | figure | release 1.1 (signoff-4, f650655) | release 1.3 (signoff-7) |
 |---|---|---|
@@ -174,33 +248,34 @@ cycles (run fabric-margin).
 ## Targets and results
 
 The limits are the specification's (`signoff/gather_engine.limits.toml` and
-`signoff/gather_engine_8800.limits.toml`). Both columns come from run signoff-7.
+`signoff/gather_engine_8800.limits.toml`). Both columns come from run signoff-8; the part's figures
+equal signoff-7's, since its DEF is the same.
 
-| target (specification) | limit | release 1.3 | DDR5-8800 grade |
+| target (specification) | limit | release 1.3 (the part) | release 1.4 (DDR5-8800 grade) |
 |---|---|---|---|
 | mclk period | 1.0 ns, grade 0.909 ns | 1.0 ns | 0.909 ns |
-| setup, func mode, SS / TT / FF | no negative slack | +42.4 / +175.0 / +222.7 ps | +51.6 / +161.8 / +217.5 ps |
-| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps | +25.1 / +16.7 / +8.4 ps |
-| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps | +25.1 / +16.7 / +8.4 ps |
+| setup, func mode, SS / TT / FF | no negative slack | +42.4 / +175.0 / +222.7 ps | +39.6 / +158.8 / +215.2 ps |
+| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps | +11.4 / +11.4 / +8.9 ps |
+| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps | +11.4 / +11.4 / +8.9 ps |
 | port budgets: memory, fabric, register (ps) | 400/400 (grade 364/364), 420/380, 5000/4500 from the mean clock arrival | met (sdc and slack checks pass in both modes) | met |
-| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories | 246.6 to 274.5 ps at the flops, 203.7 to 238.5 ps at the memories |
-| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group | 27.9 ps (mclk flops), 20.7 ps at most in an offset group |
-| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins (`doc/offsets.rst`) | -12.7 to +12.6 ps (`doc/offsets_8800.rst`) |
-| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) | 2.36% (2,793 buffers, 223.6 um2) |
-| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) | 2.37% (1,406 of 59,308 cells) |
-| static IR drop, worst rail | at most 3% | 1.82% (2.5 and 2.0 mW a memory) | 1.93% (2.75 and 2.2 mW a memory) |
+| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories | 259.3 to 301.6 ps at the flops, 215.6 to 242.5 ps at the memories (fclk reads 296.9 to 298.8 ps) |
+| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group | 42.3 ps (mclk flops), 3.1 ps at most in an offset group |
+| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins (`doc/offsets.rst`) | -3.7 to +3.6 ps (`doc/offsets_8800.rst`) |
+| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) | 2.50% (3,054 buffers, 240.1 um2) |
+| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) | 3.85% (2,327 of 60,468 cells) |
+| static IR drop, worst rail | at most 3% | 1.82% (2.5 and 2.0 mW a memory) | 1.14% (2.75 and 2.2 mW a memory) |
 | routing layers | M1 to M7 | M1 to M7, routing check passes; the change uses M2 to M4 | the same |
 | router violations, DRC beyond a stock block, LVS | none | 0, 0, clean | 0, 0, clean |
 | die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) | the same L, frozen |
-| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed | 55.7% routed |
-| cells | about 50,000 placed | 59,431 placed (`MISS_DEPTH` 16), as release 1.1, of which 660 are spare and tie cells and 6 spares are in use; 51,177 after synthesis of the 1.3 RTL, the change's reference | 49,891 after synthesis at 0.909 ns, 59,308 placed, of which 660 are spare and tie cells |
+| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed | 56.3% routed |
+| cells | about 50,000 placed | 59,431 placed (`MISS_DEPTH` 16), as release 1.1, of which 660 are spare and tie cells and 6 spares are in use; 51,177 after synthesis of the 1.3 RTL, the change's reference | 50,504 after synthesis at 0.909 ns, 60,468 placed, of which 660 are spare and tie cells |
 | peak indices in, per 1000 mclk cycles | at least 2000 | 2000 | 2000 |
 | peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | 2000 |
-| sustained elements, per 1000 mclk cycles | near 1000 in the plan, no locked bound | 697 (short of the plan) | 706 (short of the plan) |
-| coverage, lines / branches | at least 90% | 99.1% / 99.0% | 99.1% / 99.0% (the same RTL and testbench) |
-| mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 |
-| power at the workload, TT | reported | 95.2 mW, of which 76.0 mW is the memories' stated power | 103.0 mW |
-| standard-cell leakage, SS | reported | 0.219 mW, as release 1.1, whose cells it keeps (`make release-vt-cost` on signoff-6's database) | 0.254 mW (`make grade-vt-cost`, on the working tree's database, whose DEF equals signoff-7's; 0.235 mW in release 1.2) |
+| sustained elements, per 1000 mclk cycles | the grade: at least 700 | 697 | 706 |
+| coverage, lines / branches | at least 90% | 99.1% / 99.0% | 99.1% / 99.0% |
+| mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 28 of 30 / 16 of 20 (the new survivors are caught by own tests, section Status) |
+| power at the workload, TT | the grade: at most 80 mW | 95.2 mW, of which 76.0 mW is the memories' stated power | 57.7 mW, of which 26.4 mW is the memories' stated power and 16.3 mW their clock pins |
+| standard-cell leakage, SS | reported | 0.219 mW, as release 1.1, whose cells it keeps (`make release-vt-cost` on signoff-6's database) | 0.336 mW (`make grade-vt-cost`, on the working tree's database, whose DEF equals signoff-8's; 0.254 mW in release 1.3's grade) |
 
 ## Documents
 
@@ -229,16 +304,20 @@ Each release is built from a clean checkout. Release 1.0 is the committed source
 and serve as the base of release 1.1, whose DEF `make base-check` holds to signoff-3's digest
 (`eco/base.md5`). Release 1.1 is built on it under `build/release-1.1/`, and `make release11-check`
 holds its DEF to signoff-4's digest (`eco/release-1.1.md5`). Release 1.3's part is built on that
-under `build/release-1.3/`, and the DDR5-8800 grade of release 1.3 under
-`build/gather_engine_8800/`. Release 1.2 builds at its own commit: in a clone checked out at
-be04952, `make signoff` builds and signs off release 1.1 and release 1.2's grade as in signoff-6.
-There `make grade-synth` gave signoff-6's grade netlist again (run layout-8800-1.3), and the rest of
-that build was not repeated.
+under `build/release-1.3/`, and `make release13-check` holds its DEF to signoff-7's digest
+(`eco/release-1.3.md5`). The release 1.4 sources are release 1.3's with `eco/release-1.4.patch`
+under `build/release-1.4/src/`, and the DDR5-8800 grade of release 1.4 is laid out from them under
+`build/gather_engine_8800/`. Release 1.3's grade builds at its own commit: in a clone checked out
+at 4154f00, `make grade-views` lays it out, and `make signoff` there builds and signs off release
+1.3's part and grade as in signoff-7; run power-1.3 read that build of signoff-7. Release 1.2
+builds at be04952 in the same way: `make signoff` there builds and signs off release 1.1 and
+release 1.2's grade as in signoff-6. There `make grade-synth` gave signoff-6's grade netlist again
+(run layout-8800-1.3), and the rest of that build was not repeated.
 
 | command | what it does |
 |---|---|
 | `make` | release 1.0's database and views, release 1.1's (the patched sources, their synthesis, the patch, the timing ECO and the hand-off views under `build/release-1.1/final/`), release 1.3's metal-only change and its views under `build/release-1.3/final/`, then the DDR5-8800 grade's layout and views under `build/gather_engine_8800/final/`. The views are the GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes and the spare list with its picture |
-| `make signoff` | the above, then the digest checks of releases 1.0 and 1.1, the whole sign-off run of release 1.3's part (`signoff/gather_engine_13.toml`), its own checks on the layout (`make metal13-checks`, including the views and the spare list), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on the 1.3 sources with the hold point of each depth, the broken copies of the held round, the worst paths against release 1.1 and the mask report, then the whole sign-off run of the DDR5-8800 grade (`signoff/gather_engine_8800.toml`) and its own checks (`make grade-signoff-checks`); fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
+| `make signoff` | the above, then the digest checks of releases 1.0, 1.1 and 1.3, the whole sign-off run of release 1.3's part (`signoff/gather_engine_13.toml`), its own checks on the layout (`make metal13-checks`, including the views and the spare list), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on the 1.3 sources with the hold point of each depth, the broken copies of the held round, the worst paths against release 1.1 and the mask report, then the whole sign-off run of the DDR5-8800 grade (`signoff/gather_engine_8800.toml`) and its own checks (`make grade-signoff-checks`); fails if any of them fails. `SIGNOFF_ARGS` passes options to sign-off (default `-j 4`) |
 | `make signoff-1.1` | release 1.1's sign-off run of `signoff/gather_engine_eco.toml` with its own checks, as in signoff-4 to signoff-6 |
 | `make signoff-1.0` | the release 1.0 sign-off run of `signoff/gather_engine.toml` with its own checks, on the base |
 | `make release13-src`, `make release13-synth` | the 1.3 source copy and its synthesis, the reference of the metal-only change |
@@ -249,8 +328,13 @@ that build was not repeated.
 | `make release-paths` | the worst paths of each clock and mode, base against release 1.1 |
 | `make release-offset-table RUN=NAME` | writes `doc/offsets.rst` from the release 1.1 database |
 | `make idle-copies` | the testbench's twelve runs in the simulator on each broken copy of the release 1.1 RTL in `tests/cases/idle_copies.txt` and on the unbroken one; `PERIOD_NS`, `FCLK_PERIOD_NS` and `RCLK_PERIOD_NS` set the clock periods of every run |
-| `make grade-final`, `make grade-views` | the DDR5-8800 grade: its design file, synthesis of the 1.3 RTL at 0.909 ns, release 1.0's floorplan with the bank regions, placement, scan, trees, spares, routing, timing ECO, GDS and the hand-off views under `build/gather_engine_8800/final/` |
-| `make grade-signoff-checks` | the grade's own checks: the layout checks of release 1.0 with the grade's constraints and offset table, its floorplan against release 1.0, the constraints saved by its stages, the four-state check, depth runs and broken idle copies at its periods, the fabric margin run and the worst-path comparison with sign-off |
+| `make release14-src`, `make release13-check` | the 1.4 source copy of the grade; release 1.3's part DEF against signoff-7's digest (`release13-check-bad` must fail on a moved spare) |
+| `make grade-final`, `make grade-views` | the DDR5-8800 grade: its design file, synthesis of the 1.4 RTL at 0.909 ns, release 1.0's floorplan with the bank regions, the memory clock gates fixed beside their pins, placement, scan, trees, spares, routing, timing ECO, GDS and the hand-off views under `build/gather_engine_8800/final/` |
+| `make grade-signoff-checks` | the grade's own checks: the layout checks of release 1.0 with the grade's constraints and offset table, its floorplan against release 1.0, the constraints saved by its stages, the four-state check, depth runs and broken idle copies at its periods (`eco/idle_copies_1.3.txt` beside the locked list), the fabric margin run, the worst-path comparison with sign-off (12 of its 12 listed paths), the broken copies of the power RTL (`eco/copies_1.4.txt`), the gates' workload duty against `eco/duty_1.4.txt`, the reorder buffer's ring bench, the held-probe comparison of the bank pipeline with release 1.3's, the power table by unit and kind, and the memory clock pins' insertion, intents, table skew and enable paths |
+| `make grade-duty`, `make grade-duty-14` | the duty of each memory clock pin's enables and of its gate's enable in the workload window, on release 1.3's sources (gates worked out from its signals) and on release 1.4's |
+| `make grade-power-table` | sign-off's per-instance power of the grade summed by unit and kind, held to sign-off's figures |
+| `make grade-memory-clocks-stages`, `make grade-memory-clocks-before` | the memory clock and enable-path report at placement and global route, and on release 1.3's grade |
+| `make grade-gate-picture` | `runs/gates_8800.png`, the final grade with its 18 memory clock gates |
 | `make grade-timing grade-checks grade-repair grade-vt-cost grade-early grade-region-fill` | the grade's endpoint tables at placement and global route with their classes and the bank places, the trial repair by sizing and Vt, the leakage cost of the final layout's Vt changes, early sign-off on the placed DEF, and the cells and fill of each bank strip |
 | `make grade-offset-table RUN=NAME`, `make grade-final-picture grade-spare-picture` | writes `doc/offsets_8800.rst` from the grade's database, and its pictures |
 | `make model` | the two protocol models (outside CI) |
@@ -262,28 +346,30 @@ not their dates.
 
 ## Landing checks
 
-`.ci/run` is the test command. It makes the release 1.1 and 1.3 sources once and then runs two
+`.ci/run` is the test command. It makes the release 1.1, 1.3 and 1.4 sources once and then runs two
 sides at the same time:
 
-- the RTL step, sign-off on the release 1.3 RTL (lock, design, bench, coverage and mutants) with 12
-  cores;
+- the RTL step with 12 cores: sign-off on release 1.3's RTL of the part and then on the release 1.4
+  RTL of the DDR5-8800 grade at the grade's periods (lock, design, bench, coverage and mutants), so
+  the gate assertions of the power RTL run in all twelve bench runs;
 - the flow steps, one after another at the flow's 8 threads: the release 1.3 synthesis with its
   equivalence proof; on the base the flow through global placement with its checks for
   unconstrained endpoints, constraints that match nothing, illegal macros and open supply pins, the
   equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed DEF,
   and the floorplan and scan target check with its expected failure on a broken copy; release 1.1's
   DEF rebuilt from release 1.0 through its patch and timing ECO and held to its digest; and for the
-  DDR5-8800 grade the synthesis of the 1.3 RTL, its flow through global placement with the same
+  DDR5-8800 grade the synthesis of the 1.4 RTL, its flow through global placement with the same
   placement checks, the early sign-off run on its placed DEF, and its floorplan, scan and bank
   targets, with its floorplan held to release 1.0's placed DEF.
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit 01192b3, which adds only records to signoff-7's commit, on a fresh clone with
-an empty HOME, it gave 12 passed, 0 failed in 570 s: the RTL step took 310 s, and the flow steps
-ended after 569 s, of which the release 1.1 rebuild took 165 s (611 s at commit 3edbd67). The metal-only change itself, the layouts past global placement and the whole
-sign-off runs are left to `make signoff`. Earlier figures: 8 passed in 280 to 345 s at commits
-c0269fc and d144dac, and 11 passed in 335 s at daab843 with the grade's flow steps.
+step fails. At commit 385696b, on a fresh clone with an empty HOME, it gave 12 passed, 0 failed in
+610 s: the RTL step took 609 s with the grade's RTL added, and ran beside the flow steps. Nothing
+was dropped to fit. The metal-only change itself, the layouts past global placement and the whole
+sign-off runs are left to `make signoff`. Earlier figures: 570 s at 01192b3 (release 1.3), 8
+passed in 280 to 345 s at commits c0269fc and d144dac, and 11 passed in 335 s at daab843 with the
+grade's flow steps.
 
 Before commits d99f93c and c508db1 each of the three builds took 18 to 21 minutes and CI took 22 to 26 minutes.
 The compiler spent them optimizing the testbench's main process, one function of about 45 MB.
@@ -294,36 +380,41 @@ instead, and every run log stayed the same.
 
 ## Status
 
-Closed in signoff-7 for release 1.3's part: setup and hold in both modes at every corner, the port
-budgets, the layout checks (placement, grid, memories, routing, DRC, LVS, power, static drop,
-clocks), the frozen checks against release 1.1 (ports, pins, pin order, outline, base layers, clock
-tree, and the layers V4 to M9, V9 and Pad), the crossings, equivalence of the layout with the 1.3
-netlist and RTL, gate-level simulation, the bench with its throughput goals, coverage and mutants,
-and the project's own checks: the digests of releases 1.0 and 1.1, insertion, skew, offsets,
-hold-buffer share, SLVT share, utilization of the L, scan shift through all eight chains, the
-hand-off views (nothing of the block in the notch, timing models against the routed layout,
-stand-alone constraints, the spare list with its used spares), the four-state reset check, the
-testbench at miss-queue depths 16, 32 and 40 with the hold point of each, the broken copies of the
-held round, and the worst paths and changed masks against release 1.1. The masks that the change
-touched are M2, M3, M4, V1, V2 and V3.
+Closed in signoff-8 for release 1.3's part, as in signoff-7: setup and hold in both modes at every
+corner, the port budgets, the layout checks (placement, grid, memories, routing, DRC, LVS, power,
+static drop, clocks), the frozen checks against release 1.1 (ports, pins, pin order, outline, base
+layers, clock tree, and the layers V4 to M9, V9 and Pad), the crossings, equivalence of the layout
+with the 1.3 netlist and RTL, gate-level simulation, the bench with its throughput goals, coverage
+and mutants, and the project's own checks: the digests of releases 1.0, 1.1 and 1.3, insertion,
+skew, offsets, hold-buffer share, SLVT share, utilization of the L, scan shift through all eight
+chains, the hand-off views (nothing of the block in the notch, timing models against the routed
+layout, stand-alone constraints, the spare list with its used spares), the four-state reset check,
+the testbench at miss-queue depths 16, 32 and 40 with the hold point of each, the broken copies of
+the held round, and the worst paths and changed masks against release 1.1. The masks that the
+change touched are M2, M3, M4, V1, V2 and V3.
 
-Closed in signoff-7 for the DDR5-8800 grade: the same sign-off checks, with its ports, pins, pin
-order and outline frozen against release 1.1, and its own checks: the layout checks with its
-constraints and offset table, both timing models within 1.0 ps of the timing session on every arc,
-its floorplan against release 1.0, the constraints of its tree and global-route stages, the
-four-state check, depth runs, broken idle copies and fabric margin at its periods, and its worst
-paths against sign-off's in both modes. Both own checks that missed in release 1.2 pass.
+Closed in signoff-8 for the DDR5-8800 grade of release 1.4: the same sign-off checks, with its ports,
+pins, pin order and outline frozen against release 1.1, `power_mw` at 57.7 against 80 and the
+sustained rate at 706 against 700, equivalence of the final layout with the 1.4 RTL, and its own
+checks: the layout checks with its constraints and offset table, both timing models within 1.0 ps of
+the timing session on every arc, its floorplan against release 1.0, the constraints of its tree and
+global-route stages, the four-state check, depth runs, broken idle copies (release 1.3 versions of
+the three locked copies that no longer apply) and fabric margin at its periods, its worst paths
+against sign-off's in both modes (12 of 12 listed paths), the broken copies of the power RTL, the
+gates' workload duty, the reorder buffer's ring bench, the held-probe comparison, the power table,
+and the 18 memory clock pins' insertion, intents, table skew and enable paths.
 
 RTL freeze was declared at commit 96cb74d. Three changes followed it. Commit 7d4b81f, in release 1.0,
 made the miss queue send the oldest entry of a newly opened DRAM group next, as the specification's
 grouping rule requires; the testbench's group-order rounds in `test=missfull` failed on the queue
 before it and pass after it. The release 1.1 change is STATUS.idle and ID revision 2, in
 `eco/release-1.1.patch`, and the release 1.3 change is STATUS.miss_held and ID revision 3, in
-`eco/release-1.3.patch`. Bench, coverage, mutants and equivalence were run again on each.
+`eco/release-1.3.patch`. Bench, coverage, mutants and equivalence were run again on each. The
+release 1.4 power RTL of the grade, `eco/release-1.4.patch`, leaves every run log of the bench at
+the grade's periods as it was.
 
 Open items and weaknesses stand in `signoff/pending`, each with its reason: the testbench limits
-(rows `bench-*`) and the grade's idle copies, which still run on the release 1.1 RTL (row
-`grade-idle-copies`). Beyond them:
+(rows `bench-*`). Beyond them:
 
 - idle sees an output beat leave when the drain reads it, so while `fab_out_ready` holds them back up
   to three beats can still wait with idle at 1. Seeing them would take a new synchronizer, which an
@@ -334,21 +425,42 @@ Open items and weaknesses stand in `signoff/pending`, each with its reason: the 
   the depth runs, in the simulator at one seed, hold the line that sets it to 15, 31 and 39.
 - The sustained rate is short of the plan's near one element per cycle, because walks and appends
   share the single waiter port of each pair (specification, section Throughput).
-- The four mutants that survive change no output. The design review gives the argument for each.
-  None of the drawn mutants falls in the new logic of release 1.3, so its broken copies stand in
-  there.
-- The placed size is 59,431 cells against the first estimate of 50,000, at the smallest accepted
-  `MISS_DEPTH`.
+- The four mutants of the part that survive change no output; the design review gives the argument
+  for each. On the grade's 1.4 RTL two more survive, both in the new logic: a beat group's clear
+  value with bit 2 inverted, caught by the reorder buffer's ring bench (`make grade-reorder-wrap`),
+  and bank 3's table write gate held open, which costs power only and is caught by the gates' duty
+  bound (`make grade-duty-14`). Sign-off counts neither, since it takes only benches of the top at a
+  release, so the grade reads 28 of 30 and 16 of 20.
+- The memory model charges each clock edge whatever the enables, so most of the grade's saving is
+  the model's clock-pin energy; a compiled memory draws far less on a cycle with its enables low.
+  The memories' bus pins carry 1.37 mW of Liberty energy that sign-off does not charge.
+- Sign-off takes the power activity from a workload on the final netlist that sustains 690
+  elements per 1,000 cycles; the sustained limit is judged on the RTL bench's 706. The duty runs go
+  in the simulator, whose random lists sustain 622; a hand-built Verilator copy of the duty run
+  gave sign-off's window and 706, with duties within about 8 points of the simulator's
+  (`runs/power-1.4.rst`). The duty bound holds one seed and one window to 1.0 point, a judgement.
+- A held probe keeps its read data while its table's read clock is gated, and a walk keeps its next
+  pointer while the waiter memory's is: both rely on a memory that holds its read data across
+  cycles without a read, as the memory model does (Gather engine integration notes).
+- The held-probe comparison is a unit bench of one bank with random grants and holds, not the
+  arbiter's or the miss queue's. The copy without the flush term and without its assertion makes
+  freset and resets_min stall, where the review expected wrong data first.
+- The reorder reads' offset is +20 ps, not 0: behind their gates the earliest fclk tap below the
+  root reaches them about 25 ps late (`runs/layout-8800-1.4.rst`).
+- The register gates spread the mclk flops' arrivals to 42.3 ps of skew (27.9 in release 1.3's
+  grade), within the 80 ps limit.
+- The offset hooks find a memory's gate as the ICG that drives its clock pin's net; a gate with a
+  clock buffer after it would not be recognised.
+- The placed size is 59,431 cells for the part and 60,468 for the grade against the first estimate
+  of 50,000, at the smallest accepted `MISS_DEPTH`.
 - Release 1.3's worst setup path lost 1.9 ps to coupling with the new wires, by the parasitics'
   totals and not wire by wire (`runs/eco-1.3.rst`).
 - Sign-off's drc samples 65 of the die's 324 windows, and nothing made sure that the windows of the
-  change were among them.
-- The grade's global routing found 2,403 tracks of overflow on 1,663 edges along the narrower bank
-  strips, all on edges with free tracks, and detailed routing and DRC are clean
-  (`runs/layout-8800-1.3.rst`).
-- The grade's own worst-path comparison judges 5 of sign-off's 12 listed worst paths. The others are
-  port paths, which own timing counts from another reference, or paths that the own table does not
-  hold, and no path of shift mode at SS is compared.
+  part's change were among them.
+- The grade's global routing found 2,451 tracks of overflow along the bank strips, all on edges with
+  free tracks, and detailed routing and DRC are clean.
+- The own worst-path comparison only fails where own timing reads optimistic; it read up to 8.7 ps
+  below sign-off on signoff-7's grade (`runs/grade-paths-7.rst`).
 - The grade's make rules run release 1.0's layout rules in a second make. A fault of that scheme,
   mended in commit 4d2cc8a, let the makes of the grade's checks lay out the release 1.0 netlist in
   the grade's folder, and spoiled two of the development runs (`runs/layout-8800.rst`).
@@ -357,6 +469,15 @@ Open items and weaknesses stand in `signoff/pending`, each with its reason: the 
   puts each down to its cause, and the least slack left among them is +27.0 ps.
 
 ## Releases
+
+Release 1.4 is commit 6ca47b9: release 1.3's part unchanged, and the DDR5-8800 grade with the power
+RTL of `eco/release-1.4.patch` (`tools/release14.mk`), its memory clock gate hooks in the layout
+scripts (`flow/memory_gates.tcl`, `flow/clock_prepare.tcl`, `flow/ideal_offsets.tcl`,
+`flow/clock_offsets.tcl`) and its offset table. Its clean `make signoff` is run signoff-8
+(`runs/signoff-8.rst`, `runs/signoff.csv`), which held the DEFs of releases 1.0, 1.1 and 1.3 to
+their digests and gave SIGNOFF PASS for release 1.3's part and the release 1.4 grade with every own
+check passing; the figures above are that run's. Release 1.3's grade builds at 4154f00 (section
+Building).
 
 Release 1.3 is commit 4154f00: release 1.1's layout with the metal-only change of
 `eco/release-1.3.patch` (`tools/metal13.mk`, `eco/metal_1.3.tcl`, `eco/splice_1.3.py`), its
