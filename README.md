@@ -364,8 +364,9 @@ sides at the same time:
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit 385696b, on a fresh clone with an empty HOME, it gave 12 passed, 0 failed in
-610 s: the RTL step took 609 s with the grade's RTL added, and ran beside the flow steps. Nothing
+step fails. At commit 864f954, which adds only records and documents to signoff-8's commit, on a
+fresh clone with an empty HOME, it gave 12 passed, 0 failed in 606 s: the RTL step took 605 s with
+the grade's RTL added, and ran beside the flow steps (610 s at 385696b). Nothing
 was dropped to fit. The metal-only change itself, the layouts past global placement and the whole
 sign-off runs are left to `make signoff`. Earlier figures: 570 s at 01192b3 (release 1.3), 8
 passed in 280 to 345 s at commits c0269fc and d144dac, and 11 passed in 335 s at daab843 with the
