@@ -6,6 +6,8 @@
 # prints what the fabric did while the peaks were counted. The control run leaves the rates alone.
 POPPY          ?= poppy
 FABRIC_DIR     ?= $(BUILD)/fabric
+FABRIC_SOURCES ?= $(RELEASE14_DIR)
+FABRIC_SRC     ?= $(FABRIC_SOURCES)/src
 FABRIC_SEEDS   ?= 1 2 3 4
 FABRIC_GAP     ?= 5
 FABRIC_READY   ?= 95
@@ -31,7 +33,7 @@ FABRIC_ARGS  = +test=workload +period_ns=$(FABRIC_MCLK_NS) +fclk_period_ns=$(FAB
 
 .PHONY: fabric-margin fabric-margin-summary fabric-margin-bad
 
-fabric-margin: $(RELEASE14_DIR)/design.json
+fabric-margin: $(FABRIC_SOURCES)/design.json
 	test -n "$(strip $(FABRIC_RUNS))"
 	rm -rf $(FABRIC_DIR)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FABRIC_DIR)/files.f
@@ -39,14 +41,14 @@ fabric-margin: $(RELEASE14_DIR)/design.json
 	  $(addprefix $(FABRIC_DIR)/,$(addsuffix .result,$(FABRIC_RUNS)))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fabric-margin-summary
 
-$(FABRIC_DIR)/files.f: $(RELEASE14_DIR)/design.json
+$(FABRIC_DIR)/files.f: $(FABRIC_SOURCES)/design.json
 	mkdir -p $(dir $@)
 	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); cells = sys.argv[4:]; \
 	  print('\n'.join(design['files'] + sys.argv[2:4] + ['-v ' + cell for cell in cells] + design['bench']['files'] \
 	                  + ['-I ' + folder for folder in design['bench']['inc']]))" \
-	  $(RELEASE14_DIR)/design.json $(RELEASE14_SRC)/macros/fakeregfile_128x64.sv $(RELEASE14_SRC)/macros/fakeram7_256x32.sv \
+	  $(FABRIC_SOURCES)/design.json $(FABRIC_SRC)/macros/fakeregfile_128x64.sv $(FABRIC_SRC)/macros/fakeram7_256x32.sv \
 	  $(FABRIC_CELLS) > $@
-	grep -q "^$(RELEASE14_SRC)/tb/gather_engine_tb.sv$$" $@
+	grep -q "^$(FABRIC_SRC)/tb/gather_engine_tb.sv$$" $@
 
 # RUNS
 # rate-seedN sets both rates, control-seedN sets neither. The seed goes to the testbench and to
@@ -123,7 +125,7 @@ fabric-margin-summary:
 # with its peak_elements_per_kcycle line taken out.
 FABRIC_BAD_DIR ?= $(FABRIC_DIR)-bad
 
-fabric-margin-bad: $(RELEASE14_DIR)/design.json
+fabric-margin-bad: $(FABRIC_SOURCES)/design.json
 	rm -rf $(FABRIC_BAD_DIR) && mkdir -p $(FABRIC_BAD_DIR)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fabric-margin FABRIC_DIR=$(FABRIC_BAD_DIR)/rates \
 	  FABRIC_GAP=50 FABRIC_READY=50 FABRIC_SEEDS=1

@@ -6,7 +6,20 @@ GRADE         := $(TOP)_8800
 GRADE_DIR     := $(BUILD)/$(GRADE)
 GRADE_LIMITS  := signoff/$(GRADE).limits.toml
 GRADE_SDC     := constraints/$(GRADE).func.sdc
+GRADE_SHIFT_SDC ?= constraints/$(TOP).shift.sdc
 GRADE_SYNTH   := $(GRADE_DIR)/synth/$(TOP).v
+
+# A derivative of the grade runs these rules with its own sources, layout settings and
+# variant in place of these (tools/tp.mk).
+GRADE_SOURCES     ?= $(RELEASE14_DIR)
+GRADE_SOURCES_SRC ?= $(RELEASE14_SRC)
+GRADE_SOURCES_RTL ?= $(RELEASE14_RTL)
+GRADE_FLOW_CONFIG ?= flow/config_8800.mk
+GRADE_FLOW_BASES  ?=
+GRADE_VARIANT     ?= 8800
+GRADE_NAME        ?= 8800
+GRADE_TITLE       ?= the DDR5-8800 grade
+GRADE_MEMORY_PINS ?= 18
 
 .PHONY: grade-synth grade-floorplan grade-place grade-timing grade-repair grade-picture grade-final-picture grade-early \
         grade-checks grade-checks-bad
@@ -15,21 +28,21 @@ GRADE_SYNTH   := $(GRADE_DIR)/synth/$(TOP).v
 # The design file of the release 1.4 sources, with the grade's clock periods, layout
 # settings and constraints. Release 1.2 took release 1.1's sources and release 1.3's grade
 # took release 1.3's; both build at their own commits.
-$(GRADE_DIR)/design.json: $(RELEASE14_DIR)/design.json $(GRADE_LIMITS) eco/design_json.py
+$(GRADE_DIR)/design.json: $(GRADE_SOURCES)/design.json $(GRADE_LIMITS) eco/design_json.py
 	mkdir -p $(dir $@)
-	python3 eco/design_json.py $(RELEASE14_SRC) --limits $(GRADE_LIMITS) --flow-config flow/config_8800.mk \
-	  --sdc $(GRADE_SDC) < $(RELEASE14_SRC)/design.json > $@
+	python3 eco/design_json.py $(GRADE_SOURCES_SRC) --limits $(GRADE_LIMITS) --flow-config $(GRADE_FLOW_CONFIG) \
+	  --sdc $(GRADE_SDC) < $(GRADE_SOURCES_SRC)/design.json > $@
 
 # SYNTHESIS
 # The release 1.4 RTL with the part's synthesis script and the grade's constraints.
 # The grade's own layout make, and the makes that it starts, take the netlist as given.
 ifneq ($(DESIGN_DIR),$(GRADE_DIR))
-$(GRADE_DIR)/synth/inputs.md5: $(RELEASE14_DIR)/design.json always
-	$(call write_digest,$(RELEASE14_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
+$(GRADE_DIR)/synth/inputs.md5: $(GRADE_SOURCES)/design.json always
+	$(call write_digest,$(GRADE_SOURCES_RTL) tools/synth.tcl tools/synth_8800.tcl $(GRADE_SDC))
 
 $(GRADE_SYNTH): $(GRADE_DIR)/synth/inputs.md5
 	mkdir -p $(dir $@)
-	GRADE_SDC=$(GRADE_SDC) $(GATESYN) tools/synth_8800.tcl $(TOP) $(MISS_DEPTH) $(dir $@) $(NUM_CORES) $(RELEASE14_RTL) \
+	GRADE_SDC=$(GRADE_SDC) $(GATESYN) tools/synth_8800.tcl $(TOP) $(MISS_DEPTH) $(dir $@) $(NUM_CORES) $(GRADE_SOURCES_RTL) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042" $(dir $@)synth.log
 endif
@@ -44,17 +57,17 @@ grade-synth: $(GRADE_SYNTH) $(GRADE_DIR)/design.json
 # constraints and offset table through flow/config_8800.mk.
 GRADE_OFFSETS := flow/clock_offsets_8800.csv
 GRADE_FINAL   := $(GRADE_DIR)/final
-GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_8800.mk \
-  LAYOUT_VARIANT=8800 ECO_VARIANT=8800_eco FLOORPLAN_HOOK=flow/floorplan_8800.tcl \
+GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_DIR=$(GRADE_DIR) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_CONFIG_BASES="$(GRADE_FLOW_BASES)" \
+  LAYOUT_VARIANT=$(GRADE_VARIANT) ECO_VARIANT=$(GRADE_VARIANT)_eco FLOORPLAN_HOOK=flow/floorplan_8800.tcl \
   FLOORPLAN_EXTRA="flow/ideal_offsets.tcl $(GRADE_OFFSETS)" \
   PLACE_EXTRA="flow/place_prepare_8800.tcl flow/bank_regions.tcl flow/memory_gates.tcl flow/stitch_8800.tcl flow/test_controls.tcl" \
   ROUTE_EXTRA="flow/spare_cells.tcl eco/spares.tcl flow/route_timing.tcl flow/stage_timing.tcl" \
-  SDC_FUNC=$(GRADE_SDC) OFFSETS=$(GRADE_OFFSETS) CHECKS_OUT=$(GRADE_DIR)/checks
+  SDC_FUNC=$(GRADE_SDC) SDC_SHIFT=$(GRADE_SHIFT_SDC) OFFSETS=$(GRADE_OFFSETS) CHECKS_OUT=$(GRADE_DIR)/checks
 GRADE_WORK    = $(abspath $(GRADE_DIR))/orfs
-GRADE_RESULTS = $(GRADE_WORK)/results/asap7/$(TOP)/8800
-GRADE_REPORTS = $(GRADE_WORK)/reports/asap7/$(TOP)/8800
-GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_8800.mk \
-  WORK_HOME=$(GRADE_WORK) FLOW_VARIANT=8800 OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+GRADE_RESULTS = $(GRADE_WORK)/results/asap7/$(TOP)/$(GRADE_VARIANT)
+GRADE_REPORTS = $(GRADE_WORK)/reports/asap7/$(TOP)/$(GRADE_VARIANT)
+GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(GRADE_FLOW_CONFIG) \
+  WORK_HOME=$(GRADE_WORK) FLOW_VARIANT=$(GRADE_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*' \
   -o $(GRADE_RESULTS)/1_2_yosys.v -o $(GRADE_RESULTS)/1_2_yosys.sdc
 
@@ -129,19 +142,19 @@ grade-repair: grade-place
 
 # EARLY SIGN-OFF
 grade-early: grade-place $(GRADE_DIR)/design.json
-	signoff run signoff/$(GRADE).toml -j $(NUM_CORES) --early $(GRADE_DIR)/placed/$(TOP).def --out $(BUILD)/signoff/early-8800
+	signoff run signoff/$(GRADE).toml -j $(NUM_CORES) --early $(GRADE_DIR)/placed/$(TOP).def --out $(BUILD)/signoff/early-$(GRADE_NAME)
 
 # PICTURES
 # The placed and the final grade, kept to 16 colours like the other pictures.
 grade-picture: grade-place
 	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_DIR)/placed/$(TOP).def PICTURE=$(GRADE_DIR)/placed/layout.png \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
-	convert $(GRADE_DIR)/placed/layout.png -colors 16 PNG8:runs/placed_8800.png
+	convert $(GRADE_DIR)/placed/layout.png -colors 16 PNG8:runs/placed_$(GRADE_NAME).png
 
 grade-final-picture: grade-final
 	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_FINAL)/$(TOP).def PICTURE=$(GRADE_FINAL)/layout.png \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
-	convert $(GRADE_FINAL)/layout.png -colors 16 PNG8:runs/final_8800.png
+	convert $(GRADE_FINAL)/layout.png -colors 16 PNG8:runs/final_$(GRADE_NAME).png
 
 # CHECKS
 # The grade's floorplan and global route against release 1.0's routed DEF, each bank's
@@ -236,18 +249,18 @@ grade-final-floorplan: grade-final
 	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_FINAL)/$(TOP).def
 
 grade-xcheck: $(GRADE_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(RELEASE14_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
+	$(MAKE) --no-print-directory -C $(GRADE_SOURCES_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
 	  XCHECK_MCLK_NS=$(call GRADE_PERIODS,mclk) XCHECK_FCLK_NS=$(call GRADE_PERIODS,fclk) XCHECK_RCLK_NS=$(call GRADE_PERIODS,rclk)
 
 grade-depths: $(GRADE_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(RELEASE14_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
+	$(MAKE) --no-print-directory -C $(GRADE_SOURCES_SRC) depths BUILD=$(GRADE_RUNS_DIR) \
 	  DEPTHS_MCLK_NS=$(call GRADE_PERIODS,mclk) DEPTHS_FCLK_NS=$(call GRADE_PERIODS,fclk) DEPTHS_RCLK_NS=$(call GRADE_PERIODS,rclk)
 
 # The broken idle copies run on the grade's sources. Three locked copies (idle_bit_7,
 # idle_index_count, idle_release_1_0) change lines of the register file that release 1.3
 # changed too, so eco/idle_copies_1.3.txt holds their versions for the 1.3 register file.
-GRADE_IDLE_SRC     ?= $(RELEASE14_SRC)
-GRADE_IDLE_SOURCES ?= $(RELEASE14_DIR)/design.json
+GRADE_IDLE_SRC     ?= $(GRADE_SOURCES_SRC)
+GRADE_IDLE_SOURCES ?= $(GRADE_SOURCES)/design.json
 GRADE_IDLE_LISTS   ?= tests/cases/idle_copies.txt eco/idle_copies_1.3.txt
 GRADE_IDLE_SKIP    ?= idle_bit_7 idle_index_count idle_release_1_0
 GRADE_IDLE_DIR     ?= $(GRADE_DIR)/idle
@@ -283,16 +296,18 @@ grade-signoff-checks:
 	@status=0; for check in $(GRADE_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # The measured offset table of the grade, doc/offsets_8800.rst, for the run named by RUN.
+GRADE_OFFSET_TARGET ?= grade-offset-table
+
 grade-offset-table: grade-final
-	$(GRADE_MAKE) offset-table RUN=$(RUN) OFFSET_DOC=doc/offsets_8800.rst OFFSET_TARGET=grade-offset-table \
-	  OFFSET_TITLE="Measured clock offsets of the DDR5-8800 grade"
+	$(GRADE_MAKE) offset-table RUN=$(RUN) OFFSET_DOC=doc/offsets_$(GRADE_NAME).rst OFFSET_TARGET=$(GRADE_OFFSET_TARGET) \
+	  OFFSET_TITLE="Measured clock offsets of $(GRADE_TITLE)"
 
 GRADE_SPARE_PICTURE := $(GRADE_FINAL)/spares.png
 
 grade-spare-picture: grade-final
 	$(KLAYOUT_PYTHON) eco/spare_picture.py --def $(GRADE_FINAL)/$(TOP).def --list $(GRADE_FINAL)/spares.tsv \
 	  --lef $(KIT_LEFS) --output $(GRADE_SPARE_PICTURE) || { rm -f $(GRADE_SPARE_PICTURE); exit 1; }
-	cp $(GRADE_SPARE_PICTURE) runs/spare_groups_8800.png
+	cp $(GRADE_SPARE_PICTURE) runs/spare_groups_$(GRADE_NAME).png
 
 # MEMORY CLOCK GATES
 # The 18 memory clock gates over the final grade's L, each joined to its memory's clock pin,
@@ -311,7 +326,7 @@ grade-gate-picture: $(GATE_PICTURE_DEF)
 	  || { cat $(GRADE_FINAL)/gates.log; rm -f $(GATE_PICTURE); exit 1; }
 	column -t -s '	' $(GRADE_FINAL)/gates.tsv
 	cat $(GRADE_FINAL)/gates.log
-	cp $(GATE_PICTURE) runs/gates_8800.png
+	cp $(GATE_PICTURE) runs/gates_$(GRADE_NAME).png
 
 # Expected to fail: bank 2's table write gate renamed, and bank 2's table read gate with the
 # memory's rclk pin taken off its output net.
@@ -334,7 +349,7 @@ grade-gate-picture-bad: $(GATE_PICTURE_DEF)
 
 grade-vt-cost: grade-final
 	mkdir -p $(GRADE_DIR)/power
-	$(GRADE_ORFS) FLOW_VARIANT=8800_eco run RUN_SCRIPT=$(CURDIR)/flow/vt_cost.tcl RUN_LOG_NAME_STEM=vt_cost \
+	$(GRADE_ORFS) FLOW_VARIANT=$(GRADE_VARIANT)_eco run RUN_SCRIPT=$(CURDIR)/flow/vt_cost.tcl RUN_LOG_NAME_STEM=vt_cost \
 	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc SYNTH_NETLIST=$(abspath $(GRADE_SYNTH)) \
 	  VT_REPORT=$(abspath $(GRADE_DIR))/power/vt_cost.txt > $(GRADE_DIR)/power/vt_cost.log 2>&1 \
 	  || { tail -20 $(GRADE_DIR)/power/vt_cost.log; exit 1; }
@@ -349,7 +364,7 @@ grade-vt-cost: grade-final
 .PHONY: grade-memory-clocks grade-memory-clocks-stages grade-memory-clocks-before grade-memory-clocks-bad
 
 GRADE_CLOCKS_DIR := $(GRADE_DIR)/memory_clocks
-MEMORY_CLOCKS = PROJECT_DIR=$(CURDIR) LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_SLOW)" SDC=$(GRADE_SDC) \
+MEMORY_CLOCKS = PROJECT_DIR=$(CURDIR) MEMORY_CLOCK_PINS=$(GRADE_MEMORY_PINS) LEFS="$(KIT_LEFS)" LIBERTY="$(LIBERTY_SLOW)" SDC=$(GRADE_SDC) \
   $(OPENROAD) -exit -no_init -no_splash checks/memory_clocks.tcl
 GRADE_BEFORE        ?= $(BUILD)/grade13/final
 GRADE_BEFORE_COMMIT ?= 4154f00

@@ -9,6 +9,7 @@ DESIGN_DIR    := $(BUILD)/$(TOP)
 # A part's layout: its flow settings and variant, its constraints and offset table.
 # The DDR5-8800 grade runs these rules again with its own (tools/grade.mk).
 FLOW_CONFIG    ?= flow/config.mk
+FLOW_CONFIG_BASES ?=
 LAYOUT_VARIANT ?= base
 ECO_VARIANT    ?= eco
 FLOORPLAN_HOOK ?= flow/floorplan.tcl
@@ -91,7 +92,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 
 # A changed hook restarts the flow at its own stage.
 $(ORFS_RESULTS)/floorplan.md5: always
-	$(call write_digest,$(sort flow/config.mk $(FLOW_CONFIG)) $(FLOORPLAN_HOOK) flow/notch.tcl $(FLOORPLAN_EXTRA) flow/pins.tcl flow/scan_swap.tcl)
+	$(call write_digest,$(sort flow/config.mk $(FLOW_CONFIG) $(FLOW_CONFIG_BASES)) $(FLOORPLAN_HOOK) flow/notch.tcl $(FLOORPLAN_EXTRA) flow/pins.tcl flow/scan_swap.tcl)
 
 $(ORFS_RESULTS)/floorplan.stamp: $(ORFS_RESULTS)/floorplan.md5 $(ORFS_RESULTS)/1_2_yosys.v
 	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
