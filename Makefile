@@ -27,6 +27,8 @@ include tools/release14.mk
 include tools/metal13.mk
 include tools/idle.mk
 include tools/grade.mk
+include tools/release15.mk
+include tools/tp.mk
 include tools/fabric.mk
 include tools/power14.mk
 include checks/grade_paths.mk
