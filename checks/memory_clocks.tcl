@@ -117,34 +117,43 @@ foreach line [lrange [split [read $stream] \n] 1 end] {
 }
 close $stream
 close $pins
-if {$count != 18} {
-  puts $report "FAIL  $count memory clock pins match the offset table, not 18"
+set expected 18
+if {[info exists ::env(MEMORY_CLOCK_PINS)]} { set expected $::env(MEMORY_CLOCK_PINS) }
+if {$count != $expected} {
+  puts $report "FAIL  $count memory clock pins match the offset table, not $expected"
   incr failures
 }
 
-# TABLE CLOCK SKEW
-# The same-edge bypass of each table relies on its read and write clocks arriving together.
+# READ-TO-WRITE CLOCK SKEW
+# A two-port memory whose read and write clocks share an offset group (each table, and a
+# two-port waiter memory) relies on both arriving together, since its same-edge bypass or
+# the walk's repeated read is decided on one edge.
 if {!$ideal} {
   puts $report "memory clock pins: $count, insertion [format %.1f [expr {[tcl::mathfunc::max {*}[dict values $arrival_of]] * $::to_ps}]] ps at most"
+  set memories [lmap bank {0 1 2 3} { string cat "g_bank\[$bank\].u_bank_pipeline.u_table.u_macro" }]
+  dict for {pin group} $group_of {
+    lassign [split $pin /] memory clock_pin
+    if {$clock_pin ne "rclk" || $memory in $memories || ![dict exists $group_of $memory/wclk]} continue
+    if {[dict get $group_of $memory/wclk] eq $group} { lappend memories $memory }
+  }
   set skews [open $out/table_skew.tsv w]
-  puts $skews [join {table rclk_ps wclk_ps skew_ps} \t]
-  foreach bank {0 1 2 3} {
-    set table "g_bank\[$bank\].u_bank_pipeline.u_table.u_macro"
-    if {![dict exists $arrival_of $table/rclk] || ![dict exists $arrival_of $table/wclk]} {
-      puts $report "FAIL  no arrivals at the clock pins of $table"
+  puts $skews [join {memory rclk_ps wclk_ps skew_ps} \t]
+  foreach memory [lsort -dictionary $memories] {
+    if {![dict exists $arrival_of $memory/rclk] || ![dict exists $arrival_of $memory/wclk]} {
+      puts $report "FAIL  no arrivals at the clock pins of $memory"
       incr failures
       continue
     }
-    set read [dict get $arrival_of $table/rclk]
-    set write [dict get $arrival_of $table/wclk]
+    set read [dict get $arrival_of $memory/rclk]
+    set write [dict get $arrival_of $memory/wclk]
     set skew [expr {($write - $read) * $::to_ps}]
-    puts $skews [join [list $table [ps $read] [ps $write] [format %.1f $skew]] \t]
+    puts $skews [join [list $memory [ps $read] [ps $write] [format %.1f $skew]] \t]
     if {abs($skew) > 10.0} {
-      puts $report "FAIL  $table read-to-write clock skew [format %.1f $skew] ps, over 10 ps"
+      puts $report "FAIL  $memory read-to-write clock skew [format %.1f $skew] ps, over 10 ps"
       incr failures
     }
-}
-close $skews
+  }
+  close $skews
 }
 
 # ENABLE PATHS
@@ -175,6 +184,13 @@ foreach bank {0 1 2 3} {
 foreach pair {0 1} {
   set waiter [get_cells "g_pair\[$pair\].u_waiter_store.u_memory.u_macro"]
   puts $loops [join [concat walk [name $waiter] [name $waiter] [worst_path -from $waiter -to $waiter]] \t]
+}
+# The element from the waiter read data into the reorder write register, after the walk loop.
+foreach pair {0 1} {
+  set waiter [get_cells "g_pair\[$pair\].u_waiter_store.u_memory.u_macro"]
+  set write_register [get_cells "g_pair\[$pair\].u_chain_walker.rob_write_data*"]
+  puts $loops [join [concat element [name $waiter] "g_pair\[$pair\].u_chain_walker.rob_write_data" \
+    [worst_path -from $waiter -to $write_register]] \t]
 }
 close $loops
 

@@ -28,7 +28,9 @@ foreach line [lrange [split [read $stream] \n] 1 end] {
   }
 }
 close $stream
-if {$offset_pins != 18} { utl::error FLW 762 "$offset_pins memory clock pins match the offset table, not 18" }
+set expected 18
+if {[info exists ::env(MEMORY_CLOCK_PINS)]} { set expected $::env(MEMORY_CLOCK_PINS) }
+if {$offset_pins != $expected} { utl::error FLW 762 "$offset_pins memory clock pins match the offset table, not $expected" }
 utl::info FLW 763 "$offset_pins memory clock pins take their intended offsets as ideal latency"
 if {$gate_pins} {
   utl::info FLW 765 "$gate_pins memory clock gates take their memory's offset less $::env(MEMORY_GATE_DELAY) ps as ideal latency"

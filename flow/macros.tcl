@@ -8,37 +8,21 @@ foreach blockage [$block getBlockages] {
   set notch_y [ord::dbu_to_microns [[$blockage getBBox] yMin]]
 }
 
-source $::env(PROJECT_DIR)/flow/clock_port.tcl
-
-proc by_name {insts} {
-  set names [lsort -dictionary [lmap inst $insts { $inst getName }]]
-  lmap name $names { [ord::get_db_block] findInst $name }
-}
-
-# MEMORIES BY ROLE
-# The reorder buffer memories are the two-port ones read on fclk; the other two-port
-# ones are the pending-line tables, banks 0 to 3 in name order.
-set tables {}
-set reorder {}
-set waiters {}
+# MEMORIES BY NAME
+# Every memory is found by its instance name, since a derivative may use one macro for
+# all ten of them.
+set ::memories {}
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeregfile_128x64 {
-      if {[clock_port [$inst findITerm rclk]] eq "fclk"} {
-        lappend reorder $inst
-      } else {
-        lappend tables $inst
-      }
-    }
-    fakeram7_256x32 { lappend waiters $inst }
-  }
+  if {[[$inst getMaster] isBlock]} { dict set ::memories [string map {\\ {}} [$inst getName]] $inst }
 }
-set tables [by_name $tables]
-set reorder [by_name $reorder]
-set waiters [by_name $waiters]
-if {[llength $tables] != 4 || [llength $reorder] != 4 || [llength $waiters] != 2} {
-  utl::error FLW 710 "expected 4 tables, 4 reorder memories and 2 waiter memories, found [llength $tables], [llength $reorder] and [llength $waiters]"
+proc memory_named {name} {
+  if {![dict exists $::memories $name]} { utl::error FLW 710 "no memory $name" }
+  dict get $::memories $name
 }
+set tables [lmap bank {0 1 2 3} { memory_named "g_bank\[$bank\].u_bank_pipeline.u_table.u_macro" }]
+set reorder [lmap index {0 1 2 3} { memory_named "u_reorder_buffer.g_memory\[$index\].u_sram.u_macro" }]
+set waiters [lmap pair {0 1} { memory_named "g_pair\[$pair\].u_waiter_store.u_memory.u_macro" }]
+if {[dict size $::memories] != 10} { utl::error FLW 714 "expected 10 memories, found [dict size $::memories]" }
 
 # PLACES
 # Lower-left corners and orientations from the specification, section Floorplan, for
@@ -57,9 +41,14 @@ set places [list \
   [lindex $reorder 1] R0 54.0 10.0 \
   [lindex $reorder 3] R0 54.0 48.0]
 
+# The waiter memories' places are given for the single-port memory, 42.0 um tall, so
+# that a shorter two-port one keeps the same lower-left corner.
+set place_heights [dict create [lindex $waiters 0] 42.0 [lindex $waiters 1] 42.0]
+
 foreach {inst orient x y} $places {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  if {[dict exists $place_heights $inst]} { set height [dict get $place_heights $inst] }
   set x [expr {$core_x0 + ($x + $width / 2) * $scale - $width / 2}]
   set y [expr {$core_y0 + ($y + $height / 2) * $scale - $height / 2}]
   place_macro -macro_name [$inst getName] -orientation $orient -location [list $x $y]

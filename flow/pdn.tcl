@@ -104,7 +104,15 @@ utl::info FLW 740 "$links M3 links feed the rails under the pins of the south ed
 # MACRO GRID
 # An M8 strap lies over every M4 supply bar of a memory, with a single-cut stack from
 # the bar to it, because one stack per memory is far too resistive for its current.
-define_pdn_grid -name memories -macro -cells {fakeregfile_128x64 fakeram7_256x32} \
+# The grid names the masters of the memories that the design holds, which differ
+# between the grade and its derivative.
+set memory_masters {}
+foreach master {fakeregfile_128x64 fakeram7_256x32} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend memory_masters $master; break }
+  }
+}
+define_pdn_grid -name memories -macro -cells $memory_masters \
   -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid memories -layer M8 -width 0.096 -spacing 0.288 -pitch 0.768 -offset 0.0 -starts_with GROUND
 add_pdn_connect -grid memories -layers {M4 M8} -max_rows 1 -max_columns 1
