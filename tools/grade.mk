@@ -413,3 +413,26 @@ grade-memory-clocks-bad: grade-final
 	! grep -q "^PASS" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
 	grep "^FAIL" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
 	grep -q "^FAIL  g_bank.*off its intent of 8 ps" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
+
+# CONGESTION AT GLOBAL ROUTE
+# The router's demand over the L from its guides, with the overflow of its congestion report,
+# in a picture and in bands beside each waiter memory's and each table's pin edge. The picture
+# of the run named by CONGESTION_RUN is kept under runs/.
+CONGESTION_RUN ?=
+GRADE_CONGESTION_DIR := $(GRADE_DIR)/congestion
+
+.PHONY: grade-congestion-map
+
+grade-congestion-map: grade-grt
+	test -n "$(CONGESTION_RUN)"
+	mkdir -p $(GRADE_CONGESTION_DIR)
+	ODB=$(GRADE_RESULTS)/5_1_grt.odb DEF=$(GRADE_CONGESTION_DIR)/$(TOP).def $(LAYPNR) -exit -no_init tools/write_def.tcl \
+	  > $(GRADE_CONGESTION_DIR)/write_def.log 2>&1
+	ODB=$(GRADE_RESULTS)/5_1_grt.odb GUIDES=$(GRADE_CONGESTION_DIR)/route.guide $(LAYPNR) -exit -no_init tools/write_guides.tcl \
+	  > $(GRADE_CONGESTION_DIR)/write_guides.log 2>&1
+	python3 flow/congestion_map.py --def $(GRADE_CONGESTION_DIR)/$(TOP).def --guides $(GRADE_CONGESTION_DIR)/route.guide \
+	  --overflow $(GRADE_REPORTS)/congestion.rpt --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef \
+	  --title "$(GRADE) global route, run $(CONGESTION_RUN)" --output $(GRADE_CONGESTION_DIR)/congestion.png \
+	  > $(GRADE_CONGESTION_DIR)/pin_edges.tsv
+	column -t -s '	' $(GRADE_CONGESTION_DIR)/pin_edges.tsv
+	cp $(GRADE_CONGESTION_DIR)/congestion.png runs/congestion_$(CONGESTION_RUN).png

@@ -1,0 +1,2 @@
+read_db $::env(ODB)
+write_guides $::env(GUIDES)
