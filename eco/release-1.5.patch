@@ -31,7 +31,22 @@ diff -ruN a/rtl/chain_walker.sv b/rtl/chain_walker.sv
    output logic              rob_write_valid,
    output logic [9:0]        rob_write_pos,
    output logic              rob_write_esize,
-@@ -52,10 +55,15 @@
+@@ -24,10 +27,12 @@
+   // DECLARATIONS
+   logic             reset_active;
+ 
+-  // A line goes into whichever line register is free, and the register is freed when the element
+-  // of its chain's last waiter has been extracted.
++  // A line goes into whichever line register is free, and a register can take the next line in
++  // the cycle in which the element of its chain's last waiter is extracted.
+   logic [1:0][511:0] line;
+   logic [1:0]       line_busy;
++  logic [1:0]       line_done;          // last element extracted in this cycle
++  logic [1:0]       line_open;
+   logic [1:0]       line_clk;
+   logic             load_target;
+   logic [1:0]       line_load;
+@@ -52,10 +57,15 @@
    logic             walk_register;
    logic             direct_start;       // an idle walker reads the arriving head at once
    logic             walking;
@@ -47,7 +62,24 @@ diff -ruN a/rtl/chain_walker.sv b/rtl/chain_walker.sv
  
    logic             write_move;
    logic             data_accept;
-@@ -153,22 +161,42 @@
+@@ -72,8 +82,14 @@
+   assign unused_spare = walk_data[31:23];
+ 
+   // LOAD
+-  assign stage_free  = !(&line_busy);
+-  assign load_target = line_busy[0];
++  // The turn-around takes the extraction from the data stage's registered valid, last and register
++  // bits and the write register's handshake, never from the read data, so the hand-off to the
++  // return stage stays off the walk loop.
++  assign line_done[0] = data_move && data_last && !data_register;
++  assign line_done[1] = data_move && data_last && data_register;
++  assign line_open    = ~line_busy | line_done;
++  assign stage_free   = |line_open;
++  assign load_target  = !line_open[0];
+   assign line_load   = {stage_load && load_target, stage_load && !load_target};
+ 
+   for (genvar k = 0; k < 2; k++) begin : g_line
+@@ -153,22 +169,42 @@
  
    // STALL CHAIN
    assign write_move  = !rob_write_valid || rob_write_ready;
@@ -98,7 +130,7 @@ diff -ruN a/rtl/chain_walker.sv b/rtl/chain_walker.sv
    assign next_start    = chain_pending && (!walk_active || last_read);
  
    always_ff @(posedge clk) begin
-@@ -185,7 +213,7 @@
+@@ -185,7 +221,7 @@
      end else if (last_read) begin
        walk_active <= 1'b0;
        select_head <= 1'b0;
@@ -107,7 +139,7 @@ diff -ruN a/rtl/chain_walker.sv b/rtl/chain_walker.sv
        walk_active <= 1'b1;
        select_head <= 1'b0;
        remaining <= (direct_start ? arrive_count : remaining) - 9'd1;
-@@ -227,7 +255,7 @@
+@@ -227,7 +263,7 @@
        data_register <= 1'b0;
        data_last <= 1'b0;
      end else if (data_accept) begin
@@ -116,7 +148,17 @@ diff -ruN a/rtl/chain_walker.sv b/rtl/chain_walker.sv
        data_register <= read_register;
        data_last <= last_read;
      end
-@@ -266,7 +294,7 @@
+@@ -241,8 +277,7 @@
+       for (int k = 0; k < 2; k++) begin
+         if (line_load[k]) begin
+           line_busy[k] <= 1'b1;
+-        end else if ((data_move && data_last && data_register == 1'(k))
+-                  || (chain_arrive && arrive_empty && arrive_register == 1'(k))) begin
++        end else if (line_done[k] || (chain_arrive && arrive_empty && arrive_register == 1'(k))) begin
+           line_busy[k] <= 1'b0;
+         end
+       end
+@@ -266,7 +301,7 @@
        rob_write_data <= '0;
      end else begin
        if (write_move) begin
@@ -125,7 +167,7 @@ diff -ruN a/rtl/chain_walker.sv b/rtl/chain_walker.sv
        end
        if (data_move) begin
          rob_write_pos <= walk_data[21:12];
-@@ -277,9 +305,20 @@
+@@ -277,9 +312,20 @@
    end
  
    // ASSERTIONS
