@@ -109,6 +109,20 @@ build folder, not the testbench's random-data model, so this row must be run aga
 The half select copy loads its register in every cycle. It fails only where the data stage stalls
 long enough for the next address's half to differ, and no assertion catches it.
 
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutants on the same configuration (final patch, plain memory model): lines
+99.57% (1162 of 1167) and branches 99.24% (524 of 528), mutants 26 of 30 and 16 of 20 (bars 26 of
+30 and 14 of 20). Survivors 13, 15, 16, 30, 90, 91 and 98 are in logic that the patch does not touch.
+Survivor 106 is new logic: the row compare of ``walk_drop`` inverted, so that reads which met a write
+are kept and reads which did not are repeated. With the plain model a kept colliding read still
+returns the right half, and the extra repeats only cost rate (616 against 788 in the simulator's
+seed-1 workload), so every run passes. With the local random-data model the same change fails
+smoke, collide, missfull, window, returns, mreset, rreset and workload. The better test is therefore
+the random-data model in the derivative's bench, and the mutant stays a survivor wherever the bench
+runs with the plain model.
+
 What was not run
 ----------------
 
