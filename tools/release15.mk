@@ -1,6 +1,11 @@
 # RELEASE 1.5
 # The derivative gather_engine_8800_tp is eco/release-1.5.patch, applied to a copy of the
 # sources after release 1.4's. The part and the grade never read it.
+# Other includes may read this file too, and the makes that it starts name it again with -f,
+# since the Makefile may not include it. The guard reads it once.
+ifndef RELEASE15_READ
+RELEASE15_READ := 1
+
 RELEASE15         := release-1.5
 RELEASE15_DIR     := $(BUILD)/$(RELEASE15)
 RELEASE15_SRC     := $(RELEASE15_DIR)/src
@@ -8,9 +13,6 @@ RELEASE15_PATCHES := $(RELEASE14_PATCHES) eco/$(RELEASE15).patch
 RELEASE15_LIMITS  := signoff/$(TOP)_8800_tp.limits.toml
 
 .PHONY: release15-src release15-bench
-
-# Until the Makefile includes this file, it is given as a second -f, and so to the makes it starts.
-RELEASE15_MAKEFILE := $(if $(shell grep -s "^include tools/release15.mk" $(firstword $(MAKEFILE_LIST))),,-f tools/release15.mk)
 
 # SOURCES
 $(RELEASE15_DIR)/inputs.md5: always
@@ -57,7 +59,7 @@ release15-bench: $(RELEASE15_DIR)/design.json
 	                  + ['-I ' + folder for folder in design['bench']['inc']]))" \
 	  $(BENCH15_DIR)/design.json "$(BENCH15_MODEL)" $(BENCH15_CELLS) > $(BENCH15_DIR)/files.f
 	grep -qx "$(BENCH15_SRC)/rtl/waiter_store.sv" $(BENCH15_DIR)/files.f
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RELEASE15_MAKEFILE) \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/release15.mk \
 	  -j $(BENCH15_JOBS) $$(sed 's|.*|$(BENCH15_DIR)/&.result|' $(BENCH15_DIR)/runs.txt) BENCH15_DIR=$(BENCH15_DIR)
 	@echo "sources $(BENCH15_SRC), memory model $(BENCH15_MODEL), clock periods: $$(cat $(BENCH15_DIR)/periods.txt)"
 	@for run in $$(cat $(BENCH15_DIR)/runs.txt); do printf '%-12s %s\n' $$run "$$(cat $(BENCH15_DIR)/$$run.result)"; done \
@@ -80,3 +82,5 @@ $(BENCH15_DIR)/%.result:
 	  result="FAIL $$(grep -i -m 1 "^ERROR: .*assert" $$log | cut -c 1-160)"; \
 	else result="ERROR exit $$status: $$last"; fi; \
 	echo "$$result" > $@
+
+endif
