@@ -101,10 +101,12 @@ write_gate_without_bank_grant_1.5          all 12, on the write gate's assertion
 =========================================  ==========================================================
 
 The copy that keeps a colliding read and has no release assertion passes every run with the plain
-model, which returns the old row for a row read as it is written. With a model that returns random
-data for such a read it fails smoke, collide, missfull, window, returns, rreset and workload, and the
-unbroken copy passes all 12 (``eco/copies_random_1.5.txt``). That model was a local stand-in in the
-build folder, not the testbench's random-data model, so this row must be run again with that model.
+model, which returns the old row for a row read as it is written. With the colliding model
+(``eco/fakeregfile_128x64_collide.sv``, random data for a row read at the edge at which it is
+written) it fails smoke, collide, missfull, window, returns, rreset and workload, the row of
+``eco/copies_random_1.5.txt``, and the unbroken derivative passes all 12 runs with the same
+workload figures as with the plain model. ``make grade-copies`` takes the memory model from the
+sources, so that row was run with ``make release15-bench BENCH15_MODEL=...`` on the patched copy.
 
 The half select copy loads its register in every cycle. It fails only where the data stage stalls
 long enough for the next address's half to differ, and no assertion catches it.
@@ -118,8 +120,8 @@ Sign-off's coverage and mutants on the same configuration (final patch, plain me
 Survivor 106 is new logic: the row compare of ``walk_drop`` inverted, so that reads which met a write
 are kept and reads which did not are repeated. With the plain model a kept colliding read still
 returns the right half, and the extra repeats only cost rate (616 against 788 in the simulator's
-seed-1 workload), so every run passes. With the local random-data model the same change fails
-smoke, collide, missfull, window, returns, mreset, rreset and workload. The better test is therefore
+seed-1 workload), so every run passes. With the colliding model the same change fails smoke,
+collide, missfull, window, returns, mreset, rreset and workload. The better test is therefore
 the random-data model in the derivative's bench, and the mutant stays a survivor wherever the bench
 runs with the plain model.
 
@@ -129,4 +131,5 @@ What was not run
 * Synthesis, timing of the walk loop and of the new hand-off path into the return stage (rob write
   ready, data stage, line open, stage free, line gate enable), and equivalence.
 * The four-state check, depth runs, idle copies and fabric margin at the derivative's rate.
-* The bench with the testbench's random-data model.
+* Sign-off's bench, coverage and mutants with the colliding model. Our runs with it used the
+  simulator of the make targets.
