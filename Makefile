@@ -33,6 +33,7 @@ include tools/fabric.mk
 include tools/power14.mk
 include checks/grade_paths.mk
 include checks/power.mk
+include tools/trace.mk
 
 model:
 	$(MAKE) -C model all
