@@ -445,6 +445,56 @@ RTL was written. The plan's release 1.4 section carries the fixes.
      - Sign-off's equivalence of the final layout with the 1.4 RTL, the offset check, and the worst
        enable path of each group at placement against routed (make grade-memory-clocks).
 
+Release 1.5
+-----------
+
+A reading of the release 1.5 plan against the waiter store, chain walker and bank pipeline RTL, the
+two-port memory's wrapper and model, the register file's Liberty and LEF, the specification's
+sections on the waiter port, miss queue, return stage and throughput, and release 1.4's record found
+two serious faults before the derivative's RTL was written. The plan's release 1.5 section carries
+the fixes. Its recomputed budgets held: pin count, both loops, insertion and offsets, power and the
+static drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Banks 0 and 1 of a pair append to lines L and M in turn, and the lowest-first pre-selection
+       puts L's waiters in entries 0, 2, 4, 6 and M's in 1, 3, 5, 7. L returns and its walk frees
+       its entries, the refill pre-selects 0 and 2 again, and M's walk reads 7, 5, 3, 1 while a bank
+       appends into entry 2. Row 1 is then read (entry 3) and written through the mask (entry 2) at
+       one edge, and the walker takes its next pointer, offset and position from that read. The
+       register file's view does not define such a read, and the tables never use one. A memory
+       that returns unknown data there sends the walker down a wrong chain.
+     - Serious
+     - The walker registers the written row beside its read address and, when they matched, drops
+       that read (no element written, no entry released) and reads the same entry again in the next
+       cycle. The repeat cannot meet a write, since both halves of the row are then live.
+     - Assertions in the waiter store (no entry released by a read that met a write to its row, no
+       read of the entry being written, one write per pair and cycle). The repeated reads counted by
+       the throughput trace (run throughput-1.5). The derivative's bench with the register file
+       model that returns random data for such a read (make tp-collide-bench, and sign-off's bench,
+       coverage and mutants use that model), and the walker that keeps the colliding read without
+       its assertion failing seven runs with it (make tp-collide-bench-bad, runs/rtl-1.5.rst).
+   * - T2
+     - A list of 400 random indices in a large table puts one waiter on each of 400 lines. A
+       one-waiter line holds its walker's line register for five cycles, so two registers per walker
+       finish at most 0.8 such lines per cycle for both walkers, in the grade and the derivative
+       alike. Such lines carry about 43% of the workload's elements, so the second port alone leaves
+       them as they are, and the rest would have to rise by 38 to 52% for a sustained 850.
+     - Serious
+     - The walker loads a line register in the cycle in which the element of its last waiter is
+       extracted, taken from registered terms. A third line register per walker stays the fallback.
+     - Rates by list kind, walker duties and return register waits on the grade, with the second
+       port alone and with the turn-around (make throughput-trace-levels, run throughput-1.5), and
+       sign-off's sustained figure at each step (runs/rtl-1.5.rst).
+
 Cases from the protocol models
 ------------------------------
 
