@@ -74,6 +74,19 @@ offsets are in Measured clock offsets of the DDR5-8800 grade. In run signoff-7 i
 models are within 1.0 ps of the timing session of the routed layout on every arc (largest gap 0.59
 ps), and the 2.5 ps of release 1.2 at ``mem_req_valid`` and ``mem_rsp_ready`` is gone.
 
+The derivative with two-port waiter memories, ``gather_engine_8800_tp``, has release 1.3's function
+and the grade's ports, pins, pin order and outline in a layout of its own, built by ``make
+tp-views`` to ``build/gather_engine_8800_tp/final/`` with the same file names as the grade's. It has
+ten two-port 128x64 register files and 20 gated memory clock pins, each waiter memory's read and
+write clock on a gate of its own. Of the register file it assumes, as the tables do:
+
+* no read of a row that is written at the same edge is used, in either half. The walker drops such
+  a read and reads the entry again in the next cycle, so a compiled memory may return any data for
+  it;
+* the read data holds on the outputs across cycles without a read, with the read clock stopped;
+* the read and write clocks of each waiter memory arrive within 10 ps of each other, because the
+  walker's drop compares the written row with the row read at the same edge.
+
 The platform has one set of extraction rules, so both SPEF files hold the same parasitics. Each timing
 model is written in a session that loads its corner alone, from the functional constraints without
 driving cells.

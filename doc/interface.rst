@@ -617,6 +617,12 @@ testbench (``test=workload``) prints the figures ``peak_indices_per_kcycle``,
 ``peak_elements_per_kcycle`` and ``sustained_elements_per_kcycle``. The measured values are given in
 the specification, section Throughput.
 
+The derivative with two-port waiter memories (``gather_engine_8800_tp``) has the same ports and
+peaks. Its walks read on a port of their own and a line register is freed in the cycle of its last
+extraction, so it sustains about 0.95 elements per mclk cycle on the workload's lists (the
+specification, section Throughput of the derivative). Lists whose lines mostly carry one index each,
+such as random indices into a large table, stay near 0.55 to 0.65.
+
 At most 512 elements wait for their lines at once, 256 in each waiter pair, and a bank holds its
 probes while its pair has no free waiter entry. The reorder window holds 256 output beats, and
 dispatch holds the index stream once 255 of them are in use, because one index beat can reach into

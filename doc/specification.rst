@@ -1505,3 +1505,128 @@ and in one read, and in nothing that a port sees:
 Assertions beside each gate hold the memory's enables inside its gate's, and each register gate open
 whenever its registers load or clear. Each table's read and write clocks are balanced to within
 10 ps, since the same-edge bypass relies on them arriving together.
+
+Derivative with two-port waiter memories
+----------------------------------------
+
+The derivative ``gather_engine_8800_tp`` is the DDR5-8800 grade with each pair's waiter memory
+replaced by the two-port 128x64 register file of the tables and the reorder buffer, so that walks
+read on a port of their own. Its RTL is release 1.4's with ``eco/release-1.5.patch`` applied after
+it. Function, registers, ports, pins and outline are the grade's, and the testbench runs unchanged.
+All ten memories are two-port, each stated at 2.75 mW for the static drop, and the derivative must
+sustain 850 elements per 1,000 mclk cycles at the workload within the grade's 80 mW.
+
+Waiter store
+~~~~~~~~~~~~
+
+The walker alone uses the read port, for its walk and for the direct-start read of an arriving
+chain. The two banks of the pair share the write port, which the walker's claim no longer closes.
+One bank is granted per cycle, with the priority passing to the other bank after each grant, and only
+while a free entry is pre-selected. At most one allocation per pair therefore reaches the miss queue
+in a cycle, and its push lanes are those of the grade.
+
+.. list-table:: Waiter entries in the register file
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - waiter k
+     - row k[7:1]
+   * - even k
+     - bits 31:0, written through the mask of bits 31:0
+   * - odd k
+     - bits 63:32, written through the mask of bits 63:32
+   * - write data
+     - the 32-bit waiter in both halves
+
+The walker sees the half of the read data that bit 0 of the read's own address selects, from a
+register that loads with the read. Read data held across a stalled cycle keeps its half. The select
+takes the place of the grade's mux between the walk and bank addresses, so the walk loop (read data,
+half select, next pointer, address mux, read address) is no deeper than the grade's.
+
+A walk read can meet a write to the other half of its row at the same edge. The free bitmap
+pre-selects the lowest free entries, so the chains of the two banks interleave in the even and odd
+entries of the same rows. The register file does not define such a read, and the design never uses
+one. The walker registers the written row and the write enable beside its read address. When they
+matched, the next cycle drops that read: no element goes to the reorder write register, no entry is
+released, the walk and the data stage hold, and the same entry is read again through one more input
+of the address mux. The repeat cannot meet a write, because both entries of its row are then live,
+and a walk never reads the entry being written, since a written entry was free and a walked one is
+live. In the simulator's seed-1 workload 71 of about 11,700 walk reads were repeated (run
+throughput-1.5).
+
+Each waiter memory has a clock gate on its read clock and one on its write clock, 20 memory clock
+gates in all. The read gate opens on the walker's claim (a walk, a chain due from the banks, or a
+repeated read), and the write gate on either bank's grant. The grade's claim also held the port for
+read data stalled behind a full reorder write register, because a bank write would have changed it.
+With a port of its own the read data holds while the read clock is stopped, so that term is gone.
+
+Assertions in the RTL hold these rules in every testbench run:
+
+* each memory enable at an edge implies that its clock's gate is open;
+* at most one grant and one write per pair and cycle;
+* no entry is released by a read that met a write to its row;
+* no walk reads the entry written at the same edge;
+* a repeated read is never dropped;
+* the miss queue's push assertions of the grade are unchanged.
+
+Walker line registers
+~~~~~~~~~~~~~~~~~~~~~
+
+A line register of the derivative takes the next line in the cycle in which the element of its
+chain's last waiter moves from the data stage to the reorder write register. The register is loaded
+at the end of that cycle, after the element has left it. The hand-off to the return stage and the
+ready flop's next value take the release from the data stage's registered valid, last and register
+bits and the write register's handshake, never from the read data. A one-waiter line then holds its
+register for four cycles instead of five, and two registers per walker can finish up to one line per
+cycle for both walkers, the return bus's own rate.
+
+Throughput of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Workload figures at the grade's periods, per 1,000 mclk cycles (sign-off's bench,
+   run rtl-1.5)
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - figure
+     - grade, release 1.4
+     - second port alone
+     - with the repeated read
+     - with the turn-around
+   * - ``peak_indices_per_kcycle``
+     - 2,000
+     - 2,000
+     - 2,000
+     - 2,000
+   * - ``peak_elements_per_kcycle``
+     - 2,000
+     - 2,000
+     - 2,000
+     - 2,000
+   * - ``sustained_elements_per_kcycle``
+     - 706
+     - 862
+     - 853
+     - 945
+   * - cycles of the sustained phase
+     - 14,640
+     - 11,989
+     - 12,107
+     - 10,938
+
+Every column runs the same 41 lists (10,811 elements). The second port takes the walker's claim out
+of the banks' way: probes held for the port fall from 32 to 34% of cycles to 12 to 13%, and dense
+and small-table lists gain about 40%. Lists of one-waiter lines (every large-table list and most
+strides) hardly move until the turn-around frees a line register in the cycle of its last
+extraction (run throughput-1.5). With the turn-around each walker reads in about 40% of cycles, and
+the return path limits the rate: the controller's beat is refused in 45% of cycles, and the
+one-entry return register waits for a full walker in 22%. A third line register per walker was
+not added, because the limit is met on sign-off's workload and the trace shows that it would take
+away only part of those waits.
+
+The simulator of the make targets draws other lists from the same seed, with 54% of the elements on
+one-waiter lines against about 43% in sign-off's draw. On its draws the derivative sustains 788,
+761 and 754 at seeds 1 to 3 (grade 622, 620 and 607), so lists with more one-waiter lines stay
+below 850.
