@@ -10,9 +10,9 @@ RELEASE_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_ARGS ?= -j 4
 
 .PHONY: all model bench signoff signoff-1.0 signoff-1.1 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-release11 ci-grade \
-        ci-grade-place ci-grade-early ci-grade-floorplan clean
+        ci-grade-place ci-grade-early ci-grade-floorplan ci-tp ci-tp-place ci-tp-early ci-tp-floorplan clean
 
-all: views release-views release13-synth metal13-views grade-views
+all: views release-views release13-synth metal13-views grade-views tp-views
 
 include tools/tools.mk
 include checks/checks.mk
@@ -43,18 +43,47 @@ bench: release13-src
 	signoff run $(RELEASE13_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# The part is release 1.3, its metal-only change of release 1.1's routed database: the DEFs
-# of releases 1.0, 1.1 and 1.3 must keep their digests. The DDR5-8800 grade is release 1.4,
-# its own layout of the 1.4 RTL. Every step runs, and the target fails at the end if any of
-# them failed.
+# The part is release 1.3, its metal-only change of release 1.1's routed database. The
+# DDR5-8800 grade is release 1.4, its own layout of the 1.4 RTL, and the derivative with
+# two-port waiter memories is release 1.5, its own layout of the 1.5 RTL. The DEFs of
+# releases 1.0, 1.1, 1.3 and 1.4 must keep their digests. Once every level is built, the
+# three levels are signed off side by side, each sign-off run followed by that level's own
+# checks, in a log of its own that is printed when all have ended. Every step runs, and the
+# target fails at the end if any of them failed.
 GRADE_CONFIG     := signoff/$(TOP)_8800.toml
 RELEASE13_CONFIG := signoff/$(TOP)_13.toml
+SIGNOFF_LOGS     := $(BUILD)/signoff/logs
 
-signoff: views release-views release13-synth metal13-views grade-views
+.PHONY: signoff-1.4 signoff-part signoff-grade signoff-tp
+
+signoff: views release-views release13-synth metal13-views grade-views tp-views
 	status=0; \
 	$(MAKE) base-check || status=1; \
 	$(MAKE) release11-check || status=1; \
 	$(MAKE) release13-check || status=1; \
+	$(MAKE) release14-check || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory signoff-part > $(SIGNOFF_LOGS)/part.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory signoff-grade > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-tp > $(SIGNOFF_LOGS)/tp.log 2>&1 & tp=$$!; \
+	wait $$part || status=1; \
+	wait $$grade || status=1; \
+	wait $$tp || status=1; \
+	for level in part grade tp; do echo "=== $$level"; cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	exit $$status
+
+# Releases 1.3 and 1.4 alone, one after the other.
+signoff-1.4: views release-views release13-synth metal13-views grade-views
+	status=0; \
+	$(MAKE) base-check || status=1; \
+	$(MAKE) release11-check || status=1; \
+	$(MAKE) release13-check || status=1; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-grade || status=1; \
+	exit $$status
+
+signoff-part:
+	status=0; \
 	signoff run $(RELEASE13_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) metal13-checks || status=1; \
 	$(MAKE) release13-xcheck || status=1; \
@@ -62,8 +91,18 @@ signoff: views release-views release13-synth metal13-views grade-views
 	$(MAKE) miss-held-copies || status=1; \
 	$(MAKE) metal13-paths || status=1; \
 	$(MAKE) metal13-masks || status=1; \
+	exit $$status
+
+signoff-grade:
+	status=0; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_8800 || status=1; \
 	$(MAKE) grade-signoff-checks || status=1; \
+	exit $$status
+
+signoff-tp:
+	status=0; \
+	$(MAKE) tp-signoff || status=1; \
+	$(MAKE) tp-signoff-checks || status=1; \
 	exit $$status
 
 # Release 1.1 as it was signed off, on its ECO layout.
@@ -91,11 +130,14 @@ signoff-1.0: views
 # gets a fixed count. .ci/run gives the RTL step its share beside the flow steps.
 CI_RTL_CORES ?= 12
 
-ci-rtl: release13-src release14-src $(GRADE_DIR)/design.json
+ci-rtl: release13-src release14-src release15-src $(GRADE_DIR)/design.json
+	$(TP_MAKE) $(TP_DIR)/design.json
 	status=0; \
 	signoff run $(RELEASE13_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/part \
 	  || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/grade \
+	  || status=1; \
+	signoff run $(TP_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/tp \
 	  || status=1; \
 	exit $$status
 
@@ -120,6 +162,15 @@ ci-grade-place: grade-place
 ci-grade-early: grade-early
 
 ci-grade-floorplan: grade-floorplan-checks
+
+ci-tp: tp-synth
+
+ci-tp-place: tp-place
+	$(MAKE) --no-print-directory tp-place-checks
+
+ci-tp-early: tp-early
+
+ci-tp-floorplan: tp-floorplan-checks
 
 # SPARE GROUPS
 # A picture of release 1.1's spare groups over the L, written beside its spare list.
