@@ -17,10 +17,11 @@ GATES = {
     "u_table_read_gate.u_icg": (r"g_bank\[(\d+)\]\.u_bank_pipeline\.", "rclk", "T{}r"),
     "u_table_write_gate.u_icg": (r"g_bank\[(\d+)\]\.u_bank_pipeline\.", "wclk", "T{}w"),
     "u_memory_gate.u_icg": (r"g_pair\[(\d+)\]\.u_waiter_store\.", "clk", "W{}"),
+    "u_memory_read_gate.u_icg": (r"g_pair\[(\d+)\]\.u_waiter_store\.", "rclk", "W{}r"),
+    "u_memory_write_gate.u_icg": (r"g_pair\[(\d+)\]\.u_waiter_store\.", "wclk", "W{}w"),
     "u_write_gate.u_icg": (r"u_reorder_buffer\.g_memory\[(\d+)\]\.", "wclk", "R{}w"),
     "u_read_gate.u_icg": (r"u_reorder_buffer\.g_memory\[(\d+)\]\.", "rclk", "R{}r"),
 }
-GATE_COUNT = 18
 MEMORIES = [
     (re.compile(r"^(g_bank\[(\d+)\]\.u_bank_pipeline\.u_table)\."), "T{}"),
     (re.compile(r"^(g_pair\[(\d+)\]\.u_waiter_store\.u_memory)\."), "W{}"),
@@ -130,6 +131,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--title", default="final layout")
+    parser.add_argument("--gates", type=int, default=18, help="memory clock gates expected, one per memory clock pin")
     parser.add_argument("--pixels-per-um", type=float, default=4.6)
     options = parser.parse_args()
 
@@ -171,8 +173,8 @@ def main():
             fail(f"gate {name} is a {cell}, not a {GATE_CELL}")
         gates[label.format(match.group(1))] = {"name": name, "box": box, "pin": pin,
                                                "prefix": name[:len(name) - len(suffix)]}
-    if len(gates) != GATE_COUNT:
-        fail(f"found {len(gates)} memory clock gates, not {GATE_COUNT}: {' '.join(sorted(gates))}")
+    if len(gates) != options.gates:
+        fail(f"found {len(gates)} memory clock gates, not {options.gates}: {' '.join(sorted(gates))}")
 
     # GATE TO MEMORY CLOCK PIN
     driven = {}
@@ -248,7 +250,7 @@ def main():
         y -= round(1.9 * KEY_UM * units)
     y -= round(1.5 * units)
     side = round(MARKER_UM * units)
-    for kind in CLOCK_PINS:
+    for kind in (kind for kind in CLOCK_PINS if any(gate["pin"] == kind for gate in gates.values())):
         swatch = db.Box(x, y, x + side, y + side)
         top.shapes(layer(20 + CLOCK_PINS.index(kind))).insert(swatch)
         line = write(6, f"gate and its wire to the memory's {kind} pin", KEY_UM, x + round(6 * units), y)
