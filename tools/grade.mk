@@ -310,12 +310,13 @@ grade-spare-picture: grade-final
 	cp $(GRADE_SPARE_PICTURE) runs/spare_groups_$(GRADE_NAME).png
 
 # MEMORY CLOCK GATES
-# The 18 memory clock gates over the final grade's L, each joined to its memory's clock pin,
-# with the gate list beside the picture. The picture reads the final DEF as it stands and
-# never builds the grade, and GATE_PICTURE_DEF can name a final DEF built elsewhere.
+# The memory clock gates over the final grade's L, one for each of the GRADE_MEMORY_PINS memory
+# clock pins, each joined to its memory's clock pin, with the gate list beside the picture. The
+# picture reads the final DEF as it stands and never builds the grade, and GATE_PICTURE_DEF can
+# name a final DEF built elsewhere.
 GATE_PICTURE_DEF ?= $(GRADE_FINAL)/$(TOP).def
 GATE_PICTURE     := $(GRADE_FINAL)/gates.png
-GATE_PICTURE_RUN  = $(KLAYOUT_PYTHON) eco/gate_picture.py --lef $(KIT_LEFS) --title "$(GRADE) final layout"
+GATE_PICTURE_RUN  = $(KLAYOUT_PYTHON) eco/gate_picture.py --lef $(KIT_LEFS) --title "$(GRADE) final layout" --gates $(GRADE_MEMORY_PINS)
 GATE_BAD_DIR     := $(GRADE_DIR)/bad/gates
 
 .PHONY: grade-gate-picture grade-gate-picture-bad
@@ -334,7 +335,7 @@ grade-gate-picture-bad: $(GATE_PICTURE_DEF)
 	rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)
 	sed '/g_bank\\\[2\\\]/s/u_table_write_gate\.u_icg/u_table_write_stage.u_icg/' $(GATE_PICTURE_DEF) > $(GATE_BAD_DIR)/renamed.def
 	! $(GATE_PICTURE_RUN) --def $(GATE_BAD_DIR)/renamed.def --output $(GATE_BAD_DIR)/renamed.png > $(GATE_BAD_DIR)/renamed.log 2>&1
-	grep -x "gate_picture: found 17 memory clock gates, not 18: .*" $(GATE_BAD_DIR)/renamed.log
+	grep -x "gate_picture: found $$(( $(GRADE_MEMORY_PINS) - 1 )) memory clock gates, not $(GRADE_MEMORY_PINS): .*" $(GATE_BAD_DIR)/renamed.log
 	sed 's/ ( g_bank\\\[2\\\]\.u_bank_pipeline\.u_table\.u_macro rclk )//' $(GATE_PICTURE_DEF) > $(GATE_BAD_DIR)/cut.def
 	! $(GATE_PICTURE_RUN) --def $(GATE_BAD_DIR)/cut.def --output $(GATE_BAD_DIR)/cut.png > $(GATE_BAD_DIR)/cut.log 2>&1
 	grep -x "gate_picture: gate g_bank\[2\]\.u_bank_pipeline\.u_table_read_gate\.u_icg reaches 0 memory clock pins, not 1: \[\]" \

@@ -35,12 +35,14 @@ miss-held-points:
 	exit $$status
 
 # Expected to fail: the depth 16 log of the last depth runs with miss_held set one line early.
+HELD_POINTS_BAD ?= $(RELEASE13_BENCH)/points-bad
+
 miss-held-points-bad:
-	rm -rf $(RELEASE13_BENCH)/points-bad && mkdir -p $(RELEASE13_BENCH)/points-bad/16
+	rm -rf $(HELD_POINTS_BAD) && mkdir -p $(HELD_POINTS_BAD)/16
 	sed 's/missfull miss_held: set by line 15,/missfull miss_held: set by line 14,/' $(HELD_POINTS_DIR)/16/$(HELD_RUN).log \
-	  > $(RELEASE13_BENCH)/points-bad/16/$(HELD_RUN).log
-	! cmp -s $(HELD_POINTS_DIR)/16/$(HELD_RUN).log $(RELEASE13_BENCH)/points-bad/16/$(HELD_RUN).log
-	! $(MAKE) --no-print-directory miss-held-points HELD_DEPTHS=16 HELD_POINTS_DIR=$(RELEASE13_BENCH)/points-bad
+	  > $(HELD_POINTS_BAD)/16/$(HELD_RUN).log
+	! cmp -s $(HELD_POINTS_DIR)/16/$(HELD_RUN).log $(HELD_POINTS_BAD)/16/$(HELD_RUN).log
+	! $(MAKE) --no-print-directory miss-held-points HELD_DEPTHS=16 HELD_POINTS_DIR=$(HELD_POINTS_BAD)
 
 # BROKEN MISS_HELD COPIES
 # Each copy in HELD_LIST is the 1.3 RTL with its patch from tests/cases applied. Every testbench run
