@@ -245,8 +245,26 @@ GRADE_RUNS_DIR = $(abspath $(GRADE_DIR))/bench
 grade-layout-checks: grade-views
 	$(GRADE_MAKE) checks
 
+# A derivative whose memories differ from release 1.0's in master names their LEFs in
+# GRADE_FLOORPLAN_LEFS, so that each is held to its place and the rows where the two outlines
+# differ are left out.
+GRADE_FLOORPLAN_LEFS ?=
+GRADE_FLOORPLAN_CHECK = python3 checks/same_floorplan.py $(BASE_DEF) $(1) $(if $(GRADE_FLOORPLAN_LEFS),--lef $(GRADE_FLOORPLAN_LEFS))
+
 grade-final-floorplan: grade-final
-	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_FINAL)/$(TOP).def
+	$(call GRADE_FLOORPLAN_CHECK,$(GRADE_FINAL)/$(TOP).def)
+
+# Expected to fail: the final DEF with a memory turned, a pin moved and its first row taken out.
+grade-final-floorplan-bad: grade-final
+	mkdir -p $(GRADE_DIR)/bad
+	python3 checks/break_floorplan.py $(GRADE_FINAL)/$(TOP).def $(GRADE_DIR)/bad/final_floorplan.def
+	sed -i '0,/^ROW /{/^ROW /d}' $(GRADE_DIR)/bad/final_floorplan.def
+	! $(call GRADE_FLOORPLAN_CHECK,$(GRADE_DIR)/bad/final_floorplan.def) > $(GRADE_DIR)/bad/final_floorplan.log
+	cat $(GRADE_DIR)/bad/final_floorplan.log
+	grep -q "^FAIL  pin mem_req_valid is not as in the reference" $(GRADE_DIR)/bad/final_floorplan.log
+	grep -q "^FAIL  memory .* is not as in the reference" $(GRADE_DIR)/bad/final_floorplan.log
+	grep -q "^FAIL  [0-9]* rows differ from the reference's" $(GRADE_DIR)/bad/final_floorplan.log
+	rm $(GRADE_DIR)/bad/final_floorplan.def
 
 grade-xcheck: $(GRADE_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(GRADE_SOURCES_SRC) xcheck BUILD=$(GRADE_RUNS_DIR) \
@@ -413,7 +431,8 @@ grade-memory-clocks-bad: grade-final
 	  || { tail -20 $(GRADE_CLOCKS_DIR)/bad/run.log; exit 1; }
 	! grep -q "^PASS" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
 	grep "^FAIL" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
-	grep -q "^FAIL  g_bank.*off its intent of 8 ps" $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
+	grep -q "^FAIL  g_bank.*off its intent of $$(awk -F, '$$1 == "west_arm" { print $$4 + 40; exit }' $(GRADE_OFFSETS)) ps" \
+	  $(GRADE_CLOCKS_DIR)/bad/memory_clocks.txt
 
 # CONGESTION AT GLOBAL ROUTE
 # The router's demand over the L from its guides, with the overflow of its congestion report,

@@ -33,7 +33,8 @@ TP_VARS += COPIES_SRC=$(RELEASE15_SRC) COPIES_SOURCES=$(RELEASE15_DIR)/design.js
   DUTY14_SRC=$(RELEASE15_SRC) DUTY14_SOURCES=$(RELEASE15_DIR)/design.json DUTY14_DIR=$(TP_DIR)/duty/release-1.5 \
   DUTY_MODULE=eco/duty_monitor_1.5.sv DUTY_SIGNALS=44 DUTY_GATE_COUNT=20 DUTY_TABLE=eco/duty_1.5.txt \
   DUTY_TABLE_TARGET=tp-duty-table DUTY_BOUND_TARGET=tp-duty-14 DUTY14_BAD_PATCH=eco/waiter_write_gate_open_1.5.patch \
-  DUTY14_BAD_GATE='pair[01]\.memory_write_gate' DUTY14_BAD_FAILS=2
+  DUTY14_BAD_GATE='pair[01]\.memory_write_gate' DUTY14_BAD_FAILS=2 \
+  GRADE_FLOORPLAN_LEFS="$(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef"
 
 TP_RANDOM_MODEL ?= eco/fakeregfile_128x64_collide.sv
 TP_COPIES_RANDOM = grade-copies COPIES_LIST=eco/copies_random_1.5.txt COPIES_DIR=$(TP_DIR)/copies-random
