@@ -21,6 +21,11 @@ GRADE_NAME        ?= 8800
 GRADE_TITLE       ?= the DDR5-8800 grade
 GRADE_MEMORY_PINS ?= 18
 
+# A derivative whose memories differ from release 1.0's in master names their LEFs, so that the
+# floorplan checks hold each to its place and leave out the rows where the outlines differ.
+GRADE_FLOORPLAN_LEFS    ?=
+GRADE_FLOORPLAN_OPTIONS  = $(if $(GRADE_FLOORPLAN_LEFS),--lef $(GRADE_FLOORPLAN_LEFS))
+
 .PHONY: grade-synth grade-floorplan grade-place grade-timing grade-repair grade-picture grade-final-picture grade-early \
         grade-checks grade-checks-bad
 
@@ -163,9 +168,9 @@ grade-final-picture: grade-final
 # west of it, so the centre of its registers lies about 25 um from the table's corner.
 BANK_DISTANCE_UM ?= 35
 grade-checks: grade-timing
-	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/floorplan/$(TOP).def
+	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/floorplan/$(TOP).def $(GRADE_FLOORPLAN_OPTIONS)
 	python3 checks/unit_places.py $(GRADE_DIR)/placed/$(TOP).def --limit $(BANK_DISTANCE_UM)
-	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/global_route/$(TOP).def
+	python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/global_route/$(TOP).def $(GRADE_FLOORPLAN_OPTIONS)
 	for stage in placed global_route; do \
 	  python3 checks/setup_classes.py $(GRADE_TIMING_DIR)/$$stage/setup_paths.tsv --below 60 --offsets $(GRADE_OFFSETS) \
 	    --hold $(GRADE_TIMING_DIR)/$$stage/hold_paths.tsv --list $(GRADE_TIMING_DIR)/$$stage/classes.tsv \
@@ -182,7 +187,7 @@ grade-checks-bad: grade-timing
 	! python3 checks/unit_places.py $(GRADE_DIR)/bad/bank_away.def --limit $(BANK_DISTANCE_UM) > $(GRADE_DIR)/bad/bank_away.log
 	grep -q "^bank 2 .*FAIL" $(GRADE_DIR)/bad/bank_away.log
 	python3 checks/break_floorplan.py $(GRADE_DIR)/floorplan/$(TOP).def $(GRADE_DIR)/bad/floorplan.def
-	! python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/bad/floorplan.def > $(GRADE_DIR)/bad/floorplan.log
+	! python3 checks/same_floorplan.py $(BASE_DEF) $(GRADE_DIR)/bad/floorplan.def $(GRADE_FLOORPLAN_OPTIONS) > $(GRADE_DIR)/bad/floorplan.log
 	grep "^FAIL" $(GRADE_DIR)/bad/floorplan.log
 	grep -q "^FAIL  pin mem_req_valid is not as in the reference" $(GRADE_DIR)/bad/floorplan.log
 	grep -q "^FAIL  memory .* is not as in the reference" $(GRADE_DIR)/bad/floorplan.log
@@ -228,7 +233,7 @@ FLOORPLAN_REFERENCE ?= $(BASE_DEF)
 
 grade-floorplan-checks: grade-floorplan grade-place
 	$(GRADE_MAKE) check-floorplan
-	python3 checks/same_floorplan.py $(FLOORPLAN_REFERENCE) $(GRADE_DIR)/floorplan/$(TOP).def
+	python3 checks/same_floorplan.py $(FLOORPLAN_REFERENCE) $(GRADE_DIR)/floorplan/$(TOP).def $(GRADE_FLOORPLAN_OPTIONS)
 	python3 checks/unit_places.py $(GRADE_DIR)/placed/$(TOP).def --limit $(BANK_DISTANCE_UM)
 
 # OWN CHECKS OF THE GRADE
@@ -245,11 +250,7 @@ GRADE_RUNS_DIR = $(abspath $(GRADE_DIR))/bench
 grade-layout-checks: grade-views
 	$(GRADE_MAKE) checks
 
-# A derivative whose memories differ from release 1.0's in master names their LEFs in
-# GRADE_FLOORPLAN_LEFS, so that each is held to its place and the rows where the two outlines
-# differ are left out.
-GRADE_FLOORPLAN_LEFS ?=
-GRADE_FLOORPLAN_CHECK = python3 checks/same_floorplan.py $(BASE_DEF) $(1) $(if $(GRADE_FLOORPLAN_LEFS),--lef $(GRADE_FLOORPLAN_LEFS))
+GRADE_FLOORPLAN_CHECK = python3 checks/same_floorplan.py $(BASE_DEF) $(1) $(GRADE_FLOORPLAN_OPTIONS)
 
 grade-final-floorplan: grade-final
 	$(call GRADE_FLOORPLAN_CHECK,$(GRADE_FINAL)/$(TOP).def)
