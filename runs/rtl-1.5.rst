@@ -101,35 +101,177 @@ write_gate_without_bank_grant_1.5          all 12, on the write gate's assertion
 =========================================  ==========================================================
 
 The copy that keeps a colliding read and has no release assertion passes every run with the plain
-model, which returns the old row for a row read as it is written. With the colliding model
-(``eco/fakeregfile_128x64_collide.sv``, random data for a row read at the edge at which it is
-written) it fails smoke, collide, missfull, window, returns, rreset and workload, the row of
-``eco/copies_random_1.5.txt``, and the unbroken derivative passes all 12 runs with the same
-workload figures as with the plain model. ``make grade-copies`` takes the memory model from the
-sources, so that row was run with ``make release15-bench BENCH15_MODEL=...`` on the patched copy.
+model, which returns the old row for a row read as it is written. With a model that returns random
+data for such a read it fails smoke, collide, missfull, window, returns, rreset and workload, and the
+unbroken copy passes all 12 (``eco/copies_random_1.5.txt``). That model was a local stand-in in the
+build folder. The same list with the testbench's random-data model is in the own checks below.
 
 The half select copy loads its register in every cycle. It fails only where the data stage stalls
 long enough for the next address's half to differ, and no assertion catches it.
 
+Own checks on the derivative
+----------------------------
+
+``make tp-signoff-checks`` runs the grade's own checks on the derivative (``TP_OWN_CHECKS``), each
+on the release 1.5 source copy at the derivative's periods (mclk 0.909, fclk 0.8333, rclk 10.0 ns).
+The checks that read release 1.4's sources or counted 18 gates now take their sources, monitor,
+table, gate count and bad input as variables, with the grade's as defaults. In our build
+``make grade-copies``, ``grade-duty-14`` and ``grade-duty-14-bad`` gave the same summaries, file
+lists, duty counts and bound table as the grade's build, so the grade's checks are unchanged.
+
+The RTL-level checks were run one after another at 2a8bd3a and d5ec39d (same source copy), each
+with its bad input:
+
+=========================  ===========================================  =======================================
+check                      result                                       bad input, seen failing
+=========================  ===========================================  =======================================
+tp-xcheck                  4 seeds XCHECK PASS, at the derivative's     tp-xcheck-bad: a reset taken out of
+                           periods                                      register_port and reorder_buffer
+tp-depths                  36 of 36 runs pass at depths 16, 32, 40      tp-depths-bad: a run the testbench
+                                                                        does not have
+miss-held-points           set by lines 15, 31 and 39, allocation of    tp-miss-held-points-bad: depth 16 log
+                           lines 16, 32 and 40 held                     edited to line 14
+tp-idle                    unbroken passes 12; 10 copies fail as        tp-idle-bad: the three left-out copies
+                           listed; idle_without_fifo_empty a known      do not apply, a left-out copy that is
+                           miss, as in the grade                        in no list
+tp-fabric-margin           control and 4 rate seeds PASS, peaks 2000    tp-fabric-margin-bad: 50% fabric and a
+                           to 2125                                      cut FIGURE line
+tp-copies                  unbroken 12/12; all four copies fail the     every copy is a bad input
+                           runs of their rows
+tp-copies-random           unbroken passes 7; the copy without the      tp-copies-random-bad: the same list
+                           release assertion fails 7 of 7               with the plain model fails (0/7)
+tp-duty-14                 20 gates within 0.00 points of               tp-duty-14-bad: both waiter write gates
+                           ``eco/duty_1.5.txt``                         open, 100.00%, the only two FAIL rows
+tp-reorder-wrap            3 seeds PASS, 800 beats each                 tp-reorder-wrap-bad: every seed fails
+                                                                        at beat 272 (ring beat 16)
+tp-bank-keep               8 seeds PASS, 0 differences, 807,886 held    tp-bank-keep-bad: both broken copies,
+                           cycles, 650,200 kept                         unknown bits, always granted
+tp-walk-drop               12 runs PASS, every dropped read met a       tp-walk-drop-bad: the inverted row
+                           write and every read that met one dropped    compare (sign-off's mutant 106)
+=========================  ===========================================  =======================================
+
+The random-data copies ran with the testbench engineer's model ``eco/fakeregfile_128x64_collide.sv``
+from a copy in the build folder (``make tp-copies-random TP_RANDOM_MODEL=...``), since that model is
+not yet on this branch. The unbroken copy passed smoke, collide, missfull, window, returns, rreset
+and workload with it, and the copy failed each, five by stalls and two by wrong data (``fab_out:
+list 0 beat 109 of 125``). ``TP_RANDOM_MODEL`` names the model at its path in eco/, so the target
+fails until it lands.
+
+The duty table (``eco/duty_1.5.txt``, ``make tp-duty-table`` at 2a8bd3a) is taken from the seed-1
+workload, whose sustained rate in the simulator is 788. Against the grade's table the table gates
+run 6 to 16 points higher and the reorder gates 3 to 4 points higher, because the same work takes
+14,192 cycles instead of 17,977. The waiter memory's read gate opens in 39.9% and 39.5% of cycles,
+within 0.1 point of its reads. The write gate opens in 69.5% and 72.8%, where the memory writes in
+39.6% and 39.2%, because its enable is either bank's grant and a granted probe that hits writes
+nothing.
+
+The walk-drop check (``eco/walk_drop_check.sv``, ``make tp-walk-drop``) counts the repeated reads:
+
+============  ====================  ====================
+run           pair 0 reads/met      pair 1 reads/met
+============  ====================  ====================
+smoke         971 / 1               971 / 0
+collide       350 / 66              289 / 54
+missfull      940 / 4               933 / 2
+window        1181 / 4              1225 / 2
+workload      5894 / 35             5842 / 36
+============  ====================  ====================
+
+In the workload 71 of 11,736 walk reads met a bank write to their row and were read again. The
+other seven runs saw 0 to 2 each.
+
+Held probe after the two-port waiter memory
+-------------------------------------------
+
+The held-probe comparison still applies, and runs on the derivative's bank pipeline. The patch
+does not touch ``bank_pipeline.sv``, which is the same file as release 1.4's, and a bank probe is
+still held when the pair's write port does not grant it: when the other bank of the pair takes the
+contested cycle, or when no free entry is pre-selected. The walker no longer closes the port. In
+the seed-1 workload the table reads of a probe that waits for the port fall from 15.2 to 16.6% of
+cycles in the grade to 8.0 to 8.3% in the derivative (the duty monitor's ``held_probe_read`` rows),
+so the held read is rarer but still exercised. ``eco/bank_keep_tb.sv`` drives the port's grant at
+random, which covers both causes.
+
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutants on the same configuration (final patch, plain memory model): lines
-99.57% (1162 of 1167) and branches 99.24% (524 of 528), mutants 26 of 30 and 16 of 20 (bars 26 of
-30 and 14 of 20). Survivors 13, 15, 16, 30, 90, 91 and 98 are in logic that the patch does not touch.
-Survivor 106 is new logic: the row compare of ``walk_drop`` inverted, so that reads which met a write
-are kept and reads which did not are repeated. With the plain model a kept colliding read still
-returns the right half, and the extra repeats only cost rate (616 against 788 in the simulator's
-seed-1 workload), so every run passes. With the colliding model the same change fails smoke,
-collide, missfull, window, returns, mreset, rreset and workload. The better test is therefore
-the random-data model in the derivative's bench, and the mutant stays a survivor wherever the bench
-runs with the plain model.
+Sign-off on the derivative's RTL, run tp-rtl (``signoff run signoff/gather_engine_8800_tp.toml
+--only lock,design,bench,coverage,mutants -j 4``, at 09b9022 with the release 1.5 source copy of
+000d029): SIGNOFF PARTIAL, with lock, design, bench, coverage and mutants passing. The bench gives
+peaks 2000 and 2000, sustained 945 and 10,938 cycles.
+
+==========================  ============================  ===================
+figure                      derivative (tp-rtl)           bar
+==========================  ============================  ===================
+lines                       99.57% (1162 of 1167)         90%
+branches                    99.24% (524 of 528)           90%
+mutants, all modules        26 of 30 (1 proved equal)     26 of 30
+mutants, control            16 of 20 (1 proved equal)     14 of 20
+==========================  ============================  ===================
+
+No run reaches lines 157 to 159 of ``chain_walker.sv``, a line register loaded in the cycle in which
+a chain arrives while both registers already wait in order. We did not check whether the derivative
+can reach that case at all. The other misses are in ``bank_pipeline.sv`` (524) and
+``register_port.sv`` (138 and the case default at 156).
+
+Survivors 13 (``reset_sync.sv:28``), 90, 91 and 98 lie in release 1.1's logic, 16 is release 1.4's
+beat-group clear value that ``make tp-reorder-wrap`` catches, 15 holds bank 1's table read gate open
+inside the gate cell (power only) and 30 is a replay wake of bank 0. None of these files is changed
+by the derivative. One survivor lies in the new logic:
+
+* 106, control: ``chain_walker.sv:203``, the row compare of ``walk_drop`` inverted. The walker then
+  drops every read made in a cycle after a write to another row and keeps the read that met a write
+  to its own row. The plain memory model returns the old row, the walker's half of which is right,
+  so every output stays correct and the extra repeats cost only time. The release assertion in the
+  waiter store fails on it in our simulator runs, but sign-off's mutant runs leave assertions out.
+  ``make tp-walk-drop`` holds ``walk_drop`` to the waiter memory's own pins in every run and fails on
+  this change in smoke, collide and workload (``make tp-walk-drop-bad``, 3785 and 3811 drops in the
+  workload where 30 and 54 reads met a write). The mutant stays a survivor in sign-off, which counts
+  only the top's benches.
+
+Layout-level own checks
+-----------------------
+
+Our build has no routed database, so the layout-level checks were exercised on the layout
+engineer's run tp-b (final DEF c0f1263285bc95f8fd501ae9ae57a1be, routed from the first form of the
+RTL, b137570, with the west arm at -18 ps), read from that build and written only to ours. Each was
+run as its make target with the final folder and reference given on the command line and
+``-o grade-final``, so that nothing was rebuilt, except the stage constraints, which were checked
+by their command on tp-b's saved tree and global-route constraints.
+
+========================  ======================================  =======================================
+check                     result on tp-b                          bad input, seen failing
+========================  ======================================  =======================================
+grade-memory-clocks       PASS, 20 memory clock pins, insertion   west arm 40 ps later than built: 6
+                          294.1 ps at most, waiter read-to-write  misses, each off its intent of 22 ps
+                          skew 0.0 and -0.4 ps
+grade-gate-picture        20 gates, each on its own memory's      bank 2's table write gate renamed (19
+                          clock pin, 2.89 to 2.92 um away         of 20), bank 2's rclk pin cut off
+grade-final-floorplan     PASS against release 1.0's final DEF    a memory turned, a pin moved and the
+                          (see below)                             first row taken out
+grade-stage-sdc           PASS, mclk 909 ps, 364 ps on 523 input  release 1.0's saved tree constraints:
+                          and 45 output memory ports              1000 ps and 400 ps
+========================  ======================================  =======================================
+
+The final floorplan check failed at first on tp-b: 2057 rows against release 1.0's 2119. The
+derivative's waiter memory is 33.6 um tall where the grade's was 42.0 um, at the same lower-left
+corner, so the rows above it run through where release 1.0 cut them. The check now takes the
+memory LEFs (``GRADE_FLOORPLAN_LEFS``), holds a memory of another master to its place, and leaves out
+the row segments within 3 um of where the two outlines differ: 206 of release 1.0's and 144 of the
+derivative's. The other 1913 rows, the die, 873 pins and 10 memory places match. The landing checks
+of the floorplan and global route take the same option.
+
+Weaknesses
+----------
+
+* The duty monitor counts each gate's ``enable`` port, not the enable pin of the gate cell, so a
+  fault inside ``memory_clock_gate`` that holds the cell open (survivor 15) passes the duty bound.
+* The waiter write gate opens on a grant, about 30 points more often than the memory writes.
 
 What was not run
 ----------------
 
 * Synthesis, timing of the walk loop and of the new hand-off path into the return stage (rob write
   ready, data stage, line open, stage free, line gate enable), and equivalence.
-* The four-state check, depth runs, idle copies and fabric margin at the derivative's rate.
-* Sign-off's bench, coverage and mutants with the colliding model. Our runs with it used the
-  simulator of the make targets.
+* ``tp-copies-random`` with the random-data model from this branch, which has not landed.
+* The layout-level own checks in our build, which has no routed database (see below).
