@@ -150,12 +150,10 @@ tp-walk-drop               12 runs PASS, every dropped read met a       tp-walk-
                            write and every read that met one dropped    compare (sign-off's mutant 106)
 =========================  ===========================================  =======================================
 
-The random-data copies ran with the testbench engineer's model ``eco/fakeregfile_128x64_collide.sv``
-from a copy in the build folder (``make tp-copies-random TP_RANDOM_MODEL=...``), since that model is
-not yet on this branch. The unbroken copy passed smoke, collide, missfull, window, returns, rreset
-and workload with it, and the copy failed each, five by stalls and two by wrong data (``fab_out:
-list 0 beat 109 of 125``). ``TP_RANDOM_MODEL`` names the model at its path in eco/, so the target
-fails until it lands.
+The random-data copies run with the bench's colliding model ``eco/fakeregfile_128x64_collide.sv``
+in place of every 128x64 register file. The unbroken copy passes smoke, collide, missfull, window,
+returns, rreset and workload with it, and the copy fails each, five by stalls and two by wrong data
+(``fab_out: list 0 beat 109 of 125``).
 
 The duty table (``eco/duty_1.5.txt``, ``make tp-duty-table`` at 2a8bd3a) is taken from the seed-1
 workload, whose sustained rate in the simulator is 788. Against the grade's table the table gates
@@ -273,5 +271,4 @@ What was not run
 
 * Synthesis, timing of the walk loop and of the new hand-off path into the return stage (rob write
   ready, data stage, line open, stage free, line gate enable), and equivalence.
-* ``tp-copies-random`` with the random-data model from this branch, which has not landed.
 * The layout-level own checks in our build, which has no routed database (see below).
