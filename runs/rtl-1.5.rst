@@ -117,7 +117,11 @@ on the release 1.5 source copy at the derivative's periods (mclk 0.909, fclk 0.8
 The checks that read release 1.4's sources or counted 18 gates now take their sources, monitor,
 table, gate count and bad input as variables, with the grade's as defaults. In our build
 ``make grade-copies``, ``grade-duty-14`` and ``grade-duty-14-bad`` gave the same summaries, file
-lists, duty counts and bound table as the grade's build, so the grade's checks are unchanged.
+lists, duty counts and bound table as the grade's build. On the grade's final DEF of run signoff-8's
+digest (26fa6fff, from the layout engineer's build) the gate picture came out byte for byte as
+``runs/gates_8800.png``, the final floorplan passed with 2119 rows, and the bad inputs of the gate
+picture, floorplan and memory clocks (intent 8 ps) failed as before. The grade's checks are
+unchanged.
 
 The RTL-level checks were run one after another at 2a8bd3a and d5ec39d (same source copy), each
 with its bad input:
@@ -235,7 +239,8 @@ engineer's run tp-b (final DEF c0f1263285bc95f8fd501ae9ae57a1be, routed from the
 RTL, b137570, with the west arm at -18 ps), read from that build and written only to ours. Each was
 run as its make target with the final folder and reference given on the command line and
 ``-o grade-final``, so that nothing was rebuilt, except the stage constraints, which were checked
-by their command on tp-b's saved tree and global-route constraints.
+by their command on tp-b's saved tree and global-route constraints. The memory clocks were judged
+against the offset table that tp-b was built with (west arm -18 ps, on the layout branch).
 
 ========================  ======================================  =======================================
 check                     result on tp-b                          bad input, seen failing
@@ -249,7 +254,17 @@ grade-final-floorplan     PASS against release 1.0's final DEF    a memory turne
                           (see below)                             first row taken out
 grade-stage-sdc           PASS, mclk 909 ps, 364 ps on 523 input  release 1.0's saved tree constraints:
                           and 45 output memory ports              1000 ps and 400 ps
+grade-power-table         66.372 mW by kind and unit, 20 memory   instances.tsv cut off in a line:
+                          clock pins 22.314 mW                    fails at line 74,775
+grade-paths               11 of 11 listed paths judged, 0         all seven copies fail as they must
+                          failures, own slack 11.5 ps below to
+                          1.1 ps above sign-off's
 ========================  ======================================  =======================================
+
+The power table and worst paths read the layout engineer's sign-off run tp-dev on the same DEF
+(its sha256 matches the one tp-dev recorded). On that first RTL form the waiter memories' write
+clocks run at 719.3 MHz and their read clocks at 540.6 MHz in sign-off's workload, where mclk runs
+at 1100 MHz.
 
 The final floorplan check failed at first on tp-b: 2057 rows against release 1.0's 2119. The
 derivative's waiter memory is 33.6 um tall where the grade's was 42.0 um, at the same lower-left
@@ -271,4 +286,7 @@ What was not run
 
 * Synthesis, timing of the walk loop and of the new hand-off path into the return stage (rob write
   ready, data stage, line open, stage free, line gate enable), and equivalence.
-* The layout-level own checks in our build, which has no routed database (see below).
+* ``grade-layout-checks`` (the layout checks of the views with the derivative's constraints and
+  offset table), which needs the views of a final database in the build that runs it.
+* Every layout-level check on the derivative's current RTL (000d029), which has not been laid out:
+  the figures above are of run tp-b, from b137570.
