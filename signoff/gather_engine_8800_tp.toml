@@ -49,6 +49,12 @@ load_ff = 4.0
 name = "fakeregfile_128x64"
 model = ["eco/fakeregfile_128x64_collide.sv"]
 
+# Release 1.1's DEF, the frozen start, places single-port waiter memories, so their views are
+# named for it to be read. The derivative places none.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
