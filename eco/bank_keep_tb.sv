@@ -12,6 +12,11 @@ module bank_keep_tb;
   localparam int  HOLD_PERCENT   = 8;
   localparam int  SETS           = 4;     // few sets and tags, so that probes hit and collide
   localparam int  TAGS           = 3;
+`ifdef KEEP_BANK
+  localparam logic [1:0] BANK    = 2'(`KEEP_BANK);
+`else
+  localparam logic [1:0] BANK    = 2'd1;
+`endif
 
   int seed = 1;
   int cycles = 200000;
@@ -55,7 +60,7 @@ module bank_keep_tb;
   // The grant follows release 1.3's request, as the waiter arbiter grants only a request.
   assign waiter_grant = waiter_offer && old_out.waiter_request;
 
-  bank_pipeline_13 #(.BANK(2'd1)) u_release13 (
+  bank_pipeline_13 #(.BANK(BANK)) u_release13 (
     .clk               (clk),
     .rst_n             (rst_n),
     .probe_push        (probe_push),
@@ -82,7 +87,7 @@ module bank_keep_tb;
     .stat_collide      (old_out.stat_collide)
   );
 
-  bank_pipeline #(.BANK(2'd1)) u_release14 (
+  bank_pipeline #(.BANK(BANK)) u_release14 (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -280,7 +285,7 @@ module bank_keep_tb;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("grant_percent=%d", grant_percent));
     void'($urandom(seed));
-    $display("test bank_keep seed %0d cycles %0d grant %0d%%", seed, cycles, grant_percent);
+    $display("test bank_keep seed %0d cycles %0d grant %0d%% bank %0d", seed, cycles, grant_percent, BANK);
     if ($bits(held_operation) != $bits(u_release14.current)) begin
       $fatal(1, "BENCH FAIL the decide operation has %0d bits, the bench holds %0d", $bits(u_release14.current),
              $bits(held_operation));

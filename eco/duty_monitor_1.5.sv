@@ -32,6 +32,8 @@ module duty_monitor;
   end
 
   // ENABLES
+  // A gate row counts the gate cell's own enable and test pins, not the gate's enable port, so that
+  // a gate held open inside memory_clock_gate shows in its duty.
   logic  [MCLK_SIGNALS-1:0] mclk_enable;
   logic  [FCLK_SIGNALS-1:0] fclk_enable;
   string                    mclk_name[MCLK_SIGNALS];
@@ -45,8 +47,10 @@ module duty_monitor;
     assign mclk_enable[BASE]     = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table.read_enable;
     assign mclk_enable[BASE + 1] = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table.write_enable;
 `ifdef DUTY_GATES
-    assign mclk_enable[BASE + 2] = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table_read_gate.enable;
-    assign mclk_enable[BASE + 3] = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table_write_gate.enable;
+    assign mclk_enable[BASE + 2] = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table_read_gate.u_icg.ENA
+                                || gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table_read_gate.u_icg.SE;
+    assign mclk_enable[BASE + 3] = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table_write_gate.u_icg.ENA
+                                || gather_engine_tb.dut.g_bank[b].u_bank_pipeline.u_table_write_gate.u_icg.SE;
 `else
     assign mclk_enable[BASE + 2] = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.table_read;
     assign mclk_enable[BASE + 3] = gather_engine_tb.dut.g_bank[b].u_bank_pipeline.clearing
@@ -80,8 +84,10 @@ module duty_monitor;
 
     assign mclk_enable[BASE]     = gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory.read_enable;
     assign mclk_enable[BASE + 1] = gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory.write_enable;
-    assign mclk_enable[BASE + 2] = gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory_read_gate.enable;
-    assign mclk_enable[BASE + 3] = gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory_write_gate.enable;
+    assign mclk_enable[BASE + 2] = gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory_read_gate.u_icg.ENA
+                                || gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory_read_gate.u_icg.SE;
+    assign mclk_enable[BASE + 3] = gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory_write_gate.u_icg.ENA
+                                || gather_engine_tb.dut.g_pair[p].u_waiter_store.u_memory_write_gate.u_icg.SE;
 
     initial begin
       mclk_name[BASE]       = $sformatf("pair%0d.waiter.read_enable", p);
@@ -101,8 +107,10 @@ module duty_monitor;
     assign mclk_enable[BASE]         = gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_sram.write_enable;
     assign fclk_enable[2 * m]        = gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_sram.read_enable;
 `ifdef DUTY_GATES
-    assign mclk_enable[BASE + 1]     = gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_write_gate.enable;
-    assign fclk_enable[2 * m + 1]    = gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_read_gate.enable;
+    assign mclk_enable[BASE + 1]     = gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_write_gate.u_icg.ENA
+                                    || gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_write_gate.u_icg.SE;
+    assign fclk_enable[2 * m + 1]    = gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_read_gate.u_icg.ENA
+                                    || gather_engine_tb.dut.u_reorder_buffer.g_memory[m].u_read_gate.u_icg.SE;
 `else
     assign mclk_enable[BASE + 1]     = gather_engine_tb.dut.u_reorder_buffer.queue_valid[m][0];
     assign fclk_enable[2 * m + 1]    = gather_engine_tb.dut.u_reorder_buffer.read_enable[m];
