@@ -381,6 +381,7 @@ grade-reorder-wrap-bad: $(WRAP_SOURCES)
 # 1.4's on the same random pushes, grants, miss holds, returns, flushes and resets, and compares every
 # output, the decided operation, its data and the table write in each cycle. Each seed fails on a
 # difference, on unknown bits, or when no held probe kept its read or was held again after a bypass.
+# Both pipelines take the parameter of bank KEEP_BANK.
 KEEP_SRC     ?= $(RELEASE14_SRC)
 KEEP_SOURCES ?= $(RELEASE14_DIR)/design.json
 KEEP_OLD_SRC ?= $(RELEASE13_SRC)
@@ -388,9 +389,10 @@ KEEP_DIR     ?= $(GRADE_DIR)/bank_keep
 KEEP_SEEDS   ?= 1 2 3 4 5 6 7 8
 KEEP_CYCLES  ?= 250000
 KEEP_GRANT   ?=
+KEEP_BANK    ?= 1
 KEEP_BENCH   := eco/bank_keep_tb.sv
 KEEP_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-KEEP_SIM      = timeout 300 $(POPPY) sim --top bank_keep_tb -nospecify --threads 1 --build-threads 1
+KEEP_SIM      = timeout 300 $(POPPY) sim --top bank_keep_tb -nospecify --threads 1 --build-threads 1 -D KEEP_BANK=$(KEEP_BANK)
 
 .PHONY: grade-bank-keep grade-bank-keep-bad
 
@@ -432,7 +434,7 @@ grade-bank-keep: $(RELEASE13_DIR)/design.json $(KEEP_SOURCES)
 	  END { printf "total over %d seeds: cycles %d held %d kept %d held_after_bypass %d\n", seeds, \
 	        total["cycles"], total["held"], total["kept"], total["held_after_bypass"] }' \
 	  $(KEEP_DIR)/summary.txt >> $(KEEP_DIR)/summary.txt; \
-	echo "release 1.3 $(KEEP_OLD_SRC), release 1.4 $(KEEP_SRC)"; cat $(KEEP_DIR)/summary.txt; exit $$status
+	echo "release 1.3 $(KEEP_OLD_SRC), release 1.4 $(KEEP_SRC), bank $(KEEP_BANK)"; cat $(KEEP_DIR)/summary.txt; exit $$status
 
 # Expected to fail: release 1.4's pipeline whose read_kept survives a table write, and one that keeps
 # the read when a return or another replay is chosen next. Every seed must fail on a difference. Also
