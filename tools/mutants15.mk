@@ -7,7 +7,7 @@ MUTANTS15_DIR := $(TP_DIR)/mutants
 
 .PHONY: tp-bank-keep-0 tp-mutants-bad tp-mutant-15-bad tp-mutant-30-bad tp-mutant-90-bad
 
-tp-mutants-bad: tp-mutant-15-bad tp-mutant-30-bad tp-mutant-90-bad
+tp-mutants-bad: tp-mutant-15-bad tp-mutant-30-bad tp-mutant-90-bad tp-mutant-98-bad
 
 # Bank 1's table read gate held open at the gate cell's enable pin: the duty bound fails on that
 # gate alone, at 100%, with the bench passing.
@@ -43,3 +43,29 @@ tp-mutant-30-bad: $(RELEASE15_DIR)/design.json $(RELEASE13_DIR)/design.json
 	cat $(MUTANTS15_DIR)/30/run/summary.txt
 	test $$(grep -cE "^seed [0-9]+ +FAIL cycle [0-9]+: (outputs|decided operation|decide data|table write) differ" \
 	  $(MUTANTS15_DIR)/30/run/summary.txt) -eq $(words $(KEEP_SEEDS))
+
+# eco/register_reset_tb.sv drives the register port alone: a write waits through a core reset and
+# rrst_n is asserted just before an rclk edge soon after the core's release, at 40 phases. Every
+# performed write must carry the host's data. Survivor 98 writes 0 in some trials.
+REGISTER_RESET_DIR := $(TP_DIR)/register_reset
+REGISTER_RESET_SIM  = timeout 300 $(POPPY) sim --top register_reset_tb -nospecify --threads 1 --build-threads 1 --seed 1
+
+.PHONY: tp-register-reset tp-mutant-98-bad register-reset-run
+
+tp-register-reset: $(RELEASE15_DIR)/design.json
+	$(MAKE) --no-print-directory register-reset-run REGISTER_RESET_SRC=$(RELEASE15_SRC) REGISTER_RESET_RUN=$(REGISTER_RESET_DIR)
+
+tp-mutant-98-bad: $(RELEASE15_DIR)/design.json
+	rm -rf $(MUTANTS15_DIR)/98 && mkdir -p $(MUTANTS15_DIR)/98
+	cp -r $(RELEASE15_SRC) $(MUTANTS15_DIR)/98/src
+	patch -d $(MUTANTS15_DIR)/98/src -p1 --no-backup-if-mismatch -s < eco/mutant_98_1.5.patch
+	! $(MAKE) --no-print-directory register-reset-run REGISTER_RESET_SRC=$(MUTANTS15_DIR)/98/src \
+	  REGISTER_RESET_RUN=$(MUTANTS15_DIR)/98/run > $(MUTANTS15_DIR)/98/run.log 2>&1
+	grep "^BENCH FAIL write of word [0-9]* with 00000000, the host held" $(MUTANTS15_DIR)/98/run/register_reset.log
+
+register-reset-run:
+	rm -rf $(REGISTER_RESET_RUN) && mkdir -p $(REGISTER_RESET_RUN)
+	$(REGISTER_RESET_SIM) $(REGISTER_RESET_SRC)/rtl/sync_2ff.sv $(REGISTER_RESET_SRC)/rtl/register_port.sv eco/register_reset_tb.sv \
+	  > $(REGISTER_RESET_RUN)/register_reset.log 2>&1
+	grep "^register_reset: " $(REGISTER_RESET_RUN)/register_reset.log
+	test "$$(tail -1 $(REGISTER_RESET_RUN)/register_reset.log)" = "BENCH PASS"

@@ -41,7 +41,7 @@ TP_COPIES_RANDOM = grade-copies COPIES_LIST=eco/copies_random_1.5.txt COPIES_DIR
 
 TP_OWN_CHECKS ?= grade-layout-checks grade-final-floorplan grade-stage-sdc grade-xcheck grade-depths miss-held-points \
   grade-idle fabric-margin grade-paths grade-copies tp-copies-random grade-duty-14 grade-reorder-wrap grade-bank-keep \
-  tp-walk-drop tp-bank-keep-0 grade-power-table grade-memory-clocks
+  tp-walk-drop tp-bank-keep-0 tp-register-reset grade-power-table grade-memory-clocks
 
 include tools/walk15.mk
 include tools/mutants15.mk
