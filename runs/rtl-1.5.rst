@@ -290,3 +290,83 @@ What was not run
   offset table), which needs the views of a final database in the build that runs it.
 * Every layout-level check on the derivative's current RTL (000d029), which has not been laid out:
   the figures above are of run tp-b, from b137570.
+
+Surviving mutants of run tp-mut
+-------------------------------
+
+Sign-off's mutation run on the derivative (``signoff run signoff/gather_engine_8800_tp.toml -j 4
+--only lock,design,bench,coverage,mutants --out build/signoff/tp-mut``, bench with the colliding
+register file model) left 26 of 30 and 16 of 20. We rebuilt each survivor as a patch on the
+release 1.5 source copy (``eco/mutant_N_1.5.patch``, applied after ``eco/release-1.5.patch``), on
+the instance that the run named, and held it to an own check. Survivor 16 is
+``eco/word_done_stale_1.4.patch``, which applies to the derivative's ``reorder_buffer.sv`` at the
+same line. The runs below were made in our build at 534e3c9, each one make at a time or with
+``-j`` inside one make.
+
+=======  ==========================================  =============================================
+mutant   check, without the mutant                   with the mutant
+=======  ==========================================  =============================================
+13       none: no output changes (below)             not run
+15       ``tp-duty-14``, 20 of 20 gates +0.00        ``tp-mutant-15-bad``: bank1.table_read_gate
+                                                     54.82 to 100.00%, the only FAIL, bench passes
+16       ``tp-reorder-wrap``, 3 seeds PASS           ``tp-reorder-wrap-bad``: 3 of 3 seeds fail at
+                                                     beat 272 (ring beat 16, word 2 held)
+30       ``tp-bank-keep-0``, 8 seeds, 0 differences  ``tp-mutant-30-bad``: 8 of 8 seeds fail on an
+                                                     output difference at cycles 135 to 167
+90       ``tp-duty-14``, as above                    ``tp-mutant-90-bad``: bank2.table_read_gate
+                                                     62.23 to 93.83%, the only FAIL, bench passes
+91       none: no output changes (below)             not run
+98       ``tp-register-reset``, 145 of 160 trials    ``tp-mutant-98-bad``: 17 writes of 0 where the
+         write, all with the host's data             host held 1b433097
+=======  ==========================================  =============================================
+
+15. The gate cell of bank 1's table read clock is held open at its ``ENA`` pin. The memory's read
+enable is unchanged, so only power moves. The duty monitor counted the gate module's ``enable``
+port, which the fault leaves alone, and ``tp-duty-14`` passed it with the committed monitor (run
+``head15``, 54.82%). ``eco/duty_monitor_1.5.sv`` now counts each gate row at the gate cell's
+``ENA`` and ``SE`` pins. Outside reset these equal the enable port, so the unbroken run gives the
+table's figures exactly and ``eco/duty_1.5.txt`` stands. ``tp-duty-14-bad`` (both waiter write
+gates open) still fails on its two gates alone.
+
+16. ``tp-reorder-wrap`` catches it as it caught release 1.4's survivor 17: seeds 1 to 3 pass with
+800 beats each, and the copy fails every seed at beat 272.
+
+30. Bank 0's replay slot 2 becomes ready one cycle after it is written, and is then replayed every
+second or third cycle until the return of its set, colliding each time. The data is still right,
+because every replay reads its set again. What changes is the decide stage's use, the timing of
+bank 0's line requests and ``COLLISION_COUNT``. The locked bench reaches slot 2 of bank 0 only in
+the collide run's replay-order rounds, and there it waits for ``COLLISION_COUNT`` to reach at least a
+number and checks only that the counter never falls. Our collide run of the copy passed with the
+same 460 requests and returns, and its bank 0 rounds ended up to 12 cycles apart from the unbroken
+ones. ``tp-bank-keep`` compares release 1.3's bank pipeline with the derivative's in every cycle, but
+on bank 1's parameter, and the mutant lies in bank 0. The bench now takes the bank from
+``KEEP_BANK`` (the grade's default stays 1), and ``tp-bank-keep-0`` runs it on bank 0 among the own
+checks: 8 seeds, 0 differences, the same counts as bank 1.
+
+90. Bank 2 reads its table in every cycle without work. The argument for release 1.1 still holds on
+the derivative: no output changes. In such a cycle the next operation is idle, and ``read_kept`` is
+set again by the read that precedes every new probe, so a kept read never uses the extra one. The
+read gate's enable is ``table_read``, so ``tp-duty-14`` fails on it with either monitor.
+
+98. The register port reloads ``access_wdata`` whenever the request is seen. The design review's
+argument (an access comes within about 6 ns of the request, before the next rclk edge can change
+the held data) holds outside resets only. A write may wait through a core reset, and its access
+then starts a few mclk cycles after the core's release. If ``rrst_n`` is asserted just before an
+rclk edge in that window, the port clears its held data at that edge, while the core still sees
+the request for two mclk cycles. The mutant then loads 0 and performs the write with it, where the
+design performs it with the host's data. The interface allows both resets in any order and a
+request pending through ``mrst_n``, so this is an output change, not a proof. The new unit testbench
+``eco/register_reset_tb.sv`` (``tp-register-reset``) sweeps the release's phase against rclk in
+0.25 ns steps with four leads of ``rrst_n``.
+
+13 and 91. Neither ``reset_sync.sv`` nor ``miss_queue.sv`` is touched by any patch, and the
+instances of ``u_fclk_reset`` and ``u_miss_queue`` are unchanged, so the review's arguments hold as
+written. For 13, ``stage2`` is cleared asynchronously whenever the port reset is low, so the bypass
+output equals the port reset in scan mode. For 91, an invalid entry 3 has an invalid entry 4 above
+it with its match bit clear, and a push that makes entry 3 valid writes every field.
+
+Not done: sign-off's mutation run was not repeated, and it still counts 26 of 30 and 16 of 20,
+because the unit benches and the duty bound are not benches of the top. The grade's duty monitor
+(``eco/duty_monitor.sv``) still counts enable ports, and the grade's ``grade-bank-keep`` still runs
+bank 1 only. We did not check whether the same reset window reaches ``access_write`` and
+``access_word``, which the mutant leaves alone, nor the review's argument for 98 on the part.
