@@ -300,7 +300,7 @@ register file model) left 26 of 30 and 16 of 20. We rebuilt each survivor as a p
 release 1.5 source copy (``eco/mutant_N_1.5.patch``, applied after ``eco/release-1.5.patch``), on
 the instance that the run named, and held it to an own check. Survivor 16 is
 ``eco/word_done_stale_1.4.patch``, which applies to the derivative's ``reorder_buffer.sv`` at the
-same line. The runs below were made in our build at 534e3c9, each one make at a time or with
+same line. The runs below were made in our build on the files of e4f4ea6 to 534e3c9, one make at a time or with
 ``-j`` inside one make.
 
 =======  ==========================================  =============================================
