@@ -585,4 +585,57 @@ no test can catch them.
      - The held write data changes only at an rclk edge. From the edge that raises a request to the
        mclk edge that starts the access is at most about 6 ns, and the next rclk edge comes 10 ns
        later, while a new capture needs the request low for two rclk edges. At the specified clocks
-       the data loaded before an access therefore always equals the data captured in IDLE.
+       the data loaded before an access therefore always equals the data captured in IDLE. This
+       holds only outside resets, and the mutant does change an output (section Surviving mutants
+       of the derivative below).
+
+Surviving mutants of the derivative
+-----------------------------------
+
+Sign-off's mutation run on the derivative (run tp-rtl-collide, with the register file model that
+returns random data for a row read as it is written) caught 26 of 30 mutants over all modules and 16
+of 20 in the control logic. Two survivors change no output. The other five are caught by own checks
+of the derivative, which sign-off does not count because it takes only testbenches of the top. Each
+survivor is kept as a patch (``eco/mutant_N_1.5.patch``, and ``eco/word_done_stale_1.4.patch`` for
+16) that the check's bad target applies (runs/rtl-1.5.rst, section Surviving mutants of run tp-mut).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - why no output changes, or the check that catches it
+   * - 13
+     - ``scan_mode`` stuck at 0 at the input of the fclk reset bypass's inverter
+     - No output changes, as for mutant 13 above, since ``reset_sync.sv`` and its instance are
+       unchanged.
+   * - 15
+     - bank 1's table read gate held open at the gate cell's enable pin
+     - Power only. ``make tp-duty-14`` counts each gate at its cell's enable and test pins and fails
+       on this gate alone, 54.82% to 100.00% (``make tp-mutant-15-bad``).
+   * - 16
+     - group 1's beat clear value with bit 2 inverted, so word 2 of ring beats 16 to 31 reads as done
+       after a wrap
+     - ``make tp-reorder-wrap`` fails every seed at ring beat 16 (``make tp-reorder-wrap-bad``).
+   * - 30
+     - bank 0's replay slot 2 made ready in every cycle, not by the return of its set
+     - The replay retries and collides until its set returns. The data stays right, but
+       ``COLLISION_COUNT`` and the timing change, and the locked testbench holds the counter only to
+       a floor. ``make tp-bank-keep-0`` compares bank 0's pipeline with release 1.3's in every cycle
+       and fails all 8 seeds (``make tp-mutant-30-bad``).
+   * - 90
+     - the bank 2 table read enable held on while the bank is not clearing
+     - No output changes, as for mutant 90 above. The extra reads never serve a kept read, because
+       the read before each new probe sets ``read_kept`` again. The read gate opens with them, so
+       ``make tp-duty-14`` fails on bank 2's read gate, 62.23% to 93.83% (``make tp-mutant-90-bad``).
+   * - 91
+     - the take-above at miss queue entry 3 ignores ``entry_valid[3]``
+     - No output changes, as for mutant 91 above, since ``miss_queue.sv`` is unchanged.
+   * - 98
+     - the register port loads ``access_wdata`` whenever the request is seen, not only in IDLE
+     - The output changes. A write can wait through a core reset, and if ``rrst_n`` is asserted just
+       before an rclk edge soon after the release, the port clears its held data while the core
+       still sees the request, and the mutant writes 0. ``make tp-register-reset`` sweeps that window
+       and fails with 17 writes of 0 (``make tp-mutant-98-bad``). ``register_port.sv`` is the same
+       file at every level, but the bench runs among the derivative's own checks only.
