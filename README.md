@@ -118,16 +118,17 @@ What sign-off closed for the derivative is TBD (run RELEASE15_RUN).
 Each level is built from a clean checkout with the tools below. `build/` may be a link to a cache
 folder. A stage is redone when the content of its inputs changes, not their dates.
 
-`make signoff` checks the DEF digests of releases 1.0 and 1.1, of release 1.3's part and of the
-release 1.4 grade (26fa6fff19349707641a982a9e90e773, signoff-8), then signs off the derivative with
-its own checks. `make signoff-1.4` signs off release 1.3's part and the release 1.4 grade with their
-own checks, as `make signoff` did in signoff-8. Both fail at the end if any step failed, and
-`SIGNOFF_ARGS` passes options to sign-off (default `-j 4`).
+`make signoff` checks the DEF digests of releases 1.0, 1.1 and 1.3 and of the release 1.4 grade
+(26fa6fff19349707641a982a9e90e773, signoff-8), and then signs off release 1.3's part, the release
+1.4 grade and the release 1.5 derivative side by side, each sign-off run followed by that level's own
+checks in a log of its own under `build/signoff/logs/`. `make signoff-1.4` signs off the part and the
+grade alone, one after the other, as `make signoff` did in signoff-8. Both fail at the end if any step
+failed, and `SIGNOFF_ARGS` passes options to each sign-off run (default `-j 4`).
 
 | command | what it does |
 |---|---|
-| `make` | release 1.0's database and views, release 1.1's (the patched sources, their synthesis, the patch, the timing ECO and the hand-off views under `build/release-1.1/final/`), release 1.3's metal-only change and its views under `build/release-1.3/final/`, then the DDR5-8800 grade's layout and views under `build/gather_engine_8800/final/`. The views are the GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes and the spare list with its picture |
-| `make signoff` | the four digest checks, then the derivative's whole sign-off run and its own checks |
+| `make` | release 1.0's database and views, release 1.1's (the patched sources, their synthesis, the patch, the timing ECO and the hand-off views under `build/release-1.1/final/`), release 1.3's metal-only change and its views under `build/release-1.3/final/`, then the DDR5-8800 grade's layout and views under `build/gather_engine_8800/final/`, and the derivative's under `build/gather_engine_8800_tp/final/`. The views are the GDS, LEF, Liberty per corner, netlist with its scan chains, SPEF per corner, stand-alone SDC for both modes and the spare list with its picture |
+| `make signoff` | the four digest checks, then the whole sign-off runs of the part, the grade and the derivative side by side, each with its own checks (`make signoff-part`, `signoff-grade`, `signoff-tp`) |
 | `make signoff-1.4` | the digest checks of releases 1.0, 1.1 and 1.3, the whole sign-off run of release 1.3's part (`signoff/gather_engine_13.toml`) and its own checks on the layout (`make metal13-checks`, including the views and the spare list), the four-state reset check and the testbench at miss-queue depths 16, 32 and 40 on the 1.3 sources with the hold point of each depth, the broken copies of the held round, the worst paths against release 1.1 and the mask report, then the whole sign-off run of the DDR5-8800 grade (`signoff/gather_engine_8800.toml`) and its own checks (`make grade-signoff-checks`) |
 | `make signoff-1.1` | release 1.1's sign-off run of `signoff/gather_engine_eco.toml` with its own checks, as in signoff-4 to signoff-6 |
 | `make signoff-1.0` | the release 1.0 sign-off run of `signoff/gather_engine.toml` with its own checks, on the base |
@@ -179,14 +180,21 @@ Release 1.3 and Release 1.2).
 
 ### The derivative
 
-The derivative's sources are the grade's with the release 1.5 patch applied after release 1.4's,
-under `build/release-1.5/src/`. The target names below are to be confirmed.
+The release 1.5 sources are release 1.4's with `eco/release-1.5.patch`, made under
+`build/release-1.5/src/` by `make release15-src`. The derivative is laid out from them under
+`build/gather_engine_8800_tp/`. Each `make tp-NAME` runs the grade's `grade-NAME` with the
+derivative's folder, limits, constraints, offset table, flow settings and sources.
 
 | command | what it does |
 |---|---|
-| `make tp-src` | the derivative's source copy |
-| `make tp-views` | the derivative's layout and hand-off views |
-| `make tp-signoff-checks` | the derivative's own checks |
+| `make tp-final`, `make tp-views` | the derivative: its design file, synthesis of the 1.5 RTL at 0.909 ns, the grade's floorplan with each memory found by its instance name, placement, scan, trees, spares, routing, timing ECO, GDS and the hand-off views under `build/gather_engine_8800_tp/final/` |
+| `make tp-signoff` | the derivative's whole sign-off run (`signoff/gather_engine_8800_tp.toml`), whose bench, gate-level runs, coverage and mutants take the register file model that returns random data for a row read as it is written |
+| `make tp-signoff-checks` | the derivative's own checks: the grade's (`TP_OWN_CHECKS`) on its sources and layout, with its broken copies (`eco/copies_1.5.txt`, and `eco/copies_random_1.5.txt` with the random-data model), the 20 gates' duty against `eco/duty_1.5.txt` counted at the gate cells' pins, the walk-drop check, bank 0's held-probe comparison and the register port's reset bench |
+| `make throughput-trace-levels` | the workload traced on the grade, the derivative with the second port alone and with the turn-around, in the simulator at the grade's periods |
+| `make tp-collide-bench`, `make tp-collide-bench-bad` | the derivative's twelve testbench runs with the random-data register file model, and the walker that keeps a colliding read failing with it |
+| `make tp-memory-clocks`, `make tp-gate-picture`, `make tp-congestion-map CONGESTION_RUN=NAME` | the 20 memory clock pins' insertion, intents, read-to-write skew, enable paths, loops and element paths, the picture of the 20 gates, and the global route's congestion picture |
+| `make tp-offset-table RUN=NAME` | writes `doc/offsets_8800_tp.rst` from the derivative's database |
+| `make release14-check` | the grade's DEF against signoff-8's digest (`release14-check-bad` must fail on a moved gate) |
 
 ## Tools
 
@@ -199,12 +207,13 @@ Verilator, KLayout with its Python module (`PYTHON_EXE`), Python 3 with NumPy, `
 
 ## Landing checks
 
-`.ci/run` is the test command. It makes the release 1.1, 1.3 and 1.4 sources once and then runs two
-sides at the same time:
+`.ci/run` is the test command. It makes the release 1.1, 1.3, 1.4 and 1.5 sources once and then
+runs two sides at the same time:
 
-- the RTL step with 12 cores: sign-off on release 1.3's RTL of the part and then on the release 1.4
-  RTL of the DDR5-8800 grade at the grade's periods (lock, design, bench, coverage and mutants), so
-  the gate assertions of the power RTL run in all twelve bench runs
+- the RTL step with 12 cores: sign-off on release 1.3's RTL of the part, then on the release 1.4
+  RTL of the DDR5-8800 grade and on the release 1.5 RTL of the derivative at the grade's periods
+  (lock, design, bench, coverage and mutants), so the assertions of the gates and of the waiter
+  store run in all twelve bench runs of each
 - the flow steps, one after another at the flow's 8 threads:
   - the release 1.3 synthesis with its equivalence proof
   - on the base, the flow through global placement with its checks for unconstrained endpoints,
@@ -216,6 +225,7 @@ sides at the same time:
   - for the DDR5-8800 grade, the synthesis of the 1.4 RTL, its flow through global placement with
     the same placement checks, the early sign-off run on its placed DEF, and its floorplan, scan and
     bank targets, with its floorplan held to release 1.0's placed DEF
+  - the same four steps for the derivative on the release 1.5 RTL
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
