@@ -27,3 +27,7 @@ g14-e,71a7c97 (release 1.4 RTL with memory and register clock gates; DDR5-8800 g
 g14-f,71a7c97 (as g14-e with the arms at -17 and -18 ps),final (offset table only; arms read 49.4/52.9 and 36.1/42.5 ps into and out of their memories),+30.6 (flow's final report; all clocks),0,not read,not read,not read,not read,not read,not read,not read,not read
 signoff-8,6ca47b9 (release 1.3 patch; metal-only change of release 1.1),sign-off (GDS; clean build; SIGNOFF PASS; DEF equal to signoff-7's; every own check passed),+42.4 (sign-off worst setup; func SS),0,not split by clock,0,+6.8 func FF; +3.3 shift FF,not read,0,59431,9397,55.4
 signoff-8,6ca47b9 (release 1.4 RTL; DDR5-8800 grade at 909 ps; run g14-e's DEF),sign-off (GDS; clean build; SIGNOFF PASS; power 57.685 mW; every own check passed),+39.6 (sign-off worst setup; func SS; memory port path),0,not split by clock,0,+8.9 func FF; +8.9 shift FF,2451 tracks over adjusted capacity with free tracks at global route,0,60468,9596,56.3
+tp-a,b137570 (release 1.5 RTL first form with the second port alone; derivative gather_engine_8800_tp at 909 ps; offsets -32/-38/-60/+20),final (flow's ECO report and offset table; arms +42.5/+70.6 and +53.6/+60.1 ps into and out of their memories),+41.6 (flow's ECO report; all clocks; SS),0,not split by clock,0,+8.5 FF,2755 tracks over adjusted capacity with free tracks at global route; none within 9 um of a waiter pin edge,0,not read,not read,not read
+tp-b,b137570 (as tp-a with the west arm at -18 ps),final (flow's ECO report and offset table; arms +63.5/+66.8 and +64.7/+56.3 ps into and out of their memories; whole sign-off run tp-dev failed only on frozen and record; power 66.372 mW; sustained 862),+39.8 (flow's ECO report; all clocks; SS),0,not split by clock,0,+8.3 FF,2844 tracks over adjusted capacity with free tracks at global route; none within 9 um of a waiter pin edge,0,50480 (synthesis),9630,not read
+tp-c,000d029 (release 1.5 final RTL with the repeated walk read and the line register turn-around; derivative at 909 ps; offsets -18/-38/-60/+20),final (flow's ECO report and offset table; arms +43.0/+70.8 and +45.2/+36.8 ps into and out of their memories),+20.2 (flow's ECO report; all clocks; SS),0,not split by clock,0,+7.6 FF,2424 tracks over adjusted capacity with free tracks at global route; none within 9 um of a waiter pin edge,0,not read,not read,not read
+tp-d,000d029 (release 1.5 final RTL; derivative gather_engine_8800_tp at 909 ps; offsets -4/-38/-60/+20; layout from f3d2276),sign-off (GDS; whole run tp-dev; 29 passed; record failed for want of a row; power 68.229 mW; sustained 945; layout checks all but the timing models within 1.0 ps),+27.0 (sign-off worst setup; func SS; bank 2 pipeline),0,not split by clock,0,+5.4 func FF,2599 tracks over adjusted capacity with free tracks at global route; none within 9 um of a waiter pin edge,0,60533,9662,56.0
