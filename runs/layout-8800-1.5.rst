@@ -415,10 +415,12 @@ On tp-b (the first form) it took 44 minutes and gave
    SIGNOFF FAIL gather_engine_8800_tp (not signed off): 28 passed; failed: frozen, record; not applicable: antenna, rebuilt, levels, faults
 
 with power 66.372 mW, sustained 862, setup +43.0 ps and hold +7.8 ps. The frozen check reads
-release 1.1's DEF with the macros of the configuration, which names only the two-port memory, so it
-could not read release 1.1's two single-port waiter memories. Its start is now a copy of that DEF
-without those two instances and their 150 connections (``eco/frozen_start.py``, written by
-``make tp-signoff``), every other line unchanged, and ``--only frozen`` passed on it (4 of 4). The
+release 1.1's DEF with the macros of the configuration, which named only the two-port memory, so it
+could not read release 1.1's two single-port waiter memories. The configuration now names the
+single-port memory's views too, for the start alone (the derivative places none), and ``--only
+frozen,macros`` passed on it (frozen 4 of 4, macros 7 of 7 with a note that the single-port memory is
+not placed). A copy of the start without those two instances was tried first on the layout
+branch and is not kept. The
 second run was stopped when the final RTL landed. The third, on tp-d, took 48 minutes:
 
 ::
