@@ -37,3 +37,22 @@ gather_engine_8800,setup_slack_ns,0.039571
 gather_engine_8800,synth_cells,50504
 gather_engine_8800,timed_endpoints,55226
 gather_engine_8800,wire_length_um,527716
+gather_engine_8800_tp,bench_cycles,10938
+gather_engine_8800_tp,bench_peak_elements_per_kcycle,2000
+gather_engine_8800_tp,bench_peak_indices_per_kcycle,2000
+gather_engine_8800_tp,bench_power_end_ns,11069
+gather_engine_8800_tp,bench_power_start_ns,1115
+gather_engine_8800_tp,bench_sustained_elements_per_kcycle,945
+gather_engine_8800_tp,cell_area_um2,9662.02
+gather_engine_8800_tp,core_area_um2,30046.8
+gather_engine_8800_tp,die_area_um2,30046.8
+gather_engine_8800_tp,excepted_endpoints,398
+gather_engine_8800_tp,exceptions,18
+gather_engine_8800_tp,hold_slack_ns,0.00544
+gather_engine_8800_tp,max_delays_ns,0.833
+gather_engine_8800_tp,period_ns,0.909
+gather_engine_8800_tp,power_mw,68.245
+gather_engine_8800_tp,setup_slack_ns,0.026954
+gather_engine_8800_tp,synth_cells,50314
+gather_engine_8800_tp,timed_endpoints,55746
+gather_engine_8800_tp,wire_length_um,532776
