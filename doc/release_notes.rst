@@ -1,8 +1,9 @@
 Gather engine release notes
 ===========================
 
-The gather engine is released as a part for DDR5-8000 channels, ``gather_engine``, and as a grade
-for DDR5-8800 channels, ``gather_engine_8800``, in the same L with the same pins. Release 1.0 is the
+The gather engine is released as a part for DDR5-8000 channels, ``gather_engine``, as a grade for
+DDR5-8800 channels, ``gather_engine_8800``, and as the grade's derivative with two-port waiter
+memories, ``gather_engine_8800_tp``, all in the same L with the same pins. Release 1.0 is the
 part's first layout. Releases 1.1 and 1.3 change its function on the routed database of the
 release before, release 1.1 by an ECO and release 1.3 by a metal-only change. The grade was first
 laid out in release 1.2 and laid out again from synthesis in releases 1.3 and 1.4. Each release
@@ -17,6 +18,11 @@ its run.
      - commit
      - sign-off run
      - change
+   * - 1.5
+     - 0f49339
+     - signoff-9
+     - the derivative with two-port waiter memories, with the part kept at release 1.3 and the grade
+       at release 1.4
    * - 1.4
      - 6ca47b9
      - signoff-8
@@ -38,6 +44,46 @@ its run.
      - 93eeba4
      - signoff-3
      - the part
+
+Release 1.5: the derivative with two-port waiter memories
+---------------------------------------------------------
+
+Release 1.5 is commit 0f49339. It adds the derivative ``gather_engine_8800_tp``, and the part
+and the grade stay releases 1.3 and 1.4 with the DEFs of signoff-7 and signoff-8. Its clean ``make
+signoff`` is run signoff-9 (runs/signoff-9.rst), with its figures in ``runs/signoff.csv``.
+
+The grade sustains 706 elements per 1,000 mclk cycles, because the walk and both banks' appends
+share each pair's single-port waiter memory. In the derivative each pair's waiter memory is the
+two-port 128x64 register file of the tables and the reorder buffer (``eco/release-1.5.patch``, run
+record rtl-1.5):
+
+* the walker alone reads, on the read port, and the two banks write on the write port, one grant per
+  pair and cycle, with waiter k in row k[7:1] written through the mask of its half;
+* a walk read that meets a write to its row at the same edge is dropped and read again in the next
+  cycle, since the register file does not define such a read (design review, row T1);
+* a line register is freed in the cycle in which the element of its last waiter is extracted
+  (design review, row T2);
+* each waiter memory's read and write clocks have a gate of their own, 20 memory clock gates in all.
+
+The throughput trace (run throughput-1.5) showed what each step bought on the workload: the second
+port took sign-off's sustained figure from 706 to 862, the repeated read cost 9, and the turn-around
+added 92, to 945. The derivative was laid out from synthesis in the grade's L, pins, memory places,
+bank strips and offset groups, with each memory found by its instance name, and its offsets chosen
+on its own routed database: west arm -4 ps, south arm -38 ps, reorder writes -60 ps and reorder
+reads +20 ps (run record layout-8800-1.5). Its power at the workload is 68.2 mW against the grade's
+57.7 mW (run record power-1.5).
+
+.. figure:: ../runs/gates_8800_tp.png
+
+   The derivative with its 20 memory clock gates
+
+.. figure:: ../runs/congestion_tp-a.png
+
+   Global-route congestion of the derivative's first layout, run tp-a
+
+.. figure:: ../runs/congestion_tp-d.png
+
+   Global-route congestion of the derivative's final layout, run tp-d
 
 Release 1.4: power recovery of the DDR5-8800 grade
 --------------------------------------------------

@@ -17,7 +17,7 @@ with the same pins.
 |---|---|---|---|---|---|---|---|
 | part | `gather_engine` | 1.3 | 4154f00 | signoff-7, and again in signoff-8 with the same DEF | 656b1b5c4bbb741563308b12df035eb6 | [gather_engine.limits.toml](signoff/gather_engine.limits.toml) | [gather_engine_13.toml](signoff/gather_engine_13.toml) |
 | grade | `gather_engine_8800` | 1.4 | 6ca47b9 | signoff-8 | 26fa6fff19349707641a982a9e90e773 | [gather_engine_8800.limits.toml](signoff/gather_engine_8800.limits.toml) | [gather_engine_8800.toml](signoff/gather_engine_8800.toml) |
-| derivative | `gather_engine_8800_tp` | 1.5 | RELEASE15_COMMIT | RELEASE15_RUN | TBD | [gather_engine_8800_tp.limits.toml](signoff/gather_engine_8800_tp.limits.toml) | TBD |
+| derivative | `gather_engine_8800_tp` | 1.5 | 0f49339 | signoff-9 | bdc08231cb1132802b3c770b7fe7b9df | [gather_engine_8800_tp.limits.toml](signoff/gather_engine_8800_tp.limits.toml) | [gather_engine_8800_tp.toml](signoff/gather_engine_8800_tp.toml) |
 
 The part is release 1.1's routed database with a metal-only change. Release 1.1 added the read-only
 bit `STATUS[6]` `idle` as an ECO of release 1.0's layout, and release 1.3 adds `STATUS[7]`
@@ -40,6 +40,13 @@ memories are two-port and a walk reads on a port of its own. The grade's sustain
 706 by the single waiter port that the walk and both banks' appends share (Gather engine
 specification, section Throughput). The derivative's limits are the grade's with the sustained rate
 at 850 or more and 2.75 mW stated for each of its ten memories, and power stays at 80 mW or less.
+Release 1.5 is declared at commit 0f49339, whose clean `make signoff` is run signoff-9
+([run record signoff-9](runs/signoff-9.rst)). It held the DEFs of releases 1.0, 1.1, 1.3 and 1.4 to
+their digests, gave SIGNOFF PASS for the part, the grade and the derivative, and every own check of
+the part and the grade passed. The derivative sustains 945 elements per 1,000 cycles at 68.2 mW. One
+of its own checks failed, the timing models within 1.0 ps of static timing, by up to 1.74 ps at two
+output ports (row tp-liberty-arcs), so make exited with an error and the derivative is not fully
+signed off. The cause is known and a fix was shown on a copy of its database (section What is open).
 
 What changed in each release, with the tables and pictures of each sign-off run, is in the
 [Gather engine release notes](doc/release_notes.rst). RTL freeze was declared at commit 96cb74d, and
@@ -51,33 +58,34 @@ the changes after it are a miss-queue fix in release 1.0 and those of releases 1
 
 The limits are the specification's, and each level's limits file holds them for sign-off. The part's
 and the grade's columns come from run signoff-8, and the part's figures equal signoff-7's, since its
-DEF is the same. The derivative's column will come from run RELEASE15_RUN.
+DEF is the same. Run signoff-9 signed both off again on the same DEFs and recorded the same figures.
+The derivative's column comes from run signoff-9.
 
-| target (specification) | limit | part, release 1.3 (signoff-8) | grade, release 1.4 (signoff-8) | derivative, release 1.5 (RELEASE15_RUN) |
+| target (specification) | limit | part, release 1.3 (signoff-8) | grade, release 1.4 (signoff-8) | derivative, release 1.5 (signoff-9) |
 |---|---|---|---|---|
-| mclk period | 1.0 ns (part), 0.909 ns (grade, derivative) | 1.0 ns | 0.909 ns | TBD |
-| setup, func mode, SS / TT / FF | no negative slack | +42.4 / +175.0 / +222.7 ps | +39.6 / +158.8 / +215.2 ps | TBD |
-| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps | +11.4 / +11.4 / +8.9 ps | TBD |
-| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps | +11.4 / +11.4 / +8.9 ps | TBD |
-| port budgets: memory, fabric, register (ps) | 400/400 (part) or 364/364 (grade, derivative), 420/380, 5000/4500 from the mean clock arrival | met (sdc and slack checks pass in both modes) | met | TBD |
-| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories | 259.3 to 301.6 ps at the flops, 215.6 to 242.5 ps at the memories (fclk reads 296.9 to 298.8 ps) | TBD |
-| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group | 42.3 ps (mclk flops), 3.1 ps at most in an offset group | TBD |
-| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins ([Measured clock offsets](doc/offsets.rst)) | -3.7 to +3.6 ps ([Measured clock offsets of the DDR5-8800 grade](doc/offsets_8800.rst)) | TBD |
-| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) | 2.50% (3,054 buffers, 240.1 um2) | TBD |
-| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) | 3.85% (2,327 of 60,468 cells) | TBD |
-| static IR drop, worst rail | at most 3%, with 2.5 and 2.0 mW a memory (part), 2.75 and 2.2 mW (grade), 2.75 mW for each of ten (derivative) | 1.82% | 1.14% | TBD |
-| routing layers | M1 to M7 | M1 to M7, routing check passes, the change uses M2 to M4 | the same | TBD |
-| router violations, DRC beyond a stock block, LVS | none | 0, 0, clean | 0, 0, clean | TBD |
-| die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) | the same L, frozen | TBD |
-| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed | 56.3% routed | TBD |
-| cells | about 50,000 placed | 59,431 placed (`MISS_DEPTH` 16), as release 1.1, of which 660 are spare and tie cells and 6 spares are in use, and 51,177 after synthesis of the 1.3 RTL, the change's reference | 50,504 after synthesis at 0.909 ns, 60,468 placed, of which 660 are spare and tie cells | TBD |
-| peak indices in, per 1000 mclk cycles | at least 2000 | 2000 | 2000 | TBD |
-| peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | 2000 | TBD |
-| sustained elements, per 1000 mclk cycles | no limit (part), at least 700 (grade), at least 850 (derivative) | 697 | 706 | TBD |
-| coverage, lines / branches | at least 90% | 99.1% / 99.0% | 99.1% / 99.0% | TBD |
-| mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 28 of 30 / 16 of 20 (the new survivors are caught by own tests, section What is open) | TBD |
-| power at the workload, TT | no limit (part), at most 80 mW (grade, derivative) | 95.2 mW, of which 76.0 mW is the memories' stated power | 57.7 mW, of which 26.4 mW is the memories' stated power and 16.3 mW their clock pins | TBD |
-| standard-cell leakage, SS | reported | 0.219 mW, as release 1.1, whose cells it keeps (`make release-vt-cost` on signoff-6's database) | 0.336 mW (`make grade-vt-cost` on the working tree's database, whose DEF equals signoff-8's, and 0.254 mW in release 1.3's grade) | TBD |
+| mclk period | 1.0 ns (part), 0.909 ns (grade, derivative) | 1.0 ns | 0.909 ns | 0.909 ns |
+| setup, func mode, SS / TT / FF | no negative slack | +42.4 / +175.0 / +222.7 ps | +39.6 / +158.8 / +215.2 ps | +27.0 / +166.6 / +217.6 ps |
+| hold, func mode, SS / TT / FF | no negative slack | +17.1 / +14.9 / +6.8 ps | +11.4 / +11.4 / +8.9 ps | +20.5 / +15.0 / +5.4 ps |
+| hold, shift mode, SS / TT / FF | no negative slack | +17.1 / +10.8 / +3.3 ps | +11.4 / +11.4 / +8.9 ps | +20.5 / +15.0 / +5.4 ps |
+| port budgets: memory, fabric, register (ps) | 400/400 (part) or 364/364 (grade, derivative), 420/380, 5000/4500 from the mean clock arrival | met (sdc and slack checks pass in both modes) | met | met |
+| mclk insertion at every sink, SS | at most 350 ps | 242.2 to 258.4 ps at the flops, 172.5 to 200.9 ps at the memories | 259.3 to 301.6 ps at the flops, 215.6 to 242.5 ps at the memories (fclk reads 296.9 to 298.8 ps) | 250.2 to 301.8 ps at the flops, 208.4 to 261.0 ps at the memories (fclk reads 296.3 to 297.4 ps) |
+| skew within a sink group | at most 80 ps | 16.2 ps (mclk flops), 18.7 ps at most in an offset group | 42.3 ps (mclk flops), 3.1 ps at most in an offset group | 51.6 ps (mclk flops), 2.6 ps at most in an offset group |
+| clock offsets, achieved against intent at SS | within 25 ps | -18.7 to +9.7 ps at all 18 memory clock pins ([Measured clock offsets](doc/offsets.rst)) | -3.7 to +3.6 ps ([Measured clock offsets of the DDR5-8800 grade](doc/offsets_8800.rst)) | within 5.4 ps at all 20 memory clock pins ([Measured clock offsets of the derivative](doc/offsets_8800_tp.rst)) |
+| hold buffers, share of standard-cell area | under 8% | 1.85% (2,123 buffers, 174.1 um2) | 2.50% (3,054 buffers, 240.1 um2) | 2.66% (3,295 buffers, 257.1 um2) |
+| SLVT cells | at most 28% | 2.06% (1,222 of 59,431 cells) | 3.85% (2,327 of 60,468 cells) | 4.18% (2,532 of 60,533 cells) |
+| static IR drop, worst rail | at most 3%, with 2.5 and 2.0 mW a memory (part), 2.75 and 2.2 mW (grade), 2.75 mW for each of ten (derivative) | 1.82% | 1.14% | 1.34% |
+| routing layers | M1 to M7 | M1 to M7, routing check passes, the change uses M2 to M4 | the same | M1 to M7 |
+| router violations, DRC beyond a stock block, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| die area (outline goal) | at most 30,240 um2 | 30,046.8 um2, the 173.34 um square whose north-east quarter is the notch (the L itself is 22,535.1 um2) | the same L, frozen | the same L, frozen |
+| starting utilization of the L | 52% | 51.9% at the floorplan of release 1.0, 55.4% routed | 56.3% routed | 56.0% routed |
+| cells | about 50,000 placed | 59,431 placed (`MISS_DEPTH` 16), as release 1.1, of which 660 are spare and tie cells and 6 spares are in use, and 51,177 after synthesis of the 1.3 RTL, the change's reference | 50,504 after synthesis at 0.909 ns, 60,468 placed, of which 660 are spare and tie cells | 50,314 after synthesis at 0.909 ns, 60,533 placed, of which 660 are spare and tie cells |
+| peak indices in, per 1000 mclk cycles | at least 2000 | 2000 | 2000 | 2000 |
+| peak elements out, per 1000 mclk cycles | at least 2000 | 2000 | 2000 | 2000 |
+| sustained elements, per 1000 mclk cycles | no limit (part), at least 700 (grade), at least 850 (derivative) | 697 | 706 | 945 |
+| coverage, lines / branches | at least 90% | 99.1% / 99.0% | 99.1% / 99.0% | 99.6% / 99.2% |
+| mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 28 of 30 / 16 of 20 (the new survivors are caught by own tests, section What is open) | 26 of 30 / 16 of 20 (five survivors are caught by own checks, section What is open) |
+| power at the workload, TT | no limit (part), at most 80 mW (grade, derivative) | 95.2 mW, of which 76.0 mW is the memories' stated power | 57.7 mW, of which 26.4 mW is the memories' stated power and 16.3 mW their clock pins | 68.2 mW, of which 27.5 mW is the memories' stated power and 23.6 mW their clock pins |
+| standard-cell leakage, SS | reported | 0.219 mW, as release 1.1, whose cells it keeps (`make release-vt-cost` on signoff-6's database) | 0.336 mW (`make grade-vt-cost` on the working tree's database, whose DEF equals signoff-8's, and 0.254 mW in release 1.3's grade) | 0.360 mW (`make tp-vt-cost` on the working tree's database, whose DEF equals signoff-9's) |
 
 ### What sign-off closed
 
@@ -111,7 +119,25 @@ checks passed too:
   held-probe comparison and the power table
 - the 18 memory clock pins' insertion, intents, table skew and enable paths
 
-What sign-off closed for the derivative is TBD (run RELEASE15_RUN).
+For the derivative of release 1.5, signoff-9 closed the same sign-off checks, with its ports,
+pins, pin order and outline frozen against release 1.1, `power_mw` at 68.2 against 80, the
+sustained rate at 945 against 850, and equivalence of the final layout with the 1.5 RTL. Its bench,
+gate-level runs, coverage and mutants used the register file model that returns random data for a
+row read as it is written. Its own checks passed but one:
+
+- the layout checks with its constraints and offset table passed but the timing models, which are
+  up to 1.74 ps off static timing at the late arcs of `mem_req_valid` and `mem_rsp_ready` against
+  the check's 1.0 ps (row tp-liberty-arcs, section What is open)
+- its floorplan against release 1.0 (memories held to their places with their own LEFs), and the
+  constraints of its tree and global-route stages
+- the four-state check, depth runs with the hold point of each, broken idle copies and fabric
+  margin at its periods
+- its worst paths against sign-off's in both modes (11 of 11 listed paths)
+- the broken copies of the waiter store and walker, with the plain model and with the random-data
+  model, the 20 gates' workload duty counted at the gate cells' pins, the walk-drop check, the
+  reorder buffer's ring bench, the held-probe comparison of banks 1 and 0 with release 1.3's, the
+  register port's reset bench and the power table
+- the 20 memory clock pins' insertion, intents, read-to-write skew, enable paths and loops
 
 ## Building
 
@@ -237,8 +263,14 @@ to `make signoff`. The landing checks' figures at earlier releases are in the re
 
 ## What is open
 
-The open rows stand in [signoff/pending](signoff/pending), each with its reason. They are the
-testbench's limits:
+The open rows stand in [signoff/pending](signoff/pending), each with its reason. One is an own
+check of the derivative:
+
+| row | what is open |
+|---|---|
+| tp-liberty-arcs | the derivative's timing models are up to 1.74 ps (SS) and 1.27 ps (FF) off static timing at the late arcs of `mem_req_valid` and `mem_rsp_ready`, against the check's 1.0 ps. Static timing takes the slew of the constant `scan_mode` net into a disabled arc of the mclk reset synchronizer's bypass, and the model writer does not. A buffer on that net closed it on a copy of the database ([run record liberty-arcs-1.5](runs/liberty-arcs-1.5.rst)), but the derivative's flow does not place it yet |
+
+The others are the testbench's limits:
 
 | row | what the testbench leaves open |
 |---|---|
@@ -263,8 +295,29 @@ Beyond them, these weaknesses are known:
   reset, and a flop outside the chains would break full scan. The grade's spares are scan flops.
 - The sign-off bench checks miss_held against the first held allocation of its own run, and only
   the depth runs, in the simulator at one seed, hold the line that sets it to 15, 31 and 39.
-- The sustained rate is short of the plan's near one element per cycle, because walks and appends
-  share the single waiter port of each pair (Gather engine specification, section Throughput).
+- The sustained rate of the part and the grade is short of the plan's near one element per cycle,
+  because walks and appends share the single waiter port of each pair (Gather engine
+  specification, section Throughput). The derivative sustains 945 on sign-off's workload, but the
+  simulator's draws of the same workload, with 54% of their elements on one-waiter lines against
+  about 43%, give it only 754 to 788 at seeds 1 to 3 ([run record throughput-1.5](runs/throughput-1.5.rst)).
+  The return path limits it there, and a third line register per walker was not added.
+- The derivative's own checks catch five of its seven surviving mutants (the design review,
+  section Surviving mutants of the derivative), but sign-off counts only benches of the top, so it
+  reads 26 of 30 and 16 of 20. Mutant 98, which the review had taken to change no output, does
+  change one when a write waits through a core reset and `rrst_n` falls soon after. The register
+  port's reset bench that catches it runs among the derivative's own checks only, though the
+  register port is the same at every level.
+- The derivative's element path from the waiter read data to the reorder write register keeps
+  +34.3 and +35.0 ps routed in the development run tp-d, the least of any path out of the arms,
+  and the south arm's sides lie 12.8 ps apart ([run record layout-8800-1.5](runs/layout-8800-1.5.rst)).
+  Its worst hold is +5.4 ps at FF.
+- The derivative's waiter write gate opens on a bank's grant, about 30 points of the cycles more
+  often than the memory writes.
+- Global routing of the derivative ended with 2,424 to 2,844 tracks of overflow on the bank strips,
+  as the grade's did, and detailed routing was started with it and ended clean.
+- The source copies of releases 1.4 and 1.5 take `signoff/` with the rest, so an edit of
+  `signoff/pending` makes them again at the next make of a grade or derivative target. No such make
+  may run in a build folder while a sign-off run reads it.
 - The four mutants of the part that survive change no output, and the design review gives the
   argument for each. On the grade's 1.4 RTL two more survive, both in the new logic. A beat group's
   clear value with bit 2 inverted is caught by the reorder buffer's ring bench
