@@ -255,9 +255,10 @@ runs two sides at the same time:
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit 864f954, which adds only records and documents to signoff-8's commit, on a
-fresh clone with an empty HOME, it gave 12 passed, 0 failed in 606 s. The RTL step took 605 s with
-the grade's RTL added and ran beside the flow steps (610 s at 385696b). Nothing was dropped to fit.
+step fails. At commit 3682239, which adds only records and documents to signoff-9's commit, on a
+fresh clone with an empty HOME, it gave 16 passed, 0 failed in 873 s. The RTL step took 871 s with
+the derivative's RTL added, and the flow steps beside it ended after 737 s (16 passed in 883 s at
+0cc0072). Nothing was dropped to fit.
 The metal-only change itself, the layouts past global placement and the whole sign-off runs are left
 to `make signoff`. The landing checks' figures at earlier releases are in the release notes.
 
