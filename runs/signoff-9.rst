@@ -126,4 +126,5 @@ Not run
 
 * Sign-off's drc samples 65 of the die's 324 windows.
 * The landing checks ran at 0cc0072 (16 passed in 883 s) and at 3682239 (16 passed in 873 s),
-  not at 0f49339 itself. 3682239 adds only records and documents to it.
+  not at 0f49339 itself. 3682239 adds only records, documents and the pending row tp-liberty-arcs
+  to it.

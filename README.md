@@ -255,7 +255,7 @@ runs two sides at the same time:
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit 3682239, which adds only records and documents to signoff-9's commit, on a
+step fails. At commit 3682239, which adds only records, documents and one pending row to signoff-9's commit, on a
 fresh clone with an empty HOME, it gave 16 passed, 0 failed in 873 s. The RTL step took 871 s with
 the derivative's RTL added, and the flow steps beside it ended after 737 s (16 passed in 883 s at
 0cc0072). Nothing was dropped to fit.
