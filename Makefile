@@ -23,6 +23,7 @@ include tools/depths.mk
 include tools/release.mk
 include tools/release13.mk
 include tools/release13_bench.mk
+include tools/release16.mk
 include tools/release14.mk
 include tools/metal13.mk
 include tools/idle.mk

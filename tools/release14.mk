@@ -1,10 +1,10 @@
 # RELEASE 1.4
 # The DDR5-8800 grade's power RTL is eco/release-1.4.patch, applied to a copy of the
-# sources after release 1.3's. The part stays release 1.3 and never reads it.
+# sources after release 1.6's reset mends. The part never reads it.
 RELEASE14         := release-1.4
 RELEASE14_DIR     := $(BUILD)/$(RELEASE14)
 RELEASE14_SRC     := $(RELEASE14_DIR)/src
-RELEASE14_PATCHES := $(RELEASE13_PATCHES) eco/$(RELEASE14).patch
+RELEASE14_PATCHES := $(RELEASE16_PATCHES) eco/$(RELEASE14).patch
 RELEASE14_RTL     := $(addprefix $(RELEASE14_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 .PHONY: release14-src
