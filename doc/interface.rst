@@ -204,7 +204,9 @@ Clocks and resets
 The three clocks are asynchronous to each other and have a 50% duty cycle. We write T_m, T_f and T_r
 for the periods of ``mclk``, ``fclk`` and ``rclk``. Every bound below that depends on them is given at
 the nominal periods of this table and as a formula in T_m, T_f and T_r, which also holds at other
-periods. A figure at the nominal periods is rounded to 10 ps in the direction in which it still holds.
+periods. The register port's bounds in rclk cycles are the exception. They hold for T_r of at least
+10 T_m, as at the nominal periods. A figure at the nominal periods is rounded to 10 ps in the direction
+in which it still holds.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +296,10 @@ The line is hashed to a bank and set. The host needs the hash only to predict co
 * pair = fold[0] (waiter memory and walker), sub = fold[1], bank = {pair, sub}, set = fold[8:2]
 * The table keeps tag = line[33:9], and ``mem_req_tag`` is {bank, set}.
 
-Two lines collide when they have the same bank and set but different tags. Lines next to each other
-differ in fold[0], so a dense list alternates between the two walkers.
+Two lines collide when they have the same bank and set but different tags. Lines L and L+1 differ in
+fold[0] unless the carry from L to L+1 reaches bit 9 but not bit 18, or reaches bit 27 (lines 0x1FF
+and 0x200 have the same fold[0]). A dense list therefore alternates between the two walkers except at
+those steps.
 
 Memory controller interface
 ---------------------------
@@ -347,7 +351,8 @@ edge r0 at which the port takes the request:
 * r0 is the first rclk edge at which ``reg_req`` is high, but no earlier than the third rclk edge
   after the edge at which ``reg_ack`` rose for the previous access. A host that waits for ``reg_ack``
   to be low and then raises ``reg_req`` at an rclk edge always meets the second condition, so r0 is
-  then the rclk edge after the one at which it raised ``reg_req``.
+  then the rclk edge after the one at which it raised ``reg_req``. After ``rrst_n`` is released, r0 is
+  no earlier than the third rclk edge after the release.
 * R is the sixth or seventh mclk edge after r0. The request synchronizer decides which, so the host
   must accept both. R therefore lies more than 5 T_m (5.0 ns) and at most 7 T_m (7.0 ns) after r0.
 * A read returns the state in the mclk cycle that ends at R, which is the state left by the mclk edge
@@ -417,11 +422,13 @@ ignored.
      - RO
      - lists closed by dispatch, empty lists included
 
-The counters wrap modulo 2^32 and reset to 0. The staging registers read back what was written,
-without alignment. Elements that an ``frst_n`` flush walks without writing are not counted in
-ELEMENT_COUNT. When STATUS.idle reads 1 and no ``frst_n`` has occurred since the last ``mrst_n``,
-INDEX_COUNT = ELEMENT_COUNT = HIT_COUNT + MISS_COUNT, because every index ends as exactly one append
-or one allocation and every allocation sends one request.
+The counters wrap modulo 2^32 and reset to 0. MISS_COUNT counts a request transferred at mclk edge E
+in every read whose access edge R (section Register port) is the second mclk edge after E or later.
+The staging registers read back what was written, without alignment. Elements that an ``frst_n``
+flush walks without writing are not counted in ELEMENT_COUNT. When STATUS.idle reads 1 and no
+``frst_n`` has occurred since the last ``mrst_n``, INDEX_COUNT = ELEMENT_COUNT = HIT_COUNT +
+MISS_COUNT, because every index ends as exactly one append or one allocation and every allocation
+sends one request.
 
 STATUS bits:
 
@@ -748,8 +755,9 @@ is already high stays high until the host lowers ``reg_req``.
 After release, the mclk domain leaves reset on the second mclk edge and clears the four tables in 128
 mclk cycles, with STATUS.flushing = 1. Flushing clears at most 131 mclk cycles after ``mrst_n`` rises.
 STATUS.aborted is 1 from then on if this reset closed at least one list with an abort end beat, and 0
-otherwise. The context queue is empty, so the host waits for flushing to clear, queues its contexts
-and starts new lists.
+otherwise. After an ``mrst_n`` that comes before the previous one's abort end beats are sent and its
+table clear is done, STATUS.aborted may read 0 or 1. The context queue is empty, so the host waits for
+flushing to clear, queues its contexts and starts new lists.
 
 A register access whose handshake overlaps ``mrst_n`` has one of these outcomes:
 
@@ -803,8 +811,9 @@ released in any order.
 
 * ``mrst_n`` with ``frst_n``: the lists-owed count is cleared by ``frst_n``, so no abort end beat is
   sent and STATUS.aborted stays 0. If ``frst_n`` is asserted while abort end beats are still owed,
-  the rest are not sent. After both releases the core clears its tables, flushing clears, and the
-  index port opens.
+  the rest are not sent. If ``frst_n`` is asserted after ``mrst_n`` has sent an abort end beat and
+  before its table clear ends, STATUS.aborted may read 0 or 1. After both releases the core clears
+  its tables, flushing clears, and the index port opens.
 * ``mrst_n`` with ``rrst_n``: a register access in flight has one of the ``rrst_n`` outcomes, and a
   write that was performed is then cleared by ``mrst_n``.
 * All three: the power-on case. After release, the host waits for STATUS.flushing to clear, queues

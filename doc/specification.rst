@@ -605,9 +605,9 @@ Every crossing path is constrained with ``set_max_delay -ignore_clock_latency`` 
      - level
      - 2
    * - abort flag
-     - fclk to mclk and back
-     - level, held until its echo returns
-     - 2 each way
+     - fclk to mclk
+     - level, held until the fabric side sees the core reopen
+     - 2
    * - rclk reset state
      - rclk to mclk
      - level
@@ -625,9 +625,9 @@ The beat count has one more stage than the mclk reset state. When ``mrst_n`` cle
 its bits change at once. The reset state reaches the fabric side first, and the fabric side stops new
 drain reads and skid loads while it is asserted, so a count caught between two values is never used.
 
-The abort flag is raised by the fabric side when it starts an abort with at least one list owed. The
-register file sets STATUS.aborted when it sees the flag outside reset and echoes it back. The fabric
-side lowers the flag on the echo, and the echo falls when the flag is seen low.
+The fabric side raises the abort flag once an abort will send at least one abort end beat, and lowers
+it when it sees the core reopen. The register file takes the flag through two stages and sets
+STATUS.aborted while STATUS.flushing is 1 and the flag is high.
 
 Resets
 ------
