@@ -495,6 +495,42 @@ static drop.
        port alone and with the turn-around (make throughput-trace-levels, run throughput-1.5), and
        sign-off's sustained figure at each step (runs/rtl-1.5.rst).
 
+Release 1.6
+-----------
+
+Two faults of the core reset were found after release 1.5, and release 1.6 mends both in the RTL. Their
+rows follow the form of the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A second ``mrst_n`` comes while the index port is still dropping the list that the first one cut
+       short. The fabric side counts that list as owed again, so one abort end beat too many is sent.
+       If the list's last beat is taken in the first fclk cycle in which the fabric side sees the
+       second reset, the drop state stays set, and the next list that the host sends is taken and
+       dropped with no output.
+     - Serious
+     - A reset counts the list in progress and sets the drop state only if no earlier reset is still
+       dropping that list. The dropped list keeps ``fab_idx_ready`` high up to its last beat, and new
+       lists wait for the second reset's table clear.
+     - The reset round of the testbench (run record reset-1.6).
+   * - C2
+     - A core reset clears the register port's read result at the same mclk edge as its acknowledge.
+       An rclk edge close to that mclk edge can catch the falling acknowledge in the synchronizer's
+       first stage, which settles at 1, together with the cleared result in its sample, so
+       ``reg_ack`` rises for a read with ``reg_rdata`` 0.
+     - Serious
+     - The read result has no reset. It is loaded only at the end of an access and read only behind
+       the acknowledge, so a late acknowledge carries the read data from before the reset.
+     - The register port crossing bench (run record register-crossing-1.6).
+
 Cases from the protocol models
 ------------------------------
 

@@ -189,7 +189,8 @@ reset synchronizer of its own for them.
      - clears
    * - ``mrst_n``
      - 5.0 ns
-     - the core, the memory ports and the mclk ends of every crossing
+     - the core, the memory ports and the mclk ends of every crossing but the register port's read
+       data
    * - ``frst_n``
      - 7.0 ns
      - the fabric ports, and starts the flush of the core

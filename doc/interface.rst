@@ -710,7 +710,8 @@ the host sees. Lengths are counted from assertion to release of the reset port.
        counters, the mclk end of the register handshake, and both ends of the index FIFO and reorder
        pointers (the fclk ends follow as soon as the fabric side sees the reset)
      - the fclk port state (a beat on ``fab_out``, the in-list bit of the index port, the count of
-       lists owed at the output), the rclk side of the register handshake
+       lists owed at the output), the rclk side of the register handshake, the read data of the last
+       access
    * - ``frst_n``
      - the fclk domain: index port, both ends of the index FIFO and of the reorder pointers, drain,
        skid buffer, lists owed. The mclk core flushes and, at the end of the flush, empties the
@@ -731,7 +732,8 @@ The fabric side sees the mclk reset within 3 fclk cycles of its assertion. Until
 ports run as before, and the beats they pass are ordinary beats. When the fabric side sees it:
 
 * The owed lists are counted: every list whose last index beat was taken but whose last output beat
-  was not sent, plus one for a list whose first beat was taken and whose last beat was not.
+  was not sent, plus one for a list whose first beat was taken and whose last beat was not, unless an
+  earlier ``mrst_n`` is still dropping it.
 * A beat that is on ``fab_out`` stays until it is taken. If it is the last beat of its list, it closes
   that list normally.
 * One abort end beat {keep ``0000``, last 1, data 0} then follows for each list still owed, in list

@@ -638,11 +638,13 @@ specified in Gather engine interface, section Resets. The design follows these r
 * Each domain has a ``reset_sync`` with asynchronous assertion and a two-stage synchronous release,
   bypassed by its reset port when ``scan_mode`` = 1. Every other flop has a synchronous reset from its
   domain's ``reset_sync`` output, because no ASAP7 scan flop has an asynchronous reset. The exceptions
-  are the stages of ``sync_2ff``, whose levels and Gray codes are qualified downstream, and the reorder
-  beat records (section Data formats).
+  are the stages of ``sync_2ff``, whose levels and Gray codes are qualified downstream, the reorder
+  beat records (section Data formats) and, from release 1.6, the register port's read result, which
+  is read only behind the acknowledge.
 * The register port's rclk side takes no part in the core reset. Its mclk side clears the acknowledge
   at the first mclk edge of the reset, and an acknowledge already in the synchronizer can still
-  complete the handshake, as Gather engine interface, section mrst_n alone, allows.
+  complete the handshake with the read data from before the reset, as Gather engine interface,
+  section mrst_n alone, allows.
 * ``fab_idx_ready``, ``fab_out_valid``, ``reg_ack``, ``mem_req_valid``, ``mem_rsp_ready`` and the
   register write enable are gated by the asynchronously asserted ``reset_sync`` output of their domain,
   so the port closes at assertion.
@@ -653,7 +655,9 @@ specified in Gather engine interface, section Resets. The design follows these r
   and the lists-owed count, which only ``frst_n`` resets. The owed count rises when a beat with
   ``fab_idx_last`` is taken and falls when a beat with ``fab_out_last`` is sent. When an abort starts,
   a list in progress at the index port is counted at once, and its dropped last beat does not count
-  again.
+  again. From release 1.6 a reset does not count a list that an earlier reset is still dropping, and
+  a second ``mrst_n`` while it is being dropped keeps ``fab_idx_ready`` low for new lists until its
+  own table clear is done.
 * After ``mrst_n`` every bank writes its 128 sets free, one per cycle, in parallel with the others. The
   free bitmaps reset full.
 * Under ``frst_n`` dispatch runs the flush. It reopens when the tables, miss queue, return register,
