@@ -35,6 +35,7 @@ include tools/power14.mk
 include checks/grade_paths.mk
 include checks/power.mk
 include tools/trace.mk
+include tools/sustained.mk
 include tools/collide.mk
 
 model:
