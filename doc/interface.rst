@@ -618,17 +618,20 @@ the reorder buffer while both walkers walk chains of eight or more waiters, no a
 reorder write queue is full. The fabric ports are not the limit (2.4 G indices per second in, one
 16-byte beat per fclk cycle out), but the drain passes at most one beat per mclk cycle to fclk.
 
-Sustained throughput on random lists is about 0.65 elements per mclk cycle, because each waiter
-memory has one port and a walk stalls the appends of its two banks. The workload run of the
-testbench (``test=workload``) prints the figures ``peak_indices_per_kcycle``,
-``peak_elements_per_kcycle`` and ``sustained_elements_per_kcycle``. The measured values are given in
-the specification, section Throughput.
+The sustained rate on random lists is far below the peak, because each waiter memory has one port
+and a walk stalls the appends of its two banks. The workload run of the testbench
+(``test=workload``) prints the figures ``peak_indices_per_kcycle``, ``peak_elements_per_kcycle`` and
+``sustained_elements_per_kcycle``. On the workload's random phase (the specification, section
+Throughput) the grade sustains 607 elements per 1,000 mclk cycles, the lowest over seeds 1 to 8 (run
+throughput-1.6). Sign-off's single draw gives 706 for the grade and 697 for the part (run
+signoff-8).
 
 The derivative with two-port waiter memories (``gather_engine_8800_tp``) has the same ports and
 peaks. Its walks read on a port of their own and a line register is freed in the cycle of its last
-extraction, so it sustains about 0.95 elements per mclk cycle on the workload's lists (the
-specification, section Throughput of the derivative). Lists whose lines mostly carry one index each,
-such as random indices into a large table, stay near 0.55 to 0.65.
+extraction, so it sustains 754 elements per 1,000 mclk cycles on the same workload, the lowest over
+seeds 1 to 8 (run throughput-1.6), and 945 on sign-off's single draw (run signoff-9). Lists whose
+lines mostly carry one index each, such as random indices into a large table, stay near 0.55 to 0.65
+elements per cycle (run throughput-1.5).
 
 At most 512 elements wait for their lines at once, 256 in each waiter pair, and a bank holds its
 probes while its pair has no free waiter entry. The reorder window holds 256 output beats, and

@@ -52,7 +52,8 @@ Release 1.5 is commit 0f49339. It adds the derivative ``gather_engine_8800_tp``,
 and the grade stay releases 1.3 and 1.4 with the DEFs of signoff-7 and signoff-8. Its clean ``make
 signoff`` is run signoff-9 (runs/signoff-9.rst), with its figures in ``runs/signoff.csv``.
 
-The grade sustains 706 elements per 1,000 mclk cycles, because the walk and both banks' appends
+The grade sustains 607 elements per 1,000 mclk cycles on the workload, the lowest over seeds 1 to 8
+(run throughput-1.6, and 706 on sign-off's single draw), because the walk and both banks' appends
 share each pair's single-port waiter memory. In the derivative each pair's waiter memory is the
 two-port 128x64 register file of the tables and the reorder buffer (``eco/release-1.5.patch``, run
 record rtl-1.5):
@@ -93,8 +94,8 @@ signoff-7's DEF. Its clean ``make signoff`` is run signoff-8, with its figures i
 ``runs/signoff.csv``. That run held the DEFs of releases 1.0, 1.1 and 1.3 to their digests and gave
 SIGNOFF PASS for release 1.3's part and for the release 1.4 grade, and every own check of both
 passed. The grade draws 57.7 mW at the workload against the 80 mW of the controller's power plan,
-with its sustained rate at 706 elements per 1,000 cycles. The figures of this section are signoff-8's
-unless another run is named.
+with its sustained rate at 706 elements per 1,000 cycles on sign-off's single draw. The figures of
+this section are signoff-8's unless another run is named.
 
 The release contains the power RTL of ``eco/release-1.4.patch`` (``tools/release14.mk``), the memory
 clock gate hooks in the layout scripts (``flow/memory_gates.tcl``, ``flow/clock_prepare.tcl``,
@@ -129,10 +130,10 @@ grade only (run record rtl-1.4). It adds:
 * assertions beside each gate, run in all twelve bench runs.
 
 Every bench log at the grade's periods equals release 1.3's grade (peaks 2000 and 2000, sustained
-706). The clock preparation and offset hooks now take the gates' clock pins off the clock before the
-tree, give them the intent less the gate's 75 ps as ideal latency, and hang each offset group on its
-gates. Every arrival is still judged at the 18 memory pins. Releases 1.0 and 1.1 take the same path
-as before and keep their DEF digests.
+706 on sign-off's single draw). The clock preparation and offset hooks now take the gates' clock
+pins off the clock before the tree, give them the intent less the gate's 75 ps as ideal latency, and
+hang each offset group on its gates. Every arrival is still judged at the 18 memory pins. Releases
+1.0 and 1.1 take the same path as before and keep their DEF digests.
 
 The grade was laid out again from synthesis in the same L, pins, memory places, bank strips and
 offset groups, and its offsets were chosen again on its routed database (run record
@@ -188,7 +189,7 @@ arms later evened them but lost slack on both sides, so the offsets stayed (runs
    * - static drop, worst rail
      - 1.93%
      - 1.14%
-   * - sustained elements per 1000 cycles
+   * - sustained elements per 1000 cycles, sign-off's single draw
      - 706
      - 706
 
@@ -314,7 +315,7 @@ pad layer (run record eco-1.3).
    * - mutants caught, all / control
      - 29 of 30 / 17 of 20
      - the same
-   * - sustained elements per 1000 cycles
+   * - sustained elements per 1000 cycles, sign-off's single draw
      - 697
      - 697
 
@@ -380,7 +381,7 @@ mix of its own. The offsets were chosen again on its routed database (west arm -
    * - peaks, indices in and elements out per 1000 cycles
      - 2000, 2000
      - 2000, 2000
-   * - sustained elements per 1000 cycles
+   * - sustained elements per 1000 cycles, sign-off's single draw
      - 706
      - 706
    * - coverage, lines / branches
@@ -549,7 +550,7 @@ clock's worst paths moved.
    * - clock slew at the clock pins, TT
      - 33.4 ps
      - 33.4 ps
-   * - sustained elements per 1000 cycles
+   * - sustained elements per 1000 cycles, sign-off's single draw
      - 656
      - 697
    * - coverage, lines / branches

@@ -452,10 +452,113 @@ The workload run of the testbench (``test=workload``) measures the two peaks and
 peaks are counted at the fabric ports in 32-cycle windows. The index peak uses lists in which lane 0
 and lane 1 fall in different waiter pairs, eight 8-byte elements to a line and no return until every
 index is taken. The element peak returns those 60 lines oldest first, so both walkers walk chains of
-eight waiters with no append. The sustained rate is measured on 40 random lists of 120 to 400 indices
-of both sizes, with returns in random order after 20 to 150 cycles and no back-pressure.
+eight waiters with no append.
 
-.. list-table:: Workload figures, per 1,000 mclk cycles
+The sustained rate is measured in the random phase that follows the peaks. Its lists and host
+behaviour are these, and the sustained limits of the grade and the derivative are judged on them.
+
+.. list-table:: Random phase of the workload
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - value
+   * - lists
+     - 40, all handed to the host models at the start of the phase
+   * - indices in a list
+     - uniform over 120 to 400
+   * - pattern of a list
+     - dense, stride, small table or large table, each with a chance of 1/4
+   * - index i of a list (i from 0)
+     - dense s + i, stride s + i * d, small table s + u with u uniform over 0 to 255 for each index,
+       large table uniform over 32 bits for each index, all modulo 2^32
+   * - start s and stride d
+     - s uniform over 32 bits and d uniform over 1 to 40, both drawn for every list
+   * - context
+     - base[39:32] = 8'h5C and base[31:0] uniform over 32 bits, 4- or 8-byte elements with a chance
+       of 1/2 each, ``ordered`` 0
+   * - index beats
+     - no index with a chance of 1/20, one index in lane 0 or lane 1 (1/2 each) with 3/20, two
+       indices with 16/20. A list's single remaining index goes alone in a random lane.
+   * - end of a list
+     - the beat of the last index carries ``fab_idx_last`` with a chance of 3/4, otherwise an empty
+       beat with ``fab_idx_last`` follows it
+   * - index port
+     - a beat is offered in every fclk cycle in which one waits, and the lists follow each other
+       without a gap
+   * - contexts
+     - pushed in list order over the register port: CTX_BASE_LO, CTX_BASE_HI only when base[39:32]
+       changes, then CTX_PUSH. Once four contexts may be queued by its own count, the host reads
+       STATUS every four rclk cycles until it shows fewer than four. No counter is read.
+   * - memory requests
+     - ``mem_req_ready`` always high
+   * - memory returns
+     - each line is due 20 to 150 mclk cycles (uniform) after its request. Whenever the return port is
+       free or its beat is taken, one of the due lines is chosen with equal chance and presented
+       100 ps after the edge.
+   * - output port
+     - ``fab_out_ready`` always high
+   * - clocks
+     - mclk 0.909 ns at the grade and the derivative (1.0 ns at the part), fclk 0.8333 ns, rclk
+       10 ns. The simulator runs 0.909 ns as 0.910 ns, since it rounds each half period to 1 ps.
+
+The phase starts when the lists are handed over, 20 mclk cycles and one STATUS read after the
+engine went idle behind the peaks. It ends at the first mclk edge at which every element of the 40
+lists has been checked at the output port and the index port has nothing left to send.
+``sustained_elements_per_kcycle`` is the phase's elements times 1,000 over its length in mclk cycles,
+cut to a whole number, and ``cycles`` is that length.
+
+The testbench draws the lists, contexts and beats from a generator seeded by ``+seed`` (1 when it is
+not given). The controller and index port models draw from generators that the simulator seeds. A
+draw is therefore set by the simulator, its seed and ``+seed``, and the same seed gives other lists
+in another simulator. The rate moves by about a fifth from draw to draw, so we judge each sustained
+limit on the lowest figure over seeds 1 to 8, with the simulator's seed and ``+seed`` both N (``make
+sustained-seeds``). Sign-off's bench runs the workload once, in Verilator without ``+seed``, and its
+figure is a single draw.
+
+.. list-table:: Sustained elements per 1,000 mclk cycles at seeds 1 to 8 (run throughput-1.6)
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 8 8
+
+   * - level
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - lowest
+   * - grade, release 1.4 (limit 700)
+     - 622
+     - 620
+     - 607
+     - 642
+     - 617
+     - 649
+     - 669
+     - 674
+     - 607
+   * - derivative, release 1.5 (limit 850)
+     - 788
+     - 761
+     - 754
+     - 825
+     - 766
+     - 849
+     - 855
+     - 848
+     - 754
+
+Both levels miss their limits on this measure, the grade at every seed and the derivative at seven
+of eight. The figure falls as more of the elements lie on lines with a single waiter, from 34 to 58%
+over the eight draws, because such a line takes a return, a line register and a walker start for one
+element. The grade is also held by its single waiter port (below), and the derivative by its return
+path (section Throughput of the derivative). Sign-off's single draw gives the grade 706 and the
+derivative 945, above every draw of the simulator at both levels.
+
+.. list-table:: Workload figures of the part, per 1,000 mclk cycles (sign-off's single draw)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -480,15 +583,16 @@ of both sizes, with returns in random order after 20 to 150 cycles and no back-p
      - 656
      - 697
 
-Each column comes from sign-off's bench runs of that RTL, in which all twelve testbench runs passed.
-The RTL of signoff-3 is unchanged since 7d4b81f, and its sustained phase took 16,176 mclk cycles.
-Release 1.1 changes no path of the data, but its testbench reads STATUS between the lists, which
-changes the random lists that each seed draws. Its sustained phase took 15,157 cycles, so its rate
-is not a change of the design. Both
-peaks reach the planned two per cycle. The sustained rate, 0.66 elements per cycle in signoff-3, falls
-well short of the one element per cycle that the plan expected. We traced the sustained phase of the
-workload run on RTL 3fd3a6a (seed 1, 16,359 mclk cycles) with counters bound into the bank pipelines,
-dispatch and the walkers. The counters are not part of the testbench and are not kept. They showed:
+Each column comes from sign-off's bench runs of that RTL at the part's 1.0 ns, in which all twelve
+testbench runs passed. The part has no sustained limit and was not measured over seeds. The RTL of
+signoff-3 is unchanged since 7d4b81f, and its sustained phase took 16,176 mclk cycles. Release 1.1
+changes no path of the data, but its testbench reads STATUS between the lists, which changes the
+random lists that each seed draws. Its sustained phase took 15,157 cycles, so its rate is not a
+change of the design. Both peaks reach the planned two per cycle. The sustained rate, 0.66 elements
+per cycle on sign-off's single draw in signoff-3, falls well short of the one element per cycle that
+the plan expected. We traced the sustained phase of the workload run on RTL 3fd3a6a (seed 1, 16,359
+mclk cycles) with counters bound into the bank pipelines, dispatch and the walkers. The counters are
+not part of the testbench and are not kept. They showed:
 
 * Each walker claimed its waiter port in 37% of cycles, and each bank held a probe for want of a
   waiter grant in 31% to 36% of cycles.
@@ -1589,8 +1693,8 @@ cycle for both walkers, the return bus's own rate.
 Throughput of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Workload figures at the grade's periods, per 1,000 mclk cycles (sign-off's bench,
-   run rtl-1.5)
+.. list-table:: Workload figures at the grade's periods, per 1,000 mclk cycles (sign-off's single
+   draw, run rtl-1.5)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -1624,13 +1728,14 @@ Every column runs the same 41 lists (10,811 elements). The second port takes the
 of the banks' way: probes held for the port fall from 32 to 34% of cycles to 12 to 13%, and dense
 and small-table lists gain about 40%. Lists of one-waiter lines (every large-table list and most
 strides) hardly move until the turn-around frees a line register in the cycle of its last
-extraction (run throughput-1.5). With the turn-around each walker reads in about 40% of cycles, and
-the return path limits the rate: the controller's beat is refused in 45% of cycles, and the
-one-entry return register waits for a full walker in 22%. A third line register per walker was
-not added, because the limit is met on sign-off's workload and the trace shows that it would take
-away only part of those waits.
+extraction (run throughput-1.5).
 
-The simulator of the make targets draws other lists from the same seed, with 54% of the elements on
-one-waiter lines against about 43% in sign-off's draw. On its draws the derivative sustains 788,
-761 and 754 at seeds 1 to 3 (grade 622, 620 and 607), so lists with more one-waiter lines stay
-below 850.
+Over seeds 1 to 8 the derivative sustains 754 to 855, and the limit of 850 is met at seed 7 alone
+(section Throughput, run throughput-1.6). On those draws each walker reads in 38 to 43% of cycles
+and the return path limits the rate. The controller's beat is refused in 41 to 46% of cycles, the
+one-entry return register waits for a walker with both line registers taken in 18 to 27%, and
+probes wait for full replay slots while lines stay pending. The lowest draws have the most
+one-waiter lines (50 to 58% of the elements at seeds 1, 2, 3 and 5), and move 0.45 to 0.49 lines per
+cycle against 0.38 to 0.43 at the others. A third line register per walker has not been added. It
+would shorten the waits for a full walker, though not the refusals that follow every hand-off (run
+throughput-1.5).
