@@ -30,7 +30,30 @@ diff -ru a/rtl/index_fifo.sv b/rtl/index_fifo.sv
 diff -ru a/rtl/register_port.sv b/rtl/register_port.sv
 --- a/rtl/register_port.sv
 +++ b/rtl/register_port.sv
-@@ -63,8 +63,8 @@
+@@ -49,22 +49,26 @@
+   always_ff @(posedge rclk) begin
+     if (!rclk_rst_n) begin
+       request <= 1'b0;
+-      held_write <= 1'b0;
+-      held_word <= '0;
+-      held_wdata <= '0;
+     end else if (idle && reg_req) begin
+       request <= 1'b1;
++    end else if (done) begin
++      request <= 1'b0;
++    end
++  end
++
++  // The fields have no reset, because rrst_n can clear the request at an edge at which the mclk
++  // side still sees it high and captures the fields.
++  always_ff @(posedge rclk) begin
++    if (idle && reg_req) begin
+       held_write <= reg_write;
+       held_word <= reg_addr[7:2];
+       held_wdata <= reg_wdata;
+-    end else if (done) begin
+-      request <= 1'b0;
+     end
    end
  
    // The result is sampled in every waiting cycle, and the acknowledge takes the sample from the
@@ -41,7 +64,7 @@ diff -ru a/rtl/register_port.sv b/rtl/register_port.sv
    // up for the access after the reset.
    always_ff @(posedge rclk) begin
      if (!rclk_rst_n) begin
-@@ -176,10 +176,9 @@
+@@ -176,10 +180,9 @@
    assign access = mclk_rst_n & (state == ACCESS);
  
    // The result settles a cycle before the acknowledge rises, so rclk never samples it changing.
