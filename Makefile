@@ -24,6 +24,7 @@ include tools/release.mk
 include tools/release13.mk
 include tools/release13_bench.mk
 include tools/release16.mk
+include tools/register16.mk
 include tools/release14.mk
 include tools/metal13.mk
 include tools/idle.mk

@@ -1,0 +1,32 @@
+# REGISTER PORT CROSSING UNDER A CORE RESET
+# eco/register_crossing_tb.sv reads the register port alone while a core reset falls near the rclk
+# edge that first sees the acknowledge, with the acknowledge and result paths given different delays
+# inside the crossing bound. eco/sync_2ff_settle.sv stands in for the synchronizer, so that a first
+# stage caught changing settles to the old or the new value. Release 1.6 must pass at the part's
+# period and at the grade's (the grade and the derivative carry the same port), and release 1.3,
+# whose result is cleared with the acknowledge, must fail with a read of 0.
+POPPY              ?= poppy
+REGISTER_CROSSING_DIR := $(BUILD)/register_crossing
+REGISTER_CROSSING_SIM  = timeout 300 $(POPPY) sim --top register_crossing_tb -nospecify --threads 1 --build-threads 1 --seed 1
+
+.PHONY: register-crossing register-crossing-bad register-crossing-run
+
+register-crossing: $(RELEASE16_DIR)/design.json
+	$(MAKE) --no-print-directory register-crossing-run REGISTER_CROSSING_SRC=$(RELEASE16_SRC) \
+	  REGISTER_CROSSING_RUN=$(REGISTER_CROSSING_DIR)/1.6 REGISTER_CROSSING_PERIOD=1.0
+	$(MAKE) --no-print-directory register-crossing-run REGISTER_CROSSING_SRC=$(RELEASE16_SRC) \
+	  REGISTER_CROSSING_RUN=$(REGISTER_CROSSING_DIR)/1.6_0.909 REGISTER_CROSSING_PERIOD=0.909
+
+register-crossing-bad: $(RELEASE13_DIR)/design.json
+	mkdir -p $(REGISTER_CROSSING_DIR)
+	! $(MAKE) --no-print-directory register-crossing-run REGISTER_CROSSING_SRC=$(RELEASE13_SRC) \
+	  REGISTER_CROSSING_RUN=$(REGISTER_CROSSING_DIR)/1.3 REGISTER_CROSSING_PERIOD=1.0 > $(REGISTER_CROSSING_DIR)/1.3.log 2>&1
+	grep "^register_crossing: wrong reads" $(REGISTER_CROSSING_DIR)/1.3/register_crossing.log
+	grep "^BENCH FAIL read of word [0-9]* returned 00000000, before the reset" $(REGISTER_CROSSING_DIR)/1.3/register_crossing.log
+
+register-crossing-run:
+	rm -rf $(REGISTER_CROSSING_RUN) && mkdir -p $(REGISTER_CROSSING_RUN)
+	$(REGISTER_CROSSING_SIM) +period_ns=$(REGISTER_CROSSING_PERIOD) $(REGISTER_CROSSING_SRC)/rtl/register_port.sv \
+	  eco/sync_2ff_settle.sv eco/register_crossing_tb.sv > $(REGISTER_CROSSING_RUN)/register_crossing.log 2>&1
+	grep "^register_crossing: " $(REGISTER_CROSSING_RUN)/register_crossing.log
+	test "$$(tail -1 $(REGISTER_CROSSING_RUN)/register_crossing.log)" = "BENCH PASS"
