@@ -6,7 +6,6 @@ module register_crossing_tb;
   real mclk_period_ns = 1.0;
   real rclk_period_ns = 10.0;
   real phase_step_ns  = 0.025;
-  real aperture_ns    = 0.020;   // first synchronizer stage
   real reset_ns       = 30.0;    // longer than 2 T_r + T_m, so a late acknowledge falls inside it
   int  first_edge     = -2;      // first reset edge, in mclk cycles after the acknowledge rises
   int  last_edge      = 9;
@@ -17,12 +16,6 @@ module register_crossing_tb;
   real result_path_ns[3]      = '{0.050, 0.000, 0.300};
   real acknowledge_path_ns[3] = '{0.300, 0.833, 0.300};
   string policy_name[3]       = '{"old", "new", "random"};
-
-  // READ BY THE SYNCHRONIZER MODEL
-  real acknowledge_extra_ns = 0.0;
-  int  settle_policy = 0;        // 0 old value, 1 new value, 2 random per bit
-  int  acknowledge_caught_changing = 0;
-  int  acknowledge_settled_old = 0;
 
   // CLOCKS AND PORT
   logic        mclk = 1'b0;
@@ -164,8 +157,8 @@ module register_crossing_tb;
 
     for (int pair = 0; pair < $size(result_path_ns); pair++) begin
       for (int policy = 0; policy < 3; policy++) begin
-        acknowledge_extra_ns = acknowledge_path_ns[pair] - result_path_ns[pair];
-        settle_policy = policy;
+        sync_settle::path_ns["u_sync_ack"] = acknowledge_path_ns[pair] - result_path_ns[pair];
+        sync_settle::policy = policy;
         pass_wrong = wrong;
         pass_reads = reads;
 
@@ -259,7 +252,7 @@ module register_crossing_tb;
     $display("register_crossing: wrong reads %0d of %0d, acknowledged before the reset ended %0d, after it %0d", wrong,
              reads, acked_in_reset, acked_after);
     $display("register_crossing: acknowledge caught changing %0d times, settled to the old value %0d times",
-             acknowledge_caught_changing, acknowledge_settled_old);
+             sync_settle::caught_changing["u_sync_ack"], sync_settle::settled_old["u_sync_ack"]);
     $display("register_crossing: latest reg_ack in a reset %0.3f ns after mrst_n fell, at rclk edge %0d; %0d later than 2 T_r + T_m (%0.3f ns)",
              latest_ns, latest_edge, over_time_bound, 2.0 * rclk_period_ns + mclk_period_ns);
     if (acked_in_reset == 0 || acked_after == 0) begin
