@@ -30,3 +30,22 @@ register-crossing-run:
 	  eco/sync_2ff_settle.sv eco/register_crossing_tb.sv > $(REGISTER_CROSSING_RUN)/register_crossing.log 2>&1
 	grep "^register_crossing: " $(REGISTER_CROSSING_RUN)/register_crossing.log
 	test "$$(tail -1 $(REGISTER_CROSSING_RUN)/register_crossing.log)" = "BENCH PASS"
+
+# eco/register_reset_tb.sv, a write that waits through a core reset while rrst_n is asserted just
+# before an rclk edge soon after the release, on a copy of release 1.6's port whose held write flag
+# and word reach the mclk side 600 ps after the held data (eco/held_fields_late_1.6.patch), with the
+# request synchronizer's input 600 ps late and the register reset state's 800 ps late. Every
+# performed write must carry the host's data.
+REGISTER_HELD_DIR := $(REGISTER_CROSSING_DIR)/held_late
+
+.PHONY: register-held-late
+
+register-held-late: $(RELEASE16_DIR)/design.json
+	rm -rf $(REGISTER_HELD_DIR) && mkdir -p $(REGISTER_HELD_DIR)
+	cp -r $(RELEASE16_SRC)/rtl $(REGISTER_HELD_DIR)/rtl
+	patch -d $(REGISTER_HELD_DIR) -p1 --no-backup-if-mismatch -s < eco/held_fields_late_1.6.patch
+	timeout 300 $(POPPY) sim --top register_reset_tb -nospecify --threads 1 --build-threads 1 --seed 1 +step_ns=0.05 \
+	  +sync_path_u_sync_request=0.6 +sync_path_u_sync_reset=0.8 $(REGISTER_HELD_DIR)/rtl/register_port.sv \
+	  eco/sync_2ff_settle.sv eco/register_reset_tb.sv > $(REGISTER_HELD_DIR)/register_reset.log 2>&1
+	grep "^register_reset: " $(REGISTER_HELD_DIR)/register_reset.log
+	test "$$(tail -1 $(REGISTER_HELD_DIR)/register_reset.log)" = "BENCH PASS"
