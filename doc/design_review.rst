@@ -530,6 +530,15 @@ rows follow the form of the tables above.
      - The read result has no reset. It is loaded only at the end of an access and read only behind
        the acknowledge, so a late acknowledge carries the read data from before the reset.
      - The register port crossing bench (run record register-crossing-1.6).
+   * - C3
+     - ``rrst_n`` clears the register port's request and its held write flag, word and data at one
+       rclk edge. With the fields' crossing paths apart inside the crossing bound, the mclk side can
+       capture the host's write flag and word with cleared data while it still sees the request
+       high, and performs a write of 0 (or, with the word's bits apart, a write to another word).
+     - Serious
+     - The held fields have no reset. They change only when a request is raised, so a capture
+       behind a request seen high always takes the host's fields.
+     - The register port reset bench with late field paths (run record register-crossing-1.6).
 
 Cases from the protocol models
 ------------------------------

@@ -752,10 +752,11 @@ ports run as before, and the beats they pass are ordinary beats. When the fabric
 While ``mrst_n`` is asserted, ``mem_req_valid`` and ``mem_rsp_ready`` are low. The rclk side of the
 register port learns of the core reset only through the acknowledge synchronizer, so an access that
 the core finished just before the reset can still be acknowledged. ``reg_ack`` can therefore rise up
-to 2 T_r + T_m (21 ns) after ``mrst_n`` falls, at most at the third rclk edge after the fall, and it
-then carries the read data from before the reset. Later in the reset ``reg_ack``
-does not rise, and an access in flight stays pending until the core leaves reset. A ``reg_ack`` that
-is already high stays high until the host lowers ``reg_req``.
+to 2 T_r + T_m + 0.86 ns (21.86 ns) after ``mrst_n`` falls, at most at the third rclk edge after the
+fall, and it then carries the read data from before the reset. The 0.86 ns covers the acknowledge's
+crossing path of up to 833 ps and the synchronizer's aperture. Later in the reset ``reg_ack`` does
+not rise, and an access in flight stays pending until the core leaves reset. A ``reg_ack`` that is
+already high stays high until the host lowers ``reg_req``.
 
 After release, the mclk domain leaves reset on the second mclk edge and clears the four tables in 128
 mclk cycles, with STATUS.flushing = 1. Flushing clears at most 131 mclk cycles after ``mrst_n`` rises.

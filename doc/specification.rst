@@ -743,8 +743,8 @@ specified in Gather engine interface, section Resets. The design follows these r
   bypassed by its reset port when ``scan_mode`` = 1. Every other flop has a synchronous reset from its
   domain's ``reset_sync`` output, because no ASAP7 scan flop has an asynchronous reset. The exceptions
   are the stages of ``sync_2ff``, whose levels and Gray codes are qualified downstream, the reorder
-  beat records (section Data formats) and, from release 1.6, the register port's read result, which
-  is read only behind the acknowledge.
+  beat records (section Data formats) and, from release 1.6, the register port's read result and
+  held request fields, which are read only behind the acknowledge and the request.
 * The register port's rclk side takes no part in the core reset. Its mclk side clears the acknowledge
   at the first mclk edge of the reset, and an acknowledge already in the synchronizer can still
   complete the handshake with the read data from before the reset, as Gather engine interface,

@@ -122,6 +122,7 @@ module register_crossing_tb;
   int    acked_in_reset = 0;
   int    acked_after = 0;
   int    over_time_bound = 0;
+  real   late_ack_ns = 0.86;      // crossing path bound and first-stage aperture
   real   latest_ns = 0.0;
   int    latest_edge = 0;
   string first_error = "";
@@ -155,6 +156,7 @@ module register_crossing_tb;
     repeat (4) @(negedge rclk);
     trial = 0;
 
+    void'($value$plusargs("late_ack_ns=%f", late_ack_ns));
     for (int pair = 0; pair < $size(result_path_ns); pair++) begin
       for (int policy = 0; policy < 3; policy++) begin
         sync_settle::path_ns["u_sync_ack"] = acknowledge_path_ns[pair] - result_path_ns[pair];
@@ -208,13 +210,14 @@ module register_crossing_tb;
                                value_before, value_after, where));
               end
               // The acknowledge may still be caught at an rclk edge after its clear at mclk, by
-              // the crossing path delay and the first stage's aperture, so the time from the fall
-              // is recorded against 2 T_r + T_m and only the rclk edge count fails the read.
+              // the crossing path delay and the first stage's aperture, so the bound is
+              // 2 T_r + T_m + 0.86 ns.
               if (reset_fall != 0.0 && rclk_edges_in_reset > 3) begin
                 fail($sformatf("reg_ack rose at rclk edge %0d after mrst_n fell (%s)", rclk_edges_in_reset, where));
               end
-              if (reset_fall != 0.0 && ack_at - reset_fall > 2.0 * rclk_period_ns + mclk_period_ns) begin
+              if (reset_fall != 0.0 && ack_at - reset_fall > 2.0 * rclk_period_ns + mclk_period_ns + late_ack_ns) begin
                 over_time_bound++;
+                fail($sformatf("reg_ack rose %0.3f ns after mrst_n fell (%s)", ack_at - reset_fall, where));
               end
               if (reset_fall != 0.0 && ack_at - reset_fall > latest_ns) begin
                 latest_ns = ack_at - reset_fall;
@@ -253,8 +256,8 @@ module register_crossing_tb;
              reads, acked_in_reset, acked_after);
     $display("register_crossing: acknowledge caught changing %0d times, settled to the old value %0d times",
              sync_settle::caught_changing["u_sync_ack"], sync_settle::settled_old["u_sync_ack"]);
-    $display("register_crossing: latest reg_ack in a reset %0.3f ns after mrst_n fell, at rclk edge %0d; %0d later than 2 T_r + T_m (%0.3f ns)",
-             latest_ns, latest_edge, over_time_bound, 2.0 * rclk_period_ns + mclk_period_ns);
+    $display("register_crossing: latest reg_ack in a reset %0.3f ns after mrst_n fell, at rclk edge %0d; %0d later than 2 T_r + T_m + %0.2f ns (%0.3f ns)",
+             latest_ns, latest_edge, over_time_bound, late_ack_ns, 2.0 * rclk_period_ns + mclk_period_ns + late_ack_ns);
     if (acked_in_reset == 0 || acked_after == 0) begin
       fail("no read on each side of the reset's end");
     end

@@ -40,7 +40,8 @@ it or later than the third rclk edge after the fall, or when a handshake does no
 * ``make register-crossing-bad`` runs it on the release 1.3 sources and succeeds only if the bench
   fails with a read of 0.
 
-All runs are from commit 2c39252, with seed 1.
+All runs are with seed 1. The runs of release 1.6 with both register port mends and the late
+acknowledge bound are from the commit that adds ``register-held-late-bad``.
 
 Results
 -------
@@ -82,13 +83,18 @@ fault is seen only with the path delays and the settling first stage.
 Late acknowledge
 ~~~~~~~~~~~~~~~~
 
-Gather engine interface, section mrst_n alone, gives 2 T_r + T_m (21 ns) from the fall of mrst_n as
-the latest rise of ``reg_ack``. The bench records this time and fails only on the rclk edge count. In
-release 1.6, 125 reads rose later than 21 ns, the latest at 21.813 ns (and 129 reads later than
-20.909 ns at the grade's period, the latest at 21.743 ns). Every one rose at the third rclk edge after
-the fall or earlier. The bound leaves out the acknowledge's crossing path and the first stage's
-aperture, up to 833 ps and 20 ps here. With the ideal synchronizer (release 1.3) the latest rise is
-20.963 ns. The figure stands in signoff/pending (key register-late-ack).
+Gather engine interface, section mrst_n alone, gave 2 T_r + T_m (21 ns) from the fall of mrst_n as
+the latest rise of ``reg_ack``. With the delays of this bench, 125 reads of release 1.6 rose later
+than 21 ns, the latest at 21.813 ns (and 129 reads later than 20.909 ns at the grade's period, the
+latest at 21.743 ns), every one at the third rclk edge after the fall or earlier. The bound left out
+the acknowledge's crossing path and the first stage's aperture, up to 833 ps and 20 ps here. With
+the ideal synchronizer (release 1.3) the latest rise is 20.963 ns. The interface now gives
+2 T_r + T_m + 0.86 ns (21.86 ns), and the bench fails a read acknowledged later than that
+(``late_ack_ns``). ``make register-late-ack-bad`` holds release 1.6 to 2 T_r + T_m alone and must see
+the bench fail::
+
+   BENCH FAIL reg_ack rose 21.237 ns after mrst_n fell (trial 352, result 0.050 ns, acknowledge
+   0.300 ns, settle old, phase 0.7375 ns, reset edge 2)
 
 Search for the same pattern
 ---------------------------
@@ -108,7 +114,8 @@ their reorder buffers differ only in clock gates.
      - outcome
    * - register port ``held_write``, ``held_word``, ``held_wdata`` beside ``request`` (rclk to mclk)
      - ``rrst_n``
-     - The pattern holds, and a wrong write can be performed. See below.
+     - The pattern held up to release 1.6's first form, and a wrong write could be performed. Mended
+       in release 1.6. See below.
    * - ``result`` beside ``acknowledge`` (mclk to rclk)
      - ``mrst_n``
      - Mended in release 1.6 (this run).
@@ -150,10 +157,10 @@ bound (833 ps) after the clearing rclk edge, which happens when a write waits th
 asserted just before the first rclk edge after the core's release. That is the window that
 ``make tp-register-reset`` sweeps with ideal synchronizers.
 
-``make register-held-late`` runs that testbench on a copy of release 1.6 whose held write flag and word
+``make register-held-late`` runs that testbench on a copy of the port whose held write flag and word
 reach the mclk side 600 ps after the held data (``eco/held_fields_late_1.6.patch``), with the request
 synchronizer's input 600 ps late and the register reset state's 800 ps late, and with the release's
-phase stepped by 50 ps. It fails::
+phase stepped by 50 ps. On the sources with only the read result mended it failed::
 
    register_reset: 800 trials, write performed in 790, performed twice in 0, wrong data in 15
    BENCH FAIL write of word 5 with 00000000, the host held word 5 with 4ce31379
@@ -162,12 +169,20 @@ In the first failing trial, rrst_n falls at 94245.100 ns and the rclk edge at 94
 fields. The capture edge at 94245.515 ns takes the data as 0, and the write flag, word 5 and the
 request at their old values. The state machine enters ACCESS at 94247.335 ns, the edge at which the
 register reset state falls at its synchronizer's output, and the write is taken at the next edge,
-94248.245 ns, at which the state machine returns to IDLE. Gather engine interface, section rrst_n alone, allows a write in flight to be
-performed once or not at all. Here it writes 0 in place of the host's data, and with the word's bits
-apart a write could also land on another word (STATUS, 0x14, becoming CTX_PUSH, 0x10). On release
-1.6 itself, with the same request and reset delays but equal field paths, the same testbench passes
-(0 wrong of 775 performed writes), because all fields arrive cleared and the access becomes a read of
-word 0. The miss stands in signoff/pending (key register-held-late).
+94248.245 ns. Gather engine interface, section rrst_n alone, allows a write in flight to be performed
+once or not at all. Here it wrote 0 in place of the host's data, and with the word's bits apart a
+write could also land on another word (STATUS, 0x14, becoming CTX_PUSH, 0x10). With the same request
+and reset delays but equal field paths the bench passed (0 wrong of 775 performed writes), because
+all fields arrived cleared and the access became a read of word 0.
+
+Release 1.6 therefore also takes the reset off the held fields. They change only when a request is
+raised, so a capture behind a request seen high takes the host's fields, and the write is performed
+once with its own data or not at all. On release 1.6, ``make register-held-late`` passes::
+
+   register_reset: 800 trials, write performed in 790, performed twice in 0, wrong data in 0
+
+and ``make register-held-late-bad`` runs it on release 1.3 and must see it fail with the write of 0
+above.
 
 Not run
 -------
