@@ -1,11 +1,12 @@
 # RELEASE 1.6
 # The reset mends are eco/release-1.6.patch, applied to a copy of the sources after release
-# 1.3's. The part takes them by a metal-only change of release 1.3's routed database, and the
-# grade and the derivative are laid out again from sources that carry them (tools/release14.mk).
+# 1.3's, and eco/bench-1.6.patch adds the testbench round for the index port's mend. The part
+# takes them by a metal-only change of release 1.3's routed database, and the grade and the
+# derivative are laid out again from sources that carry them (tools/release14.mk).
 RELEASE16         := release-1.6
 RELEASE16_DIR     := $(BUILD)/$(RELEASE16)
 RELEASE16_SRC     := $(RELEASE16_DIR)/src
-RELEASE16_PATCHES := $(RELEASE13_PATCHES) eco/$(RELEASE16).patch
+RELEASE16_PATCHES := $(RELEASE13_PATCHES) eco/$(RELEASE16).patch eco/bench-1.6.patch
 RELEASE16_RTL     := $(addprefix $(RELEASE16_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 RELEASE16_SYNTH   := $(RELEASE16_DIR)/synth/$(TOP).v
 
