@@ -42,3 +42,56 @@ release16-synth: $(RELEASE16_SYNTH)
 release16-equiv: $(RELEASE16_SYNTH)
 	$(MAKE) --no-print-directory -o $(RELEASE16_SYNTH) equiv EQUIV_NETLIST=$(RELEASE16_SYNTH) SYNTH_DIR=$(RELEASE16_DIR)/synth \
 	  RTL_FILES="$(RELEASE16_RTL)" EQUIV_DIR=$(realpath $(BUILD))/$(RELEASE16)/equiv
+
+# TESTBENCH ROUND BEFORE THE MENDS
+# Expected to fail: release 1.3's sources with the testbench round of eco/bench-1.6.patch and
+# without the reset mends. The mreset run, at the part's periods and at the grade's, must end in
+# a failure that includes the round's own report of fab_idx_ready high after the dropped list's
+# last beat was taken in the first fabric cycle of the second reset.
+POPPY              ?= poppy
+BENCH16_BEFORE_DIR := $(RELEASE16_DIR)/before
+BENCH16_BEFORE_SRC := $(BENCH16_BEFORE_DIR)/src
+BENCH16_CELLS      := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                        asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+BENCH16_SIM         = timeout 600 $(POPPY) sim --top gather_engine_tb -nospecify --threads 1 --build-threads 1 --seed 1
+BENCH16_SYMPTOM    := ERROR mreset second reset, last beat at fclk edge 2: fab_idx_ready high
+
+.PHONY: bench16-before
+
+bench16-before: $(RELEASE16_DIR)/design.json
+	$(MAKE) --no-print-directory $(GRADE_DIR)/design.json
+	rm -rf $(BENCH16_BEFORE_DIR) && mkdir -p $(BENCH16_BEFORE_SRC)
+	cp -r Makefile design.json $(RELEASE_FOLDERS) $(BENCH16_BEFORE_SRC)/
+	for file in $(RELEASE13_PATCHES) eco/bench-1.6.patch; do patch -d $(BENCH16_BEFORE_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
+	python3 eco/design_json.py $(BENCH16_BEFORE_SRC) < $(BENCH16_BEFORE_SRC)/design.json > $(BENCH16_BEFORE_DIR)/design.json
+
+	# release 1.6's testbench on release 1.3's index port
+	diff -r $(RELEASE16_SRC)/tb $(BENCH16_BEFORE_SRC)/tb
+	! cmp -s $(RELEASE16_SRC)/rtl/index_fifo.sv $(BENCH16_BEFORE_SRC)/rtl/index_fifo.sv
+
+	# files and periods
+	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); cells = sys.argv[4:]; \
+	  print('\n'.join(design['files'] + sys.argv[2:4] + ['-v ' + cell for cell in cells] + design['bench']['files'] \
+	                  + ['-I ' + folder for folder in design['bench']['inc']]))" \
+	  $(BENCH16_BEFORE_DIR)/design.json $(BENCH16_BEFORE_SRC)/macros/fakeregfile_128x64.sv \
+	  $(BENCH16_BEFORE_SRC)/macros/fakeram7_256x32.sv $(BENCH16_CELLS) > $(BENCH16_BEFORE_DIR)/files.f
+	grep -qx "$(BENCH16_BEFORE_SRC)/rtl/index_fifo.sv" $(BENCH16_BEFORE_DIR)/files.f
+	for level in part:$(BENCH16_BEFORE_DIR) grade:$(GRADE_DIR); do \
+	  python3 -c "import json, sys; clocks = {clock['port']: clock['period_ns'] for clock in json.load(open(sys.argv[1]))['clocks']}; \
+	    print('+period_ns=%s +fclk_period_ns=%s +rclk_period_ns=%s' % (clocks['mclk'], clocks['fclk'], clocks['rclk']))" \
+	    $${level#*:}/design.json > $(BENCH16_BEFORE_DIR)/$${level%%:*}.periods || exit 1; \
+	done
+
+	# mreset at each level's periods
+	status=0; \
+	for level in part grade; do \
+	  log=$(BENCH16_BEFORE_DIR)/$$level.log; \
+	  $(BENCH16_SIM) -f $(BENCH16_BEFORE_DIR)/files.f +test=mreset $$(cat $(BENCH16_BEFORE_DIR)/$$level.periods) > $$log 2>&1; \
+	  last=$$(tail -1 $$log); \
+	  echo "$$level, $$(cat $(BENCH16_BEFORE_DIR)/$$level.periods): $$last"; \
+	  grep "] ERROR " $$log | head -4; \
+	  if ! grep -q "^test mreset seed 1 period " $$log; then echo "$$level: the run is missing from $$log"; status=1; \
+	  elif [ "$${last#BENCH FAIL }" = "$$last" ]; then echo "$$level: the run did not fail"; status=1; \
+	  elif ! grep -q "] $(BENCH16_SYMPTOM)" $$log; then echo "$$level: the run failed without the round's report"; status=1; fi; \
+	done; \
+	exit $$status
