@@ -91,9 +91,10 @@ edge and at the point in the table clear. Both fail with a second abort end beat
 Runs
 ----
 
-Every run is at seed 1. Sign-off ran ``--only lock,design,bench -j 4``. For the part it used a
-configuration made for this run from ``signoff/gather_engine_13.toml`` with the design file of
-``build/release-1.6``. The grade and the derivative used their committed configurations.
+Every run is at seed 1. Sign-off ran ``--only lock,design,bench -j 4``, and again with coverage and
+mutants added, as the landing checks run it. For the part it used a configuration made for this run
+from ``signoff/gather_engine_13.toml`` with the design file of ``build/release-1.6``. The grade and the
+derivative used their committed configurations.
 
 .. list-table::
    :header-rows: 1
@@ -119,11 +120,27 @@ configuration made for this run from ``signoff/gather_engine_13.toml`` with the 
      - 2000 / 2000, 697, 15,157
      - 2000 / 2000, 706, 14,640
      - 2000 / 2000, 945, 10,938
+   * - sign-off coverage, lines / branches
+     - PASS, 99.09% / 99.18%
+     - PASS, 99.12% / 99.23%
+     - PASS, 99.57% / 99.43%
+   * - sign-off mutants, all / control
+     - PASS, 29 of 30 / 17 of 20
+     - PASS, 27 of 30 / 16 of 20
+     - PASS, 26 of 30 / 17 of 20
 
 In every passing ``test=mreset`` the dropped list ended 1.42, 2.25, 3.09, 3.92, 4.75 and 5.59 ns after
 the second assertion at the six edges, each next list came back whole, and no second reset sent a
 closing beat. The workload figures equal those of the earlier sign-off runs (bench-1.3 for the part,
 signoff-8 for the grade, signoff-9 for the derivative), since the workload does not run the round.
+Run by hand from the binary that sign-off built for the part, the 12 runs took 8.6 s together, 0.44 s
+of it in ``test=mreset``.
+
+The grade's mutants are drawn from RTL that now carries the mends, so its counts cannot be compared
+one by one with signoff-8's 28 of 30 and 16 of 20. Its seven survivors are of kinds that earlier
+records list: the reset synchronizer's scan select, ``reorder_buffer.sv:365``,
+``bank_pipeline.sv:466`` and ``:305``, ``miss_queue.sv:145``, ``register_port.sv:168``, and bank 3's
+table write gate held open (``clock_gate.sv:35``, run rtl-1.4). We did not check them one by one.
 
 STATUS.aborted after a second reset
 -----------------------------------
@@ -144,8 +161,8 @@ in signoff/pending as aborted-second-reset.
 Not run
 -------
 
-* Coverage, mutants, gate-level runs, the four-state check and the depth runs. The four-state check
-  and the depth runs take release 1.3's sources, which do not carry the round.
+* Gate-level runs, the four-state check and the depth runs. The four-state check and the depth runs
+  take release 1.3's sources, which do not carry the round.
 * ``signoff/gather_engine_13.toml`` still names release 1.3's design file, so the part's sign-off and
   ``make bench`` run without the round until the part moves to release 1.6.
 * Sign-off before the mend at the grade's periods, and the derivative's sources before the mend.
