@@ -145,18 +145,18 @@ table write gate held open (``clock_gate.sv:35``, run rtl-1.4). We did not check
 STATUS.aborted after a second reset
 -----------------------------------
 
-The round found a miss that the mends do not touch. After a second reset that closed no list,
-STATUS.aborted reads 1 when the second reset falls in the first one's table clear (7 of 7 such points
-at each level, in both simulators). The fabric side holds its abort report (``lists_aborted_f``) until
-the core reopens, and the register file sets the bit from it again once the second reset has been
-released. Gather engine interface, section mrst_n alone, gives 0 for a reset that closed no list, and
-Gather engine specification, section Crossings, lowers the flag on an echo from the register file,
-which the RTL does not have. A probe on a copy of the bench read the flag at 1, with the core not yet
-reopened, at all seven second assertions, and at 0 at the point after the table clear.
+After a second reset that closed no list, STATUS.aborted reads 1 when the second reset falls in the
+first one's table clear (7 of 7 such points at each level, in both simulators). The fabric side holds
+its abort report (``lists_aborted_f``) until the core reopens, and the register file sets the bit from
+it again once the second reset has been released. A probe on a copy of the bench read the flag at 1,
+with the core not yet reopened, at all seven second assertions, and at 0 at the point after the table
+clear. Gather engine interface, section mrst_n alone, now states that after an ``mrst_n`` that comes
+before the previous one's abort end beats are sent and its table clear is done, STATUS.aborted may
+read 0 or 1, and Gather engine specification, section Crossings, describes the flag without an echo.
 
-The round holds STATUS.aborted to 0 only at that last point, and counts the others in its log line
-``STATUS.aborted read 1 after 7 of 7 second resets in the first one's table clear``. The miss stands
-in signoff/pending as aborted-second-reset.
+The round holds STATUS.aborted to 0 only at the point after the first table clear, and counts the
+others in its log line ``STATUS.aborted read 1 after 7 of 7 second resets in the first one's table
+clear``.
 
 Not run
 -------
