@@ -45,61 +45,64 @@ miss-held-points-bad:
 	! $(MAKE) --no-print-directory miss-held-points HELD_DEPTHS=16 HELD_POINTS_DIR=$(HELD_POINTS_BAD)
 
 # BROKEN MISS_HELD COPIES
-# Each copy in HELD_LIST is the 1.3 RTL with its patch from tests/cases applied. Every testbench run
-# of the 1.3 design file goes in poppy on every copy and on the unbroken RTL. The unbroken RTL must
-# pass every run. A copy listed as fail must fail at least one run and the held round itself, which
+# Each copy in HELD_LIST is the RTL of HELD_RELEASE (release 1.3 unless given) with its patch from
+# tests/cases applied. Every testbench run of that release's design file goes in poppy on every copy
+# and on the unbroken RTL. The unbroken RTL must pass every run. A copy listed as fail must fail at least one run and the held round itself, which
 # opens HELD_RUN and reports its own errors; a copy listed as pass is a known miss and must pass
 # every run.
-HELD_LIST  ?= tests/cases/miss_held_copies.txt
-HELD_DIR   ?= $(RELEASE13_BENCH)/copies
-HELD_JOBS  ?= 3
+HELD_LIST    ?= tests/cases/miss_held_copies.txt
+HELD_RELEASE ?= $(RELEASE13)
+HELD_SRC     ?= $(RELEASE13_SRC)
+HELD_DESIGN  ?= $(RELEASE13_DIR)/design.json
+HELD_DIR     ?= $(RELEASE13_BENCH)/copies
+HELD_JOBS    ?= 3
 HELD_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 HELD_SIM    = timeout 600 $(POPPY) sim --top gather_engine_tb -nospecify --threads 1 --build-threads 1 --seed 1
 
-miss-held-copies: $(RELEASE13_DIR)/design.json
+miss-held-copies: $(HELD_DESIGN)
 	rm -rf $(HELD_DIR)
-	mkdir -p $(HELD_DIR)/release-1.3
+	mkdir -p $(HELD_DIR)/$(HELD_RELEASE)
 
 	# list, runs and periods
 	awk 'NR > 1 && NF' $(HELD_LIST) > $(HELD_DIR)/list.txt
 	test -s $(HELD_DIR)/list.txt
-	! awk '($$2 != "fail" && $$2 != "pass") || $$1 == "release-1.3" || $$1 !~ /^[A-Za-z0-9_]+$$/' $(HELD_DIR)/list.txt | grep .
+	! awk '($$2 != "fail" && $$2 != "pass") || $$1 == "$(HELD_RELEASE)" || $$1 !~ /^[A-Za-z0-9_]+$$/' $(HELD_DIR)/list.txt | grep .
 	! awk '{print $$1}' $(HELD_DIR)/list.txt | sort | uniq -d | grep .
 	python3 -c "import json, sys; bench = json.load(open(sys.argv[1]))['bench']; \
 	  print('\n'.join(word[6:] for entry in bench['plusargs'] for word in entry.split() if word.startswith('+test=')))" \
-	  $(RELEASE13_DIR)/design.json > $(HELD_DIR)/runs.txt
+	  $(HELD_DESIGN) > $(HELD_DIR)/runs.txt
 	grep -qx "$(HELD_RUN)" $(HELD_DIR)/runs.txt
 	python3 -c "import json, sys; clocks = {clock['port']: clock['period_ns'] for clock in json.load(open(sys.argv[1]))['clocks']}; \
 	  print('+period_ns=%s +fclk_period_ns=%s +rclk_period_ns=%s' % (clocks['mclk'], clocks['fclk'], clocks['rclk']))" \
-	  $(RELEASE13_DIR)/design.json > $(HELD_DIR)/periods.txt
+	  $(HELD_DESIGN) > $(HELD_DIR)/periods.txt
 	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); cells = sys.argv[4:]; \
 	  print('\n'.join(design['files'] + sys.argv[2:4] + ['-v ' + cell for cell in cells] + design['bench']['files'] \
 	                  + ['-I ' + folder for folder in design['bench']['inc']]))" \
-	  $(RELEASE13_DIR)/design.json $(RELEASE13_SRC)/macros/fakeregfile_128x64.sv $(RELEASE13_SRC)/macros/fakeram7_256x32.sv \
-	  $(HELD_CELLS) > $(HELD_DIR)/release-1.3/files.f
-	grep -q "^$(RELEASE13_SRC)/rtl/" $(HELD_DIR)/release-1.3/files.f
+	  $(HELD_DESIGN) $(HELD_SRC)/macros/fakeregfile_128x64.sv $(HELD_SRC)/macros/fakeram7_256x32.sv \
+	  $(HELD_CELLS) > $(HELD_DIR)/$(HELD_RELEASE)/files.f
+	grep -q "^$(HELD_SRC)/rtl/" $(HELD_DIR)/$(HELD_RELEASE)/files.f
 
 	# one copy of the RTL for each entry
 	@while read copy expect reason; do \
-	  mkdir -p $(HELD_DIR)/$$copy && cp -r $(RELEASE13_SRC)/rtl $(HELD_DIR)/$$copy/ || exit 1; \
+	  mkdir -p $(HELD_DIR)/$$copy && cp -r $(HELD_SRC)/rtl $(HELD_DIR)/$$copy/ || exit 1; \
 	  if [ ! -f tests/cases/$$copy.patch ]; then \
 	    echo "ERROR no patch tests/cases/$$copy.patch" > $(HELD_DIR)/$$copy/setup.error; \
 	  elif ! patch -d $(HELD_DIR)/$$copy -p1 --no-backup-if-mismatch -s < tests/cases/$$copy.patch > $(HELD_DIR)/$$copy/patch.log 2>&1; then \
 	    echo "ERROR patch does not apply: $$(head -1 $(HELD_DIR)/$$copy/patch.log)" > $(HELD_DIR)/$$copy/setup.error; \
 	  fi; \
-	  sed 's|^$(RELEASE13_SRC)/rtl/|$(HELD_DIR)/'$$copy'/rtl/|' $(HELD_DIR)/release-1.3/files.f > $(HELD_DIR)/$$copy/files.f; \
+	  sed 's|^$(HELD_SRC)/rtl/|$(HELD_DIR)/'$$copy'/rtl/|' $(HELD_DIR)/$(HELD_RELEASE)/files.f > $(HELD_DIR)/$$copy/files.f; \
 	done < $(HELD_DIR)/list.txt
 
 	# every run on every copy
-	targets=$$(for copy in release-1.3 $$(awk '{print $$1}' $(HELD_DIR)/list.txt); do \
+	targets=$$(for copy in $(HELD_RELEASE) $$(awk '{print $$1}' $(HELD_DIR)/list.txt); do \
 	  [ -f $(HELD_DIR)/$$copy/setup.error ] || sed 's|.*|$(HELD_DIR)/'$$copy'/&.result|' $(HELD_DIR)/runs.txt; \
 	done); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HELD_JOBS) $$targets
 
 	# table of copies
 	@{ printf '%-20s %-6s %-12s %-6s %-5s %-7s %s\n' copy expect "first fail" failed round verdict "first failure"; \
-	  { echo "release-1.3 pass unbroken"; cat $(HELD_DIR)/list.txt; } | while read copy expect reason; do \
+	  { echo "$(HELD_RELEASE) pass unbroken"; cat $(HELD_DIR)/list.txt; } | while read copy expect reason; do \
 	    first=-; failed=0; total=0; message=; error=; round=pass; \
 	    runs=$$(cat $(HELD_DIR)/runs.txt); \
 	    if [ -f $(HELD_DIR)/$$copy/setup.error ]; then error=$$(cat $(HELD_DIR)/$$copy/setup.error); runs=; round=-; fi; \
@@ -115,8 +118,8 @@ miss-held-copies: $(RELEASE13_DIR)/design.json
 	    done; \
 	    if grep -q "ERROR missfull miss_held:" $(HELD_DIR)/$$copy/$(HELD_RUN).log 2>/dev/null; then round=fail; fi; \
 	    if [ -n "$$error" ]; then verdict=FAIL; message=$$error; \
-	    elif [ $$copy = release-1.3 ] && [ $$failed -eq 0 ]; then verdict=PASS; \
-	    elif [ $$copy = release-1.3 ]; then verdict=FAIL; \
+	    elif [ $$copy = $(HELD_RELEASE) ] && [ $$failed -eq 0 ]; then verdict=PASS; \
+	    elif [ $$copy = $(HELD_RELEASE) ]; then verdict=FAIL; \
 	    elif [ $$expect = fail ] && [ $$round = fail ]; then verdict=PASS; \
 	    elif [ $$expect = fail ] && [ $$failed -gt 0 ]; then verdict=FAIL; message="fails $$failed runs but not the held round: $$message"; \
 	    elif [ $$expect = fail ]; then verdict=FAIL; message="passes every run"; \

@@ -95,3 +95,21 @@ bench16-before: $(RELEASE16_DIR)/design.json
 	  elif ! grep -q "] $(BENCH16_SYMPTOM)" $$log; then echo "$$level: the run failed without the round's report"; status=1; fi; \
 	done; \
 	exit $$status
+
+# TESTBENCH
+# The four-state check, the depth runs with their hold points and the broken miss_held copies,
+# as for release 1.3, on the 1.6 RTL and testbench in the source copy.
+RELEASE16_BENCH := $(RELEASE16_DIR)/bench
+
+.PHONY: release16-xcheck release16-depths release16-held-copies
+
+release16-xcheck: $(RELEASE16_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(RELEASE16_SRC) xcheck BUILD=$(abspath $(RELEASE16_BENCH))
+
+release16-depths: $(RELEASE16_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(RELEASE16_SRC) depths BUILD=$(abspath $(RELEASE16_BENCH))
+	$(MAKE) --no-print-directory miss-held-points HELD_POINTS_DIR=$(RELEASE16_BENCH)/depths
+
+release16-held-copies: $(RELEASE16_DIR)/design.json
+	$(MAKE) --no-print-directory miss-held-copies HELD_RELEASE=$(RELEASE16) HELD_SRC=$(RELEASE16_SRC) \
+	  HELD_DESIGN=$(RELEASE16_DIR)/design.json HELD_DIR=$(RELEASE16_BENCH)/copies
