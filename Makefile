@@ -27,6 +27,7 @@ include tools/release16.mk
 include tools/register16.mk
 include tools/release14.mk
 include tools/metal13.mk
+include tools/metal16.mk
 include tools/idle.mk
 include tools/grade.mk
 include tools/release15.mk

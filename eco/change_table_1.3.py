@@ -7,6 +7,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument('--folder', required=True)
 parser.add_argument('--output', required=True)
+parser.add_argument('--names', nargs=2, default=['release 1.1', 'release 1.3'], help='the base and the release')
 args = parser.parse_args()
 
 CASES = [('func', 'SS', 'setup'), ('func', 'FF', 'hold'), ('shift', 'FF', 'hold')]
@@ -23,7 +24,8 @@ for design in ('base', 'release'):
                 order.append(key)
             slacks[(design,) + key] = row
 
-lines = ['path\tthrough\tmode\tcheck\tcorner\trelease 1.1 (ps)\trelease 1.3 (ps)\tendpoint in release 1.3']
+base_name, release_name = args.names
+lines = [f'path\tthrough\tmode\tcheck\tcorner\t{base_name} (ps)\t{release_name} (ps)\tendpoint in {release_name}']
 for key in order:
     kind, through, mode, corner, check = key
     before = slacks.get(('base',) + key, {}).get('slack_ps', 'none')
