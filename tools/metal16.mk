@@ -14,11 +14,12 @@ METAL16_ODB        = $(METAL16_RESULTS)/6_final.odb
 RELEASE16_DIGEST  := eco/release-1.6.md5
 
 # Group 28 lies 13 um from the index port's D gates, and group 31 8 um from the result's
-# old drivers.
+# old drivers and 2 um from the request fields' reset inverter. The reset net of 37 request
+# fields, net3001, runs on M5 and loses pins, so the change is routed up to M5.
 METAL16_FIFO_GROUP     ?= 28
 METAL16_REGISTER_GROUP ?= 31
 METAL16_BAD_SPARE      ?= spare_$(METAL16_REGISTER_GROUP)_nor_0
-METAL16_TOP_LAYER      ?= M4
+METAL16_TOP_LAYER      ?= M5
 METAL16_HOLD_UM        ?= 10
 
 METAL16_MAKE = $(MAKE) --no-print-directory -o $(METAL16_ODB) -o $(METAL16_RESULTS)/6_1_fill.odb \
