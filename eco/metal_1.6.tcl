@@ -10,6 +10,11 @@ set sources {
   _031422_ _069514_                          OAI21x1_ASAP7_75t_R
   net4720  rebuffer4720                      BUFx3_ASAP7_75t_R
   net4859  rebuffer4859                      INVx2_ASAP7_75t_SL
+  _026571_ _064695_                          INVx1_ASAP7_75t_R
+  _025904_ _064048_                          AND4x1_ASAP7_75t_R
+  _031387_ _069479_                          OR2x4_ASAP7_75t_R
+  net3001  rebuffer3001                      INVx4_ASAP7_75t_R
+  net3002  rebuffer3002                      INVx6_ASAP7_75t_R
 }
 set loads {
   _070251_     B1 _025838_
@@ -23,6 +28,20 @@ set loads {
   rebuffer3665 A  _031421_
   rebuffer3666 A  _031421_
   rebuffer3284 A  _031422_
+  _069479_     A  _026571_
+  _069479_     B  _025904_
+  rebuffer3001 A  _026571_
+  rebuffer3002 A  _026571_
+  _064697_     B  net3001
+  _064785_     A2 net3001
+  _064819_     A2 net3001
+  _064820_     A2 net3001
+  _064825_     A2 net3001
+  _064851_     A2 net3001
+  _064852_     A2 net3001
+  _064884_     B2 net3001
+  _069511_     A2 net3002
+  _069512_     A2 net3002
 }
 
 # INDEX PORT
@@ -60,6 +79,28 @@ lappend edits \
   spare_${register}_nor_0 Y  _031422_ \
   spare_${register}_inv_0 A  _031422_ \
   spare_${register}_inv_0 Y  _031421_
+
+# REQUEST FIELDS
+# Each bit of held_write, held_word and held_wdata has an AO32 D gate: A1 is the load
+# term (_031387_, or net3664 after two inverters), A2 the rclk reset's release (net3001
+# for 37 bits, net3002 for held_wdata[30] and [31]), A3 the port and B2 the keep term
+# _031388_. The OR2x4 _069479_ that drives _031387_ takes the reset on A, which goes to a
+# spare tie, so both terms lose it. The A2 inputs are made constant: the eight other
+# loads of net3001 move to net3002, the inverter that drives net3001 goes to the tie,
+# and the two bits on net3002 join net3001.
+lappend edits \
+  _069479_     A  spare_${register}_low \
+  rebuffer3001 A  spare_${register}_low \
+  _064697_     B  net3002 \
+  _064785_     A2 net3002 \
+  _064819_     A2 net3002 \
+  _064820_     A2 net3002 \
+  _064825_     A2 net3002 \
+  _064851_     A2 net3002 \
+  _064852_     A2 net3002 \
+  _064884_     B2 net3002 \
+  _069511_     A2 net3001 \
+  _069512_     A2 net3001
 
 set functions [list \
   spare_${fifo}_ao_0         "drop and list_owed_inc: abort entry of the list in progress, only while drop is low" \

@@ -1,2 +1,2 @@
 # release 1.6 part DEF, written by make release16-digest
-2132bb0bf1a2814f41e90192317cb00e  release-1.6/final/gather_engine.def
+7ceb629076db959d78393ad4e5b7317c  release-1.6/final/gather_engine.def

@@ -12,10 +12,10 @@ gds = "build/release-1.6/final/gather_engine.gds"
 [frozen]
 start = "build/release-1.3/final/gather_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-# The change is routed on M2 to M4 (make metal16), so every layer above M4 is held:
-# M8 and M9 carry the grid, and M5 to M7 and the vias from V4 up carry release 1.3's
+# The change is routed on M2 to M5 (make metal16), so every layer above M5 is held:
+# M8 and M9 carry the grid, and M6, M7 and the vias from V5 up carry release 1.3's
 # signal wiring.
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # MODES
 [[mode]]
