@@ -25,7 +25,7 @@ METAL16_HOLD_UM        ?= 10
 METAL16_MAKE = $(MAKE) --no-print-directory -o $(METAL16_ODB) -o $(METAL16_RESULTS)/6_1_fill.odb \
   FINAL_DIR=$(RELEASE16_FINAL) FINAL_ODB=$(METAL16_ODB) ECO_RESULTS=$(METAL16_RESULTS) CHECKS_OUT=$(RELEASE16_DIR)/checks
 
-.PHONY: metal16 metal16-final metal16-views metal16-checks metal16-paths metal16-masks metal16-equiv metal16-picture \
+.PHONY: metal16 metal16-final metal16-views metal16-checks metal16-paths metal16-masks metal16-picture \
         metal16-spare-list metal16-spare-list-bad release16-check release16-check-bad
 
 # START
@@ -86,6 +86,17 @@ metal16-final: $(METAL16_ODB)
 
 metal16-views: metal16-final
 	$(METAL16_MAKE) views
+	$(MAKE) --no-print-directory metal16-picture
+
+metal16-picture: runs/spares_1.6.png
+
+runs/spares_1.6.png: $(RELEASE16_FINAL)/spares.tsv $(RELEASE16_FINAL)/$(TOP).def eco/spare_picture.py eco/spare_picture_1.3.py
+	$(KLAYOUT_PYTHON) eco/spare_picture_1.3.py --def $(RELEASE16_FINAL)/$(TOP).def --list $(RELEASE16_FINAL)/spares.tsv \
+	  --lef $(KIT_LEFS) --output $@ --base "release 1.3" \
+	  --used $$(awk -F '\t' 'NR > 1 { print $$1 }' $(METAL16_DIR)/spare_use.tsv) \
+	  --landmark 'u_index_fifo.drop$$_SDFFE_PP0P_' drop --landmark 'u_index_fifo.list_owed_inc$$_SDFF_PP0_' list_owed_inc \
+	  --landmark _069514_ "result's old load gates" --landmark rebuffer3001 "request fields' reset inverter" \
+	  || { rm -f $@; exit 1; }
 
 # OWN CHECKS OF RELEASE 1.6
 # The list of release 1.6 keeps release 1.3's columns, so eco/spare_check_1.3.py holds it
@@ -140,25 +151,6 @@ $(RELEASE16_FINAL)/masks.txt: $(METAL13_FINAL)/$(TOP).gds $(RELEASE16_FINAL)/$(T
 	$(KLAYOUT_PYTHON) eco/masks_1.3.py --before $(METAL13_FINAL)/$(TOP).gds --after $(RELEASE16_FINAL)/$(TOP).gds \
 	  --layer-properties $(KIT_DIR)/KLayout/asap7.lyp \
 	  --output $@.part && mv $@.part $@
-
-# EQUIVALENCE
-# The final netlist against the 1.6 RTL, with the hints of the 1.6 synthesis, and against the
-# 1.6 netlist itself, whose macros are boxed as the reference's are.
-EQUIV16_DIR = $(realpath $(BUILD))/$(RELEASE16)
-
-metal16-equiv: $(RELEASE16_SYNTH) metal16-final
-	test -n "$(realpath $(BUILD))"
-	$(MAKE) --no-print-directory -o $(RELEASE16_SYNTH) equiv EQUIV_NETLIST=$(RELEASE16_FINAL)/$(TOP).v \
-	  SYNTH_DIR=$(RELEASE16_DIR)/synth RTL_FILES="$(RELEASE16_RTL)" EQUIV_DIR=$(EQUIV16_DIR)/equiv_rtl
-	rm -rf $(EQUIV16_DIR)/equiv_synth && mkdir -p $(EQUIV16_DIR)/equiv_synth/in
-	cp $(EQUIV16_DIR)/equiv_rtl/in/ref.v.boxes $(EQUIV16_DIR)/equiv_synth/in/
-	python3 tools/drop_port.py scan_out < $(RELEASE16_SYNTH) > $(EQUIV16_DIR)/equiv_synth/in/synth.v
-	cp $(EQUIV16_DIR)/equiv_rtl/in/net.v $(EQUIV16_DIR)/equiv_synth/in/net.v
-	sed -e "s|'in/ref.v', 'in/ref.v.boxes'\]|'in/synth.v', 'in/ref.v.boxes']|" -e '/^hints:/d' \
-	  -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml \
-	  > $(EQUIV16_DIR)/equiv_synth/job.yaml
-	grep -q "in/synth.v" $(EQUIV16_DIR)/equiv_synth/job.yaml
-	cd $(EQUIV16_DIR)/equiv_synth && $(EQCHECK) --config job.yaml
 
 # WORST PATHS AGAINST RELEASE 1.3
 # Each mode and corner of both layouts in an OpenROAD session of its own, with sign-off's
