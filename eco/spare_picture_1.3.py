@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw release 1.3's used spares over the L, with the register file's corner magnified."""
+"""Draw the used spares of a release over the L, with the corner of the change magnified."""
 import argparse
 import re
 
@@ -25,7 +25,7 @@ LANDMARKS = {
 def read_list(path):
     rows = [line.rstrip("\n").split("\t") for line in open(path)]
     if rows[0] != ["group", "instance", "cell", "near", "x_um", "y_um", "function"]:
-        fail(f"{path} does not start with release 1.3's spare list header")
+        fail(f"{path} does not start with the header of a spare list with functions")
     return [dict(zip(rows[0], row)) for row in rows[1:]]
 
 
@@ -49,15 +49,20 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--pixels-per-um", type=float, default=6.0)
+    parser.add_argument("--landmark", nargs=2, action="append", metavar=("CELL", "CAPTION"),
+                        help="a cell that the change reads or feeds (release 1.3's by default)")
+    parser.add_argument("--used", nargs="+", help="the spares of this release, where the list holds earlier ones too")
+    parser.add_argument("--base", default="release 1.1", help="the release that the change starts from")
     options = parser.parse_args()
+    landmark_names = dict(options.landmark) if options.landmark else LANDMARKS
 
     cells = lef_cells(options.lef)
     units, die, notch, macros, unit_cells = read_def(options.def_file, cells)
     spares = read_list(options.list)
-    used = [row for row in spares if row["function"] != "unused"]
+    used = [row for row in spares if row["function"] != "unused" and (not options.used or row["instance"] in options.used)]
     if not used:
         fail("the list marks no spare as used")
-    landmarks = places(options.def_file, LANDMARKS)
+    landmarks = places(options.def_file, landmark_names)
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
@@ -137,7 +142,7 @@ def main():
         mx, my = magnified(x, y)
         write(top, number, TEXT_UM, mx + um(3), my + um(3))
         notes.append(f"group {number}: " + ", ".join(row["cell"].split("_")[0] for row in members))
-    for name, caption in LANDMARKS.items():
+    for name, caption in landmark_names.items():
         if landmarks[name] not in corner:
             continue
         mx, my = magnified(*landmarks[name])
@@ -151,7 +156,7 @@ def main():
 
     # LEGEND
     legend_y = inset[3] + um(40)
-    entries = [(20, "spare group"), (21, "used spare cell"), (22, "cell of release 1.1 that the change reads or feeds"),
+    entries = [(20, "spare group"), (21, "used spare cell"), (22, f"cell of {options.base} that the change reads or feeds"),
                (10, "register file cells"), (3, "memory macro")]
     for number, caption in entries:
         top.shapes(layer(number)).insert(db.Box(inset_x, legend_y, inset_x + um(2.5), legend_y + um(2.5)))
