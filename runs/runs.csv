@@ -32,3 +32,4 @@ tp-b,b137570 (as tp-a with the west arm at -18 ps),final (flow's ECO report and 
 tp-c,000d029 (release 1.5 final RTL with the repeated walk read and the line register turn-around; derivative at 909 ps; offsets -18/-38/-60/+20),final (flow's ECO report and offset table; arms +43.0/+70.8 and +45.2/+36.8 ps into and out of their memories),+20.2 (flow's ECO report; all clocks; SS),0,not split by clock,0,+7.6 FF,2424 tracks over adjusted capacity with free tracks at global route; none within 9 um of a waiter pin edge,0,not read,not read,not read
 tp-d,000d029 (release 1.5 final RTL; derivative gather_engine_8800_tp at 909 ps; offsets -4/-38/-60/+20; layout from f3d2276),sign-off (GDS; whole run tp-dev; 29 passed; record failed for want of a row; power 68.229 mW; sustained 945; layout checks all but the timing models within 1.0 ps),+27.0 (sign-off worst setup; func SS; bank 2 pipeline),0,not split by clock,0,+5.4 func FF,2599 tracks over adjusted capacity with free tracks at global route; none within 9 um of a waiter pin edge,0,60533,9662,56.0
 signoff-9,0f49339 (release 1.5 derivative gather_engine_8800_tp at 909 ps; run tp-d's DEF; part and grade at their signoff-8 DEFs),sign-off (GDS; clean build; SIGNOFF PASS for all three levels; derivative power 68.245 mW and sustained 945; every own check passed but the derivative's timing models within 1.0 ps),+27.0 (sign-off worst setup; func SS),0,not split by clock,0,+5.4 func FF; +5.4 shift FF,2599 tracks over adjusted capacity with free tracks at global route,0,60533,9662,56.0
+metal-1.6,cf53bec (release 1.6 patch; metal-only change of release 1.3),sign-off (GDS; whole run part16; SIGNOFF PASS; frozen V5 and up against release 1.3; own layout checks passed),+42.4 (sign-off worst setup; func SS),0,not split by clock,0,+6.8 func FF; +3.5 shift FF,not read,0,59431,9397,55.4
