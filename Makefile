@@ -12,7 +12,7 @@ SIGNOFF_ARGS ?= -j 4
 .PHONY: all model bench signoff signoff-1.0 signoff-1.1 ci-rtl ci-place ci-equiv ci-early ci-floorplan ci-release ci-release11 ci-grade \
         ci-grade-place ci-grade-early ci-grade-floorplan ci-tp ci-tp-place ci-tp-early ci-tp-floorplan clean
 
-all: views release-views release13-synth metal13-views grade-views tp-views
+all: views release-views release13-synth metal13-views release16-synth metal16-views grade-views tp-views
 
 include tools/tools.mk
 include checks/checks.mk
@@ -43,29 +43,29 @@ include tools/collide.mk
 model:
 	$(MAKE) -C model all
 
-bench: release13-src
-	signoff run $(RELEASE13_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+bench: release16-src
+	signoff run $(RELEASE16_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# The part is release 1.3, its metal-only change of release 1.1's routed database. The
-# DDR5-8800 grade is release 1.4, its own layout of the 1.4 RTL, and the derivative with
-# two-port waiter memories is release 1.5, its own layout of the 1.5 RTL. The DEFs of
-# releases 1.0, 1.1, 1.3 and 1.4 must keep their digests. Once every level is built, the
-# three levels are signed off side by side, each sign-off run followed by that level's own
-# checks, in a log of its own that is printed when all have ended. Every step runs, and the
-# target fails at the end if any of them failed.
+# Release 1.6: the part is a metal-only change of release 1.3's routed database, itself one
+# of release 1.1's, and the DDR5-8800 grade and its derivative with two-port waiter memories
+# are each laid out again from synthesis. The DEFs of releases 1.0, 1.1 and 1.3, from which
+# the part is built, must keep their digests. Once every level is built, the three levels
+# are signed off side by side, each sign-off run followed by that level's own checks, in a
+# log of its own that is printed when all have ended. Every step runs, and the target fails
+# at the end if any of them failed.
 GRADE_CONFIG     := signoff/$(TOP)_8800.toml
 RELEASE13_CONFIG := signoff/$(TOP)_13.toml
+RELEASE16_CONFIG := signoff/$(TOP)_16.toml
 SIGNOFF_LOGS     := $(BUILD)/signoff/logs
 
-.PHONY: signoff-1.4 signoff-part signoff-grade signoff-tp
+.PHONY: signoff-part signoff-grade signoff-tp
 
-signoff: views release-views release13-synth metal13-views grade-views tp-views
+signoff: views release-views release13-synth metal13-views release16-synth metal16-views grade-views tp-views
 	status=0; \
 	$(MAKE) base-check || status=1; \
 	$(MAKE) release11-check || status=1; \
 	$(MAKE) release13-check || status=1; \
-	$(MAKE) release14-check || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff-part > $(SIGNOFF_LOGS)/part.log 2>&1 & part=$$!; \
 	$(MAKE) --no-print-directory signoff-grade > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
@@ -76,37 +76,34 @@ signoff: views release-views release13-synth metal13-views grade-views tp-views
 	for level in part grade tp; do echo "=== $$level"; cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	exit $$status
 
-# Releases 1.3 and 1.4 alone, one after the other.
-signoff-1.4: views release-views release13-synth metal13-views grade-views
-	status=0; \
-	$(MAKE) base-check || status=1; \
-	$(MAKE) release11-check || status=1; \
-	$(MAKE) release13-check || status=1; \
-	$(MAKE) signoff-part || status=1; \
-	$(MAKE) signoff-grade || status=1; \
-	exit $$status
-
+# The part's own checks include the register port's benches, whose port the grade and the
+# derivative share.
 signoff-part:
 	status=0; \
-	signoff run $(RELEASE13_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) metal13-checks || status=1; \
-	$(MAKE) release13-xcheck || status=1; \
-	$(MAKE) release13-depths || status=1; \
-	$(MAKE) miss-held-copies || status=1; \
-	$(MAKE) metal13-paths || status=1; \
-	$(MAKE) metal13-masks || status=1; \
+	signoff run $(RELEASE16_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) release16-check || status=1; \
+	$(MAKE) metal16-checks || status=1; \
+	$(MAKE) release16-xcheck || status=1; \
+	$(MAKE) release16-depths || status=1; \
+	$(MAKE) release16-held-copies || status=1; \
+	$(MAKE) metal16-paths || status=1; \
+	$(MAKE) metal16-masks || status=1; \
+	$(MAKE) register-crossing || status=1; \
+	$(MAKE) register-held-late || status=1; \
 	exit $$status
 
 signoff-grade:
 	status=0; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP)_8800 || status=1; \
 	$(MAKE) grade-signoff-checks || status=1; \
+	$(MAKE) sustained-seeds-level SUSTAINED_LEVEL=grade || status=1; \
 	exit $$status
 
 signoff-tp:
 	status=0; \
 	$(MAKE) tp-signoff || status=1; \
 	$(MAKE) tp-signoff-checks || status=1; \
+	$(MAKE) sustained-seeds-level SUSTAINED_LEVEL=tp || status=1; \
 	exit $$status
 
 # Release 1.1 as it was signed off, on its ECO layout.
@@ -134,10 +131,10 @@ signoff-1.0: views
 # gets a fixed count. .ci/run gives the RTL step its share beside the flow steps.
 CI_RTL_CORES ?= 12
 
-ci-rtl: release13-src release14-src release15-src $(GRADE_DIR)/design.json
+ci-rtl: release16-src release14-src release15-src $(GRADE_DIR)/design.json
 	$(TP_MAKE) $(TP_DIR)/design.json
 	status=0; \
-	signoff run $(RELEASE13_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/part \
+	signoff run $(RELEASE16_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/part \
 	  || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(CI_RTL_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-rtl/grade \
 	  || status=1; \
@@ -154,7 +151,7 @@ ci-early: $(DESIGN_DIR)/placed/$(TOP).def
 
 ci-floorplan: check-floorplan check-floorplan-bad
 
-ci-release: release13-equiv
+ci-release: release16-equiv
 
 ci-release11: release11-check
 
