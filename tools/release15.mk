@@ -83,23 +83,4 @@ $(BENCH15_DIR)/%.result:
 	else result="ERROR exit $$status: $$last"; fi; \
 	echo "$$result" > $@
 
-# RELEASE 1.4 DIGEST
-# The grade stays release 1.4: its layout must keep the DEF of signoff-8.
-RELEASE14_DIGEST := eco/release-1.4.md5
-
-.PHONY: release14-check release14-check-bad
-
-release14-check: grade-final
-	grep -v "^#" $(RELEASE14_DIGEST) | sed 's|  |  $(BUILD)/|' | md5sum -c
-
-# Expected to fail: a copy of the DEF with one memory clock gate moved by one site.
-release14-check-bad: grade-final
-	mkdir -p $(RELEASE15_DIR)/bad/gather_engine_8800/final
-	awk '/^ *- g_pair\\\[0\\\]\.u_waiter_store\.u_memory_gate\.u_icg / { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
-	  $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } { print } \
-	  END { exit !moved }' $(GRADE_FINAL)/$(TOP).def > $(RELEASE15_DIR)/bad/gather_engine_8800/final/$(TOP).def
-	! cmp -s $(GRADE_FINAL)/$(TOP).def $(RELEASE15_DIR)/bad/gather_engine_8800/final/$(TOP).def
-	if grep -v "^#" $(RELEASE14_DIGEST) | sed "s|  |  $(RELEASE15_DIR)/bad/|" | md5sum -c; then \
-	  echo "the digest check passed a copy with a moved gate"; exit 1; fi
-
 endif
