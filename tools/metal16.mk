@@ -25,7 +25,7 @@ METAL16_HOLD_UM        ?= 10
 METAL16_MAKE = $(MAKE) --no-print-directory -o $(METAL16_ODB) -o $(METAL16_RESULTS)/6_1_fill.odb \
   FINAL_DIR=$(RELEASE16_FINAL) FINAL_ODB=$(METAL16_ODB) ECO_RESULTS=$(METAL16_RESULTS) CHECKS_OUT=$(RELEASE16_DIR)/checks
 
-.PHONY: metal16 metal16-final metal16-views metal16-checks metal16-paths metal16-masks metal16-picture \
+.PHONY: metal16 metal16-final metal16-views metal16-checks metal16-paths metal16-masks metal16-equiv metal16-equiv-bad metal16-picture \
         metal16-spare-list metal16-spare-list-bad release16-check release16-check-bad
 
 # START
@@ -151,6 +151,34 @@ $(RELEASE16_FINAL)/masks.txt: $(METAL13_FINAL)/$(TOP).gds $(RELEASE16_FINAL)/$(T
 	$(KLAYOUT_PYTHON) eco/masks_1.3.py --before $(METAL13_FINAL)/$(TOP).gds --after $(RELEASE16_FINAL)/$(TOP).gds \
 	  --layer-properties $(KIT_DIR)/KLayout/asap7.lyp \
 	  --output $@.part && mv $@.part $@
+
+# EQUIVALENCE
+# release16-equiv proves the 1.6 netlist against the 1.6 RTL. The final netlist is then proved
+# against that netlist, with the macros boxed as in the reference. Against the RTL directly,
+# the 1.6 synthesis's hints do not fit the routed netlist, and the search ended undecided.
+EQUIV16_DIR = $(realpath $(BUILD))/$(RELEASE16)
+
+metal16-equiv: metal16-final
+	test -n "$(realpath $(BUILD))"
+	$(MAKE) --no-print-directory release16-equiv
+	rm -rf $(EQUIV16_DIR)/equiv_final && mkdir -p $(EQUIV16_DIR)/equiv_final/in
+	cp $(EQUIV16_DIR)/equiv/in/ref.v.boxes $(EQUIV16_DIR)/equiv_final/in/
+	python3 tools/drop_port.py scan_out < $(RELEASE16_SYNTH) > $(EQUIV16_DIR)/equiv_final/in/synth.v
+	python3 tools/drop_port.py scan_out < $(RELEASE16_FINAL)/$(TOP).v > $(EQUIV16_DIR)/equiv_final/in/net.v
+	sed -e "s|'in/ref.v', 'in/ref.v.boxes'\]|'in/synth.v', 'in/ref.v.boxes']|" -e '/^hints:/d' \
+	  -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' -e 's|@TOP@|$(TOP)|g' tools/equiv.yaml \
+	  > $(EQUIV16_DIR)/equiv_final/job.yaml
+	grep -q "in/synth.v" $(EQUIV16_DIR)/equiv_final/job.yaml
+	cd $(EQUIV16_DIR)/equiv_final && $(EQCHECK) --config job.yaml
+
+# Expected to fail: release 1.3's final netlist against the 1.6 netlist, with the job above.
+metal16-equiv-bad: metal16-equiv
+	rm -rf $(EQUIV16_DIR)/equiv_final_bad && mkdir -p $(EQUIV16_DIR)/equiv_final_bad/in
+	cp $(EQUIV16_DIR)/equiv_final/in/ref.v.boxes $(EQUIV16_DIR)/equiv_final/in/synth.v $(EQUIV16_DIR)/equiv_final/job.yaml \
+	  $(EQUIV16_DIR)/equiv_final_bad/
+	mv $(EQUIV16_DIR)/equiv_final_bad/ref.v.boxes $(EQUIV16_DIR)/equiv_final_bad/synth.v $(EQUIV16_DIR)/equiv_final_bad/in/
+	python3 tools/drop_port.py scan_out < $(METAL13_FINAL)/$(TOP).v > $(EQUIV16_DIR)/equiv_final_bad/in/net.v
+	cd $(EQUIV16_DIR)/equiv_final_bad && $(EQCHECK) --config job.yaml; test $$? -eq 1
 
 # WORST PATHS AGAINST RELEASE 1.3
 # Each mode and corner of both layouts in an OpenROAD session of its own, with sign-off's
