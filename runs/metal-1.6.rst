@@ -8,7 +8,7 @@ register port's read ``result`` (32 flops on mclk) and held request fields (``he
 metal-only change of release 1.3's routed database: three spare cells, one spare tie and their
 wiring, with no cell added, removed, resized or moved. The figures below come from ``make metal16``,
 ``metal16-views``, ``metal16-checks``, ``release16-check``, ``release16-check-bad``,
-``metal16-paths``, ``metal16-masks``, ``release16-equiv``, ``release16-xcheck``,
+``metal16-paths``, ``metal16-masks``, ``metal16-equiv``, ``metal16-equiv-bad``, ``release16-xcheck``,
 ``release16-depths`` and ``release16-held-copies``, and from the whole sign-off run part16
 (``signoff run signoff/gather_engine_16.toml -j 5``), all on the layout of commit cf53bec.
 
@@ -152,11 +152,19 @@ M9, V9 and Pad in ``frozen``.
 Equivalence
 -----------
 
-``make release16-equiv`` proved the 1.6 netlist (``make release16-synth``) equal to the 1.6 RTL in
-20 s: EQUIVALENT, exit 0, with scan_en held at 0 from a reset. Sign-off's equiv proved the final
-netlist equal to that netlist, and its rtl proved it equal to the 1.6 RTL (lines below). A direct
-proof of the routed netlist against the RTL with the 1.6 synthesis's hints was also tried and had
-not ended after 30 minutes, so it was stopped, and no make target runs it.
+``make metal16-equiv`` first runs ``release16-equiv``, which proved the 1.6 netlist (``make
+release16-synth``) equal to the 1.6 RTL, and then proves the final netlist equal to the 1.6 netlist,
+with the macros boxed as in the reference. Both ended EQUIVALENT (exit 0), with scan_en held at 0
+from a reset, in 25 s together. ``metal16-equiv-bad`` runs the second job on release 1.3's final
+netlist and was seen to fail: NOT-EQUIVALENT (exit 1), 73 points differ (``drop``,
+``list_owed_inc``, the 32 result bits and the 39 request fields). Sign-off's equiv and rtl proved
+the final netlist against the 1.6 netlist and the 1.6 RTL as well (lines below).
+
+A proof of the final netlist straight against the RTL, with the 1.6 synthesis's hints, ended
+undecided (exit 2) after 814 s: the hints do not fit the routed netlist, and the search named the
+registers that no reset sets any more as a likely cause. No make target runs it. A first try of it,
+on the first layout above, which lacked the request fields' mend, had run 30 minutes when it was
+stopped.
 
 Timing
 ------
@@ -316,8 +324,8 @@ the GDS's metal and vias to the cells' pins.
 Not checked
 -----------
 
-* The routed netlist was not proved against the RTL by the team's own equivalence tool (see
-  Equivalence); it rests on sign-off's equiv and rtl.
+* The final netlist is proved against the RTL by our own tool only through the 1.6 netlist (see
+  Equivalence).
 * The bad inputs of the four-state check and the depth runs were not run again on the 1.6 sources,
   and that of the broken copies ran on release 1.3 only.
 * The own timing leaves out port budgets as sign-off applies them (see Timing).
