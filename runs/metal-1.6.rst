@@ -71,7 +71,7 @@ which takes the reset on its B input as well, so the reset term is not missed th
      - its net ``spare_31_low`` also takes ``_069479_``/A and ``rebuffer3001``/A
 
 Every other input of groups 28 and 31 stays on its group's tie. Release 1.3's six used spares keep
-their functions in the list.
+their functions in the list. The list has no row for the tie's two new loads, which are not spares.
 
 Routing
 -------
@@ -96,9 +96,9 @@ the result, ``_026571_``, ``net3001`` and ``net3002`` for the request fields, an
 (7ceb629076db959d78393ad4e5b7317c). ``release16-check`` passes on it, and
 ``release16-check-bad`` was seen to fail on a copy with ``spare_31_nor_0`` moved by one site.
 
-A first layout took only the index port and the result (routed on M2 to M4). The request fields'
-mend reached ``eco/release-1.6.patch`` after it was built, and its sign-off run was stopped before
-any result.
+A first layout took only the index port and the result (routed on M2 to M4), as the patch stood
+before the request fields' mend (commit e475d79). Its sign-off run was stopped before any result
+once that mend was seen.
 
 Masks
 -----
@@ -257,8 +257,8 @@ timing hangs the port budgets on the ideal clock edge, where sign-off hangs them
 arrival, so those two figures read far below sign-off's. They are the same in both releases.
 Shift-mode hold from the ports that the change passes (``reg_wdata``, ``reg_req``, ``fab_idx_*``)
 moved by 0.2 ps at most in the same timing. The request fields' D paths now start at the ports and
-the load condition alone, and the reset nets ``net3001`` and ``net3002`` feed only registers that
-keep their resets and one output gate.
+the load condition alone. ``net3001`` is a constant into their 39 D gates, and ``net3002`` takes
+every register of the port that keeps its reset, and one output gate.
 
 Own checks
 ----------
@@ -329,4 +329,6 @@ Not checked
 * The bad inputs of the four-state check and the depth runs were not run again on the 1.6 sources,
   and that of the broken copies ran on release 1.3 only.
 * The own timing leaves out port budgets as sign-off applies them (see Timing).
+* The spare list check holds spares to their ties but does not look for other loads on a tie net,
+  so group 31's two tied inputs of release 1.3 rest on the equivalence proofs alone.
 * ``signoff-part`` in the Makefile still signs off release 1.3.
