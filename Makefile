@@ -88,6 +88,7 @@ signoff-part:
 	$(MAKE) release16-held-copies || status=1; \
 	$(MAKE) metal16-paths || status=1; \
 	$(MAKE) metal16-masks || status=1; \
+	$(MAKE) metal16-equiv || status=1; \
 	$(MAKE) register-crossing || status=1; \
 	$(MAKE) register-held-late || status=1; \
 	exit $$status
