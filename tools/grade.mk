@@ -65,7 +65,7 @@ GRADE_FINAL   := $(GRADE_DIR)/final
 GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_DIR=$(GRADE_DIR) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_CONFIG_BASES="$(GRADE_FLOW_BASES)" \
   LAYOUT_VARIANT=$(GRADE_VARIANT) ECO_VARIANT=$(GRADE_VARIANT)_eco FLOORPLAN_HOOK=flow/floorplan_8800.tcl \
   FLOORPLAN_EXTRA="flow/ideal_offsets.tcl $(GRADE_OFFSETS)" \
-  PLACE_EXTRA="flow/place_prepare_8800.tcl flow/bank_regions.tcl flow/memory_gates.tcl flow/stitch_8800.tcl flow/test_controls.tcl" \
+  PLACE_EXTRA="flow/place_prepare_8800.tcl flow/bank_regions.tcl flow/memory_gates.tcl flow/stitch_8800.tcl flow/test_controls.tcl flow/bypass_select.tcl" \
   ROUTE_EXTRA="flow/spare_cells.tcl eco/spares.tcl flow/route_timing.tcl flow/stage_timing.tcl" \
   SDC_FUNC=$(GRADE_SDC) SDC_SHIFT=$(GRADE_SHIFT_SDC) OFFSETS=$(GRADE_OFFSETS) CHECKS_OUT=$(GRADE_DIR)/checks
 GRADE_WORK    = $(abspath $(GRADE_DIR))/orfs
