@@ -30,8 +30,8 @@ COMBINATIONAL = re.compile(
 # remapN. The layout's own insertions are named by the step that made them.
 SYNTHESIZED = re.compile(r"^(?:_\d+_|remap\d+)$")
 HOLD = re.compile(r"^hold\d+$")
-REPAIR = re.compile(r"^(?:rebuffer|load_slew)\d+$")
-PORT = re.compile(r"^(?:input\d+|output\d+|scan_(?:in_\d+_buffer|out_\d+_port|en_port|en_buffer|mode_driver)\d+)$")
+REPAIR = re.compile(r"^(?:rebuffer|load_slew|wire)\d+$")
+PORT = re.compile(r"^(?:input\d+|output\d+|scan_(?:in_\d+_buffer|out_\d+_port|en_port|en_buffer|mode_driver|mode_mclk_bypass)\d+)$")
 SPARE = re.compile(r"^spare_\d+_\w+$")
 EDGE = re.compile(r"^(?:FILLER_|PHY_EDGE_ROW_|TAP_TAPCELL_ROW_)")
 
