@@ -33,3 +33,7 @@ tp-c,000d029 (release 1.5 final RTL with the repeated walk read and the line reg
 tp-d,000d029 (release 1.5 final RTL; derivative gather_engine_8800_tp at 909 ps; offsets -4/-38/-60/+20; layout from f3d2276),sign-off (GDS; whole run tp-dev; 29 passed; record failed for want of a row; power 68.229 mW; sustained 945; layout checks all but the timing models within 1.0 ps),+27.0 (sign-off worst setup; func SS; bank 2 pipeline),0,not split by clock,0,+5.4 func FF,2599 tracks over adjusted capacity with free tracks at global route; none within 9 um of a waiter pin edge,0,60533,9662,56.0
 signoff-9,0f49339 (release 1.5 derivative gather_engine_8800_tp at 909 ps; run tp-d's DEF; part and grade at their signoff-8 DEFs),sign-off (GDS; clean build; SIGNOFF PASS for all three levels; derivative power 68.245 mW and sustained 945; every own check passed but the derivative's timing models within 1.0 ps),+27.0 (sign-off worst setup; func SS),0,not split by clock,0,+5.4 func FF; +5.4 shift FF,2599 tracks over adjusted capacity with free tracks at global route,0,60533,9662,56.0
 metal-1.6,cf53bec (release 1.6 patch; metal-only change of release 1.3),sign-off (GDS; whole run part16; SIGNOFF PASS; frozen V5 and up against release 1.3; own layout checks passed),+42.4 (sign-off worst setup; func SS),0,not split by clock,0,+6.8 func FF; +3.5 shift FF,not read,0,59431,9397,55.4
+g16-a,8be9ba9 content before the register port's held-field mend (release 1.6 sources with the release 1.4 patch; DDR5-8800 grade at 909 ps; offsets -32/-38/-60/+20; bypass select buffer),final (flow's ECO report only; laid out again on the mended sources),+1.1 (flow's ECO report; all clocks; SS; -2.6 before the ECO),0,not split by clock,0,+8.3 FF,not read,0,not read,not read,not read
+g16-b,8be9ba9 (release 1.6 sources with the release 1.4 patch; DDR5-8800 grade at 909 ps; offsets -32/-38/-60/+20; bypass select buffer),sign-off (GDS; whole run with --record; SIGNOFF PASS; power 57.553 mW; sustained 706; layout checks all passed; timing models 0 arcs outside 1.0 ps),+27.5 (sign-off worst setup; func SS),0,not split by clock,0,+9.4 func FF; +6.9 shift FF,2238 tracks over adjusted capacity at global route,0,60134,9557,56.1
+tp16-a,8be9ba9 content before the register port's held-field mend (release 1.6 sources with the release 1.4 and 1.5 patches; derivative at 909 ps),final (laid out again at once on the mended sources; nothing read),not read,not read,not read,not read,not read,not read,not read,not read,not read,not read
+tp16-b,8be9ba9 (release 1.6 sources with the release 1.4 and 1.5 patches; derivative gather_engine_8800_tp at 909 ps; offsets -4/-38/-60/+20; bypass select buffer),sign-off (GDS; whole run with --record; SIGNOFF PASS; power 68.145 mW; sustained 945; layout checks all passed; timing models 0 arcs outside 1.0 ps),+30.8 (sign-off worst setup; func SS),0,not split by clock,0,+9.3 func FF; +9.3 shift FF,2019 tracks over adjusted capacity at global route,0,61055,9635,55.9

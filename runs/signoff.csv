@@ -24,35 +24,35 @@ gather_engine_8800,bench_peak_indices_per_kcycle,2000
 gather_engine_8800,bench_power_end_ns,14438
 gather_engine_8800,bench_power_start_ns,1115
 gather_engine_8800,bench_sustained_elements_per_kcycle,706
-gather_engine_8800,cell_area_um2,9595.7
+gather_engine_8800,cell_area_um2,9557.45
 gather_engine_8800,core_area_um2,30046.8
 gather_engine_8800,die_area_um2,30046.8
 gather_engine_8800,excepted_endpoints,398
 gather_engine_8800,exceptions,18
-gather_engine_8800,hold_slack_ns,0.00894
+gather_engine_8800,hold_slack_ns,0.006897
 gather_engine_8800,max_delays_ns,0.833
 gather_engine_8800,period_ns,0.909
-gather_engine_8800,power_mw,57.6847
-gather_engine_8800,setup_slack_ns,0.039571
-gather_engine_8800,synth_cells,50504
+gather_engine_8800,power_mw,57.5528
+gather_engine_8800,setup_slack_ns,0.027529
+gather_engine_8800,synth_cells,50412
 gather_engine_8800,timed_endpoints,55226
-gather_engine_8800,wire_length_um,527716
+gather_engine_8800,wire_length_um,521071
 gather_engine_8800_tp,bench_cycles,10938
 gather_engine_8800_tp,bench_peak_elements_per_kcycle,2000
 gather_engine_8800_tp,bench_peak_indices_per_kcycle,2000
 gather_engine_8800_tp,bench_power_end_ns,11069
 gather_engine_8800_tp,bench_power_start_ns,1115
 gather_engine_8800_tp,bench_sustained_elements_per_kcycle,945
-gather_engine_8800_tp,cell_area_um2,9662.02
+gather_engine_8800_tp,cell_area_um2,9635.15
 gather_engine_8800_tp,core_area_um2,30046.8
 gather_engine_8800_tp,die_area_um2,30046.8
 gather_engine_8800_tp,excepted_endpoints,398
 gather_engine_8800_tp,exceptions,18
-gather_engine_8800_tp,hold_slack_ns,0.00544
+gather_engine_8800_tp,hold_slack_ns,0.00932
 gather_engine_8800_tp,max_delays_ns,0.833
 gather_engine_8800_tp,period_ns,0.909
-gather_engine_8800_tp,power_mw,68.245
-gather_engine_8800_tp,setup_slack_ns,0.026954
-gather_engine_8800_tp,synth_cells,50314
+gather_engine_8800_tp,power_mw,68.145
+gather_engine_8800_tp,setup_slack_ns,0.030833
+gather_engine_8800_tp,synth_cells,50646
 gather_engine_8800_tp,timed_endpoints,55746
-gather_engine_8800_tp,wire_length_um,532776
+gather_engine_8800_tp,wire_length_um,528985
