@@ -13,14 +13,19 @@ Gather engine specification.
 Hand-off views
 --------------
 
-The hand-off is release 1.3, release 1.1's layout with the metal-only change that adds
-STATUS.miss_held and ID revision 3. Its base layers, clock tree, ports and pins are those of release
-1.1, and only M2 to M4 and the vias V1 to V3 differ (``final/masks.txt``, section Spare cells below).
-``make`` builds every view of it from a clean checkout, and each file below can also be made on its
-own by its path. The views are not kept in the repository. Paths are relative to the checkout, with
-``final/`` standing for ``build/release-1.3/final/``. The same rules write release 1.1's views, the
-change's base, to ``build/release-1.1/final/`` (targets ``release-final`` and ``release-views``),
-and release 1.0's to ``build/gather_engine/final/``.
+The hand-off is release 1.6, a metal-only change of release 1.3's routed database through spare cells.
+It keeps release 1.3's STATUS.miss_held and ID revision 3, and it mends three reset faults. A second
+``mrst_n`` that comes while the index port still drops a list cut short by an earlier one no longer
+counts that list again or leaves the port dropping new lists, and the register port's read result and
+held request fields have no reset (Gather engine specification, section Resets). Its base layers,
+clock tree, ports and pins are those of release 1.3, which keeps them from release 1.1, and only M2 to
+M5 and the vias V1 to V4 differ (``final/masks.txt``, section Spare cells below). ``make`` builds
+every view of it from a clean checkout, and each file below can also be made on its own by its path.
+The views are not kept in the repository. Paths are relative to the checkout, with ``final/`` standing
+for ``build/release-1.6/final/``. The same rules write the views of its bases, release 1.3's to
+``build/release-1.3/final/`` (targets ``metal13-final`` and ``metal13-views``), release 1.1's to
+``build/release-1.1/final/`` (``release-final`` and ``release-views``) and release 1.0's to
+``build/gather_engine/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,61 +36,73 @@ and release 1.0's to ``build/gather_engine/final/``.
      - make target
    * - routed database
      - ``final/gather_engine.def``, and the router's own database
-       ``build/gather_engine/orfs/results/asap7/gather_engine/metal13/6_final.odb``
-     - ``metal13-final`` (or ``metal13`` for the database alone)
+       ``build/gather_engine/orfs/results/asap7/gather_engine/metal16/6_final.odb``
+     - ``metal16-final`` (or ``metal16`` for the database alone)
    * - GDS
      - ``final/gather_engine.gds``, merged with the kit's cells and memories, with the L drawn as its
        outline on layer 235/0
-     - ``metal13-final``
+     - ``metal16-final``
    * - abstract
      - ``final/gather_engine.lef``
-     - ``metal13-views``
+     - ``metal16-views``
    * - timing models
      - ``final/gather_engine.slow.lib`` (SS, 0.63 V, 100 C) and ``final/gather_engine.fast.lib`` (FF)
-     - ``metal13-views``
+     - ``metal16-views``
    * - netlist
      - ``final/gather_engine.v``, with the scan chains stitched
-     - ``metal13-final``
+     - ``metal16-final``
    * - scan chain list
      - ``final/scan_chains.tsv``
-     - ``metal13-final``
+     - ``metal16-final``
    * - spare cell list
      - ``final/spares.tsv``, each spare and tie cell with its group, cell, the unit it was placed for,
        its place in um and its function (``unused`` or what the change made of it)
-     - ``metal13-final``
+     - ``metal16-final``
    * - parasitics
      - ``final/gather_engine.slow.spef`` and ``final/gather_engine.fast.spef``
-     - ``metal13-final``
+     - ``metal16-final``
    * - constraints
      - ``final/gather_engine.func.sdc`` and ``final/gather_engine.shift.sdc``
-     - ``metal13-views``
+     - ``metal16-views``
    * - changed masks
-     - ``final/masks.txt``, every layer and datatype of the GDS against release 1.1's
-     - ``metal13-masks``
+     - ``final/masks.txt``, every layer and datatype of the GDS against release 1.3's
+     - ``metal16-masks``
 
-The DDR5-8800 grade, ``gather_engine_8800``, has release 1.3's function in a layout of its own. It is
-handed off as a block of the same name ``gather_engine`` with the same ports, pins, pin order and
-outline, built by ``make grade-views`` to ``build/gather_engine_8800/final/`` with the same file
-names: routed DEF and GDS, abstract, timing models per corner, netlist with its chains and the chain list, SPEF per corner, constraints for both
+The DDR5-8800 grade, ``gather_engine_8800``, has release 1.6's function in a layout of its own,
+laid out from synthesis of release 1.6's sources with release 1.4's power patch (section DDR5-8800
+grade: memory clock gates). It is handed off as a block of the same name ``gather_engine`` with the
+same ports, pins, pin order and outline, built by ``make grade-views`` to
+``build/gather_engine_8800/final/`` with the same file names: routed DEF and GDS, abstract, timing
+models per corner, netlist with its chains and the chain list, SPEF per corner, constraints for both
 modes (the functional ones at mclk 909 ps and 364 ps memory budgets) and the spare list of its own
 660 spare and tie cells. The router's database is
 ``build/gather_engine_8800/orfs/results/asap7/gather_engine/8800_eco/6_final.odb``. Its measured
-offsets are in Measured clock offsets of the DDR5-8800 grade. In run signoff-7 its slow and fast
-models are within 1.0 ps of the timing session of the routed layout on every arc (largest gap 0.59
-ps), and the 2.5 ps of release 1.2 at ``mem_req_valid`` and ``mem_rsp_ready`` is gone.
+offsets are in Measured clock offsets of the DDR5-8800 grade.
 
-The derivative with two-port waiter memories, ``gather_engine_8800_tp``, has release 1.3's function
-and the grade's ports, pins, pin order and outline in a layout of its own, built by ``make
-tp-views`` to ``build/gather_engine_8800_tp/final/`` with the same file names as the grade's. It has
-ten two-port 128x64 register files and 20 gated memory clock pins, each waiter memory's read and
-write clock on a gate of its own. Of the register file it assumes, as the tables do:
+The derivative with two-port waiter memories, ``gather_engine_8800_tp``, also has release 1.6's
+function, and the grade's ports, pins, pin order and outline, in a layout of its own. It is laid out
+from synthesis of the grade's sources with release 1.5's patch, and built by ``make tp-views`` to
+``build/gather_engine_8800_tp/final/`` with the same file names as the grade's. Its measured offsets
+are in Measured clock offsets of the DDR5-8800 derivative with two-port waiter memories. It has ten
+two-port 128x64 register files and 20 gated memory clock pins, each waiter memory's read and write
+clock on a gate of its own. Of the register file it assumes, as the tables do:
 
 * no read of a row that is written at the same edge is used, in either half. The walker drops such
   a read and reads the entry again in the next cycle, so a compiled memory may return any data for
   it;
 * the read data holds on the outputs across cycles without a read, with the read clock stopped;
-* the read and write clocks of each waiter memory arrive within 10 ps of each other, because the
-  walker's drop compares the written row with the row read at the same edge.
+* the read and write clocks of each waiter memory arrive within 10 ps of each other (0.5 ps at SS in
+  run tp16-b), because the walker's drop compares the written row with the row read at the same
+  edge.
+
+In both layouts a BUFx2 of its own drives ``scan_mode`` into the mclk reset synchronizer's bypass
+(``u_mclk_reset.u_bypass``) from beside it, and repair leaves it alone (``flow/bypass_select.tcl``).
+Static timing takes the slew of that constant net through the bypass's disabled arcs into the bypass's
+output, and the timing model writer does not. With the whole net on one buffer, the models of
+``mem_req_valid`` and ``mem_rsp_ready`` read early against static timing. In the development runs of
+release 1.6, g16-b (grade) and tp16-b (derivative), ``check-liberty-arcs`` passes on both levels with
+a largest gap of 0.59 ps (grade) and 0.55 ps (derivative), and of 0.21 and 0.23 ps at those two ports.
+The release run of 1.6, signoff-10, has not been made yet.
 
 The platform has one set of extraction rules, so both SPEF files hold the same parasitics. Each timing
 model is written in a session that loads its corner alone, from the functional constraints without
@@ -196,7 +213,7 @@ reset synchronizer of its own for them.
      - the fabric ports, and starts the flush of the core
    * - ``rrst_n``
      - 40 ns
-     - the register port's rclk side
+     - the register handshake at both ends, and ``reg_rdata``
    * - all three together
      - 40 ns
      - everything, at power-on
@@ -411,7 +428,7 @@ memory. Ten more stand 20 um around the cell centroid of each control unit, the 
 dispatch and the miss queue, where small functional changes are likeliest. Each group was then moved
 to the least crowded spot within 10 um of its point, to keep it off dense wiring.
 ``final/spares.tsv`` gives every spare's group, cell, the unit it was placed for (``grid`` or the
-unit's instance name) and its lower-left corner in um. ``make check-views`` holds the list to the
+unit's instance name) and its lower-left corner in um. ``make metal16-checks`` holds the list to the
 DEF.
 
 The picture ``runs/spare_groups.png`` shows every group by its number over the L, coloured by the unit
@@ -441,6 +458,33 @@ Both terms enter the read-data register's existing D gates behind its access ena
 Group 29 stands 20 um above the read-data register. The picture ``runs/spares_1.3.png`` shows the
 used spares over the L.
 
+Release 1.6 uses three more, in groups 28 and 31, routed on M2 to M5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - spare
+     - cell
+     - function
+   * - ``spare_28_ao_0``
+     - AO22
+     - the abort entry term of the index port's ``drop`` and ``list_owed_inc``, taken only while
+       ``drop`` is low
+   * - ``spare_31_nor_0``
+     - NOR2
+     - the load of the register port's read result without the core reset, into the keep term of its
+       32 bits
+   * - ``spare_31_inv_0``
+     - INV
+     - that load inverted, into the read-data term of the 32 bits
+
+Group 31's tie also holds two inputs outside the spares low, the load gate of the register port's
+held request fields and the inverter of their reset release, so those fields have no reset. The
+list still calls that tie ``unused``. Group 28 stands 13 um from the index port's D gates and group
+31 8 um from the read result's old load gates. The picture ``runs/spares_1.6.png``, drawn by ``make
+metal16-picture``, shows release 1.6's spares over the L.
+
 The DDR5-8800 grade has a spare mix of its own. Its flop in each group is ``SDFHx1_ASAP7_75t_R``, with
 D, SI, SE and the clock on the group's tie, so that a later metal-only change that needs a register
 keeps full scan by stitching it into a chain. The spares are placed after the clock tree, so the tree
@@ -463,16 +507,16 @@ sits about 3 um from each of the 18 pins (each table's read and write clock apar
 memory's clock, each reorder memory's write clock on mclk and read clock on fclk). Its test enable is
 ``scan_en``, and it is open while its domain is in reset. The offset groups hang on the gates' clock
 pins, so the intents and arrivals of Measured clock offsets of the DDR5-8800 grade stay those of the
-memory pins. The gates change nothing at the ports and the grade's port budgets and views are
-built as before; the part keeps release 1.3's ungated memory clocks.
+memory pins. The gates change nothing at the ports, and the grade's port budgets and views are
+built as before. The part's memory clocks stay ungated.
 
 Two functions of the grade rely on the memory keeping its read data on its outputs across cycles in
 which it does not read: a probe held for the waiter port keeps its table's read data with the table's
 read clock gated, and a stalled walk keeps its next pointer with the waiter memory's clock gated (the
 walk already relied on it with the enable low). The memory model does so; a compiled memory put in
 its place must do the same with its clock stopped, and each table's read and write clocks must stay
-within 10 ps of each other (0.6 ps in the signed-off layout), since the decide stage's same-edge
-bypass depends on it.
+within 10 ps of each other (0.7 ps at SS in run g16-b), since the decide stage's same-edge bypass
+depends on it.
 
 Estimates
 ---------
@@ -486,8 +530,10 @@ they include also drives the memories' clock pins, whose load comes from the typ
 Checks of the views
 -------------------
 
-``make check-views`` checks the views as the chip receives them, and ``make check-views-bad`` shows
-each check failing on a damaged copy.
+The checks below test the views as the chip receives them. ``make metal16-checks`` runs them on the
+hand-off, and ``make grade-layout-checks`` and ``make tp-layout-checks`` on the grade's and the
+derivative's views. ``make check-views-bad`` shows each check failing on a damaged copy of release
+1.0's views.
 
 .. list-table::
    :header-rows: 1
