@@ -331,4 +331,3 @@ Not checked
 * The own timing leaves out port budgets as sign-off applies them (see Timing).
 * The spare list check holds spares to their ties but does not look for other loads on a tie net,
   so group 31's two tied inputs of release 1.3 rest on the equivalence proofs alone.
-* ``signoff-part`` in the Makefile still signs off release 1.3.

@@ -161,9 +161,8 @@ clear``.
 Not run
 -------
 
-* Gate-level runs, the four-state check and the depth runs. The four-state check and the depth runs
-  take release 1.3's sources, which do not carry the round.
-* ``signoff/gather_engine_13.toml`` still names release 1.3's design file, so the part's sign-off and
-  ``make bench`` run without the round until the part moves to release 1.6.
+* Gate-level runs, the four-state check and the depth runs with the round, in this run. They run on
+  release 1.6's sources in the release run's own checks of the part (``make release16-xcheck``,
+  ``make release16-depths``), and sign-off's gate-level runs take the round there too.
 * Sign-off before the mend at the grade's periods, and the derivative's sources before the mend.
 * Seeds other than 1, and second resets placed at other distances from the first one's release.
