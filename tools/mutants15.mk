@@ -46,7 +46,9 @@ tp-mutant-30-bad: $(RELEASE15_DIR)/design.json $(RELEASE13_DIR)/design.json
 
 # eco/register_reset_tb.sv drives the register port alone: a write waits through a core reset and
 # rrst_n is asserted just before an rclk edge soon after the core's release, at 40 phases. Every
-# performed write must carry the host's data. Survivor 98 writes 0 in some trials.
+# performed write must carry the host's data. Survivor 98 wrote 0 in some trials on a port whose
+# held fields rrst_n cleared. Since release 1.6 they have no reset and the mutant changes no output,
+# so its bad input is release 1.3's port.
 REGISTER_RESET_DIR := $(TP_DIR)/register_reset
 REGISTER_RESET_SIM  = timeout 300 $(POPPY) sim --top register_reset_tb -nospecify --threads 1 --build-threads 1 --seed 1
 
@@ -55,9 +57,9 @@ REGISTER_RESET_SIM  = timeout 300 $(POPPY) sim --top register_reset_tb -nospecif
 tp-register-reset: $(RELEASE15_DIR)/design.json
 	$(MAKE) --no-print-directory register-reset-run REGISTER_RESET_SRC=$(RELEASE15_SRC) REGISTER_RESET_RUN=$(REGISTER_RESET_DIR)
 
-tp-mutant-98-bad: $(RELEASE15_DIR)/design.json
+tp-mutant-98-bad: $(RELEASE13_DIR)/design.json
 	rm -rf $(MUTANTS15_DIR)/98 && mkdir -p $(MUTANTS15_DIR)/98
-	cp -r $(RELEASE15_SRC) $(MUTANTS15_DIR)/98/src
+	cp -r $(RELEASE13_SRC) $(MUTANTS15_DIR)/98/src
 	patch -d $(MUTANTS15_DIR)/98/src -p1 --no-backup-if-mismatch -s < eco/mutant_98_1.5.patch
 	! $(MAKE) --no-print-directory register-reset-run REGISTER_RESET_SRC=$(MUTANTS15_DIR)/98/src \
 	  REGISTER_RESET_RUN=$(MUTANTS15_DIR)/98/run > $(MUTANTS15_DIR)/98/run.log 2>&1
