@@ -630,19 +630,21 @@ no test can catch them.
      - The held write data changes only at an rclk edge. From the edge that raises a request to the
        mclk edge that starts the access is at most about 6 ns, and the next rclk edge comes 10 ns
        later, while a new capture needs the request low for two rclk edges. At the specified clocks
-       the data loaded before an access therefore always equals the data captured in IDLE. This
-       holds only outside resets, and the mutant does change an output (section Surviving mutants
-       of the derivative below).
+       the data loaded before an access therefore always equals the data captured in IDLE. Since
+       release 1.6 the held fields have no reset, so this holds through ``rrst_n`` too. Up to
+       release 1.5 it held only outside resets (section Surviving mutants of the derivative below).
 
 Surviving mutants of the derivative
 -----------------------------------
 
-Sign-off's mutation run on the derivative (run tp-rtl-collide, with the register file model that
-returns random data for a row read as it is written) caught 26 of 30 mutants over all modules and 16
-of 20 in the control logic. Two survivors change no output. The other five are caught by own checks
-of the derivative, which sign-off does not count because it takes only testbenches of the top. Each
-survivor is kept as a patch (``eco/mutant_N_1.5.patch``, and ``eco/word_done_stale_1.4.patch`` for
-16) that the check's bad target applies (runs/rtl-1.5.rst, section Surviving mutants of run tp-mut).
+Sign-off's mutation run on the derivative's release 1.6 RTL (run tp16-b, with the register file
+model that returns random data for a row read as it is written) caught 26 of 30 mutants over all
+modules and 17 of 20 in the control logic. The survivors are those of release 1.5 (run tp-rtl-collide),
+with bank 0's replay slot drawn as mutant 31 where it was 30. Three change no output. The other four
+are caught by own checks of the derivative, which sign-off does not count because it takes only
+testbenches of the top. Each survivor is kept as a patch (``eco/mutant_N_1.5.patch``, and
+``eco/word_done_stale_1.4.patch`` for 16) that the check's bad target applies (runs/rtl-1.5.rst,
+section Surviving mutants of run tp-mut).
 
 .. list-table::
    :header-rows: 1
@@ -663,12 +665,12 @@ survivor is kept as a patch (``eco/mutant_N_1.5.patch``, and ``eco/word_done_sta
      - group 1's beat clear value with bit 2 inverted, so word 2 of ring beats 16 to 31 reads as done
        after a wrap
      - ``make tp-reorder-wrap`` fails every seed at ring beat 16 (``make tp-reorder-wrap-bad``).
-   * - 30
+   * - 31
      - bank 0's replay slot 2 made ready in every cycle, not by the return of its set
      - The replay retries and collides until its set returns. The data stays right, but
        ``COLLISION_COUNT`` and the timing change, and the locked testbench holds the counter only to
        a floor. ``make tp-bank-keep-0`` compares bank 0's pipeline with release 1.3's in every cycle
-       and fails all 8 seeds (``make tp-mutant-30-bad``).
+       and fails all 8 seeds (``make tp-mutant-30-bad``, named by its number in release 1.5).
    * - 90
      - the bank 2 table read enable held on while the bank is not clearing
      - No output changes, as for mutant 90 above. The extra reads never serve a kept read, because
@@ -679,8 +681,8 @@ survivor is kept as a patch (``eco/mutant_N_1.5.patch``, and ``eco/word_done_sta
      - No output changes, as for mutant 91 above, since ``miss_queue.sv`` is unchanged.
    * - 98
      - the register port loads ``access_wdata`` whenever the request is seen, not only in IDLE
-     - The output changes. A write can wait through a core reset, and if ``rrst_n`` is asserted just
-       before an rclk edge soon after the release, the port clears its held data while the core
-       still sees the request, and the mutant writes 0. ``make tp-register-reset`` sweeps that window
-       and fails with 17 writes of 0 (``make tp-mutant-98-bad``). ``register_port.sv`` is the same
-       file at every level, but the bench runs among the derivative's own checks only.
+     - No output changes since release 1.6, as for mutant 98 above. Up to release 1.5 ``rrst_n``
+       cleared the held data while the core could still see the request, and the mutant wrote 0
+       when a write waited through a core reset and ``rrst_n`` was asserted just before an rclk edge
+       soon after the release. ``make tp-register-reset`` sweeps that window. It passes the mutant on
+       release 1.6 and fails it with writes of 0 on release 1.3's port (``make tp-mutant-98-bad``).
