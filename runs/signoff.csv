@@ -10,14 +10,14 @@ gather_engine,core_area_um2,30046.8
 gather_engine,die_area_um2,30046.8
 gather_engine,excepted_endpoints,398
 gather_engine,exceptions,18
-gather_engine,hold_slack_ns,0.003283
+gather_engine,hold_slack_ns,0.003543
 gather_engine,max_delays_ns,0.833
 gather_engine,period_ns,1
-gather_engine,power_mw,95.2026
-gather_engine,setup_slack_ns,0.042356
-gather_engine,synth_cells,51177
+gather_engine,power_mw,95.203
+gather_engine,setup_slack_ns,0.042402
+gather_engine,synth_cells,51236
 gather_engine,timed_endpoints,55046
-gather_engine,wire_length_um,419390
+gather_engine,wire_length_um,419489
 gather_engine_8800,bench_cycles,14640
 gather_engine_8800,bench_peak_elements_per_kcycle,2000
 gather_engine_8800,bench_peak_indices_per_kcycle,2000
