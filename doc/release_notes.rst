@@ -4,11 +4,11 @@ Gather engine release notes
 The gather engine is released as a part for DDR5-8000 channels, ``gather_engine``, as a grade for
 DDR5-8800 channels, ``gather_engine_8800``, and as the grade's derivative with two-port waiter
 memories, ``gather_engine_8800_tp``, all in the same L with the same pins. Release 1.0 is the
-part's first layout. Releases 1.1 and 1.3 change its function on the routed database of the
-release before, release 1.1 by an ECO and release 1.3 by a metal-only change. The grade was first
-laid out in release 1.2 and laid out again from synthesis in releases 1.3 and 1.4. Each release
-below gives what changed, the run that signed it off and that run's figures, and each figure names
-its run.
+part's first layout. Releases 1.1, 1.3 and 1.6 change its function on the routed database of the
+release before, release 1.1 by an ECO and releases 1.3 and 1.6 by metal-only changes. The grade was
+first laid out in release 1.2 and laid out again from synthesis in releases 1.3, 1.4 and 1.6, and the
+derivative in releases 1.5 and 1.6. Each release below gives what changed, the run that signed it
+off and that run's figures, and each figure names its run.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -18,6 +18,11 @@ its run.
      - commit
      - sign-off run
      - change
+   * - 1.6
+     - 751c309
+     - signoff-10
+     - reset mends at all three levels: a metal-only change of release 1.3 for the part, and the
+       grade and the derivative laid out again
    * - 1.5
      - 0f49339
      - signoff-9
@@ -44,6 +49,63 @@ its run.
      - 93eeba4
      - signoff-3
      - the part
+
+Release 1.6: reset mends at all three levels
+--------------------------------------------
+
+Release 1.6 is commit 751c309. It mends three reset faults in the part, the grade and the
+derivative (``eco/release-1.6.patch``, ``tools/release16.mk``), and each level is changed once. Its
+clean ``make signoff`` is run signoff-10 (runs/signoff-10.rst), with its figures in
+``runs/signoff.csv``. That run held the DEFs of releases 1.0, 1.1 and 1.3 to their digests and gave
+SIGNOFF PASS for all three levels. Every own check of the part passed. Those of the grade and the
+derivative passed but the sustained rate over seeds 1 to 8, and for the derivative one broken copy
+that passed one of its eight listed runs (row tp-copies-mreset). The part is signed off, and the
+grade and the derivative are not fully signed off.
+
+The faults, each in the code that releases 1.3 to 1.5 shared (design review, rows C1 to C3):
+
+* A second ``mrst_n`` that came while the index port was still dropping the list that an earlier one
+  cut short counted that list again, which sent a second abort end beat, and if the list's last beat
+  was taken in the first fabric cycle of the second reset, the port kept dropping new lists. A reset
+  now counts and drops only a list that no earlier reset is still dropping. The testbench's mreset
+  run has a round for it (``eco/bench-1.6.patch``), which fails on release 1.3's index port at the
+  part's and the grade's periods (``make bench16-before``, run record reset-1.6).
+* A core reset cleared the register port's read result at the mclk edge at which it cleared the
+  acknowledge, so with the two crossing paths apart a ``reg_ack`` could carry 0. The result has no
+  reset now. The register port's crossing bench (``make register-crossing``) gave 134 wrong reads of
+  4,320 on release 1.3 and none on release 1.6 (run record register-crossing-1.6).
+* ``rrst_n`` cleared the held request fields at the edge at which it cleared the request, so the mclk
+  side could perform a write with cleared data. The fields have no reset now. With the fields' paths
+  apart the register port's reset bench gave 15 writes of 0 of 790 on the sources before this mend and
+  none after it (``make register-held-late``).
+
+The same bench showed that a ``reg_ack`` in ``mrst_n`` can rise up to 0.86 ns later than the
+interface's 2 T_r + T_m, by the acknowledge's crossing path, and the interface now gives 2 T_r + T_m +
+0.86 ns.
+
+The part is a metal-only change of release 1.3's routed database (``tools/metal16.mk``,
+``eco/metal_1.6.tcl``, run record metal-1.6). An AO22 of group 28 gates the abort term with the drop
+state, and a NOR2 and an inverter of group 31 take over the result's load terms without the core
+reset. The request fields' reset net is tied to its inactive level through group 31's tie cell. The
+change is routed on M2 to M5, since that net runs on M5, and V5 and up are held to release 1.3's.
+No cell was added or moved, and 12 nets were routed again.
+
+The grade and the derivative were laid out again from synthesis of their release 1.6 sources, with
+their offsets as in releases 1.4 and 1.5 (run record layout-1.6). Both flows now place a BUFx2 of its
+own on ``scan_mode`` beside the mclk reset synchronizer's bypass (``flow/bypass_select.tcl``). Static
+timing had taken the slew of the whole ``scan_mode`` net into the bypass's disabled arc, the model
+writer had not, and the derivative's models of ``mem_req_valid`` and ``mem_rsp_ready`` were up to
+1.74 ps off static timing in release 1.5. With the buffer every arc of both levels' models is within
+1.0 ps.
+
+The specification now defines the workload's random phase, and each sustained limit is judged on the
+lowest figure over seeds 1 to 8 (``make sustained-seeds``, run record throughput-1.6). The grade gives
+607 to 674 against 700 and the derivative 754 to 855 against 850, so both limits are missed on that
+measure, while sign-off's single draw gives 706 and 945.
+
+.. figure:: ../runs/spares_1.6.png
+
+   Release 1.6's spares on the part, in groups 28 and 31
 
 Release 1.5: the derivative with two-port waiter memories
 ---------------------------------------------------------

@@ -37,3 +37,4 @@ g16-a,8be9ba9 content before the register port's held-field mend (release 1.6 so
 g16-b,8be9ba9 (release 1.6 sources with the release 1.4 patch; DDR5-8800 grade at 909 ps; offsets -32/-38/-60/+20; bypass select buffer),sign-off (GDS; whole run with --record; SIGNOFF PASS; power 57.553 mW; sustained 706; layout checks all passed; timing models 0 arcs outside 1.0 ps),+27.5 (sign-off worst setup; func SS),0,not split by clock,0,+9.4 func FF; +6.9 shift FF,2238 tracks over adjusted capacity at global route,0,60134,9557,56.1
 tp16-a,8be9ba9 content before the register port's held-field mend (release 1.6 sources with the release 1.4 and 1.5 patches; derivative at 909 ps),final (laid out again at once on the mended sources; nothing read),not read,not read,not read,not read,not read,not read,not read,not read,not read,not read
 tp16-b,8be9ba9 (release 1.6 sources with the release 1.4 and 1.5 patches; derivative gather_engine_8800_tp at 909 ps; offsets -4/-38/-60/+20; bypass select buffer),sign-off (GDS; whole run with --record; SIGNOFF PASS; power 68.145 mW; sustained 945; layout checks all passed; timing models 0 arcs outside 1.0 ps),+30.8 (sign-off worst setup; func SS),0,not split by clock,0,+9.3 func FF; +9.3 shift FF,2019 tracks over adjusted capacity at global route,0,61055,9635,55.9
+signoff-10,751c309 (release 1.6: part as a metal-only change of release 1.3; grade and derivative laid out again; DEFs 7ceb6290 / 0aac0cf6 / cb310cbc),sign-off (GDS; clean build; SIGNOFF PASS for all three levels; every own check of the part passed and those of the grade and the derivative but the sustained rate over seeds 1 to 8 and one broken copy of the derivative),+27.5 (sign-off worst setup of the three; grade func SS; part +42.4; derivative +30.8),0,not split by clock,0,+3.5 shift FF (part); +6.9 shift FF (grade); +9.3 FF (derivative),2238 (grade) and 2019 (derivative) tracks over adjusted capacity at global route,0,59431 / 60134 / 61055,9397 / 9557 / 9635,55.4 / 56.1 / 55.9
