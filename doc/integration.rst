@@ -102,7 +102,8 @@ output, and the timing model writer does not. With the whole net on one buffer, 
 ``mem_req_valid`` and ``mem_rsp_ready`` read early against static timing. In the development runs of
 release 1.6, g16-b (grade) and tp16-b (derivative), ``check-liberty-arcs`` passes on both levels with
 a largest gap of 0.59 ps (grade) and 0.55 ps (derivative), and of 0.21 and 0.23 ps at those two ports.
-The release run of 1.6, signoff-10, has not been made yet.
+The release run signoff-10 reproduced both DEFs, and its check of the models again found no arc
+outside 1.0 ps.
 
 The platform has one set of extraction rules, so both SPEF files hold the same parasitics. Each timing
 model is written in a session that loads its corner alone, from the functional constraints without
