@@ -94,8 +94,9 @@ miss stands in signoff/pending as tp-copies-mreset.
 Not run
 -------
 
-* A landing-check run on a machine that ran nothing else. The two dry runs at d5e46df ran beside this
-  run (17 passed in 1,737 s and 1,315 s).
+* A landing-check run beside this run was not made to judge time. Two dry runs at d5e46df ran beside
+  it (17 passed in 1,737 s and 1,315 s), and one at 98fbb42 on the quiet machine afterwards gave 17
+  passed in 1,321 s, over the 20-minute aim.
 * Gate-level runs with the register port's crossing delays. The crossing benches run at RTL with a
   synchronizer model.
 

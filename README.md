@@ -259,12 +259,12 @@ derivative's once and then runs two sides at the same time:
 
 Each step prints its verdict and time, the RTL step also the time of each simulator build, and the
 run ends with a table of step times and the line `ci: N passed, N failed in N s`. It fails if any
-step fails. At commit d5e46df, whose later commits add only documents and records, on a fresh clone
-with an empty HOME, it gave 17 passed, 0 failed in 1,315 s, with the release run's own checks running
-beside it on the same machine, and 1,737 s at the same commit beside the release run's sign-off runs.
-The RTL step took 1,275 s there, against 871 s for release 1.5 on a machine that ran nothing else,
-so the landing checks' 20 minutes were not shown on a quiet machine. Nothing was dropped to fit. The metal-only changes, the layouts past global
-placement and the whole sign-off runs are left to `make signoff`. The landing checks' figures at
+step fails. At commit 98fbb42, on a fresh clone with an empty HOME and a machine that ran nothing
+else, it gave 17 passed, 0 failed in 1,321 s, over the 20 minutes that the landing checks aim at.
+The RTL step took 1,297 s, against 871 s for release 1.5, and the flow steps beside it ended sooner.
+Why the RTL step grew was not looked into. Two earlier dry runs at d5e46df, beside the release run,
+gave 17 passed in 1,737 s and 1,315 s. Nothing was dropped to fit. The metal-only changes, the
+layouts past global placement and the whole sign-off runs are left to `make signoff`. The landing checks' figures at
 earlier releases are in the release notes.
 
 ## What is open
